@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, in three parts (ordinary operation, limits and mode changes, budgets),
+and read a second time once the decoding rules were fixed. Each row gives the
+failing case, its severity, the fix or the reason for none, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - O1
+     - A frame whose edges simply stop at its end leaves every bit of the last
+       position with one edge, so two information bits of one check form a
+       codeword of weight 2 that no number of sweeps corrects.
+     - medium
+     - The frame is terminated. The information bits of positions T-2 and T-1 are
+       known zeros, frozen with decision 0.
+     - The model's minimum-weight check over a frame's last positions, and
+       ``test=frame_end`` with such a pair of bits flipped.
+   * - O2
+     - A row accumulated from empty in every sweep forgets its retired members,
+       and its parity can then invert every message to the newest position. The
+       newest rows also sent magnitudes from incomplete member sets. An all-zero
+       codeword hides both.
+     - high
+     - Base states for the two oldest rows, taken when a position retires, and
+       magnitude 0 from every row that is not yet valid.
+     - Every testbench run, on random codewords (never all-zero) checked bit for
+       bit against the model, ``test=virus`` in particular.
+   * - O3
+     - The sizing counted 5 written bits per bit, but the channel SRAMs' write
+       ports belong to the input stream.
+     - medium
+     - The sweep writes 4 bits per bit, the flag and three edge signs, and a
+       frozen bit writes its decision into all three signs.
+     - RTL assertion that no SRAM port takes two addresses in one cycle, on every
+       run.
+   * - O4
+     - With 720 cycles of latency, about 70 are left for lane skew, while the
+       deskew SRAMs hold 512 words.
+     - medium
+     - Skew bound of 64 cycles. The lanes are no longer released together, each
+       partition starts on its own phase of a 64-cycle grid (8 cycles apart),
+       and the output lanes are not realigned. Latency about 669 cycles.
+     - ``test=virus`` with 64 cycles of skew and its ``latency_cycles`` goal,
+       ``test=skew`` beyond the bound checking STATUS.skew.
+   * - O5
+     - The input stream's first write to the retiring slot fell in cycles 0 and 1,
+       when the sweep reads the same word.
+     - medium
+     - The stream writes column ``k`` no earlier than cycle ``8k+2``.
+     - RTL assertion against a read and a write of one address in one cycle, and
+       the SRAM model returning X in that case.
+   * - L1
+     - A reset of the register domain alone changes the static levels bit by bit
+       at an arbitrary core cycle, and bits freeze wrongly.
+     - high
+     - Programmed copy on ``clk_reg``, live copy on ``clk_core`` loaded by a
+       handshake at grid cycle 0 and never cleared by ``rst_reg_n``.
+     - ``test=reg_reset`` and ``test=core_reset``, each in mid-traffic with an
+       access in the first cycle after the reset, and ``test=freeze``, all
+       checked against the model.
+   * - L2
+     - One stopped lane stops all four and the others overflow, and a window
+       holds its last positions until input resumes.
+     - medium
+     - The lanes run independently. After TIMEOUT.cycles the stopped lane's
+       position is completed with filler and its window flushed with 8 empty
+       steps.
+     - ``test=lane_stop``: the other three lanes are unchanged and the stopped
+       lane's positions come out.
+   * - L3
+     - With one idle input cycle in eight the steps stretch and the latency
+       passes 720 cycles.
+     - medium
+     - The 720-cycle limit holds at full rate. At a fraction ``ρ`` of the cycles
+       the specification allows ``720 + 512 (1/ρ - 1)``.
+     - ``test=reduced_rate`` against that limit, and the figure of
+       ``test=virus``.
+   * - L4
+     - Forcing the clock gates open corrupts banks that use the gate as their only
+       enable.
+     - medium
+     - Every gated register also holds through its enable in its D logic.
+     - ``test=virus`` with CONTROL.cg_force = 1, checked against the model.
+   * - L5
+     - The sign-off cell limits are twice the statement of work's estimates.
+     - high
+     - No change. The limit is a ceiling set at twice the estimate because
+       synthesis settings alone move the count by half. The specification takes
+       the count of the trial synthesis and the outline follows it.
+     - Cell count at the first synthesis, signoff's size check and the CI
+       utilisation check.
+   * - B1
+     - A partition at about 3.2 W/mm² under the checkerboard bumps can drop more
+       than 1.6% at the top.
+     - high
+     - Split moved to 1.8% top and 0.6% partition at the virus power. An early IR
+       run on the floorplan grid sizes M7 to M9 before routing.
+     - The early IR run, then signoff's ir check at both levels with the bump
+       array as power sources.
+   * - B2
+     - signoff adds the 3 mW per SRAM to the Liberty's own clock-pin energy of
+       about 5.7 mW, so each SRAM counts about 9.5 mW.
+     - high
+     - The flow writes a run-time copy of each SRAM's Liberty without
+       ``internal_power`` and with unchanged timing, so each SRAM counts 3 mW.
+     - signoff's power report showing 3 mW per SRAM, and a flow check that the
+       copy's timing arcs equal the kit's.
+   * - B3
+     - The plan's own flip-flops do not fit a 127 x 80 um partition at 54%.
+     - medium
+     - The partition is sized from its count, about 45,000 cells and 160 x 100
+       um, and the top box from that. The trial synthesis decides.
+     - Cell count at the first synthesis and the CI utilisation and aspect check.
+   * - B4
+     - Latency against lane skew, the case of O4.
+     - medium
+     - As O4.
+     - As O4.
+   * - B5
+     - Rows in narrow SRAM access channels get no taps, and hold buffers at the
+       SRAM pins break the tap rule.
+     - medium
+     - Channels of at least 14 um or hard placement blockages, and the SRAM clock
+       pins on an early branch so that their 50 ps hold is met by skew.
+     - signoff's early tap check on the placed partition in CI, and the hold
+       buffer count at the SRAMs in the run record.
+   * - S1
+     - At T = 286 the frame carries 284 x 448 = 127,232 information bits (15,904
+       bytes) in 18,368 bytes, 416 bytes short of the 16,320-byte OTU-4 frame that
+       the reference frame of the same size carries. The code overhead is 12.5%
+       of the codeword (14.3% over the information), 15.5% over the information
+       for the whole frame.
+     - medium
+     - Open. Matching the reference frame needs a code change such as
+       puncturing.
+     - None yet.
+   * - S2
+     - The outer decoder is not told where a frame starts, and after a frame cut
+       short it cannot find the next one.
+     - high
+     - ``od_start[3:0]``, high with word 0 of position 0 of every frame.
+     - ``test=lane_stop`` and ``test=frame_end`` compare ``od_start`` with the
+       model.
+   * - S3
+     - Positions flushed after input loss leave with marks although some of their
+       checks never saw all members.
+     - medium
+     - Whole-position rule: every mark of a position is 0 when one of its rows
+       below T was invalid at its retire sweep.
+     - ``test=lane_stop`` against the model.
+   * - S4
+     - A register reset during a pending load could clear the holding register
+       while the core takes it, so the live copy gets a mix of old and reset
+       values.
+     - high
+     - The holding register and the request flag are not cleared by ``rst_reg_n``
+       alone, so the load completes with the written values.
+     - ``test=reg_reset`` with the reset placed during a pending load.

@@ -1,0 +1,102 @@
+==========================
+Consuegra-LDPC integration
+==========================
+
+``ldpc_slice`` is one hardened block with the four ``ldpc_window`` partitions
+and all 30 SRAMs inside it. You instantiate it once per slice with its ports
+connected as in the interface document. It has no parameters.
+
+Clocks and resets
+=================
+
+Drive ``clk_core`` at 941 ps on the west edge and ``clk_reg`` at 8 ns on the
+south edge. The two clocks are asynchronous, and the block synchronises every
+crossing itself. In shift mode both run at 10 ns.
+
+``rst_core_n`` and ``rst_reg_n`` can be asserted and released in any order and
+at any time, but each must stay low for at least 4 cycles of its own clock with
+that clock running. A core reset alone leaves the register port working and the
+configuration intact. A register reset alone leaves the core decoding with its
+last loaded configuration. After a core reset, wait until STATUS.core_ready reads
+1 and STATUS.load_pending reads 0 before you send traffic that needs more than
+the reset configuration.
+
+Outer decoder
+=============
+
+Each lane sends its own frames on its own timing, so the outer decoder must
+frame each lane by itself. ``od_start[l]`` marks word 0 of position 0 of every
+frame on lane ``l``. A complete frame is T x 64 words with no header, and its
+last two positions carry known zeros in their information bits.
+
+A frame can be cut short by an input timeout, by a new frame start or by
+disabling the lane. It then
+has fewer than T positions, and the next ``od_start[l]`` ends it. The positions
+next to the cut have every mark at 0, and the decoder should treat their bits as
+unreliable. LOST counts the frames cut short by a timeout or by a new frame
+start.
+
+Programming
+===========
+
+After reset every lane is enabled with T = 286, freezing on at level 8, marks at
+level 4 and a timeout of 512 cycles. To change them:
+
+#. If FRAME is to change during traffic, first write CONTROL.lane_en = 0 and
+   poll STATUS.load_pending until it reads 0.
+#. Write FRAME, TIMEOUT and LEVELS.
+#. Write CONTROL with the lanes to enable.
+#. Poll STATUS.load_pending until it reads 0.
+
+LEVELS and CONTROL.freeze_en can change during traffic and apply from the next
+step of each lane. FRAME should change only while the lanes are disabled.
+
+To run BIST, disable every lane, wait for load_pending to read 0 and then at
+least 1 us, write BIST[0] = 1, and poll BIST until done. If BIST.refused reads
+1, a lane was not yet idle. BIST_FAIL has one bit per SRAM.
+
+Power and IR drop
+=================
+
+The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
+2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
+and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. The
+virus power and the measured drops are (to be filled from the sign-off run).
+
+The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
+outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over
+its outline, the first site 25 um in from the south and west edges, each landing
+as a 20 um square on M9, none in the notch and none whose landing comes within 5
+um of an edge. At a 345 x 375 um outline that is 40 bumps. M8 and M9 inside the
+outline carry power only, and the block's signals stay on M7 and below.
+
+The outer-decoder pins of lanes 0 and 1 are on the notch's west-facing edge and
+those of lanes 2 and 3 on its south-facing edge. The demapper pins are on the
+west edge, and the register port, ``clk_reg``, ``rst_reg_n`` and scan on the
+south edge.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the top with the four partitions and the SRAMs merged
+   * - LEF
+     - abstract of the L outline with its pins and obstructions
+   * - Liberty
+     - timing model of the top at the slow and fast corners
+   * - netlist
+     - final Verilog of the top and of ``ldpc_window``
+   * - SPEF
+     - parasitics of both levels at both corners
+   * - SDC
+     - constraints of the top in ``func`` and ``shift``
+
+Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
+models and are estimates.

@@ -1,0 +1,657 @@
+========================
+Consuegra-LDPC interface
+========================
+
+``ldpc_slice`` takes four lanes from the demapper, sends decisions and marks of
+the same four lanes to the outer decoder, and is programmed through a request and
+acknowledge port on ``clk_reg``. Every port is a ``logic`` packed vector. Lane
+``l`` of a 64-bit bus is bits ``16l+15`` to ``16l``, and lane 0 is XI, 1 XQ, 2 YI
+and 3 YQ. Bits 7 to 0 of a lane word are decisions, and bits 15 to 8 their
+reliability bits (input) or marks (output). The stream order of the bits and the
+decoding rules are in the specification.
+
+
+Top ports
+=========
+
+.. list-table:: ``ldpc_slice``
+   :header-rows: 1
+   :widths: 14 6 6 10 64
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 941 ps (10 ns in shift)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 8 ns (10 ns in shift), asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``dm_valid``
+     - in
+     - 4
+     - ``clk_core``
+     - bit ``l``: lane ``l`` of ``dm_data`` holds a word
+   * - ``dm_data``
+     - in
+     - 64
+     - ``clk_core``
+     - four lane words: decisions and reliability bits
+   * - ``od_valid``
+     - out
+     - 4
+     - ``clk_core``
+     - bit ``l``: lane ``l`` of ``od_data`` holds a word
+   * - ``od_start``
+     - out
+     - 4
+     - ``clk_core``
+     - bit ``l``: this word is word 0 of position 0 of a frame
+   * - ``od_data``
+     - out
+     - 64
+     - ``clk_core``
+     - four lane words: decisions and marks
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - acknowledge, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - selects the shift path of the scan flip-flops
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - 1 in shift mode, opens every clock gate through its test enable
+   * - ``scan_in``
+     - in
+     - 40
+     - chain's
+     - ``[8l+7:8l]`` to partition ``l``, ``[39:32]`` to the top's own chains
+   * - ``scan_out``
+     - out
+     - 40
+     - chain's
+     - the same split
+
+In ``func`` the scan ports are static with ``scan_en`` and ``scan_mode`` at 0. The
+I/O budgets are 380 ps of input delay on ``dm_*``, 420 ps of output delay on
+``od_*`` and 4 ns in both directions on ``reg_*``.
+
+
+Demapper input
+==============
+
+A lane word is taken in every ``clk_core`` cycle in which its bit of ``dm_valid``
+is high. There is no back-pressure, and ``dm_valid`` can be low in any cycle. The
+lanes are independent and can be skewed. Each lane carries whole frames, header
+included: 64 header words with the frame alignment word in words 0 to 3, then T
+positions of 64 words. A word with its ``dm_valid`` bit low is ignored.
+
+The specified skew is 64 cycles between the frame starts of any lane and lane 0.
+Skew beyond it sets STATUS.skew and changes nothing else.
+
+
+Outer decoder output
+====================
+
+Each lane sends its retired positions in order, each as 64 words in 64
+consecutive cycles with ``od_valid[l]`` high, in the same bit order as the input.
+``od_start[l]`` is high with word 0 of position 0 of every frame and low
+otherwise. Positions are sent without the header, so a complete frame is T x 64
+words after its ``od_start``. Between positions ``od_valid[l]`` can be low for
+any number of cycles, and ``od_data`` is not specified while it is low.
+
+.. list-table:: Output of one position on lane ``l``
+   :header-rows: 1
+
+   * - cycle
+     - ``od_valid[l]``
+     - ``od_start[l]``
+     - lane ``l`` of ``od_data``
+   * - 0
+     - 1
+     - 1 for position 0 of a frame, else 0
+     - word 0: decisions ``[7:0]``, marks ``[15:8]``
+   * - 1 to 63
+     - 1
+     - 0
+     - words 1 to 63
+   * - 64 on
+     - 0 or the next position
+     - 0 or as above
+     -
+
+The information bits of positions T-2 and T-1 are known zeros and leave with
+decision 0 and mark 1. A frame cut short by a timeout, by a new frame start or by
+disabling its lane has fewer than T positions, and the next ``od_start`` on the
+lane ends it. Every mark of a position is 0 when one of its rows below T lacked a
+member at its retire sweep, which marks the positions next to the cut. The latency from the first word
+of a position on ``dm_data`` to its last word on ``od_data`` is at most 720
+cycles at full rate, and ``720 + 512 (1/ρ - 1)`` cycles with input at a fraction
+``ρ`` of the cycles.
+
+
+Register port
+=============
+
+Protocol
+--------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` for
+exactly one ``clk_reg`` cycle, 1 to 3 cycles after the first rising edge at which
+it samples ``reg_req`` high. In that cycle ``reg_rdata`` holds the read data, or 0
+for a write. ``reg_rdata`` is not specified outside an acknowledge cycle. The host
+drops ``reg_req`` after ``reg_ack``, and a new request needs ``reg_req`` low for
+at least one cycle. A request is served once, however long ``reg_req`` stays high.
+
+.. list-table:: A read or write, in ``clk_reg`` cycles
+   :header-rows: 1
+
+   * - cycle
+     - host
+     - block
+   * - 0
+     - ``reg_req`` = 1, address, write flag and data stable
+     -
+   * - ``k``, 1 to 3
+     - holds
+     - ``reg_ack`` = 1, ``reg_rdata`` valid for a read
+   * - ``k+1``
+     - ``reg_req`` = 0
+     - ``reg_ack`` = 0
+   * - ``k+2``
+     - next request can start
+     -
+
+Every address in the 16-bit space is acknowledged. An address that is not listed
+below, including one whose low two bits are not 0, reads 0 and ignores writes.
+Reserved bits read 0 and ignore writes. While the register domain is in reset the
+block holds ``reg_ack`` low and ignores requests.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 8 71
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x0000
+     - ID
+     - RO
+     - ``[31:0]`` 0x4C445043
+   * - 0x0004
+     - CONTROL
+     - RW
+     - ``[3:0]`` lane_en (0xF), ``[4]`` freeze_en (1), ``[5]`` cg_force (0)
+   * - 0x0008
+     - LEVELS
+     - RW
+     - ``[3:0]`` freeze_level (8), ``[11:8]`` mark_level (4)
+   * - 0x000C
+     - FRAME
+     - RW
+     - ``[8:0]`` length T (286), a written value below 4 is stored as 4
+   * - 0x0010
+     - TIMEOUT
+     - RW
+     - ``[11:0]`` cycles (512), a written value below 128 is stored as 128
+   * - 0x0014
+     - BIST
+     - W, RO
+     - write: ``[0]`` start (1 starts BIST, 0 does nothing); read: ``[0]`` busy
+       (0), ``[1]`` done (0), ``[2]`` refused (0)
+   * - 0x0018
+     - BIST_FAIL
+     - RO
+     - ``[5:0]`` top (0), ``[11:6]`` XI (0), ``[17:12]`` XQ (0), ``[23:18]`` YI
+       (0), ``[29:24]`` YQ (0)
+   * - 0x001C
+     - STATUS
+     - RO
+     - ``[3:0]`` lane_sync (0), ``[7:4]`` skew (0), ``[8]`` core_ready,
+       ``[9]`` load_pending (both follow the resets, see Resets)
+   * - 0x0020
+     - LOST
+     - RO
+     - ``[7:0]`` XI, ``[15:8]`` XQ, ``[23:16]`` YI, ``[31:24]`` YQ (0)
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 22 78
+
+   * - field
+     - meaning
+   * - CONTROL.lane_en[l]
+     - lane ``l`` is decoded. When it falls the lane is flushed and its data
+       dropped.
+   * - CONTROL.freeze_en
+     - freezing is allowed
+   * - CONTROL.cg_force
+     - every clock gate is forced open, with no change of function
+   * - LEVELS.freeze_level
+     - an unfrozen bit with ``|L|`` at least this level freezes (0 freezes every
+       eligible bit, 10 to 15 never freeze)
+   * - LEVELS.mark_level
+     - a bit with ``|L|`` at least this level at its retire sweep is marked
+   * - FRAME.length
+     - T, positions per frame (4 to 511)
+   * - TIMEOUT.cycles
+     - core cycles without input after which a stalled frame is ended (128 to
+       4,095)
+   * - BIST.busy, done, refused
+     - a run is going on, the last accepted run has finished, the last start was
+       refused. An accepted start clears done and refused.
+   * - BIST_FAIL
+     - one bit per SRAM, set when the march finds a fault, kept until the next
+       accepted start. The top's bits are deskew 0 to 3, output decisions and
+       output marks. A partition's bits are message e0, e1, e2, channel
+       decisions, channel reliability bits and flags.
+   * - STATUS.lane_sync[l]
+     - the framer of lane ``l`` is in SYNC
+   * - STATUS.skew[l]
+     - lanes ``l`` and 0 are both in SYNC and the latest frame start of lane
+       ``l`` lies more than 64 cycles from lane 0's, either way, modulo (T+1) x 64
+       cycles. Bit 0 is always 0.
+   * - STATUS.core_ready
+     - the core is out of reset
+   * - STATUS.load_pending
+     - a configuration load, or the reload after a core reset, has not yet
+       completed
+   * - LOST
+     - frames cut short by a timeout or by a new frame start, per lane,
+       saturating at 255, cleared only by the core reset
+
+CONTROL, LEVELS, FRAME and TIMEOUT read back the programmed copy, that is the
+last written value (as stored), even while its load is pending.
+
+Configuration load
+------------------
+
+The datapath uses a live copy of CONTROL, LEVELS, FRAME and TIMEOUT on
+``clk_core``. A write to any of them updates the programmed copy, and its
+acknowledge follows as for any write. The block then captures the whole
+programmed copy into a holding register and raises a request to the core, and
+STATUS.load_pending reads 1 from the first read after the acknowledge. The core
+takes the holding register at its next grid cycle 0, so every lane uses the new
+values from its next step on, and load_pending returns to 0 once the core has
+acknowledged. Poll load_pending rather than assume a figure.
+
+The status fields (STATUS except load_pending, LOST, BIST and BIST_FAIL) are a
+copy of the core's state, refreshed continuously. A read returns one consistent
+copy that is at most 16 ``clk_reg`` cycles old.
+
+BIST procedure
+--------------
+
+#. Write CONTROL.lane_en = 0 and poll until STATUS.load_pending reads 0.
+#. Wait at least 1 us, so that every lane has finished its flush of 8 empty
+   steps and sent its last position.
+#. Write BIST with ``[0]`` = 1.
+#. Poll BIST until busy reads 0. If refused is 1, the lanes were not idle, so
+   wait and start again. If done is 1, read BIST_FAIL.
+
+From the acknowledge of a start write, BIST.busy reads 1 until the core's answer
+to that start has been copied back, so a read never shows the previous run's
+result.
+
+A start is accepted only when every lane is disabled in the live copy, its flush
+has finished and its output stream has ended. BIST destroys the contents of all
+30 SRAMs, which the decoder never needs after a flush.
+
+
+Resets
+======
+
+Each reset must be held low for at least 4 cycles of its own clock with the
+clock running. Assertion and release both take effect two cycles later, through
+the synchroniser.
+
+``rst_core_n`` resets every flip-flop of the core: framers, deskew and output
+buffers, windows, grid counter, counters and BIST status. Input is dropped during
+the reset. STATUS.core_ready reads 0 during the reset and 1 after it. The live
+copy holds the reset values until it has been reloaded from the programmed copy,
+and STATUS.load_pending reads 1 until then. The reload lands at a grid cycle 0
+at most 256 ``clk_core`` cycles after ``rst_core_n`` rises, provided the register
+domain is out of reset. Input that arrives after the release is taken at once, so
+a frame whose alignment word comes within those cycles can be decoded partly with
+the reset values. The register port keeps working during a core reset.
+
+``rst_reg_n`` resets the programmed copy to the reset values above and holds
+``reg_ack`` low. The core keeps decoding with its live copy, which is never
+cleared by ``rst_reg_n``. The holding register and the load request are not
+cleared by ``rst_reg_n`` either, so a pending load completes. A request that is
+high when the reset releases is served, and its acknowledge comes at most 6
+``clk_reg`` cycles after ``rst_reg_n`` rises.
+
+
+Partition ports
+===============
+
+.. list-table:: ``ldpc_window``
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk_core``
+     - synchronous reset, active low (the top's synchronised core reset)
+   * - ``in_start``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse, a step begins
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - ``in_data`` holds a word of the current position
+   * - ``in_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - with ``in_start``: this step's position is index 0 of a frame
+   * - ``in_data``
+     - in
+     - 16
+     - ``clk_core``
+     - decisions ``[7:0]``, reliability bits ``[15:8]``
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - retire burst, 8 consecutive cycles
+   * - ``out_start``
+     - out
+     - 1
+     - ``clk_core``
+     - first word of a burst
+   * - ``out_frame``
+     - out
+     - 1
+     - ``clk_core``
+     - with ``out_start``: the retired position is index 0 of its frame
+   * - ``out_dec``
+     - out
+     - 64
+     - ``clk_core``
+     - decisions of one column, bit ``j`` for lane ``j``
+   * - ``out_mark``
+     - out
+     - 64
+     - ``clk_core``
+     - marks of that column
+   * - ``cfg_freeze_en``
+     - in
+     - 1
+     - ``clk_core``
+     - CONTROL.freeze_en
+   * - ``cfg_cg_force``
+     - in
+     - 1
+     - ``clk_core``
+     - CONTROL.cg_force, forces every clock gate open
+   * - ``cfg_freeze_level``
+     - in
+     - 4
+     - ``clk_core``
+     - LEVELS.freeze_level
+   * - ``cfg_mark_level``
+     - in
+     - 4
+     - ``clk_core``
+     - LEVELS.mark_level
+   * - ``cfg_frame_len``
+     - in
+     - 9
+     - ``clk_core``
+     - T
+   * - ``bist_start``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse, starts the march
+   * - ``bist_busy``
+     - out
+     - 1
+     - ``clk_core``
+     - the march runs
+   * - ``bist_fail``
+     - out
+     - 6
+     - ``clk_core``
+     - per SRAM, kept until the next start
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - test
+     - as at the top
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_core``
+     - 8 chains
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_core``
+     - 8 chains
+
+Partition input
+---------------
+
+A step starts with a one-cycle ``in_start``. A step in which ``in_valid`` is high
+together with ``in_start`` is a position step, and ``in_data`` then holds word 0.
+Words 1 to 63 follow in order in later cycles with ``in_valid`` high, with gaps of
+any length. A step with ``in_start`` high and ``in_valid`` low is an empty step:
+no position enters, but the window still sweeps and the oldest position still
+retires.
+
+The partition samples its ``cfg_*`` inputs at ``in_start`` and uses them for the
+whole step, so they need not be stable at other times. The sender must keep these
+rules, and RTL assertions in the partition check them:
+
+* ``in_start`` comes at least 64 cycles after the previous ``in_start``, and only
+  after all 64 words of the previous position have been delivered.
+* ``in_valid`` without ``in_start`` carries only words 1 to 63 of the current
+  position step, and never follows an empty step.
+* ``in_frame`` is 1 only with the ``in_start`` of a position step whose position
+  has index 0. The partition counts the indices from there.
+* The positions of a frame come in order 0 to T-1, and the step after position
+  T-1 is an empty step.
+* After a frame cut short, 8 empty steps come before the next position.
+
+The top starts the steps of partition ``l`` only at grid cycle ``8l`` of its
+64-cycle grid. The partition itself needs no alignment. Inputs are ignored while
+``rst_n`` is low, and the outputs are then 0.
+
+.. list-table:: One step, in cycles from ``in_start``
+   :header-rows: 1
+
+   * - cycle
+     - inputs
+     - outputs
+   * - 0
+     - ``in_start``, ``in_valid`` with word 0 or low, ``in_frame``, ``cfg_*``
+       sampled
+     -
+   * - 1 on
+     - words 1 to 63 with ``in_valid``, gaps allowed
+     -
+   * - R to R+7
+     -
+     - retire burst if the oldest slot holds a position
+   * - 64 at the earliest
+     - next ``in_start``
+     -
+
+Partition output
+----------------
+
+A position that streams in during step ``s`` retires in step ``s+8``, counting
+empty steps. Its retire burst starts R cycles after that step's ``in_start``,
+with R = (set by the partition RTL, at most 16). ``out_valid`` is high for 8
+consecutive cycles, and in burst cycle ``c`` ``out_dec`` and ``out_mark`` hold
+column ``c``. ``out_start`` is high in the first cycle of the burst, and
+``out_frame`` with it if the position has index 0. A step whose oldest slot is
+empty has no burst, and a partition that gets no ``in_start`` holds still and
+retires nothing.
+
+Partition BIST
+--------------
+
+``bist_start`` is a one-cycle pulse, given only while the partition is idle (all
+slots empty and no step running). ``bist_busy`` is high from the next cycle until
+the march over its six SRAMs has finished. ``bist_fail`` keeps a 1 for every SRAM
+with a fault until the next ``bist_start``.
+
+
+Colliding requests
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - register write during BIST
+     - Acknowledged and loaded at the next grid cycle 0 as usual. The run is not
+       affected. A lane enabled during the run takes no input until the run ends.
+   * - BIST start while decoding (a lane enabled in the live copy, or a flush or
+       output stream not finished)
+     - Refused. BIST.refused reads 1, busy reads 0, and done and BIST_FAIL keep
+       their values.
+   * - BIST start while BIST runs
+     - Ignored. The run goes on, and refused, done and BIST_FAIL are unchanged.
+   * - BIST start while the core is in reset
+     - Ignored, nothing changes.
+   * - core reset during BIST
+     - The run stops. BIST and BIST_FAIL read 0 after the reset, and the SRAM
+       contents are not specified.
+   * - status read while the core is in reset
+     - Acknowledged as usual. From at most 16 cycles after the reset took
+       effect, STATUS.core_ready reads 0, load_pending 1 and the other status
+       fields the core's reset values (0). Before that a read can return the
+       values from before the reset.
+   * - register write or read in the first cycle after ``rst_reg_n`` rises
+     - Served when the synchroniser releases, acknowledged at most 6 cycles after
+       the rise. Configuration registers read their reset values before the
+       write.
+   * - register write or read in the first cycle after ``rst_core_n`` rises
+     - Served as usual in 1 to 3 cycles. The write's load and the reload after
+       the reset both reach the live copy, in either order, and once load_pending
+       reads 0 the live copy equals the programmed copy.
+   * - write while a load is pending
+     - Acknowledged at once, and the programmed copy is updated. The pending load
+       completes with the holding register as it was captured. The whole
+       programmed copy is then captured again and loaded at a later grid cycle
+       0. load_pending stays 1 until the last load completes.
+   * - two writes before the core loads
+     - Two loads: the first with the first write, the second with both. The live
+       copy can hold the first write alone for one grid period or more.
+   * - ``rst_reg_n`` during a pending load
+     - The load completes with the holding register, that is with the written
+       values. A load queued behind it is dropped. The programmed copy takes its
+       reset values, so it differs from the live copy until the next write to a
+       configuration register or the next core reset. load_pending reads 1 after
+       the reset until the load completes.
+   * - ``rst_reg_n`` while a request waits for its acknowledge
+     - The order is free: the request may or may not take effect. The host
+       issues it again after the reset.
+   * - core reset during a pending load
+     - Both the pending load and the reload after the reset complete, and the
+       live copy ends equal to the programmed copy.
+   * - lane disabled mid-frame
+     - From the next grid cycle 0 the framer stays in HUNT and writes nothing. A
+       started position is completed with filler, the window is flushed with 8
+       empty steps, and its positions leave with the whole-position mark rule.
+       The lane's buffered data is dropped, LOST is unchanged, and the other
+       lanes are not affected.
+   * - skew beyond the bound
+     - STATUS.skew[l] reads 1. Decoding, output and latency of every lane are
+       unchanged.
+   * - input during the core reset
+     - Dropped, and not counted in LOST. From the release the framers hunt at
+       once, with the reset values of the configuration until the reload lands.
+       A testbench that programs other values keeps frame starts at least 256
+       cycles after the release.
+   * - FRAME written while a lane is in frame
+     - The new T applies from the next grid cycle 0, the frames in flight get a
+       mixed length and their output is not specified, and the framer
+       resynchronises after 3 missed headers. Write FRAME only while the lanes are
+       disabled.
+   * - LEVELS, freeze_en or cg_force written during traffic
+     - Every lane uses the new values from its first step after the next grid
+       cycle 0, and each step uses one set of values.
+   * - new frame start while a frame is still open
+     - The open frame is cut and counted in LOST, its started position is
+       completed, the window is flushed with 8 empty steps, and the new frame
+       follows.
+   * - new frame at once after a timeout that completed a position with filler
+     - The deskew buffer can fill during the flush. The position being written
+       is then taken back, the rest of the frame is discarded up to the next
+       frame start, and the frame ends short and counts in LOST. A frame that
+       starts at least TIMEOUT.cycles + 64 cycles after the last word before the
+       gap never fills the buffer.
