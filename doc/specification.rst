@@ -983,7 +983,31 @@ is therefore ``p``. ``p_max`` is the highest ``p`` at which the reference model,
 with freezing off, leaves an error rate below 10^-4 in the information bits of
 positions 0 to T-3 (the model's threshold run, ``python3 -m model threshold``).
 
-* ``p_max`` = (measured by the reference model)
+The threshold run (568 positions of 448 information bits for each point, seed 7,
+T = 286) gives the following. ``p_max`` is therefore 0.35%.
+
+.. list-table:: Post-decoder error rate
+   :header-rows: 1
+
+   * - ``p``
+     - channel error rate
+     - decoder error rate
+   * - 0.30%
+     - 2.88e-3
+     - 0
+   * - 0.35%
+     - 3.33e-3
+     - 1.2e-5
+   * - 0.40%
+     - 4.12e-3
+     - 1.02e-4
+   * - 0.45%
+     - 4.64e-3
+     - 1.34e-4
+
+The margin is small, because messages of 3 bits and 8 sweeps leave about five
+full iterations for each position. Note that the virus run needs only a rate
+that keeps every unit busy, and it takes ``p_max``.
 
 
 Sizes
