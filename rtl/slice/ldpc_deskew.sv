@@ -1,0 +1,175 @@
+// Lane deskew buffer
+
+module ldpc_deskew (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         write_valid,
+  input  logic [15:0]  write_data,
+  input  logic         write_frame_start,
+  input  logic         read_line,
+  input  logic         read_partial,
+  input  logic         drop,
+  output logic [9:0]   word_count,
+  output logic         head_frame_start,
+  output logic         line_valid,
+  output logic [63:0]  line_data,
+  input  logic         bist_active,
+  input  logic         bist_ren,
+  input  logic [6:0]   bist_raddr,
+  input  logic         bist_wen,
+  input  logic [6:0]   bist_waddr,
+  input  logic [63:0]  bist_wdata,
+  output logic [63:0]  ram_rdata
+);
+
+  // Pointers count words and carry one wrap bit. The buffer holds 8
+  // positions, so slot = pointer[8:6], line = pointer[8:2].
+  logic [9:0]  write_pointer;
+  logic [9:0]  read_pointer;
+  logic [9:0]  write_pointer_next;
+  logic [9:0]  removed;
+  logic [9:0]  count_change;
+  logic [7:0]  frame_flag;
+  logic        discarding;
+
+  logic        full;
+  logic        overflow;
+  logic        accept;
+  logic        collide;
+  logic        ram_wen;
+  logic [63:0] ram_wmask;
+  logic        ram_ren;
+  logic        skip;
+  logic        skip_armed;
+  logic        read_pending;
+
+  // admit a word unless the buffer is full or a frame is being discarded
+  assign full     = word_count[9];
+  assign overflow = write_valid & full & ~discarding;
+  assign accept   = write_valid & ~full & (~discarding | write_frame_start);
+
+  // find the head position's frame start
+  assign head_frame_start = (read_pointer[5:0] == 6'd0) & frame_flag[read_pointer[8:6]];
+
+  // Skip complete lines up to the next frame start, one line every other
+  // cycle. The decision is registered to keep it off the count adder. That
+  // is safe because a line read in the cycle between needs an open frame or
+  // a frame start at the head, and either keeps the skip from arming.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      skip_armed <= 1'b0;
+    end else begin
+      skip_armed <= drop & ~skip_armed & ~read_line & (word_count >= 10'd4) & ~head_frame_start;
+    end
+  end
+
+  assign skip = skip_armed & ~read_line;
+
+  // A partial read at a timeout can meet a late write to its own line. The
+  // write is suppressed because that word is dropped anyway, and the macro
+  // would return X for both.
+  assign ram_ren = read_line | read_partial;
+  assign collide = ram_ren & (write_pointer[8:2] == read_pointer[8:2]);
+  assign ram_wen = accept & ~collide;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      ram_wmask[16*w +: 16] = {16{write_pointer[1:0] == 2'(w)}};
+    end
+  end
+
+  // On overflow the partial position is taken back, so the buffer keeps
+  // whole positions only.
+  assign removed = (read_line | skip) ? 10'd4 : 10'd0;
+
+  always_comb begin
+    write_pointer_next = write_pointer;
+    count_change       = 10'd0 - removed;
+    if (overflow) begin
+      write_pointer_next = {write_pointer[9:6], 6'd0};
+      count_change       = 10'd0 - {4'd0, write_pointer[5:0]} - removed;
+    end else if (accept) begin
+      write_pointer_next = write_pointer + 10'd1;
+      count_change       = 10'd1 - removed;
+    end
+  end
+
+  // keep the pointers, the count and the flags
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_pointer <= 10'd0;
+      read_pointer  <= 10'd0;
+      word_count    <= 10'd0;
+      discarding    <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      read_pointer  <= read_pointer + removed;
+      word_count    <= word_count + count_change;
+      if (overflow) begin
+        discarding <= 1'b1;
+      end else if (accept) begin
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      frame_flag <= 8'd0;
+    end else if (accept && write_pointer[5:0] == 6'd0) begin
+      frame_flag[write_pointer[8:6]] <= write_frame_start;
+    end
+  end
+
+  // register each line read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      line_valid   <= 1'b0;
+    end else begin
+      read_pending <= ram_ren;
+      line_valid   <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      line_data <= ram_rdata;
+    end
+  end
+
+  ldpc_ram #(
+    .DEPTH (128)
+  ) u_ram (
+    .clk         (clk),
+    .ren         (ram_ren),
+    .raddr       (read_pointer[8:2]),
+    .rdata       (ram_rdata),
+    .wen         (ram_wen),
+    .waddr       (write_pointer[8:2]),
+    .wdata       ({4{write_data}}),
+    .wmask       (ram_wmask),
+    .bist_active (bist_active),
+    .bist_ren    (bist_ren),
+    .bist_raddr  (bist_raddr),
+    .bist_wen    (bist_wen),
+    .bist_waddr  (bist_waddr),
+    .bist_wdata  (bist_wdata)
+  );
+
+  // A whole-line read never meets a write of its own line.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_line && accept && collide))
+        else $error("deskew: line read and write of one line in one cycle");
+      assert (!(read_line && word_count < 10'd4))
+        else $error("deskew: line read of an incomplete line");
+      assert (!(read_line && read_partial))
+        else $error("deskew: two reads in one cycle");
+      assert (!(skip_armed && read_line))
+        else $error("deskew: line skip armed while the head line is read");
+    end
+  end
+
+endmodule

@@ -1,0 +1,399 @@
+// Lane distributor
+
+module ldpc_distributor #(
+  parameter int LANE          = 0,
+  parameter int RETIRE_OFFSET = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [8:0]  frame_len,
+  input  logic [11:0] timeout,
+  input  logic [5:0]  grid,
+  input  logic        arrival,
+  input  logic [9:0]  word_count,
+  input  logic        head_frame_start,
+  output logic        read_line,
+  output logic        read_partial,
+  output logic        drop,
+  input  logic        line_valid,
+  input  logic [63:0] line_data,
+  output logic        in_start,
+  output logic        in_valid,
+  output logic        in_frame,
+  output logic [15:0] in_data,
+  output logic [7:0]  lost,
+  output logic        idle
+);
+
+  // Decide 4 cycles ahead of the lane's grid cycle 8 * LANE, the time a
+  // first line needs from its read request to in_data. at_slot is taken one
+  // cycle early from the grid.
+  localparam logic [5:0] SLOT_BEFORE = 6'((8 * LANE + 59) % 64);
+
+  // After the last step the partition still retires one burst at
+  // RETIRE_OFFSET, which the gather must have taken before idle.
+  localparam logic [5:0] QUIET = 6'(RETIRE_OFFSET + 20);
+
+  localparam logic [3:0] FLUSH_STEPS = 4'd8;
+
+  // step and frame state
+  logic        frame_open;
+  logic        header_due;
+  logic [8:0]  position;
+  logic [6:0]  words_left;
+  logic        fill;
+  logic [1:0]  partial_left;
+  logic [3:0]  flush_count;
+  logic [3:0]  empty_run;
+  logic [1:0]  op_wait;
+  logic [11:0] timer;
+  logic [5:0]  quiet;
+  logic        at_slot;
+  logic        expired;
+  logic        following_last;
+
+  logic        active;
+  logic        flushed;
+  logic        line_ready;
+  logic        op_free;
+  logic        step_ready;
+  logic        lost_mode;
+  logic        end_mode;
+  logic        counting;
+  logic        fire;
+  logic [8:0]  next_position;
+  logic        next_last;
+
+  // decisions of this cycle
+  logic        empty_step;
+  logic        position_step;
+  logic        new_frame;
+  logic        cut_frame;
+  logic        line_op;
+  logic        partial_op;
+  logic        filler_op;
+  logic [2:0]  filler_count;
+
+  // read and send pipeline: request, fetch, line
+  logic        request_valid;
+  logic        request_start;
+  logic        request_frame;
+  logic        request_ram;
+  logic        request_partial;
+  logic [2:0]  request_count;
+  logic        fetch_valid;
+  logic        fetch_start;
+  logic        fetch_frame;
+  logic        fetch_ram;
+  logic [2:0]  fetch_count;
+  logic        line_op_valid;
+  logic        line_start;
+  logic        line_frame;
+  logic        line_ram;
+  logic [2:0]  line_count;
+  logic [1:0]  send_left;
+  logic [1:0]  send_index;
+  logic        send_ram;
+
+  assign active     = words_left != 7'd0;
+  assign flushed    = empty_run[3];
+  assign line_ready = |word_count[9:2];
+  assign op_free    = op_wait == 2'd0;
+
+  // Time out a stalled frame, or flush after the last frame. The timer runs
+  // from the last arriving word, but fires only once the buffer holds no
+  // complete line, so every word that arrived before the stop is sent first.
+  assign lost_mode = active | frame_open;
+  assign end_mode  = ~active & ~frame_open & (flush_count == 4'd0) & ~flushed;
+  assign counting  = (lost_mode | end_mode) & ~fill & enable;
+  assign fire      = counting & ~arrival & ~line_ready & expired;
+
+  // choose the step at the lane's grid slot
+  assign step_ready    = at_slot & op_free & ~active & ~fire;
+  assign next_position = new_frame ? 9'd0 : position + 9'd1;
+  assign next_last     = ~new_frame & following_last;
+
+  // Look up the slot and the frame's last position a cycle ahead. A frame
+  // holds at least 4 positions, so a new frame never ends at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_slot        <= 1'b0;
+      following_last <= 1'b0;
+    end else begin
+      at_slot        <= grid == SLOT_BEFORE;
+      following_last <= {1'b0, position} + 10'd2 >= {1'b0, frame_len};
+    end
+  end
+
+  always_comb begin
+    empty_step    = 1'b0;
+    position_step = 1'b0;
+    new_frame     = 1'b0;
+    cut_frame     = 1'b0;
+    if (step_ready) begin
+      if (flush_count != 4'd0 || header_due) begin
+        empty_step = 1'b1;
+      end else if (line_ready && enable) begin
+        if (head_frame_start) begin
+          if (frame_open) begin
+            empty_step = 1'b1;
+            cut_frame  = 1'b1;
+          end else begin
+            position_step = 1'b1;
+            new_frame     = 1'b1;
+          end
+        end else if (frame_open) begin
+          position_step = 1'b1;
+        end
+      end
+    end
+  end
+
+  // stream the rest of the position, or complete it after a timeout
+  assign line_op      = op_free & active & ~fill & line_ready & enable;
+  assign partial_op   = op_free & active & fill & (partial_left != 2'd0);
+  assign filler_op    = op_free & active & fill & (partial_left == 2'd0);
+  assign filler_count = (words_left < 7'd4) ? words_left[2:0] : 3'd4;
+
+  // drop data outside a frame up to the next frame start
+  assign drop = ~frame_open & ~active & ~request_valid;
+
+  // update the step and frame state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open   <= 1'b0;
+      header_due   <= 1'b0;
+      position     <= 9'd0;
+      words_left   <= 7'd0;
+      fill         <= 1'b0;
+      partial_left <= 2'd0;
+      flush_count  <= 4'd0;
+      empty_run    <= FLUSH_STEPS;
+      op_wait      <= 2'd0;
+      lost         <= 8'd0;
+    end else begin
+      if (op_wait != 2'd0) begin
+        op_wait <= op_wait - 2'd1;
+      end
+
+      if (empty_step) begin
+        op_wait <= 2'd3;
+        if (!flushed) begin
+          empty_run <= empty_run + 4'd1;
+        end
+        if (flush_count != 4'd0) begin
+          flush_count <= flush_count - 4'd1;
+        end else begin
+          header_due <= 1'b0;
+        end
+        if (cut_frame) begin
+          frame_open <= 1'b0;
+        end
+      end
+
+      if (position_step) begin
+        op_wait    <= 2'd3;
+        empty_run  <= 4'd0;
+        words_left <= 7'd60;
+        position   <= next_position;
+        frame_open <= ~next_last;
+        header_due <= next_last;
+      end
+
+      if (line_op) begin
+        op_wait    <= 2'd3;
+        words_left <= words_left - 7'd4;
+      end
+
+      if (partial_op) begin
+        op_wait      <= 2'd3;
+        words_left   <= words_left - {5'd0, partial_left};
+        partial_left <= 2'd0;
+      end
+
+      if (filler_op) begin
+        op_wait    <= 2'd3;
+        words_left <= words_left - {4'd0, filler_count};
+        if (words_left == {4'd0, filler_count}) begin
+          fill <= 1'b0;
+        end
+      end
+
+      // A timeout completes the started position with the words already in
+      // the buffer and filler, then flushes the window.
+      if (fire) begin
+        frame_open  <= 1'b0;
+        header_due  <= 1'b0;
+        flush_count <= FLUSH_STEPS;
+        if (active) begin
+          fill         <= 1'b1;
+          partial_left <= word_count[1:0];
+        end
+      end
+
+      // A disabled lane gets the same flush, with its buffered data dropped.
+      if (!enable) begin
+        frame_open   <= 1'b0;
+        header_due   <= 1'b0;
+        partial_left <= 2'd0;
+        if (active && !fill) begin
+          fill <= 1'b1;
+        end
+        if (!flushed && flush_count == 4'd0 && !empty_step) begin
+          flush_count <= FLUSH_STEPS;
+        end
+      end
+
+      // count frames that ended short
+      if (((fire && lost_mode) || cut_frame) && lost != 8'hFF) begin
+        lost <= lost + 8'd1;
+      end
+    end
+  end
+
+  // count cycles without an arriving word
+  always_ff @(posedge clk) begin
+    if (!rst_n || !counting || arrival) begin
+      timer   <= 12'd0;
+      expired <= 1'b0;
+    end else begin
+      if (timer != 12'hFFF) begin
+        timer <= timer + 12'd1;
+      end
+      expired <= timer >= timeout;
+    end
+  end
+
+  // request reads; tags follow the read to the line register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      fetch_valid   <= 1'b0;
+      line_op_valid <= 1'b0;
+    end else begin
+      request_valid <= empty_step | position_step | line_op | partial_op | filler_op;
+      fetch_valid   <= request_valid;
+      line_op_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_start   <= empty_step | position_step;
+    request_frame   <= new_frame;
+    request_ram     <= position_step | line_op | partial_op;
+    request_partial <= partial_op;
+    if (empty_step) begin
+      request_count <= 3'd0;
+    end else if (partial_op) begin
+      request_count <= {1'b0, partial_left};
+    end else if (filler_op) begin
+      request_count <= filler_count;
+    end else begin
+      request_count <= 3'd4;
+    end
+    fetch_start <= request_start;
+    fetch_frame <= request_frame;
+    fetch_ram   <= request_ram;
+    fetch_count <= request_count;
+    line_start  <= fetch_start;
+    line_frame  <= fetch_frame;
+    line_ram    <= fetch_ram;
+    line_count  <= fetch_count;
+  end
+
+  assign read_line    = request_valid & request_ram & ~request_partial;
+  assign read_partial = request_valid & request_ram & request_partial;
+
+  // send each line as words, one a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_start   <= 1'b0;
+      in_frame   <= 1'b0;
+      in_valid   <= 1'b0;
+      send_left  <= 2'd0;
+      send_index <= 2'd0;
+      send_ram   <= 1'b0;
+    end else begin
+      in_start <= line_op_valid & line_start;
+      in_frame <= line_op_valid & line_start & line_frame;
+      if (line_op_valid) begin
+        in_valid   <= line_count != 3'd0;
+        send_left  <= (line_count == 3'd0) ? 2'd0 : 2'(line_count - 3'd1);
+        send_index <= 2'd1;
+        send_ram   <= line_ram;
+      end else begin
+        in_valid <= send_left != 2'd0;
+        if (send_left != 2'd0) begin
+          send_left  <= send_left - 2'd1;
+          send_index <= send_index + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_op_valid) begin
+      in_data <= (line_ram && line_count != 3'd0) ? line_data[15:0] : 16'd0;
+    end else begin
+      in_data <= (send_ram && send_left != 2'd0) ? line_data[16*send_index +: 16] : 16'd0;
+    end
+  end
+
+  // report idle once flushed and the last burst is gathered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= QUIET;
+    end else if (empty_step || position_step) begin
+      quiet <= 6'd0;
+    end else if (quiet != QUIET) begin
+      quiet <= quiet + 6'd1;
+    end
+  end
+
+  assign idle = flushed & ~active & (flush_count == 4'd0) & (quiet == QUIET);
+
+  // check the partition's input rules
+  logic [6:0] since_start;
+  logic [6:0] words_sent;
+  logic       position_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_start   <= 7'd64;
+      words_sent    <= 7'd0;
+      position_open <= 1'b0;
+    end else begin
+      if (in_start) begin
+        since_start   <= 7'd1;
+        words_sent    <= {6'd0, in_valid};
+        position_open <= in_valid;
+      end else begin
+        if (since_start != 7'd127) begin
+          since_start <= since_start + 7'd1;
+        end
+        if (in_valid) begin
+          words_sent <= words_sent + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!in_start || grid == 6'(8 * LANE))
+        else $error("distributor %0d: in_start off its grid cycle", LANE);
+      assert (!in_start || since_start >= 7'd64)
+        else $error("distributor %0d: in_start within 64 cycles of the last", LANE);
+      assert (!in_start || !position_open || words_sent == 7'd64)
+        else $error("distributor %0d: in_start before 64 words of the position", LANE);
+      assert (!in_valid || in_start || position_open)
+        else $error("distributor %0d: word outside a position step", LANE);
+      assert (!(in_valid && !in_start && words_sent >= 7'd64))
+        else $error("distributor %0d: more than 64 words in a position", LANE);
+      assert (!line_op_valid || (line_ram == line_valid))
+        else $error("distributor %0d: line read out of step", LANE);
+    end
+  end
+
+endmodule
