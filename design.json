@@ -1,0 +1,99 @@
+{
+  "top": "ldpc_slice",
+  "files": [
+    "rtl/common/ldpc_pkg.sv",
+    "rtl/common/ldpc_sync.sv",
+    "rtl/common/ldpc_clock_gate.sv",
+    "rtl/common/ldpc_ram.sv",
+    "rtl/common/ldpc_march.sv",
+    "rtl/window/ldpc_forward_shifter.sv",
+    "rtl/window/ldpc_inverse_shifter.sv",
+    "rtl/window/ldpc_lane.sv",
+    "rtl/window/ldpc_state_bank.sv",
+    "rtl/window/ldpc_check_states.sv",
+    "rtl/window/ldpc_threshold.sv",
+    "rtl/window/ldpc_window_control.sv",
+    "rtl/window/ldpc_window.sv",
+    "rtl/slice/ldpc_grid.sv",
+    "rtl/slice/ldpc_framer.sv",
+    "rtl/slice/ldpc_deskew.sv",
+    "rtl/slice/ldpc_distributor.sv",
+    "rtl/slice/ldpc_skew_monitor.sv",
+    "rtl/slice/ldpc_gather.sv",
+    "rtl/slice/ldpc_registers.sv",
+    "rtl/slice/ldpc_bist_control.sv",
+    "rtl/slice/ldpc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ldpc_slice_tb",
+    "files": [
+      "tb/ldpc_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=virus",
+      "+test=rates",
+      "+test=frame_end",
+      "+test=skew",
+      "+test=lane_stop",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=bist",
+      "+test=freeze",
+      "+test=reduced_rate"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ldpc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "ldpc_window"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ldpc_slice.func.sdc",
+      "constraints/ldpc_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

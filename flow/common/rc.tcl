@@ -1,0 +1,6 @@
+# Wire parasitics
+
+source $platform/setRC.tcl
+
+# Estimate clock wires on M5, where the tree is routed, in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,3 @@
+# Routing tracks
+
+source $platform/openRoad/make_tracks.tcl
