@@ -1,0 +1,1440 @@
+// Slice testbench
+
+`timescale 1ns/1ps
+
+module ldpc_slice_tb;
+
+  // bench sizes
+  localparam int LINE_LIMIT = 1 << 17;
+  localparam int WORD_LIMIT = 1 << 17;
+  localparam int UNIT_LIMIT = LINE_LIMIT / 64 + 64;
+  localparam int SETUP_LIMIT = 64;
+  localparam int MISMATCH_PRINTS = 8;
+  localparam int RULE_PRINTS = 4;
+  localparam int ERROR_PRINTS = 400;
+
+  // register map
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDRESS_LEVELS = 16'h0008;
+  localparam logic [15:0] ADDRESS_FRAME = 16'h000C;
+  localparam logic [15:0] ADDRESS_TIMEOUT = 16'h0010;
+  localparam logic [15:0] ADDRESS_BIST = 16'h0014;
+  localparam logic [15:0] ADDRESS_BIST_FAIL = 16'h0018;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h001C;
+  localparam logic [15:0] ADDRESS_LOST = 16'h0020;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_001F;
+  localparam logic [31:0] LEVELS_RESET = 32'h0000_0408;
+  localparam logic [31:0] FRAME_RESET = 32'd286;
+  localparam logic [31:0] TIMEOUT_RESET = 32'd512;
+
+  // frame alignment word, header word 0 in the top byte
+  localparam logic [31:0] FAW = 32'hF6F6_2828;
+
+  localparam real REG_PERIOD_NS = 8.0;
+  localparam real REG_PHASE_NS = 1.7;
+  localparam int GRID = 64;
+  localparam int WINDOW = 8;
+  localparam int FULL_RATE_LATENCY = 720;
+  localparam int SKEW_BOUND = 64;
+  localparam int LANES = 64;
+
+  // design ports
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic [3:0] dm_valid = '0;
+  logic [63:0] dm_data = '0;
+  wire [3:0] od_valid;
+  wire [3:0] od_start;
+  wire [63:0] od_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  ldpc_slice dut (
+    .clk_core (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .dm_valid (dm_valid),
+    .dm_data (dm_data),
+    .od_valid (od_valid),
+    .od_start (od_start),
+    .od_data (od_data),
+    .reg_req (reg_req),
+    .reg_write (reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // run state
+  string test_name;
+  string case_name;
+  string case_dir;
+  real watchdog_override_ns = 0.0;
+  int errors = 0;
+  longint core_cycle = 0;
+  real core_period_ns = 0.941;
+  real watchdog_ns = 200000.0;
+
+  // case data
+  logic [31:0] meta [0:15];
+  logic [51:0] setup [0:SETUP_LIMIT-1];
+  logic [71:0] stimulus [0:LINE_LIMIT-1];
+  logic [23:0] expect_l0 [0:WORD_LIMIT-1];
+  logic [23:0] expect_l1 [0:WORD_LIMIT-1];
+  logic [23:0] expect_l2 [0:WORD_LIMIT-1];
+  logic [23:0] expect_l3 [0:WORD_LIMIT-1];
+  int stimulus_lines = 0;
+  int expected_count [4];
+  int setup_count = 0;
+  int event_line = 0;
+  int event_length = 0;
+  int latency_limit = 0;
+
+  // configuration as programmed by the setup
+  int frame_length = 286;
+  int timeout_cycles = 512;
+  logic [31:0] control_value = CONTROL_RESET;
+  logic [31:0] levels_value = LEVELS_RESET;
+  bit frame_in_setup = 1'b0;
+  logic [31:0] frame_setup_data = '0;
+
+  // stimulus framing as the bench sees it, in units of 64 words (headers and positions)
+  int unit_count [4];
+  int position_count [4];
+  int position_line [4][0:UNIT_LIMIT-1];
+  int position_unit [4][0:UNIT_LIMIT-1];
+  int frame_count [4];
+  int last_frame_line [4];
+  int lost_expected [4];
+  bit lost_checkable [4];
+  bit lane_synced [4];
+  bit lane_gapless [4];
+  int first_valid_line [4];
+  int last_valid_line [4];
+
+  // stimulus progress
+  int stimulus_line = -1;
+  longint stimulus_base_cycle = 0;
+  longint stimulus_end_cycle = 0;
+  real last_input_ns [4];
+  bit core_reset_active = 1'b0;
+  bit reg_reset_active = 1'b0;
+  int reset_end_line = 0;
+
+  // outputs
+  bit monitor_on = 1'b0;
+  bit outputs_compared = 1'b1;
+  bit x_check_on = 1'b0;
+  int x_reports = 0;
+  int received [4];
+  int extra_words [4];
+  int ignored_words [4];
+  int mismatches [4];
+  longint last_word_cycle [4];
+  real first_word_ns [4];
+  longint position_first_cycle [4][0:UNIT_LIMIT-1];
+  longint position_last_cycle [4][0:UNIT_LIMIT-1];
+
+  // output frames, for the rules that need no model
+  int frame_position [4];
+  bit position_marked [4];
+  bit zero_marks_full [4];
+  bit previous_marked [4];
+  bit last_marked [4];
+  int short_frames [4];
+
+  // register port
+  bit register_lock = 1'b0;
+  bit register_port_idle = 1'b1;
+  int reg_reset_cycles = 0;
+
+  // errors and end of run
+  int printed = 0;
+  int rule_errors [4];
+
+  function automatic void report_error(string text);
+    errors++;
+    printed++;
+    if (printed <= ERROR_PRINTS) $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (printed == ERROR_PRINTS) $display("ERROR: further errors are counted, not printed");
+  endfunction
+
+  // errors that repeat word by word are printed a few times per lane
+  function automatic void report_lane_error(int lane, string text);
+    rule_errors[lane]++;
+    if (rule_errors[lane] <= RULE_PRINTS) report_error(text);
+    else errors++;
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d errors", test_name, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  // clocks
+  initial begin : core_clock
+    int period_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.941;
+    period_ps = int'(core_period_ns * 1000.0);
+    low_ps = period_ps / 2;
+    forever begin
+      #(low_ps / 1000.0) clk_core = 1'b1;
+      #((period_ps - low_ps) / 1000.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin : register_clock
+    #(REG_PHASE_NS);
+    forever begin
+      #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    end
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // watchdog
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_ns=%f", watchdog_override_ns));
+    forever begin
+      #(1000.0);
+      if (watchdog_override_ns > 0.0) watchdog_ns = watchdog_override_ns;
+      if ($realtime > watchdog_ns) begin
+        report_error($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // unknown outputs, and od_start only with a word
+  // od_data is checked only where od_valid is high and reg_rdata only with reg_ack, because the
+  // interface leaves them unspecified elsewhere.
+  always @(negedge clk_core) begin
+    if (x_check_on) begin
+      logic [63:0] data_mask;
+      for (int lane = 0; lane < 4; lane++) data_mask[16*lane +: 16] = {16{od_valid[lane] === 1'b1}};
+      if ($isunknown({od_valid, od_start, reg_ack, scan_out}) || $isunknown(od_data & data_mask) ||
+          (reg_ack === 1'b1 && $isunknown(reg_rdata))) begin
+        x_reports++;
+        if (x_reports <= RULE_PRINTS)
+          report_error($sformatf("unknown output: od_valid %b od_start %b od_data %h reg_ack %b reg_rdata %h scan_out %h",
+                                 od_valid, od_start, od_data, reg_ack, reg_rdata, scan_out));
+        else
+          errors++;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (od_valid[lane] === 1'b0 && od_start[lane] !== 1'b0)
+          report_lane_error(lane, $sformatf("lane %0d: od_start high without od_valid", lane));
+      end
+    end
+  end
+
+  // acknowledge without request, and during the register reset
+  always @(negedge clk_reg) begin
+    if (rst_reg_n === 1'b0) reg_reset_cycles++;
+    else reg_reset_cycles = 0;
+    if (x_check_on && register_port_idle && reg_ack === 1'b1)
+      report_error("reg_ack without a request");
+    if (reg_reset_cycles > 3 && reg_ack !== 1'b0)
+      report_error("reg_ack not low while rst_reg_n is low");
+  end
+
+  // expected words
+  function automatic logic [23:0] expected_word(int lane, int index);
+    case (lane)
+      0: return expect_l0[index];
+      1: return expect_l1[index];
+      2: return expect_l2[index];
+      default: return expect_l3[index];
+    endcase
+  endfunction
+
+  // Frame rules on the output itself: the known zeros of positions T-2 and T-1 leave with decision 0
+  // and mark 1, and the last two positions of a frame cut short leave with every mark 0.
+  function automatic void close_frame(int lane);
+    if (frame_position[lane] < 0 || frame_position[lane] + 1 >= frame_length) return;
+    short_frames[lane]++;
+    if (last_marked[lane] || (frame_position[lane] > 0 && previous_marked[lane]))
+      report_lane_error(lane, $sformatf("lane %0d: frame cut after %0d positions, its last two positions carry marks",
+                             lane, frame_position[lane] + 1));
+  endfunction
+
+  function automatic void frame_rules(int lane, int index, logic [16:0] word);
+    int column_word;
+    bit known_zero;
+    column_word = index % 64;
+    if (column_word == 0) begin
+      if (word[16]) begin
+        close_frame(lane);
+        frame_position[lane] = 0;
+      end else if (frame_position[lane] >= 0) begin
+        frame_position[lane]++;
+      end
+      position_marked[lane] = 1'b0;
+      zero_marks_full[lane] = 1'b1;
+    end
+    known_zero = frame_position[lane] >= frame_length - 2 && column_word < 56;
+    if (known_zero) begin
+      if (word[7:0] !== 8'h00)
+        report_lane_error(lane, $sformatf("lane %0d position %0d word %0d: known zero decided 1 (%h)",
+                               lane, frame_position[lane], column_word, word[15:0]));
+      if (word[15:8] !== 8'hFF) zero_marks_full[lane] = 1'b0;
+    end
+    if (word[15:8] !== 8'h00) position_marked[lane] = 1'b1;
+    if (column_word == 63) begin
+      if (frame_position[lane] >= frame_length - 2 && position_marked[lane] && !zero_marks_full[lane])
+        report_lane_error(lane, $sformatf("lane %0d position %0d: known zeros not all marked", lane, frame_position[lane]));
+      previous_marked[lane] = last_marked[lane];
+      last_marked[lane] = position_marked[lane];
+    end
+  endfunction
+
+  // output compare
+  function automatic void take_word(int lane, logic [16:0] word);
+    int index;
+    logic [23:0] expected;
+    if (!outputs_compared) begin
+      ignored_words[lane]++;
+      return;
+    end
+    index = received[lane];
+    if (index >= expected_count[lane]) begin
+      extra_words[lane]++;
+      if (extra_words[lane] <= RULE_PRINTS)
+        report_error($sformatf("lane %0d: od word %0d beyond the %0d expected (start %b data %h)",
+                               lane, index + extra_words[lane] - 1, expected_count[lane], word[16], word[15:0]));
+      return;
+    end
+    expected = expected_word(lane, index);
+    if (word !== expected[16:0]) begin
+      mismatches[lane]++;
+      if (mismatches[lane] <= MISMATCH_PRINTS)
+        report_error($sformatf("lane %0d word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
+                               lane, index, index / 64, index % 64, expected[16], expected[15:0], word[16], word[15:0]));
+      else
+        errors++;
+    end
+    if (index % 64 == 0) begin
+      position_first_cycle[lane][index / 64] = core_cycle;
+      if (index == 0) first_word_ns[lane] = $realtime;
+    end else if (last_word_cycle[lane] != core_cycle - 1) begin
+      report_lane_error(lane, $sformatf("lane %0d: gap of %0d cycles inside position %0d before word %0d",
+                             lane, core_cycle - last_word_cycle[lane] - 1, index / 64, index % 64));
+    end
+    if (index % 64 == 63) position_last_cycle[lane][index / 64] = core_cycle;
+    last_word_cycle[lane] = core_cycle;
+    frame_rules(lane, index, word);
+    received[lane]++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (monitor_on) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (od_valid[lane] === 1'b1) take_word(lane, {od_start[lane], od_data[16*lane +: 16]});
+      end
+    end
+  end
+
+  // register access with protocol checks
+  // The request is raised at a falling edge of clk_reg, in cycle 0 of the access. reg_ack must be high
+  // in cycle 1 to 3, so it is first seen at the 1st to 3rd falling edge after the request. After a
+  // register reset the bound is 6 cycles from the rise of rst_reg_n instead (ack_limit 6).
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, input int ack_limit = 3,
+                                 input bit at_edge = 1'b0, input bit reset_after_ack = 1'b0,
+                                 input int hold_after_ack = 0);
+    int waited;
+    bit acked;
+    while (register_lock) @(negedge clk_reg);
+    register_lock = 1'b1;
+    if (!at_edge) @(negedge clk_reg);
+    register_port_idle = 1'b0;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : (32'hA5C3_5A3C ^ {16'h0, address});
+
+    acked = 1'b0;
+    waited = 0;
+    while (!acked && waited < ack_limit + 16) begin
+      @(negedge clk_reg);
+      waited++;
+      if (reg_ack === 1'b1) acked = 1'b1;
+    end
+    read_data = reg_rdata;
+    if (!acked)
+      report_error($sformatf("%s of %h: no reg_ack in %0d clk_reg cycles", write ? "write" : "read", address, waited));
+    else if (waited > ack_limit)
+      report_error($sformatf("%s of %h: reg_ack in cycle %0d of the access, at most %0d allowed",
+                             write ? "write" : "read", address, waited, ack_limit));
+    if (acked && write && reg_rdata !== 32'h0)
+      report_error($sformatf("write of %h: reg_rdata %h in the ack cycle, 0 expected", address, reg_rdata));
+    if (acked && $isunknown(reg_rdata))
+      report_error($sformatf("read of %h: reg_rdata unknown (%h)", address, reg_rdata));
+    if (reset_after_ack) rst_reg_n = 1'b0;
+
+    // keep the request up: no second acknowledge may follow
+    for (int cycle = 0; cycle < hold_after_ack; cycle++) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        report_error($sformatf("access to %h: reg_ack again while reg_req stayed high", address));
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+
+    @(negedge clk_reg);
+    if (hold_after_ack == 0 && reg_ack !== 1'b0)
+      report_error($sformatf("access to %h: reg_ack high for more than one clk_reg cycle", address));
+    register_port_idle = 1'b1;
+    register_lock = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  // poll BIST until busy reads 0
+  task automatic wait_bist_idle(output logic [31:0] bist, input int polls, input string label);
+    for (int poll = 0; poll < polls; poll++) begin
+      register_read(ADDRESS_BIST, bist);
+      if (bist[0] === 1'b0) return;
+    end
+    report_error($sformatf("%s: BIST still busy after %0d reads (%h)", label, polls, bist));
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    register_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      report_error($sformatf("%s: register %h reads %h, expected %h", label, address, value, expected));
+  endtask
+
+  // wait for the live copy to take the programmed copy
+  task automatic wait_load_done(input string label);
+    logic [31:0] status;
+    for (int poll = 0; poll < 48; poll++) begin
+      register_read(ADDRESS_STATUS, status);
+      if (status[9] === 1'b0) return;
+    end
+    report_error($sformatf("%s: STATUS load pending still set after 48 reads", label));
+  endtask
+
+  // value that a register reads after a write
+  function automatic logic [31:0] readback_value(logic [15:0] address, logic [31:0] data);
+    case (address)
+      ADDRESS_CONTROL: return data & 32'h3F;
+      ADDRESS_LEVELS: return data & 32'hF0F;
+      ADDRESS_FRAME: return ((data & 32'h1FF) < 4) ? 32'd4 : (data & 32'h1FF);
+      ADDRESS_TIMEOUT: return ((data & 32'hFFF) < 128) ? 32'd128 : (data & 32'hFFF);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config(logic [15:0] address);
+    return address == ADDRESS_CONTROL || address == ADDRESS_LEVELS || address == ADDRESS_FRAME ||
+           address == ADDRESS_TIMEOUT;
+  endfunction
+
+  // resets at time zero
+  task automatic apply_resets();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (6) @(negedge clk_reg);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    x_check_on = 1'b1;
+    monitor_on = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    $display("resets released at %0.3f ns", $realtime);
+  endtask
+
+  // case files
+  function automatic bit file_present(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      report_error($sformatf("case file %s cannot be opened", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(string folder);
+    string path;
+    bit complete;
+    complete = 1'b1;
+
+    // fill sentinels to find the end of each file
+    for (int line = 0; line < 16; line++) meta[line] = 32'hFFFF_FFFF;
+    for (int line = 0; line < SETUP_LIMIT; line++) setup[line] = {4'hF, 48'h0};
+    for (int line = 0; line < LINE_LIMIT; line++) stimulus[line] = {4'hF, 68'h0};
+    for (int line = 0; line < WORD_LIMIT; line++) begin
+      expect_l0[line] = 24'hF0_0000;
+      expect_l1[line] = 24'hF0_0000;
+      expect_l2[line] = 24'hF0_0000;
+      expect_l3[line] = 24'hF0_0000;
+    end
+
+    path = {folder, "/meta.hex"};
+    if (!file_present(path)) return 1'b0;
+    $readmemh(path, meta);
+    for (int line = 0; line < 16; line++) begin
+      if ($isunknown(meta[line])) begin
+        report_error($sformatf("%s line %0d unreadable", path, line));
+        return 1'b0;
+      end
+    end
+    stimulus_lines = meta[0];
+    for (int lane = 0; lane < 4; lane++) expected_count[lane] = meta[1 + lane];
+    setup_count = meta[5];
+    event_line = meta[6];
+    event_length = meta[7];
+    latency_limit = meta[8];
+    if (stimulus_lines > LINE_LIMIT || setup_count > SETUP_LIMIT) begin
+      report_error($sformatf("case %s too large for the bench: %0d stimulus lines, %0d setup writes",
+                             folder, stimulus_lines, setup_count));
+      return 1'b0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (expected_count[lane] > WORD_LIMIT) begin
+        report_error($sformatf("case %s lane %0d: %0d expected words, the bench holds %0d",
+                               folder, lane, expected_count[lane], WORD_LIMIT));
+        return 1'b0;
+      end
+    end
+
+    path = {folder, "/setup.hex"};
+    if (setup_count > 0) begin
+      if (!file_present(path)) return 1'b0;
+      $readmemh(path, setup);
+    end
+    for (int line = 0; line < setup_count; line++) begin
+      if ($isunknown(setup[line]) || setup[line][51:48] != 4'h0) begin
+        report_error($sformatf("%s line %0d missing or malformed", path, line));
+        complete = 1'b0;
+      end
+    end
+
+    path = {folder, "/stimulus.hex"};
+    if (!file_present(path)) return 1'b0;
+    $readmemh(path, stimulus);
+    for (int line = 0; line < stimulus_lines; line++) begin
+      if ($isunknown(stimulus[line]) || stimulus[line][71:68] != 4'h0) begin
+        report_error($sformatf("%s line %0d missing or malformed", path, line));
+        complete = 1'b0;
+        break;
+      end
+    end
+    if (stimulus_lines < LINE_LIMIT && stimulus[stimulus_lines][71:68] != 4'hF) begin
+      report_error($sformatf("%s has more than the %0d lines that meta.hex gives", path, stimulus_lines));
+      complete = 1'b0;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      path = $sformatf("%s/expect_l%0d.hex", folder, lane);
+      if (!file_present(path)) return 1'b0;
+      case (lane)
+        0: $readmemh(path, expect_l0);
+        1: $readmemh(path, expect_l1);
+        2: $readmemh(path, expect_l2);
+        default: $readmemh(path, expect_l3);
+      endcase
+      for (int line = 0; line < expected_count[lane]; line++) begin
+        if ($isunknown(expected_word(lane, line)) || expected_word(lane, line)[23:17] != 7'h0) begin
+          report_error($sformatf("%s line %0d missing or malformed", path, line));
+          complete = 1'b0;
+          break;
+        end
+      end
+      if (expected_count[lane] < WORD_LIMIT && expected_word(lane, expected_count[lane])[23:20] != 4'hF) begin
+        report_error($sformatf("%s has more than the %0d lines that meta.hex gives", path, expected_count[lane]));
+        complete = 1'b0;
+      end
+      if (expected_count[lane] % 64 != 0) begin
+        report_error($sformatf("%s: %0d words is not a whole number of positions", path, expected_count[lane]));
+        complete = 1'b0;
+      end
+    end
+
+    $display("case %s: %0d stimulus cycles, %0d setup writes, expected words %0d %0d %0d %0d, event at %0d for %0d, latency limit %0d",
+             folder, stimulus_lines, setup_count, expected_count[0], expected_count[1], expected_count[2],
+             expected_count[3], event_line, event_length, latency_limit);
+    return complete;
+  endfunction
+
+  // configuration that the setup leaves programmed
+  function automatic void take_setup();
+    for (int line = 0; line < setup_count; line++) begin
+      case (setup[line][47:32])
+        ADDRESS_CONTROL: control_value = readback_value(ADDRESS_CONTROL, setup[line][31:0]);
+        ADDRESS_LEVELS: levels_value = readback_value(ADDRESS_LEVELS, setup[line][31:0]);
+        ADDRESS_FRAME: begin
+          frame_length = readback_value(ADDRESS_FRAME, setup[line][31:0]);
+          frame_in_setup = 1'b1;
+          frame_setup_data = setup[line][31:0];
+        end
+        ADDRESS_TIMEOUT: timeout_cycles = readback_value(ADDRESS_TIMEOUT, setup[line][31:0]);
+        default: ;
+      endcase
+    end
+    $display("setup: frame length %0d, timeout %0d, CONTROL %h, LEVELS %h",
+             frame_length, timeout_cycles, control_value, levels_value);
+  endfunction
+
+  // framing of the stimulus, as the slice must see it
+  function automatic void scan_stimulus(int start_line, string label);
+    int frame_words;
+    frame_words = (frame_length + 1) * 64;
+    for (int lane = 0; lane < 4; lane++) begin
+      bit hunting;
+      bit frame_open;
+      bit dropping;
+      logic [31:0] window;
+      logic [31:0] header;
+      int hunt_words;
+      int recent [4];
+      int count;
+      int misses;
+      int last_valid;
+      int offset;
+      logic [7:0] decisions;
+
+      hunting = 1'b1;
+      frame_open = 1'b0;
+      dropping = 1'b0;
+      window = '0;
+      header = '0;
+      hunt_words = 0;
+      count = 0;
+      misses = 0;
+      last_valid = -1;
+      unit_count[lane] = 0;
+      position_count[lane] = 0;
+      frame_count[lane] = 0;
+      last_frame_line[lane] = -1;
+      lost_expected[lane] = 0;
+      lost_checkable[lane] = 1'b1;
+      lane_gapless[lane] = 1'b1;
+      first_valid_line[lane] = -1;
+      last_valid_line[lane] = -1;
+
+      for (int line = start_line; line < stimulus_lines; line++) begin
+        if (stimulus[line][64 + lane] !== 1'b1) continue;
+        decisions = stimulus[line][16*lane +: 8];
+        if (first_valid_line[lane] < 0) first_valid_line[lane] = line;
+        else if (line != last_valid + 1) lane_gapless[lane] = 1'b0;
+
+        // timeout of an open frame
+        if (frame_open && last_valid >= 0) begin
+          if (line - last_valid - 1 >= timeout_cycles) begin
+            lost_expected[lane]++;
+            frame_open = 1'b0;
+            dropping = 1'b1;
+          end
+          if (line - last_valid - 1 > timeout_cycles - GRID && line - last_valid - 1 < timeout_cycles + GRID)
+            lost_checkable[lane] = 1'b0;
+        end
+        last_valid = line;
+
+        if (hunting) begin
+          window = {window[23:0], decisions};
+          recent[hunt_words % 4] = line;
+          hunt_words++;
+          if (hunt_words >= 4 && $countones(window ^ FAW) <= 3) begin
+            hunting = 1'b0;
+            count = 4;
+            misses = 0;
+            unit_count[lane]++;
+            last_frame_line[lane] = recent[hunt_words % 4];
+            frame_count[lane]++;
+          end
+          continue;
+        end
+
+        if (count < 64) begin
+          if (count == 0) begin
+            unit_count[lane]++;
+            last_frame_line[lane] = line;
+            frame_count[lane]++;
+          end
+          if (count < 4) header = {header[23:0], decisions};
+          if (count == 3) begin
+            if ($countones(header ^ FAW) <= 3) misses = 0;
+            else misses++;
+            if (misses == 3) begin
+              hunting = 1'b1;
+              window = '0;
+              hunt_words = 0;
+              continue;
+            end
+          end
+        end else begin
+          offset = count - 64;
+          if (offset % 64 == 0) begin
+            unit_count[lane]++;
+            if (!dropping && position_count[lane] < UNIT_LIMIT) begin
+              position_line[lane][position_count[lane]] = line;
+              position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
+              position_count[lane]++;
+            end
+            if (offset == 0 && !dropping) frame_open = 1'b1;
+          end
+          if (offset == frame_length * 64 - 1) frame_open = 1'b0;
+        end
+        count++;
+        if (count == frame_words) begin
+          count = 0;
+          dropping = 1'b0;
+        end
+      end
+
+      // a frame cut short at the end times out as well
+      if (frame_open) lost_expected[lane]++;
+      lane_synced[lane] = !hunting;
+      last_valid_line[lane] = last_valid;
+      $display("%slane %0d: %0d frames, %0d positions delivered, %0d lost expected, %s", label, lane,
+               frame_count[lane], position_count[lane], lost_expected[lane], lane_gapless[lane] ? "full rate" : "with gaps");
+      if (!lost_checkable[lane])
+        $display("lane %0d: LOST not checked, a gap ends within one grid slot of TIMEOUT", lane);
+    end
+  endfunction
+
+  // cycles from lane 0's latest frame start, modulo the frame length
+  function automatic int lane_skew(int lane);
+    int length;
+    int difference;
+    length = (frame_length + 1) * 64;
+    difference = (last_frame_line[lane] - last_frame_line[0]) % length;
+    if (difference < 0) difference += length;
+    return (difference > length - difference) ? length - difference : difference;
+  endfunction
+
+  // setup writes
+  // With reset_after_frame the FRAME entry goes last, after the other loads have landed, and the
+  // register reset follows its acknowledge at once. The written length can then only reach the core
+  // through the pending load, and a lost load shows as a wrong frame length in every output.
+  task automatic write_setup(input bit reset_after_frame);
+    logic [31:0] ignored;
+    for (int line = 0; line < setup_count; line++) begin
+      if (reset_after_frame && setup[line][47:32] == ADDRESS_FRAME) continue;
+      register_write(setup[line][47:32], setup[line][31:0]);
+    end
+    if (reset_after_frame) begin
+      wait_load_done("setup before FRAME");
+      register_access(1'b1, ADDRESS_FRAME, frame_setup_data, ignored, 3, 1'b0, 1'b1);
+      repeat (5) @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      $display("register reset right after the FRAME write, released at %0.3f ns", $realtime);
+      repeat (6) @(negedge clk_reg);
+    end
+    wait_load_done("setup");
+  endtask
+
+  task automatic check_setup();
+    logic [31:0] value;
+    for (int line = 0; line < setup_count; line++) begin
+      if (!is_config(setup[line][47:32])) continue;
+      register_read(setup[line][47:32], value);
+      if (value !== readback_value(setup[line][47:32], final_setup_value(setup[line][47:32])))
+        report_error($sformatf("setup: register %h reads %h after writing %h", setup[line][47:32], value,
+                               final_setup_value(setup[line][47:32])));
+    end
+  endtask
+
+  function automatic logic [31:0] final_setup_value(logic [15:0] address);
+    logic [31:0] value;
+    value = '0;
+    for (int line = 0; line < setup_count; line++)
+      if (setup[line][47:32] == address) value = setup[line][31:0];
+    return value;
+  endfunction
+
+  // stimulus, with the scenario's resets
+  task automatic drive_stimulus();
+    int total;
+    bit core_event;
+    bit reg_event;
+    core_event = (test_name == "core_reset");
+    reg_event = (test_name == "reg_reset");
+    total = stimulus_lines;
+    if ((core_event || reg_event) && event_line + event_length + 1 > total) total = event_line + event_length + 1;
+    reset_end_line = event_line + event_length;
+
+    for (int line = 0; line < total; line++) begin
+      @(negedge clk_core);
+      if (line == 0) stimulus_base_cycle = core_cycle;
+      if (core_event && line == event_line) begin
+        rst_core_n = 1'b0;
+        core_reset_active = 1'b1;
+        $display("core reset asserted at stimulus cycle %0d (%0.3f ns)", line, $realtime);
+      end
+      if (core_event && line == reset_end_line) begin
+        rst_core_n = 1'b1;
+        core_reset_active = 1'b0;
+        $display("core reset released at stimulus cycle %0d (%0.3f ns)", line, $realtime);
+      end
+      if (reg_event && line == event_line) begin
+        rst_reg_n = 1'b0;
+        reg_reset_active = 1'b1;
+        $display("register reset asserted at stimulus cycle %0d (%0.3f ns)", line, $realtime);
+      end
+      if (reg_event && line == reset_end_line) begin
+        rst_reg_n = 1'b1;
+        reg_reset_active = 1'b0;
+        $display("register reset released at stimulus cycle %0d (%0.3f ns)", line, $realtime);
+      end
+      if (line < stimulus_lines) begin
+        dm_valid = stimulus[line][67:64];
+        dm_data = stimulus[line][63:0];
+        for (int lane = 0; lane < 4; lane++)
+          if (dm_valid[lane]) last_input_ns[lane] = $realtime;
+      end else begin
+        dm_valid = '0;
+        dm_data = '0;
+      end
+      stimulus_line = line;
+      if (line % 4096 == 4095) $display("stimulus cycle %0d, words %0d %0d %0d %0d", line + 1,
+                                        received[0], received[1], received[2], received[3]);
+    end
+    @(negedge clk_core);
+    dm_valid = '0;
+    dm_data = '0;
+    stimulus_end_cycle = core_cycle;
+    $display("stimulus applied: %0d cycles, words so far %0d %0d %0d %0d", total,
+             received[0], received[1], received[2], received[3]);
+  endtask
+
+  function automatic bit all_received();
+    for (int lane = 0; lane < 4; lane++)
+      if (received[lane] < expected_count[lane]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // wait for the expectation, then watch for words beyond it
+  task automatic drain_outputs();
+    longint limit;
+    longint quiet_end;
+    limit = core_cycle + timeout_cycles + WINDOW * GRID + 3000;
+    while (!all_received() && core_cycle < limit) @(negedge clk_core);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (received[lane] < expected_count[lane])
+        report_error($sformatf("lane %0d: %0d of %0d expected words arrived within %0d cycles after the stimulus",
+                               lane, received[lane], expected_count[lane], limit - stimulus_end_cycle));
+    end
+    quiet_end = stimulus_end_cycle + timeout_cycles + WINDOW * GRID + 1000;
+    if (quiet_end < core_cycle + 200) quiet_end = core_cycle + 200;
+    while (core_cycle < quiet_end) @(negedge clk_core);
+    for (int lane = 0; lane < 4; lane++) begin
+      close_frame(lane);
+      $display("lane %0d: %0d words compared, %0d mismatches, %0d beyond the expectation, %0d frames cut short",
+               lane, received[lane], mismatches[lane], extra_words[lane], short_frames[lane]);
+      if (ignored_words[lane] > 0)
+        $display("lane %0d: %0d words before the core reset ended, not compared", lane, ignored_words[lane]);
+    end
+  endtask
+
+  // STATUS lane sync and SKEW against the stimulus framing
+  // The read waits 400 cycles after the last frame start of every lane, because the status copy can
+  // be 16 clk_reg cycles old, and must come before the first lane runs out of input.
+  task automatic check_status_framing(input bit check_skew);
+    logic [31:0] status;
+    logic [3:0] synced;
+    logic [3:0] skewed;
+    int read_line;
+    int latest_start;
+    int earliest_end;
+    latest_start = 0;
+    earliest_end = stimulus_lines;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (last_frame_line[lane] > latest_start) latest_start = last_frame_line[lane];
+      if (last_valid_line[lane] >= 0 && last_valid_line[lane] < earliest_end) earliest_end = last_valid_line[lane];
+    end
+    read_line = latest_start + 400;
+    if (read_line + 80 > earliest_end) begin
+      report_error($sformatf("case leaves no time to read STATUS between the last frame start (%0d) and the end of input (%0d)",
+                             latest_start, earliest_end));
+      return;
+    end
+    wait (stimulus_line >= read_line);
+    register_read(ADDRESS_STATUS, status);
+    for (int lane = 0; lane < 4; lane++) begin
+      synced[lane] = lane_synced[lane];
+      skewed[lane] = (lane_skew(lane) > SKEW_BOUND);
+    end
+    $display("STATUS %h at stimulus cycle %0d: sync %b, skew %b; the stimulus gives sync %b, skew %0d %0d %0d %0d cycles",
+             status, read_line, status[3:0], status[7:4], synced, lane_skew(0), lane_skew(1), lane_skew(2), lane_skew(3));
+    if (status[3:0] !== synced) report_error($sformatf("STATUS lane_sync %b, expected %b", status[3:0], synced));
+    if (check_skew && status[7:4] !== skewed) report_error($sformatf("STATUS skew %b, expected %b", status[7:4], skewed));
+    if (status[8] !== 1'b1) report_error("STATUS core_ready is 0 in traffic");
+  endtask
+
+  task automatic check_lost();
+    logic [31:0] lost;
+    register_read(ADDRESS_LOST, lost);
+    $display("LOST %h (XI %0d XQ %0d YI %0d YQ %0d)", lost, lost[7:0], lost[15:8], lost[23:16], lost[31:24]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lost_checkable[lane]) continue;
+      if (lost[8*lane +: 8] !== ((lost_expected[lane] > 255) ? 8'd255 : 8'(lost_expected[lane])))
+        report_error($sformatf("LOST lane %0d is %0d, expected %0d", lane, lost[8*lane +: 8], lost_expected[lane]));
+    end
+  endtask
+
+  // latency of each position that later input retires
+  // Positions close to the end of the input retire through the timeout flush and are left out.
+  // At reduced rate the limit is 720 + 512 (1/rho - 1) cycles, rounded up, where rho is the lane's
+  // share of valid input cycles, measured here over its stimulus from first to last word.
+  task automatic report_latency(input bit figures, input bit reduced_rate);
+    int worst;
+    int worst_lane;
+    int step;
+    int counted;
+    int base;
+    base = (latency_limit != 0) ? latency_limit : FULL_RATE_LATENCY;
+    worst = -1;
+    worst_lane = -1;
+    step = 0;
+    counted = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int lane_worst;
+      int bound;
+      int steady;
+      longint words;
+      longint span;
+      lane_worst = -1;
+      words = 0;
+      for (int line = first_valid_line[lane]; line >= 0 && line <= last_valid_line[lane]; line++)
+        if (stimulus[line][64 + lane] === 1'b1) words++;
+      span = last_valid_line[lane] - first_valid_line[lane] + 1;
+      bound = base;
+      if (reduced_rate && words > 0) bound = base + int'((512 * (span - words) + words - 1) / words);
+
+      steady = 0;
+      for (int position = 0; position < position_count[lane] && position < received[lane] / 64; position++) begin
+        int latency;
+        if (position_unit[lane][position] + WINDOW >= unit_count[lane]) break;
+        steady = position + 1;
+        latency = int'(position_last_cycle[lane][position] - (stimulus_base_cycle + position_line[lane][position] + 1));
+        counted++;
+        if (latency > lane_worst) lane_worst = latency;
+        if ((latency_limit != 0 || reduced_rate) && latency > bound)
+          report_lane_error(lane, $sformatf("lane %0d position %0d: latency %0d cycles, limit %0d", lane, position, latency, bound));
+        if (latency > worst) begin
+          worst = latency;
+          worst_lane = lane;
+        end
+      end
+
+      // step between successive positions of one frame
+      for (int position = 0; position + 1 < steady; position++) begin
+        if (expected_word(lane, (position + 1) * 64)[16] == 1'b0) begin
+          int interval;
+          interval = int'(position_first_cycle[lane][position + 1] - position_first_cycle[lane][position]);
+          if (interval > step) step = interval;
+        end
+      end
+      $display("lane %0d: worst latency %0d cycles over %0d positions, limit %0d", lane, lane_worst, steady, bound);
+    end
+    if (counted == 0) begin
+      report_error("no position was retired by later input, latency not measured");
+      return;
+    end
+    $display("latency: worst %0d cycles on lane %0d over %0d positions", worst, worst_lane, counted);
+    if (figures) begin
+      if (step != GRID) report_error($sformatf("step between positions %0d cycles at full rate, %0d expected", step, GRID));
+      $display("FIGURE step_cycles %0d", step);
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE latency_cycles %0d", worst);
+    end
+    if (reduced_rate) $display("FIGURE reduced_rate_latency_cycles %0d", worst);
+  endtask
+
+  // time window of steady traffic on all four lanes
+  task automatic report_virus_window();
+    real start_ns;
+    real end_ns;
+    start_ns = 0.0;
+    end_ns = 1.0e12;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first_word_ns[lane] > start_ns) start_ns = first_word_ns[lane];
+      if (last_input_ns[lane] < end_ns) end_ns = last_input_ns[lane];
+    end
+    if (end_ns <= start_ns) begin
+      report_error($sformatf("no steady window: outputs start at %0.1f ns, inputs end at %0.1f ns", start_ns, end_ns));
+      return;
+    end
+    $display("FIGURE virus_start_ns %0d", int'($ceil(start_ns)));
+    $display("FIGURE virus_end_ns %0d", int'($floor(end_ns)));
+  endtask
+
+  // STATUS reads during the core reset, a write right after it
+  // A read counts when it is raised at least 3 clk_reg cycles into the reset, so that the register
+  // domain has seen the reset, and ends a cycle before the release, so that the write after the
+  // release finds the port free. A shorter reset leaves this to the registers run.
+  task automatic core_reset_accesses();
+    logic [31:0] status;
+    logic [31:0] ignored;
+    int reads;
+    int ready_low;
+    int read_cycles;
+    logic [15:0] address;
+    logic [31:0] data;
+    reads = 0;
+    ready_low = 0;
+    read_cycles = int'(7.0 * REG_PERIOD_NS / core_period_ns) + 1;
+    wait (core_reset_active);
+    repeat (3) @(negedge clk_reg);
+    while (core_reset_active && stimulus_line + read_cycles < reset_end_line) begin
+      register_read(ADDRESS_STATUS, status);
+      reads++;
+      if (status[8] === 1'b0 && status[9] === 1'b1) ready_low++;
+      else report_error($sformatf("STATUS %h during the core reset, core_ready 0 and load_pending 1 expected", status));
+    end
+    if (reads == 0)
+      $display("core reset: %0d cycles is too short for a STATUS read inside it, not checked in this run",
+               event_length);
+    else
+      $display("core reset: %0d STATUS reads during the reset, %0d show core_ready 0", reads, ready_low);
+
+    // rewrite the last setup entry in the first clk_reg cycle after the reset
+    address = (setup_count > 0) ? setup[setup_count - 1][47:32] : ADDRESS_LEVELS;
+    data = (setup_count > 0) ? setup[setup_count - 1][31:0] : LEVELS_RESET;
+    wait (rst_core_n === 1'b1);
+    @(negedge clk_reg);
+    register_access(1'b1, address, data, ignored, 3, 1'b1);
+    $display("core reset: write of %h in the first clk_reg cycle after the reset acknowledged", address);
+    if (is_config(address)) check_register(address, readback_value(address, data), "write after the core reset");
+    wait_load_done("after the core reset");
+  endtask
+
+  // a request during the register reset, a write right after it
+  // The write after the reset starts BIST, which must be refused while the lanes decode. A write to a
+  // configuration register would load the reset values of the others into the live copy.
+  task automatic reg_reset_accesses();
+    logic [31:0] ignored;
+    logic [31:0] bist;
+    int held;
+    bit acked;
+    wait (reg_reset_active);
+
+    // hold a read while the reset is on: it must not be acknowledged
+    if (stimulus_line + int'(8.0 * REG_PERIOD_NS / core_period_ns) < reset_end_line) begin
+      register_lock = 1'b1;
+      repeat (3) @(negedge clk_reg);
+      register_port_idle = 1'b0;
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDRESS_ID;
+      held = 0;
+      acked = 1'b0;
+      while (stimulus_line + int'(2.0 * REG_PERIOD_NS / core_period_ns) < reset_end_line) begin
+        @(negedge clk_reg);
+        held++;
+        if (reg_ack === 1'b1) acked = 1'b1;
+      end
+      reg_req = 1'b0;
+      @(negedge clk_reg);
+      register_port_idle = 1'b1;
+      register_lock = 1'b0;
+      if (acked) report_error("request acknowledged during the register reset");
+      $display("register reset: a read held %0d clk_reg cycles in the reset, %s", held,
+               acked ? "acknowledged" : "not acknowledged");
+    end else begin
+      report_error("register reset too short to hold a request during it");
+    end
+
+    wait (rst_reg_n === 1'b1);
+    @(negedge clk_reg);
+    register_access(1'b1, ADDRESS_BIST, 32'h1, ignored, 6, 1'b1);
+    $display("register reset: BIST start in the first clk_reg cycle after the reset acknowledged");
+    wait_bist_idle(bist, 64, "BIST start after the register reset");
+    if (bist[2:0] !== 3'b100)
+      report_error($sformatf("BIST start while decoding: BIST reads %h, refused alone expected", bist));
+    check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME after the register reset");
+    check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset");
+  endtask
+
+  // runs on case data
+  task automatic run_case();
+    logic [31:0] value;
+    bit loaded;
+    bit all_full_rate;
+    int max_skew;
+    loaded = load_case({case_dir, "/", case_name});
+    if (!loaded) return;
+    take_setup();
+    scan_stimulus(0, "");
+    watchdog_ns = $realtime + (stimulus_lines + event_length + 4 * timeout_cycles + 30000) * core_period_ns + 20000.0;
+
+    all_full_rate = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      if (!lane_gapless[lane] || frame_count[lane] == 0) all_full_rate = 1'b0;
+    max_skew = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (frame_count[lane] > 0 && lane_skew(lane) > max_skew) max_skew = lane_skew(lane);
+    $display("lane skew from XI: %0d %0d %0d %0d cycles", lane_skew(0), lane_skew(1), lane_skew(2), lane_skew(3));
+
+    // scenario preconditions in the case itself
+    if (test_name == "virus") begin
+      if (!all_full_rate) report_error("virus case: a lane is not at full rate");
+      if (max_skew != SKEW_BOUND) report_error($sformatf("virus case: largest lane skew %0d, %0d expected", max_skew, SKEW_BOUND));
+    end
+    if (test_name == "lane_stop") begin
+      int stopped;
+      stopped = 0;
+      for (int lane = 0; lane < 4; lane++) if (lost_expected[lane] > 0) stopped++;
+      if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
+    end
+    if ((test_name == "core_reset" || test_name == "reg_reset") && (event_line == 0 || event_length == 0))
+      report_error($sformatf("%s case: no event in meta.hex", test_name));
+    if (test_name == "reg_reset" && !frame_in_setup)
+      $display("reg_reset case: no FRAME in the setup, so a lost pending load may not show in the outputs");
+
+    write_setup(test_name == "reg_reset");
+    if (test_name != "reg_reset") check_setup();
+    else check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME after the register reset of the setup");
+    if (test_name == "virus") begin
+      register_read(ADDRESS_CONTROL, value);
+      if (value[5:0] !== 6'h2F)
+        report_error($sformatf("virus setup: CONTROL %h, lanes enabled with freezing off and clock gates forced expected", value));
+    end
+
+    // core reset: compare only what leaves after it
+    if (test_name == "core_reset") begin
+      outputs_compared = 1'b0;
+      scan_stimulus(event_line + event_length, "after the core reset, ");
+    end
+
+    $display("stimulus starts at %0.3f ns", $realtime);
+    fork
+      drive_stimulus();
+      begin
+        if (test_name == "core_reset") begin
+          core_reset_accesses();
+        end
+      end
+      begin
+        if (test_name == "core_reset") begin
+          wait (core_reset_active);
+          wait (!core_reset_active);
+          outputs_compared = 1'b1;
+        end
+      end
+      begin
+        if (test_name == "reg_reset") reg_reset_accesses();
+      end
+      begin
+        if (test_name == "skew" || test_name == "virus" || test_name == "rates" || test_name == "freeze" ||
+            test_name == "reduced_rate")
+          check_status_framing(all_full_rate);
+      end
+    join
+    if (test_name == "skew" && max_skew <= SKEW_BOUND)
+      report_error($sformatf("skew case: largest lane skew %0d, beyond %0d expected", max_skew, SKEW_BOUND));
+
+    drain_outputs();
+    check_lost();
+    if (test_name == "core_reset") begin
+      register_read(ADDRESS_STATUS, value);
+      if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
+    end
+
+    // latency and throughput
+    if (test_name == "virus") begin
+      report_latency(1'b1, 1'b0);
+      report_virus_window();
+    end else if (test_name == "reduced_rate") begin
+      report_latency(1'b0, 1'b1);
+    end else if (latency_limit != 0) begin
+      report_latency(1'b0, 1'b0);
+    end
+  endtask
+
+  task automatic write_check(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected);
+    register_write(address, data);
+    check_register(address, expected, $sformatf("write %h", data));
+  endtask
+
+  // register map, protocol and resets
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic [15:0] unmapped [19];
+    watchdog_ns = $realtime + 200000.0;
+    unmapped = '{16'h0024, 16'h0028, 16'h003C, 16'h0040, 16'h0044, 16'h0084, 16'h0090, 16'h0104,
+                 16'h1008, 16'h200C, 16'h4010, 16'h8004, 16'hFFFC, 16'h0001, 16'h0002, 16'h0005,
+                 16'h000B, 16'h000E, 16'h0013};
+
+    // reset values
+    $display("registers: reset values");
+    wait_load_done("reset");
+    check_register(ADDRESS_ID, ID_VALUE, "ID reset");
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL reset");
+    check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS reset");
+    check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME reset");
+    check_register(ADDRESS_TIMEOUT, TIMEOUT_RESET, "TIMEOUT reset");
+    check_register(ADDRESS_BIST, 32'h0, "BIST reset");
+    check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL reset");
+    check_register(ADDRESS_STATUS, 32'h0000_0100, "STATUS after reset");
+    check_register(ADDRESS_LOST, 32'h0, "LOST reset");
+
+    // read-write fields, reserved bits read 0
+    $display("registers: write and read back");
+    write_check(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h3F);
+    write_check(ADDRESS_CONTROL, 32'h0000_0000, 32'h00);
+    write_check(ADDRESS_CONTROL, 32'h0000_002A, 32'h2A);
+    write_check(ADDRESS_CONTROL, 32'hFFFF_FFD5, 32'h15);
+    write_check(ADDRESS_LEVELS, 32'hFFFF_FFFF, 32'hF0F);
+    write_check(ADDRESS_LEVELS, 32'h0000_0000, 32'h000);
+    write_check(ADDRESS_LEVELS, 32'h0000_0A05, 32'hA05);
+    write_check(ADDRESS_LEVELS, 32'hFFFF_F5FA, 32'h50A);
+
+    // clamps
+    $display("registers: FRAME and TIMEOUT clamps");
+    write_check(ADDRESS_FRAME, 32'd0, 32'd4);
+    write_check(ADDRESS_FRAME, 32'd3, 32'd4);
+    write_check(ADDRESS_FRAME, 32'd4, 32'd4);
+    write_check(ADDRESS_FRAME, 32'd5, 32'd5);
+    write_check(ADDRESS_FRAME, 32'h1FF, 32'h1FF);
+    write_check(ADDRESS_FRAME, 32'hFFFF_FFFF, 32'h1FF);
+    write_check(ADDRESS_FRAME, 32'h0AA, 32'h0AA);
+    write_check(ADDRESS_FRAME, 32'h155, 32'h155);
+    write_check(ADDRESS_TIMEOUT, 32'd0, 32'd128);
+    write_check(ADDRESS_TIMEOUT, 32'd127, 32'd128);
+    write_check(ADDRESS_TIMEOUT, 32'd128, 32'd128);
+    write_check(ADDRESS_TIMEOUT, 32'd129, 32'd129);
+    write_check(ADDRESS_TIMEOUT, 32'hFFF, 32'hFFF);
+    write_check(ADDRESS_TIMEOUT, 32'hFFFF_FFFF, 32'hFFF);
+    write_check(ADDRESS_TIMEOUT, 32'h5A5, 32'h5A5);
+    write_check(ADDRESS_TIMEOUT, 32'hA5A, 32'hA5A);
+    wait_load_done("after the writes");
+
+    // read-only registers
+    $display("registers: read-only fields");
+    write_check(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    write_check(ADDRESS_ID, 32'h0000_0000, ID_VALUE);
+    write_check(ADDRESS_BIST_FAIL, 32'hFFFF_FFFF, 32'h0);
+    write_check(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0000_0100);
+    write_check(ADDRESS_LOST, 32'hFFFF_FFFF, 32'h0);
+    write_check(ADDRESS_BIST, 32'hFFFF_FFFE, 32'h0);
+
+    // unmapped and misaligned addresses, some aliasing a register in their low bits
+    $display("registers: unmapped addresses");
+    foreach (unmapped[index]) begin
+      register_write(unmapped[index], 32'hFFFF_FFFE);
+      check_register(unmapped[index], 32'h0, "unmapped");
+    end
+    check_register(ADDRESS_CONTROL, 32'h15, "CONTROL after unmapped writes");
+    check_register(ADDRESS_LEVELS, 32'h50A, "LEVELS after unmapped writes");
+    check_register(ADDRESS_FRAME, 32'h155, "FRAME after unmapped writes");
+    check_register(ADDRESS_TIMEOUT, 32'hA5A, "TIMEOUT after unmapped writes");
+    check_register(ADDRESS_BIST, 32'h0, "BIST after unmapped writes");
+
+    // request held after the acknowledge, then requests one idle cycle apart
+    $display("registers: protocol");
+    register_access(1'b1, ADDRESS_LEVELS, 32'h0000_0C03, ignored, 3, 1'b0, 1'b0, 6);
+    register_access(1'b1, ADDRESS_LEVELS, 32'h0000_0306, ignored, 3, 1'b1);
+    register_access(1'b0, ADDRESS_LEVELS, 32'h0, value, 3, 1'b1);
+    if (value !== 32'h306) report_error($sformatf("LEVELS %h after writes one idle cycle apart, 306 expected", value));
+    wait_load_done("protocol");
+
+    // register reset: requests ignored, programmed copy back to reset values
+    $display("registers: register reset");
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (3) @(negedge clk_reg);
+    register_lock = 1'b1;
+    register_port_idle = 1'b0;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_CONTROL;
+    reg_wdata = 32'h0000_0001;
+    repeat (8) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0) report_error("request acknowledged during the register reset");
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    @(negedge clk_reg);
+    register_port_idle = 1'b1;
+    register_lock = 1'b0;
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDRESS_TIMEOUT, 32'h0, value, 6, 1'b1);
+    if (value !== TIMEOUT_RESET)
+      report_error($sformatf("TIMEOUT read in the first cycle after the register reset: %h, reset value expected", value));
+    register_write(ADDRESS_TIMEOUT, 32'h0000_0333);
+    check_register(ADDRESS_TIMEOUT, 32'h333, "TIMEOUT after the register reset");
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL after the register reset");
+    check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset");
+    check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME after the register reset");
+    wait_load_done("after the register reset");
+
+    // write in the first cycle after a second register reset
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (5) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    register_access(1'b1, ADDRESS_CONTROL, 32'h0000_0027, ignored, 6, 1'b1);
+    check_register(ADDRESS_CONTROL, 32'h27, "CONTROL written in the first cycle after the register reset");
+    check_register(ADDRESS_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after the second register reset");
+    wait_load_done("after the second register reset");
+
+    // core reset alone: the port keeps working and shows the core in reset
+    $display("registers: core reset");
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    check_register(ADDRESS_STATUS, 32'h0000_0200, "STATUS during the core reset");
+    write_check(ADDRESS_LEVELS, 32'h0000_0607, 32'h607);
+    check_register(ADDRESS_STATUS, 32'h0000_0200, "STATUS after a write during the core reset");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge clk_reg);
+    register_access(1'b1, ADDRESS_LEVELS, 32'h0000_0708, ignored, 3, 1'b1);
+    check_register(ADDRESS_LEVELS, 32'h708, "LEVELS written in the first cycle after the core reset");
+    wait_load_done("after the core reset");
+    check_register(ADDRESS_STATUS, 32'h0000_0100, "STATUS after the core reset");
+    check_register(ADDRESS_CONTROL, 32'h27, "CONTROL after the core reset");
+    check_register(ADDRESS_LOST, 32'h0, "LOST after the core reset");
+  endtask
+
+  // memory self-test
+  task automatic run_bist(input bit planted);
+    logic [31:0] value;
+    logic [31:0] expected_fail;
+    string macro_text;
+    int fault_bit;
+    int fault_expect;
+    int polls;
+    real started_ns;
+    watchdog_ns = $realtime + 300000.0;
+    expected_fail = 32'h0;
+    if (planted) begin
+      if (!$value$plusargs("fault_macro=%s", macro_text) || !$value$plusargs("fault_bit=%d", fault_bit) ||
+          !$value$plusargs("fault_expect=%d", fault_expect)) begin
+        report_error("planted fault run needs +fault_macro, +fault_bit and +fault_expect");
+        return;
+      end
+      expected_fail = 32'h1 << fault_expect;
+      $display("bist: read bit %0d stuck in %s, BIST_FAIL %h expected", fault_bit, macro_text, expected_fail);
+    end
+    wait_load_done("reset");
+
+    // refused while the lanes are enabled
+    register_write(ADDRESS_BIST, 32'h1);
+    wait_bist_idle(value, 64, "start with lanes enabled");
+    $display("bist: start with lanes enabled, BIST reads %h", value);
+    if (value[2:0] !== 3'b100) report_error($sformatf("BIST start with lanes enabled: BIST reads %h, refused alone expected", value));
+    check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL after a refused start");
+
+    // disable the lanes and let the windows flush
+    register_write(ADDRESS_CONTROL, 32'h10);
+    wait_load_done("lanes off");
+    repeat (WINDOW * GRID * 3) @(negedge clk_core);
+
+    // accepted start, busy from its acknowledge
+    register_write(ADDRESS_BIST, 32'h1);
+    started_ns = $realtime;
+    register_read(ADDRESS_BIST, value);
+    $display("bist: started, BIST reads %h", value);
+    if (value[0] !== 1'b1) report_error($sformatf("BIST not busy after an accepted start: %h", value));
+
+    // register write while the test runs, then a second start that must be ignored
+    write_check(ADDRESS_LEVELS, 32'h0000_0305, 32'h305);
+    wait_load_done("write during BIST");
+    register_read(ADDRESS_BIST, value);
+    if (value[0] !== 1'b1) report_error("BIST finished before the write during it was checked");
+    register_write(ADDRESS_BIST, 32'h1);
+
+    // wait for the end of the run
+    wait_bist_idle(value, 4000, "accepted start");
+    $display("bist: BIST reads %h after %0.1f ns", value, $realtime - started_ns);
+    if (value[2:0] !== 3'b010) report_error($sformatf("BIST reads %h after the run, done alone expected", value));
+    check_register(ADDRESS_BIST_FAIL, expected_fail, "BIST_FAIL");
+    check_register(ADDRESS_LEVELS, 32'h305, "LEVELS after BIST");
+
+    // core reset in a second run: BIST and BIST_FAIL read 0 afterwards
+    register_write(ADDRESS_BIST, 32'h1);
+    register_read(ADDRESS_BIST, value);
+    if (value[0] !== 1'b1) report_error($sformatf("BIST not busy after the second start: %h", value));
+    repeat (200) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (6) @(negedge clk_reg);
+    rst_core_n = 1'b1;
+    polls = 0;
+    do begin
+      register_read(ADDRESS_STATUS, value);
+      polls++;
+    end while ((value[8] !== 1'b1 || value[9] !== 1'b0) && polls < 64);
+    if (value[8] !== 1'b1) report_error("core_ready not back after the core reset");
+    check_register(ADDRESS_BIST, 32'h0, "BIST after a core reset during the run");
+    check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL after a core reset during the run");
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    $display("run %s", test_name);
+    for (int lane = 0; lane < 4; lane++) begin
+      received[lane] = 0;
+      extra_words[lane] = 0;
+      ignored_words[lane] = 0;
+      mismatches[lane] = 0;
+      last_word_cycle[lane] = 0;
+      first_word_ns[lane] = 0.0;
+      frame_position[lane] = -1;
+      position_marked[lane] = 1'b0;
+      zero_marks_full[lane] = 1'b1;
+      previous_marked[lane] = 1'b0;
+      last_marked[lane] = 1'b0;
+      short_frames[lane] = 0;
+      last_input_ns[lane] = 0.0;
+      expected_count[lane] = 0;
+      rule_errors[lane] = 0;
+    end
+    apply_resets();
+    case (test_name)
+      "virus", "rates", "frame_end", "skew", "lane_stop", "core_reset", "reg_reset", "freeze", "reduced_rate":
+        run_case();
+      "registers":
+        run_registers();
+      "bist":
+        run_bist(1'b0);
+      "bist_fault":
+        run_bist(1'b1);
+      default:
+        report_error($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
