@@ -2,14 +2,14 @@
 
 package ldpc_pkg;
 
-  // code geometry
+  // code geometry, one whole circulant column a cycle
   localparam int LANES      = 64;
   localparam int COLUMNS    = 8;
   localparam int EDGES      = 3;
   localparam int SLOTS      = 8;
   localparam int INDEX_BITS = 9;
 
-  // check state: min1 [1:0], min2 [3:2], idx [8:4], par [9]
+  // check state {par, idx, min2, min1}
   localparam int STATE_BITS = 10;
   localparam int ROW_BITS   = LANES * STATE_BITS;
 

@@ -55,7 +55,7 @@ module ldpc_lane (
   // after reset or after an empty step.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
-      c2v[e] <= (c2v_in[3*e + 2] ^ stored_signs[e]) ? -$signed({1'b0, c2v_in[3*e +: 2]}) : $signed({1'b0, c2v_in[3*e +: 2]});
+      c2v[e] <= (c2v_in[3*e + 2] ^ stored_signs[e]) ? -signed'({1'b0, c2v_in[3*e +: 2]}) : signed'({1'b0, c2v_in[3*e +: 2]});
     end
     own_sign <= stored_signs[0];
     dec_q    <= channel_dec;

@@ -477,6 +477,7 @@ module ldpc_window_control
   // previous positions reaches its rows.
   property frame_order;
     @(posedge clk) disable iff (!rst_n || !reset_n) (slot_update && incoming_present) |->
+      (incoming_index < frame_len) &&
       (incoming_first ?
         (!present[oldest - 3'd1] || {1'b0, index[oldest - 3'd1]} + 10'd1 >= {1'b0, frame_len}) &&
         (!present[oldest - 3'd2] || {1'b0, index[oldest - 3'd2]} + 10'd2 >= {1'b0, frame_len}) :
