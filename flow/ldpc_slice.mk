@@ -1,0 +1,58 @@
+# ldpc_slice layout stages
+
+WINDOW_LEF ?= $(WINDOW)/views/ldpc_window.lef
+WINDOW_LIB ?= $(WINDOW)/views/ldpc_window_slow.lib
+SLICE_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
+    flow/ldpc_slice/settings.tcl flow/ldpc_slice/setup.tcl $(SLICE_SDC) $(MACRO_LIBERTY) $(WINDOW_LEF) $(WINDOW_LIB)
+SLICE_STAGE = BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) DONT_USE="$(BARRED)" WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB)
+SLICE_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(WINDOW_LEF)
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/common/tracks.tcl flow/ldpc_slice/floorplan.tcl \
+	    $(LAYOUT_WORDS)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/floorplan.log flow/ldpc_slice/floorplan.tcl
+
+$(SLICE)/grid.stamp: $(SLICE)/floorplan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/grid.tcl flow/ldpc_slice/pins.tcl \
+	    $(LAYOUT_WORDS)
+
+$(SLICE)/grid.odb: $(SLICE)/grid.stamp
+	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/grid.log flow/ldpc_slice/grid.tcl
+
+$(SLICE)/placed.stamp: $(SLICE)/grid.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/place.tcl \
+	    $(LAYOUT_WORDS)
+
+$(SLICE)/placed.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(SLICE)/placed.stamp
+	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/place.log flow/ldpc_slice/place.tcl
+
+# Bump landings and the sign-off feed points
+$(SLICE)/bumps.stamp: $(SLICE)/grid.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/ldpc_slice/settings.tcl scripts/slice_bumps.tcl $(LAYOUT_WORDS)
+
+$(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc signoff/ldpc_slice.sources.toml &: $(SLICE)/bumps.stamp
+	BUILD_DIR=$(SLICE) $(LAYOUT) -log $(SLICE)/bumps.log scripts/slice_bumps.tcl
+
+# Early IR drop on the placed grid
+$(SLICE)/ir_early.stamp: $(SLICE)/placed.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/ir_early.tcl $(LAYOUT_WORDS)
+
+$(SLICE)/ir_early.log: $(SLICE)/ir_early.stamp
+	$(SLICE_STAGE) $(LAYOUT) -log $@ flow/ldpc_slice/ir_early.tcl
+
+floorplan-slice: $(SLICE)/floorplan.odb
+grid-slice: $(SLICE)/grid.odb
+place-slice: $(SLICE)/placed.odb
+bumps-slice: signoff/ldpc_slice.sources.toml
+ir-early-slice: $(SLICE)/ir_early.log
+.PHONY: floorplan-slice grid-slice place-slice bumps-slice ir-early-slice
+
+# Floorplan targets of the placed top
+check-floorplan-slice: $(SLICE)/placed.def signoff/ldpc_slice.sources.toml
+	scripts/slice_check_channels $(SLICE)/placed.def --lef $(SLICE_LEF) \
+	    --sources signoff/ldpc_slice.sources.toml --flow flow/ldpc_slice
+
+.PHONY: check-floorplan-slice

@@ -1,0 +1,48 @@
+# ldpc_slice layout settings
+
+# Floorplan
+# The core starts eight rows in from the die on every side, so that its corners lie on the row grid.
+set margin [expr {8 * 0.270}]
+set channel 12.0
+set strip 12.0
+set notch_share 0.4
+# The die may grow east by this much when that lets one more bump column land over the east partitions.
+set east_reach 6.0
+# The output buffers start this far above the notch's inner corner, which keeps the corner for the outer-decoder pins.
+set output_lift 18.0
+set macro_halo 2.0
+set tap_distance 25
+set row_min_width 14
+
+# Bumps
+set bump_first 25.0
+set bump_pitch 50.0
+set bump_landing 20.0
+set bump_clearance 5.0
+
+# Power grid
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.288
+set m7_pitch 5.4
+set m7_offset 2.0
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 5.2
+set mesh_offset 1.0
+set macro_m5_pitch 1.08
+
+# Placement
+set density 0.6
+
+# Routing
+set min_layer M2
+set max_layer M7
+set supply_layer M9
