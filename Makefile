@@ -153,3 +153,9 @@ clean-window:
 .PHONY: clean-window
 
 -include flow/ldpc_slice.mk
+
+# Landing checks, as continuous integration runs them
+ci:
+	scripts/ci_checks
+
+.PHONY: ci
