@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ldpc_slice.func.sdc",
-      "constraints/ldpc_slice.shift.sdc"
+      "constraints/ldpc_slice.func.sdc"
     ]
   },
   "goal": {

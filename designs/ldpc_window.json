@@ -74,8 +74,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ldpc_window.func.sdc",
-      "constraints/ldpc_window.shift.sdc"
+      "constraints/ldpc_window.func.sdc"
     ]
   },
   "goal": {

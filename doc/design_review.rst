@@ -34,7 +34,8 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - Base states for the two oldest rows, taken when a position retires, and
        magnitude 0 from every row that is not yet valid.
      - Every testbench run, on random codewords (never all-zero) checked bit for
-       bit against the model, ``test=virus`` in particular.
+       bit against the model, ``test=virus`` in particular, and ``test=rates`` at
+       0, ``p/2``, ``p`` and 3%.
    * - O3
      - The sizing counted 5 written bits per bit, but the channel SRAMs' write
        ports belong to the input stream.
@@ -48,15 +49,21 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        deskew SRAMs hold 512 words.
      - medium
      - Skew bound of 64 cycles. The lanes are no longer released together, each
-       partition starts on its own phase of a 64-cycle grid (8 cycles apart),
-       and the output lanes are not realigned. Latency about 669 cycles.
-     - ``test=virus`` with 64 cycles of skew and its ``latency_cycles`` goal,
-       ``test=skew`` beyond the bound checking STATUS.skew.
+       partition starts on its own phase of a 64-cycle grid (``in_start`` at
+       grid cycle ``8l``), and the output lanes are not realigned. Latency
+       ``597 + wait + l``, at most 663 cycles. STATUS.skew compares each lane's
+       frame start with lane 0's at either lane's start, modulo the frame time,
+       with exactly 64 cycles inside the bound.
+     - ``test=virus`` with skews of 0, 21, 43 and 64 cycles and its
+       ``latency_cycles`` goal (650 measured), and ``test=skew`` with lanes 64
+       cycles early and 65 and 300 cycles late, checking STATUS.skew.
    * - O5
      - The input stream's first write to the retiring slot fell in cycles 0 and 1,
        when the sweep reads the same word.
      - medium
-     - The stream writes column ``k`` no earlier than cycle ``8k+2``.
+     - The stream writes column ``k`` no earlier than cycle ``8k+5`` after
+       ``in_start``, while the sweep reads column ``k`` of the retiring slot in
+       cycle ``k+3``.
      - RTL assertion against a read and a write of one address in one cycle, and
        the SRAM model returning X in that case.
    * - L1
@@ -65,9 +72,9 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - high
      - Programmed copy on ``clk_reg``, live copy on ``clk_core`` loaded by a
        handshake at grid cycle 0 and never cleared by ``rst_reg_n``.
-     - ``test=reg_reset`` and ``test=core_reset``, each in mid-traffic with an
-       access in the first cycle after the reset, and ``test=freeze``, all
-       checked against the model.
+     - ``test=reg_reset`` and ``test=core_reset`` (160 cycles of reset), each in
+       mid-traffic with an access in the first cycle after the reset, and
+       ``test=freeze``, all checked against the model.
    * - L2
      - One stopped lane stops all four and the others overflow, and a window
        holds its last positions until input resumes.
@@ -82,31 +89,35 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        passes 720 cycles.
      - medium
      - The 720-cycle limit holds at full rate. At a fraction ``ρ`` of the cycles
-       the specification allows ``720 + 512 (1/ρ - 1)``.
-     - ``test=reduced_rate`` against that limit, and the figure of
-       ``test=virus``.
+       the specification allows ``720 + 512 (1/ρ - 1)``, rounded up.
+     - ``test=reduced_rate`` against that limit (737 measured against 794 at
+       one idle cycle in eight), and the figure of ``test=virus``.
    * - L4
      - Forcing the clock gates open corrupts banks that use the gate as their only
        enable.
      - medium
-     - Every gated register also holds through its enable in its D logic.
-     - ``test=virus`` with CONTROL.cg_force = 1, checked against the model.
+     - Every gated register also holds through its enable in its D logic. The
+       accumulating check-state rows hold through their data path instead,
+       because a merge with no message selected leaves the state unchanged.
+     - ``test=virus`` with CONTROL.cg_force = 1, checked against the model, and
+       the RTL assertions ``accumulating_holds`` and ``merge_idle``.
    * - L5
      - The sign-off cell limits are twice the statement of work's estimates.
      - high
      - No change. The limit is a ceiling set at twice the estimate because
        synthesis settings alone move the count by half. The specification takes
        the count of the trial synthesis and the outline follows it.
-     - Cell count at the first synthesis, signoff's size check and the CI
-       utilisation check.
+     - The trial synthesis (38,209 cells for a partition, 10,326 for the top's
+       own logic), signoff's size check and the CI utilisation check.
    * - B1
      - A partition at about 3.2 W/mm² under the checkerboard bumps can drop more
        than 1.6% at the top.
      - high
      - Split moved to 1.8% top and 0.6% partition at the virus power. An early IR
-       run on the floorplan grid sizes M7 to M9 before routing.
-     - The early IR run, then signoff's ir check at both levels with the bump
-       array as power sources.
+       run on the placed top sizes M7 to M9 before routing.
+     - The early IR run, an estimate on stand-in partition views at 207 mW (VDD
+       1.01%, VSS 1.08% against the top's 1.8%), then signoff's ir check at
+       both levels with the bump array as power sources.
    * - B2
      - signoff adds the 3 mW per SRAM to the Liberty's own clock-pin energy of
        about 5.7 mW, so each SRAM counts about 9.5 mW.
@@ -118,9 +129,11 @@ failing case, its severity, the fix or the reason for none, and what covers it.
    * - B3
      - The plan's own flip-flops do not fit a 127 x 80 um partition at 54%.
      - medium
-     - The partition is sized from its count, about 45,000 cells and 160 x 100
-       um, and the top box from that. The trial synthesis decides.
-     - Cell count at the first synthesis and the CI utilisation and aspect check.
+     - The partition is sized from the synthesized netlist, 39,127 cells in the
+       flow, to a core of 156.384 x 97.740 um at 54.13% (56.04% placed), and the
+       top box from that.
+     - The trial synthesis (38,209 cells), the flow's floorplan and placement,
+       and the CI utilisation and aspect check.
    * - B4
      - Latency against lane skew, the case of O4.
      - medium
@@ -130,8 +143,10 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - Rows in narrow SRAM access channels get no taps, and hold buffers at the
        SRAM pins break the tap rule.
      - medium
-     - Channels of at least 14 um or hard placement blockages, and the SRAM clock
-       pins on an early branch so that their 50 ps hold is met by skew.
+     - Six 14 um channels do not fit the 156 um core, so every channel is 6.0 to
+       6.3 um wide under a hard placement blockage, with the rows cut beside
+       each SRAM. The SRAM clock pins take an early branch so that their 50 ps
+       hold is met by skew.
      - signoff's early tap check on the placed partition in CI, and the hold
        buffer count at the SRAMs in the run record.
    * - S1
@@ -164,5 +179,8 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        values.
      - high
      - The holding register and the request flag are not cleared by ``rst_reg_n``
-       alone, so the load completes with the written values.
+       alone, so the load completes with the written values. A write queued
+       behind that load is still lost if ``rst_reg_n`` falls before it launches.
+       The live copy then keeps the earlier value, and software waits for
+       STATUS.load_pending = 0 after each write.
      - ``test=reg_reset`` with the reset placed during a pending load.

@@ -13,13 +13,14 @@ Drive ``clk_core`` at 941 ps on the west edge and ``clk_reg`` at 8 ns on the
 south edge. The two clocks are asynchronous, and the block synchronises every
 crossing itself. In shift mode both run at 10 ns.
 
-``rst_core_n`` and ``rst_reg_n`` can be asserted and released in any order and
-at any time, but each must stay low for at least 4 cycles of its own clock with
-that clock running. A core reset alone leaves the register port working and the
-configuration intact. A register reset alone leaves the core decoding with its
-last loaded configuration. After a core reset, wait until STATUS.core_ready reads
-1 and STATUS.load_pending reads 0 before you send traffic that needs more than
-the reset configuration.
+At power-up, hold ``rst_core_n`` and ``rst_reg_n`` low together for at least 4
+``clk_reg`` cycles with both clocks running. After that they can be asserted and
+released in any order and at any time, but each must stay low for at least 4
+cycles of its own clock with that clock running. A core reset alone leaves the
+register port working and the configuration intact, and the core reloads its
+configuration within 24 core cycles of the release while the register domain is
+out of reset. A register reset alone leaves the core decoding with its last
+loaded configuration.
 
 Outer decoder
 =============
@@ -27,14 +28,15 @@ Outer decoder
 Each lane sends its own frames on its own timing, so the outer decoder must
 frame each lane by itself. ``od_start[l]`` marks word 0 of position 0 of every
 frame on lane ``l``. A complete frame is T x 64 words with no header, and its
-last two positions carry known zeros in their information bits.
+last two positions carry known zeros in their information bits. Lane ``l`` of
+``od_data`` is 0 whenever ``od_valid[l]`` is low.
 
-A frame can be cut short by an input timeout, by a new frame start or by
-disabling the lane. It then
-has fewer than T positions, and the next ``od_start[l]`` ends it. The positions
-next to the cut have every mark at 0, and the decoder should treat their bits as
-unreliable. LOST counts the frames cut short by a timeout or by a new frame
-start.
+A frame can be cut short by an input timeout, by a new frame start, by a full
+deskew buffer or by disabling the lane. It then has fewer than T positions, and
+the next ``od_start[l]`` ends it. The positions next to the cut have every mark
+at 0, and the decoder should treat their bits as unreliable. LOST counts the
+frames cut short by a timeout, by a new frame start or by a full deskew buffer,
+but not those cut by disabling the lane.
 
 Programming
 ===========
@@ -44,31 +46,41 @@ level 4 and a timeout of 512 cycles. To change them:
 
 #. If FRAME is to change during traffic, first write CONTROL.lane_en = 0 and
    poll STATUS.load_pending until it reads 0.
-#. Write FRAME, TIMEOUT and LEVELS.
+#. Write FRAME, TIMEOUT and LEVELS, and after each write poll
+   STATUS.load_pending until it reads 0.
 #. Write CONTROL with the lanes to enable.
 #. Poll STATUS.load_pending until it reads 0.
+
+Waiting for load_pending after each write matters because a write queued behind
+a load in flight is lost if ``rst_reg_n`` falls before it is launched. A load
+normally takes 3 to 67 core cycles.
 
 LEVELS and CONTROL.freeze_en can change during traffic and apply from the next
 step of each lane. FRAME should change only while the lanes are disabled.
 
 To run BIST, disable every lane, wait for load_pending to read 0 and then at
-least 1 us, write BIST[0] = 1, and poll BIST until done. If BIST.refused reads
-1, a lane was not yet idle. BIST_FAIL has one bit per SRAM.
+least 1 us, write BIST[0] = 1, and poll BIST until done. A run takes about 1.2
+us (1,281 core cycles). If BIST.refused reads 1, a lane was not yet idle.
+BIST_FAIL has one bit per SRAM.
 
 Power and IR drop
 =================
 
 The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
 2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
-and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. The
-virus power and the measured drops are (to be filled from the sign-off run).
+and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. An
+early IR run on the placed top, with stand-in partition views and an estimated
+207 mW (46 mW per partition), gives 1.01% on VDD and 1.08% on VSS for the top's
+share. These are estimates. The virus power and the drops at sign-off are (to
+be filled from the sign-off run).
 
 The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
 outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over
 its outline, the first site 25 um in from the south and west edges, each landing
 as a 20 um square on M9, none in the notch and none whose landing comes within 5
-um of an edge. At a 345 x 375 um outline that is 40 bumps. M8 and M9 inside the
-outline carry power only, and the block's signals stay on M7 and below.
+um of an edge. The outline is 342.912 x 383.400 um on the stand-in partition
+views, which gives 40 bumps (20 VDD, 20 VSS). M8 and M9 inside the outline carry
+power only, and the block's signals stay on M7 and below.
 
 The outer-decoder pins of lanes 0 and 1 are on the notch's west-facing edge and
 those of lanes 2 and 3 on its south-facing edge. The demapper pins are on the

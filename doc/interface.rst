@@ -145,7 +145,7 @@ consecutive cycles with ``od_valid[l]`` high, in the same bit order as the input
 ``od_start[l]`` is high with word 0 of position 0 of every frame and low
 otherwise. Positions are sent without the header, so a complete frame is T x 64
 words after its ``od_start``. Between positions ``od_valid[l]`` can be low for
-any number of cycles, and ``od_data`` is not specified while it is low.
+any number of cycles, and lane ``l`` of ``od_data`` is 0 while it is low.
 
 .. list-table:: Output of one position on lane ``l``
    :header-rows: 1
@@ -168,13 +168,14 @@ any number of cycles, and ``od_data`` is not specified while it is low.
      -
 
 The information bits of positions T-2 and T-1 are known zeros and leave with
-decision 0 and mark 1. A frame cut short by a timeout, by a new frame start or by
-disabling its lane has fewer than T positions, and the next ``od_start`` on the
-lane ends it. Every mark of a position is 0 when one of its rows below T lacked a
-member at its retire sweep, which marks the positions next to the cut. The latency from the first word
-of a position on ``dm_data`` to its last word on ``od_data`` is at most 720
-cycles at full rate, and ``720 + 512 (1/ρ - 1)`` cycles with input at a fraction
-``ρ`` of the cycles.
+decision 0 and mark 1. A frame cut short by a timeout, by a new frame start, by
+a full deskew buffer or by disabling its lane has fewer than T positions, and
+the next ``od_start`` on the lane ends it. Every mark of a position is 0 when
+one of its rows below T lacked a member at its retire sweep, which marks the
+positions next to the cut. The latency from the first word of a position on
+``dm_data`` to its last word on ``od_data`` is at most 720 cycles at full rate,
+and ``720 + 512 (1/ρ - 1)`` cycles, rounded up, with input at a fraction ``ρ``
+of the cycles.
 
 
 Register port
@@ -184,14 +185,15 @@ Protocol
 --------
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` for
-exactly one ``clk_reg`` cycle, 1 to 3 cycles after the first rising edge at which
-it samples ``reg_req`` high. In that cycle ``reg_rdata`` holds the read data, or 0
-for a write. ``reg_rdata`` is not specified outside an acknowledge cycle. The host
-drops ``reg_req`` after ``reg_ack``, and a new request needs ``reg_req`` low for
-at least one cycle. A request is served once, however long ``reg_req`` stays high.
+and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` at the
+first rising edge of ``clk_reg`` that samples ``reg_req`` high, for exactly one
+cycle. In that cycle ``reg_rdata`` holds the read data, or 0 for a write, and
+``reg_rdata`` is 0 in every other cycle. The host drops ``reg_req`` after
+``reg_ack``. A request is served once, however long ``reg_req`` stays high, and
+the block must see ``reg_req`` low at a rising edge before it takes the next
+request.
 
-.. list-table:: A read or write, in ``clk_reg`` cycles
+.. list-table:: A read or write, in ``clk_reg`` cycles (cycle ``n`` starts at rising edge ``n``)
    :header-rows: 1
 
    * - cycle
@@ -200,13 +202,14 @@ at least one cycle. A request is served once, however long ``reg_req`` stays hig
    * - 0
      - ``reg_req`` = 1, address, write flag and data stable
      -
-   * - ``k``, 1 to 3
+   * - 1
      - holds
-     - ``reg_ack`` = 1, ``reg_rdata`` valid for a read
-   * - ``k+1``
+     - ``reg_ack`` = 1 from edge 1, which sampled ``reg_req`` high, and
+       ``reg_rdata`` valid for a read
+   * - 2
      - ``reg_req`` = 0
      - ``reg_ack`` = 0
-   * - ``k+2``
+   * - 3
      - next request can start
      -
 
@@ -300,17 +303,18 @@ Register map
    * - STATUS.lane_sync[l]
      - the framer of lane ``l`` is in SYNC
    * - STATUS.skew[l]
-     - lanes ``l`` and 0 are both in SYNC and the latest frame start of lane
-       ``l`` lies more than 64 cycles from lane 0's, either way, modulo (T+1) x 64
-       cycles. Bit 0 is always 0.
+     - lanes ``l`` and 0 are both in SYNC, and at the latest frame start of
+       either lane the two frame starts lay more than 64 cycles apart, either
+       way, modulo (T+1) x 64 cycles. Exactly 64 cycles is within the bound. Bit
+       0 is always 0.
    * - STATUS.core_ready
      - the core is out of reset
    * - STATUS.load_pending
      - a configuration load, or the reload after a core reset, has not yet
        completed
    * - LOST
-     - frames cut short by a timeout or by a new frame start, per lane,
-       saturating at 255, cleared only by the core reset
+     - frames cut short by a timeout, by a new frame start or by a full deskew
+       buffer, per lane, saturating at 255, cleared only by the core reset
 
 CONTROL, LEVELS, FRAME and TIMEOUT read back the programmed copy, that is the
 last written value (as stored), even while its load is pending.
@@ -325,11 +329,31 @@ programmed copy into a holding register and raises a request to the core, and
 STATUS.load_pending reads 1 from the first read after the acknowledge. The core
 takes the holding register at its next grid cycle 0, so every lane uses the new
 values from its next step on, and load_pending returns to 0 once the core has
-acknowledged. Poll load_pending rather than assume a figure.
+acknowledged. Poll load_pending rather than assume a figure from the table.
 
-The status fields (STATUS except load_pending, LOST, BIST and BIST_FAIL) are a
-copy of the core's state, refreshed continuously. A read returns one consistent
-copy that is at most 16 ``clk_reg`` cycles old.
+.. list-table:: Time until the live copy is loaded
+   :header-rows: 1
+
+   * - case
+     - core cycles
+   * - write with no load in flight
+     - 3 to 67, at the next grid cycle 0
+   * - write while a load is in flight (queued behind it)
+     - up to about 160
+   * - reload after a core reset, counted from the release
+     - 3 to 24, taken at once rather than at a grid cycle 0
+
+A write queued behind a load in flight is launched only once that load has
+completed. If ``rst_reg_n`` falls before the launch, the queued write is lost.
+The live copy then keeps the earlier value, which is consistent, and the
+programmed copy takes its reset values. To avoid this, wait after every
+configuration write until STATUS.load_pending reads 0.
+
+The status fields (STATUS except core_ready and load_pending, LOST, BIST and
+BIST_FAIL) are a copy of the core's state, refreshed continuously. A read
+returns one consistent copy that is 30 to 54 ns old (4 to 7 ``clk_reg``
+cycles). STATUS.core_ready follows the core's reset 2 to 3 ``clk_reg`` cycles
+later.
 
 BIST procedure
 --------------
@@ -341,38 +365,45 @@ BIST procedure
 #. Poll BIST until busy reads 0. If refused is 1, the lanes were not idle, so
    wait and start again. If done is 1, read BIST_FAIL.
 
-From the acknowledge of a start write, BIST.busy reads 1 until the core's answer
-to that start has been copied back, so a read never shows the previous run's
-result.
+Every march engine, the top's and the partitions', runs for 1,281 core cycles
+(10N + 1 for the 128 addresses, the 64-word SRAMs inside the same sequence), so
+a run takes about 1.2 us. From the acknowledge of a start write, BIST.busy reads
+1 until the core's answer to that start has been copied back, so a read never
+shows the previous run's result.
 
-A start is accepted only when every lane is disabled in the live copy, its flush
-has finished and its output stream has ended. BIST destroys the contents of all
-30 SRAMs, which the decoder never needs after a flush.
+A start is accepted only when every lane is disabled in the live copy, each
+lane's distributor has flushed its window and sent no step for R + 20 = 26
+cycles, and the output buffers hold no position. BIST destroys the contents of
+all 30 SRAMs, which the decoder never needs after a flush. Every lane is held
+disabled while BIST runs.
 
 
 Resets
 ======
 
 Each reset must be held low for at least 4 cycles of its own clock with the
-clock running. Assertion and release both take effect two cycles later, through
-the synchroniser.
+clock running. At power-up both resets must be low together for at least 4
+``clk_reg`` cycles, because the crossing handshakes and the status copy are
+cleared only while both domains are in reset. Assertion and release both take
+effect two cycles later, through the synchroniser.
 
 ``rst_core_n`` resets every flip-flop of the core: framers, deskew and output
 buffers, windows, grid counter, counters and BIST status. Input is dropped during
 the reset. STATUS.core_ready reads 0 during the reset and 1 after it. The live
 copy holds the reset values until it has been reloaded from the programmed copy,
-and STATUS.load_pending reads 1 until then. The reload lands at a grid cycle 0
-at most 256 ``clk_core`` cycles after ``rst_core_n`` rises, provided the register
-domain is out of reset. Input that arrives after the release is taken at once, so
-a frame whose alignment word comes within those cycles can be decoded partly with
-the reset values. The register port keeps working during a core reset.
+and STATUS.load_pending reads 1 until then. The reload lands 3 to 24
+``clk_core`` cycles after the release, provided the register domain is out of
+reset. Input that arrives after the release is taken at once, but a frame found
+after the release starts its first position at least 64 cycles later, behind
+its header, so every position is decoded with the loaded values. The register
+port keeps working during a core reset.
 
 ``rst_reg_n`` resets the programmed copy to the reset values above and holds
 ``reg_ack`` low. The core keeps decoding with its live copy, which is never
 cleared by ``rst_reg_n``. The holding register and the load request are not
 cleared by ``rst_reg_n`` either, so a pending load completes. A request that is
-high when the reset releases is served, and its acknowledge comes at most 6
-``clk_reg`` cycles after ``rst_reg_n`` rises.
+high when the reset releases is served, and its acknowledge comes 2 ``clk_reg``
+cycles after ``rst_reg_n`` rises.
 
 
 Partition ports
@@ -508,23 +539,31 @@ any length. A step with ``in_start`` high and ``in_valid`` low is an empty step:
 no position enters, but the window still sweeps and the oldest position still
 retires.
 
-The partition samples its ``cfg_*`` inputs at ``in_start`` and uses them for the
-whole step, so they need not be stable at other times. The sender must keep these
-rules, and RTL assertions in the partition check them:
+Every input is registered at the port. The partition samples its ``cfg_*``
+inputs at ``in_start`` and uses them for the whole step, so they need not be
+stable at other times. The exception is ``cfg_cg_force``, which drives the clock
+gates directly and changes power only. ``in_frame`` marks position index 0, and
+the partition counts the indices of a frame from there. The sender must keep
+these rules, and RTL assertions in the partition check them:
 
 * ``in_start`` comes at least 64 cycles after the previous ``in_start``, and only
-  after all 64 words of the previous position have been delivered.
-* ``in_valid`` without ``in_start`` carries only words 1 to 63 of the current
-  position step, and never follows an empty step.
-* ``in_frame`` is 1 only with the ``in_start`` of a position step whose position
-  has index 0. The partition counts the indices from there.
-* The positions of a frame come in order 0 to T-1, and the step after position
-  T-1 is an empty step.
-* After a frame cut short, 8 empty steps come before the next position.
+  after the 64th word of the previous position.
+* ``in_valid`` without ``in_start`` carries only words of an open position, that
+  is a position step whose 64 words have not all arrived.
+* A position step without ``in_frame`` directly follows a position step.
+* Every position has an index below T.
+* A new frame starts only where no edge of the last two positions reaches its
+  rows: directly after index T-1, after at least one empty step that follows
+  index T-2, or after at least two empty steps otherwise.
+* No step starts while BIST runs, and ``bist_start`` comes only while the
+  partition is idle.
 
-The top starts the steps of partition ``l`` only at grid cycle ``8l`` of its
-64-cycle grid. The partition itself needs no alignment. Inputs are ignored while
-``rst_n`` is low, and the outputs are then 0.
+The top goes further than these rules. It sends one empty step (the header
+slot) after index T-1 and 8 empty steps after a frame cut short, it starts the
+steps of partition ``l`` only at grid cycle ``8l`` of its 64-cycle grid, and it
+holds ``in_data`` at 0 whenever ``in_valid`` is low. The partition itself needs
+no alignment. Inputs are ignored while ``rst_n`` is low, and the outputs are
+then 0.
 
 .. list-table:: One step, in cycles from ``in_start``
    :header-rows: 1
@@ -534,14 +573,14 @@ The top starts the steps of partition ``l`` only at grid cycle ``8l`` of its
      - outputs
    * - 0
      - ``in_start``, ``in_valid`` with word 0 or low, ``in_frame``, ``cfg_*``
-       sampled
+       on the port
      -
    * - 1 on
      - words 1 to 63 with ``in_valid``, gaps allowed
      -
-   * - R to R+7
+   * - 6 to 13
      -
-     - retire burst if the oldest slot holds a position
+     - retire burst (R = 6) if the oldest slot holds a position
    * - 64 at the earliest
      - next ``in_start``
      -
@@ -550,8 +589,8 @@ Partition output
 ----------------
 
 A position that streams in during step ``s`` retires in step ``s+8``, counting
-empty steps. Its retire burst starts R cycles after that step's ``in_start``,
-with R = (set by the partition RTL, at most 16). ``out_valid`` is high for 8
+empty steps. Its retire burst starts R = 6 cycles after that step's
+``in_start`` and occupies cycles 6 to 13. ``out_valid`` is high for 8
 consecutive cycles, and in burst cycle ``c`` ``out_dec`` and ``out_mark`` hold
 column ``c``. ``out_start`` is high in the first cycle of the burst, and
 ``out_frame`` with it if the position has index 0. A step whose oldest slot is
@@ -562,9 +601,10 @@ Partition BIST
 --------------
 
 ``bist_start`` is a one-cycle pulse, given only while the partition is idle (all
-slots empty and no step running). ``bist_busy`` is high from the next cycle until
-the march over its six SRAMs has finished. ``bist_fail`` keeps a 1 for every SRAM
-with a fault until the next ``bist_start``.
+slots empty and no step running). It is registered at the port, so ``bist_busy``
+rises 2 cycles after it and stays high for the 1,281 cycles of the march over
+the six SRAMs. ``bist_fail`` keeps a 1 for every SRAM with a fault until the next
+``bist_start``.
 
 
 Colliding requests
@@ -579,41 +619,44 @@ Colliding requests
    * - register write during BIST
      - Acknowledged and loaded at the next grid cycle 0 as usual. The run is not
        affected. A lane enabled during the run takes no input until the run ends.
-   * - BIST start while decoding (a lane enabled in the live copy, or a flush or
-       output stream not finished)
+   * - BIST start while the lanes are not idle (a lane enabled in the live
+       copy, a window not flushed, a step in the last 26 cycles, or a position
+       left in the output buffers)
      - Refused. BIST.refused reads 1, busy reads 0, and done and BIST_FAIL keep
        their values.
    * - BIST start while BIST runs
      - Ignored. The run goes on, and refused, done and BIST_FAIL are unchanged.
    * - BIST start while the core is in reset
-     - Ignored, nothing changes.
+     - Dropped. refused is not set, and nothing else changes.
    * - core reset during BIST
      - The run stops. BIST and BIST_FAIL read 0 after the reset, and the SRAM
        contents are not specified.
    * - status read while the core is in reset
-     - Acknowledged as usual. From at most 16 cycles after the reset took
-       effect, STATUS.core_ready reads 0, load_pending 1 and the other status
-       fields the core's reset values (0). Before that a read can return the
-       values from before the reset.
+     - Acknowledged as usual. STATUS.core_ready reads 0 from 2 to 3 cycles after
+       the reset takes effect, and load_pending reads 1. The other status fields
+       read the core's reset values (0) from at most 54 ns after the reset takes
+       effect, and before that a read can return the values from before the
+       reset.
    * - register write or read in the first cycle after ``rst_reg_n`` rises
-     - Served when the synchroniser releases, acknowledged at most 6 cycles after
-       the rise. Configuration registers read their reset values before the
-       write.
+     - Served when the synchroniser releases and acknowledged 2 cycles after the
+       rise. Configuration registers read their reset values before the write.
    * - register write or read in the first cycle after ``rst_core_n`` rises
-     - Served as usual in 1 to 3 cycles. The write's load and the reload after
+     - Served as usual. The write's load and the reload after
        the reset both reach the live copy, in either order, and once load_pending
        reads 0 the live copy equals the programmed copy.
    * - write while a load is pending
      - Acknowledged at once, and the programmed copy is updated. The pending load
        completes with the holding register as it was captured. The whole
        programmed copy is then captured again and loaded at a later grid cycle
-       0. load_pending stays 1 until the last load completes.
+       0, up to about 160 core cycles after the write. load_pending stays 1
+       until the last load completes.
    * - two writes before the core loads
      - Two loads: the first with the first write, the second with both. The live
        copy can hold the first write alone for one grid period or more.
    * - ``rst_reg_n`` during a pending load
      - The load completes with the holding register, that is with the written
-       values. A load queued behind it is dropped. The programmed copy takes its
+       values. A write queued behind it and not yet launched is lost, and the
+       live copy keeps the earlier value. The programmed copy takes its
        reset values, so it differs from the live copy until the next write to a
        configuration register or the next core reset. load_pending reads 1 after
        the reset until the load completes.
@@ -626,17 +669,18 @@ Colliding requests
    * - lane disabled mid-frame
      - From the next grid cycle 0 the framer stays in HUNT and writes nothing. A
        started position is completed with filler, the window is flushed with 8
-       empty steps, and its positions leave with the whole-position mark rule.
-       The lane's buffered data is dropped, LOST is unchanged, and the other
-       lanes are not affected.
+       empty steps unless it is already flushed, and its positions leave with
+       the whole-position mark rule. The deskew buffer is kept clear while the
+       lane is off, LOST is unchanged, and the other lanes are not affected.
    * - skew beyond the bound
      - STATUS.skew[l] reads 1. Decoding, output and latency of every lane are
        unchanged.
    * - input during the core reset
      - Dropped, and not counted in LOST. From the release the framers hunt at
-       once, with the reset values of the configuration until the reload lands.
-       A testbench that programs other values keeps frame starts at least 256
-       cycles after the release.
+       once, with the reset values of the configuration until the reload lands
+       3 to 24 cycles later. A frame's first position follows its 64-word
+       header, so every position of a frame found after the release is decoded
+       with the loaded values.
    * - FRAME written while a lane is in frame
      - The new T applies from the next grid cycle 0, the frames in flight get a
        mixed length and their output is not specified, and the framer
@@ -651,7 +695,7 @@ Colliding requests
        follows.
    * - new frame at once after a timeout that completed a position with filler
      - The deskew buffer can fill during the flush. The position being written
-       is then taken back, the rest of the frame is discarded up to the next
-       frame start, and the frame ends short and counts in LOST. A frame that
+       is then taken back, every write up to the next frame start is
+       discarded, and the frame ends short and counts once in LOST. A frame that
        starts at least TIMEOUT.cycles + 64 cycles after the last word before the
        gap never fills the buffer.

@@ -152,9 +152,9 @@ change is open.
 Decoding
 ========
 
-The decoder runs min-sum with no offset over a window of 8 positions. The rules in this
-section are bit-exact, and the reference model in ``model/`` must match them bit
-for bit.
+The decoder runs min-sum with no offset over a window of 8 positions. The rules
+in this section are bit-exact, and the reference model in ``model/`` must match
+them bit for bit.
 
 Messages
 --------
@@ -342,17 +342,91 @@ Partition ``ldpc_window``
    * - inverse shifter
      - rotates the 576 bits of new v2c back into check order
    * - check-node state units
-     - 10 complete rows, 4 accumulating rows in flight and 2 base rows, in
-       clock-gated banks of flip-flops
+     - 7 complete rows in a shift chain, 3 accumulating rows and 2 base rows,
+       in clock-gated banks of flip-flops
    * - reliability-threshold unit
      - freezing and marks, the whole-position rule
    * - memory wrappers and BIST
      - one wrapper per SRAM with its BIST multiplexers, one march engine for the
        six SRAMs
 
-Every clock-gated register also holds its value through its enable in its own D
-logic. Forcing every gate open (CONTROL.cg_force) therefore changes power and
-never function, which the power virus relies on.
+Forcing every clock gate open (CONTROL.cg_force) changes power and never
+function, which the power virus relies on. Every clock-gated register holds its
+value through its enable in its own D logic, except the accumulating rows. These
+hold through their data path, because a merge with no message selected sees
+magnitude 3 and sign 0, which leaves a check state unchanged. Two RTL assertions
+guard this (``accumulating_holds`` and ``merge_idle``).
+
+Every input of the partition is registered at its port, and the partition
+relies on the input rules given in the interface document, each of which an RTL
+assertion checks.
+
+Pipeline
+--------
+
+In this section cycle 0 is the cycle in which ``in_start`` is on the port, and
+``n = 8k + c`` numbers the columns of a sweep in the order of the sweep schedule,
+with ``k`` the age of the position swept (0 is the oldest) and ``c`` its
+column. Each stage is one register-to-register cycle of 941 ps.
+
+.. list-table:: Partition pipeline
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - stage
+     - cycle
+     - work
+     - registered at the end
+   * - port
+     - 0
+     - ``in_*``, ``cfg_*``, ``bist_start`` and ``rst_n`` arrive
+     - port registers
+   * - step
+     - 1
+     - start of the step: oldest slot, ring pointer, message bank, the step's
+       copy of ``cfg_*``, incoming flags, row slots
+     - step registers
+   * - formation
+     - ``2 + n``
+     - slot and index lookup, compares against T, masks, row validity, known
+       zeros
+     - address registers
+   * - address
+     - ``3 + n``
+     - the address registers drive the read enable and address of all six
+       SRAMs (message bank opposite to the step parity)
+     - forward selects, read-stage flags
+   * - read
+     - ``4 + n``
+     - SRAM data (about 220 ps), c2v formed from chain rows 0 to 2, forward
+       shifter, XOR with the bit's own sign
+     - lane input registers
+   * - lane
+     - ``5 + n``
+     - posterior, extrinsics, clipping, decision, freeze, mark
+     - lane output registers
+   * - write
+     - ``6 + n``
+     - message and flag write pins, ``out_*``, inverse shifter and merge
+     - accumulating rows
+   * - row shift
+     - ``8k + 14``
+     - chain shift, accumulating-row shift, base capture after ``k`` = 0
+     - row banks
+   * - stream
+     - arrival + 5
+     - port register, word counter and three delay registers, then the 8-bit
+       masked channel writes
+     -
+
+The message data of column ``n`` arrives in cycle ``t = 4 + n`` and its
+write-back pins are driven in cycle ``t + 2``, well inside the budget of 7
+cycles that an RTL assertion holds. The flag read-modify-write spans 3 cycles,
+from the read address in cycle ``3 + n`` to the write in cycle ``6 + n``.
+
+The retire sweep writes columns 0 to 7 of the oldest position in cycles 6 to 13,
+so the retire burst leaves at the fixed offset R = 6 after ``in_start`` and
+occupies cycles 6 to 13.
 
 Memories
 --------
@@ -360,11 +434,11 @@ Memories
 The six SRAMs of a partition are two-port register files with both clocks on
 ``clk_core``. A read is registered, so the data is valid after the edge that
 samples the read enable and address (218 ps clock-to-out in the typical-corner
-model, an estimate). In the tables ``t`` is the step cycle, ``a = t / 8`` the age
-of the position swept,
-``slot(a)`` its physical slot, ``c = t mod 8`` and ``s`` the step number. Every
-swept column has one read and one write on each of the four sweep SRAMs, so at
-full rate with a full window those SRAMs read and write on every cycle.
+model, an estimate). In the tables the cycles count from ``in_start`` as above,
+``slot(k)`` is the physical slot of the position of age ``k`` and ``s`` is the
+step number. Every swept column has one read and one write on each of the four
+sweep SRAMs, so at full rate with a full window those SRAMs read and write on
+every cycle.
 
 .. list-table:: Message SRAMs (3 x ``fakeregfile_128x64``, one per edge e)
    :header-rows: 1
@@ -374,12 +448,12 @@ full rate with a full window those SRAMs read and write on every cycle.
      - address
      - data
    * - read
-     - ``t``
-     - ``((s-1) mod 2) x 64 + slot(a) x 8 + c``
+     - ``3 + n``
+     - ``((s-1) mod 2) x 64 + slot(k) x 8 + c``
      - 64 edge-e signs of the column, bit ``j`` for lane ``j``
    * - write
-     - ``t + d``, ``d`` at most 7
-     - ``(s mod 2) x 64 + slot(a) x 8 + c``
+     - ``6 + n``
+     - ``(s mod 2) x 64 + slot(k) x 8 + c``
      - the new edge-e signs, all 64 bits
 
 The two banks alternate by step. A new position needs no initialisation because
@@ -393,19 +467,19 @@ the signs of its first sweep are never used (all its rows are invalid).
      - address
      - data
    * - read
-     - ``t``
-     - ``slot(a) x 8 + c``
+     - ``3 + n``
+     - ``slot(k) x 8 + c``
      - 64 channel decisions or reliability bits of the column
    * - write
-     - word ``w`` of the incoming position, no earlier than step cycle
-       ``8 (w / 8) + 2``
+     - 5 cycles after word ``w`` of the incoming position arrives, no earlier
+       than ``8 (w / 8) + 5``
      - ``slot(0) x 8 + w / 8``
      - bits ``8 (w mod 8)`` to ``+7``, 8-bit mask
 
-Word 0 of the incoming position is written at step cycle 2 at the earliest, and
-column ``k`` of the retiring slot is read at cycle ``k``, so no word is read and
-written in one cycle. Writes delayed by gaps in the input can run into the next
-step, which reaches that slot only at cycle 56.
+Column ``c`` of the retiring slot is read in cycle ``3 + c``, and the words of
+that column are written in cycle ``8c + 5`` at the earliest, so no word is read
+and written in one cycle. Writes delayed by gaps in the input can run into the
+next step, which reaches that slot only at column 56.
 
 .. list-table:: Flag SRAM (``fakeregfile_64x64``)
    :header-rows: 1
@@ -415,17 +489,17 @@ step, which reaches that slot only at cycle 56.
      - address
      - data
    * - read
-     - ``t``
-     - ``slot(a) x 8 + c``
+     - ``3 + n``
+     - ``slot(k) x 8 + c``
      - 64 frozen flags
    * - write
-     - ``t + d``, ``d`` at most 7
+     - ``6 + n``
      - the same address
      - the new flags, 0 for the retiring slot
 
 The six SRAMs together read 384 bits a cycle, which is 6 bits for each of 64
 bits: three edge signs, the channel decision, the reliability bit and the flag.
-The sweep writes 4 bits for each bit. An RTL assertion checks that no SRAM port
+The sweep writes 4 bits for each bit. RTL assertions check that no SRAM port
 takes two addresses in one cycle and that no address is read and written in one
 cycle, because the project's SRAM model returns X for such a read.
 
@@ -444,67 +518,42 @@ accumulating state of 640 bits each).
    * - rows
      - count
      - bits
-   * - complete (C), the window's 8 positions touch rows ``p`` to ``p+9``
-     - 10
-     - 6,400
-   * - accumulating (A), in flight
-     - 4
-     - 2,560
+   * - complete (C), in a chain
+     - 7
+     - 4,480
+   * - accumulating (A)
+     - 3
+     - 1,920
    * - base (B)
      - 2
      - 1,280
    * - total, at 64 checks x 10 bits a row
-     - 16
-     - 10,240
+     - 12
+     - 7,680
 
-The loop that the split states close is the row promotion. Position ``r`` of
-age ``a`` is read at cycles ``8a`` to ``8a+7`` and has merged by ``8a+14``. The
-next sweep first needs ``C(r)`` for position ``r-2``, now of age ``a-3``, at
-cycle ``64 + 8(a-3) + 1 = 8a + 41``. The promotion therefore has about 27 cycles
-of slack.
+Counted from the oldest position, the window's 8 positions touch rows 0 to 9 of
+a sweep. Rows 7 to 9 all have the newest position as a member, and that position
+is at its first sweep, so these rows are never valid and are not stored. Row
+``j`` is valid in a sweep when the position of age ``j`` is present and ``j`` is
+at most 6.
 
-Pipeline
---------
+The complete rows form a chain that moves one row each time the sweep passes to
+the next position, so edge ``e`` of the position being swept always reads chain
+row ``e`` and no row select is needed. Rows 0 to 2 of the chain move at the read
+stage and rows 3 to 6 at the write stage, when row 6 takes the accumulating row
+that has just finished. A position merges into its three rows ``i``, ``i+1`` and
+``i+2``. The accumulating rows shift in the cycle in which the next position's
+first column merges, so three of them are enough.
 
-A column is read at cycle ``t``, with its address issued at ``t-1``, and its edge
-signs and flags are written back at ``t+7`` at the latest. An RTL assertion holds
-this 7-cycle budget. The retire burst leaves at a fixed offset R after
-``in_start``, at most 16 cycles.
+The plan for the partition counted 10 complete, 4 accumulating and 2 base rows
+(10,240 bits). The design stores 7, 3 and 2, because rows 7 to 9 are never read
+and the row shift overlaps the next merge, and the chain also removes the
+10-way row select. The partition has about 9,600 flip-flops in all.
 
-.. list-table:: Read-to-write-back pipeline (provisional until the partition RTL
-   fixes the exact cycles)
-   :header-rows: 1
-
-   * - cycle
-     - stage
-     - work
-   * - ``t-1``
-     - address
-     - controller issues slot, column, bank and enables to the six SRAMs
-   * - ``t``
-     - SRAM read
-     - edge signs, channel decision and reliability bit, flag
-   * - ``t+1``
-     - forward shift
-     - c2v of rows ``i``, ``i+1``, ``i+2`` formed and rotated into lane order
-   * - ``t+2``
-     - lane sum
-     - posterior ``L``
-   * - ``t+3``
-     - extrinsic and threshold
-     - v2c, decision, freeze and mark
-   * - ``t+4``
-     - inverse shift
-     - v2c rotated into check order
-   * - ``t+5`` to ``t+7``
-     - merge and write-back
-     - merge into A, write edge signs and flags
-   * - R
-     - retire burst
-     - first output word, R = (set by the partition RTL, at most 16)
-
-Each stage is one register-to-register cycle of 941 ps. The SRAM read takes
-about 240 ps with derates (an estimate from the typical-corner SRAM model).
+Row ``r`` is complete once position ``r`` has merged, at cycle ``8a + 14`` for a
+position of age ``a``. The next sweep first reads it for position ``r-2``, then
+of age ``a-3``, at cycle ``64 + 4 + 8 (a-3) = 8a + 44`` at the earliest, which
+leaves at least 30 cycles for the promotion.
 
 
 Top ``ldpc_slice``
@@ -536,13 +585,18 @@ starts its steps only at grid cycle ``8l``. Each lane carries its own frames, so
 the lanes need no common release. The fixed phases keep the four retire bursts 8
 cycles apart, so they share the output SRAMs' write port without conflict.
 Aligning each lane's frame starts to its grid phase is the whole deskew, and it
-costs a lane at most 63 cycles of wait whatever the skew.
+costs a lane at most 63 cycles of wait whatever the skew. The distributor of
+lane ``l`` decides on its next step at grid cycle ``8l - 4`` (modulo 64), its
+``in_start`` reaches the partition at grid cycle ``8l``, and the retire burst
+follows R cycles later.
 
-The specified lane skew is 64 cycles. STATUS.skew[l] is 1 while lanes ``l`` and 0
-are both in frame sync and the latest frame start of lane ``l`` lies more than 64
-cycles from that of lane 0, either way, measured modulo the frame length of
-(T+1) x 64 cycles. Bit 0 is always 0. Skew beyond the bound changes nothing in
-the decoding.
+The specified lane skew is 64 cycles. Each lane counts the cycles since its
+latest frame start, modulo the frame time of (T+1) x 64 cycles. Lanes ``l`` and
+0 are compared at every frame start of either lane, and STATUS.skew[l] is set if
+the other lane's count at that moment lies more than 64 cycles from 0 either
+way, and cleared otherwise. A difference of exactly 64 cycles is within the
+bound. The bit reads 1 only while lanes ``l`` and 0 are both in frame sync, and
+bit 0 is always 0. Skew beyond the bound changes nothing in the decoding.
 
 .. list-table:: Deskew SRAM (``fakeregfile_128x64``, one per lane)
    :header-rows: 1
@@ -561,15 +615,15 @@ the decoding.
      - four words
 
 The distributor never reads a line in the cycle one of its words is written (RTL
-assertion). The depth covers a flush without filler. At full rate the buffer holds at
-most the grid wait of 63 words. While a flush of 8 empty steps (512 cycles) runs,
-a new frame can deliver 512 - 64 = 448 position words behind its header, and 63 +
-448 = 511 words fit in 512. Note that a flush which first completes a position
-with filler can last up to 63 + 63 + 512 = 638 cycles, and a new frame that
-starts at once can then bring up to 574 words. If the buffer fills, the position
-being written is taken back, so that the buffer holds whole positions only, and
-the lane discards the rest of that frame up to the next frame start. The frame
-then ends short and counts as lost.
+assertion). The depth covers a flush without filler. At full rate the buffer
+holds at most the grid wait of 63 words. While a flush of 8 empty steps (512
+cycles) runs, a new frame can deliver 512 - 64 = 448 position words behind its
+header, and 63 + 448 = 511 words fit in 512. Note that a flush which first
+completes a position with filler can last up to 63 + 63 + 512 = 638 cycles, and
+a new frame that starts at once can then bring up to 574 words. If the buffer
+fills, the position being written is taken back, so that the buffer holds whole
+positions only, and the lane discards every write up to the next frame start.
+The frame then ends short and counts once in LOST.
 
 Distributor
 -----------
@@ -581,19 +635,28 @@ applies:
    next slot.
 #. After position T-1 of a frame, send an empty step (the header slot).
 #. If a flush is running, send an empty step until 8 have been sent.
-#. If the buffer holds at least one word of the next position, start a position
-   step: ``in_start`` with word 0 (and ``in_frame`` for position 0), then one
-   word per cycle as the words are available, with gaps where they are not.
+#. If the buffer holds a complete line (4 words) of the next position, start a
+   position step: ``in_start`` with word 0 (and ``in_frame`` for position 0),
+   then the other words one per cycle, line by line as complete lines arrive,
+   with gaps where they do not.
 #. Otherwise send nothing. The window holds still, with no sweep and no retire.
 
-A timeout ends a stalled frame. If the lane is waiting for words of a position
-already started, or a frame is open and no word arrives, for TIMEOUT.cycles
-cycles, the distributor completes the started position with filler words
-(decisions 0, reliability bits 0), sends 8 empty steps to flush the window,
-drops the lane's data up to the next frame start and counts one lost frame in
-LOST (8 bits per lane, saturating). When a frame has ended and no new frame start
-arrives for TIMEOUT.cycles cycles, the distributor sends 8 empty steps so that
-the frame's last positions retire, and this is not a lost frame.
+Waiting for a complete line costs up to 3 cycles of latency, and it keeps a line
+from being read while one of its words is written. ``in_data`` is 0 whenever
+``in_valid`` is low.
+
+A timeout ends a stalled frame. The timer runs while a position is started or a
+frame is open and restarts with every word that arrives. It fires one cycle
+more than TIMEOUT.cycles after the last word, and only once the buffer holds no
+complete line, so every complete line that arrived before the stall is sent
+first. The
+distributor then completes the started position with the words left in the
+buffer and filler words (decisions 0, reliability bits 0), sends 8 empty steps
+to flush the window, drops the lane's data up to the next frame start and counts
+one lost frame in LOST (8 bits per lane, saturating). When a frame has ended and
+no new frame start arrives for TIMEOUT.cycles cycles, the distributor sends 8
+empty steps so that the frame's last positions retire, and this is not a lost
+frame.
 
 If the next frame start reaches the distributor while a frame is still open (the
 framer lost the frame and found the next one before the timeout), the open frame
@@ -603,8 +666,9 @@ frame still have edges into rows beyond the cut, whose states would otherwise
 share storage with the first rows of the new frame.
 
 When CONTROL.lane_en of a lane falls, the distributor completes a started
-position with filler, sends 8 empty steps and drops the lane's data. This is not
-counted as a lost frame.
+position with filler and then sends 8 empty steps, unless the window has
+already been flushed. The deskew buffer is kept clear while the lane is off, and
+LOST does not change.
 
 Gather and output
 -----------------
@@ -647,17 +711,24 @@ a live copy on ``clk_core`` that the datapath uses. After each write to one of
 them the whole programmed copy is captured into a holding register and a request
 flag is raised, and the core takes the holding register at its next grid cycle 0.
 Every lane therefore sees a change from its next step on, and the partitions
-sample their ``cfg_*`` inputs at ``in_start``. ``rst_reg_n`` never clears the
-live copy. It does not clear the holding register and the request flag either,
-so a pending load completes with the data that was written rather than with a
-mix of old and reset values.
+sample their ``cfg_*`` inputs at ``in_start``. The reload after a core reset is
+taken at once instead, because no step has started yet. ``rst_reg_n`` never
+clears the live copy. It does not clear the holding register and the request
+flag either, so a pending load completes with the data that was written rather
+than with a mix of old and reset values.
 
 BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
 all-zero and all-one data over every address of each SRAM. The top's engine
-tests its six SRAMs and starts the four partitions' engines, whose 64-word SRAMs
-skip the addresses from 64 on. A start is accepted only when every lane is
-disabled and idle. The interface document gives the register map, the protocols
-and the outcomes of colliding requests.
+tests its six SRAMs and starts the four partitions' engines. An engine takes
+``10N + 1`` cycles for N addresses, which is 1,281 cycles for 128. The
+partitions' 64-word SRAMs skip the addresses from 64 on inside the same
+128-address sequence, so every engine finishes after 1,281 cycles. While BIST
+runs, every lane is held disabled.
+
+A start is accepted only when the lanes are idle, which means that every lane is
+disabled in the live copy, each distributor has flushed its window and sent no
+step for R + 20 cycles, and the gather holds no position. The interface document
+gives the register map, the protocols and the outcomes of colliding requests.
 
 
 Throughput, latency and LANES
@@ -677,37 +748,39 @@ Latency runs from the first word of a position on ``dm_data`` to the last word
 of its decisions on ``od_data``, for the worst lane. The limit is 720 cycles at
 full rate with 64 cycles of lane skew.
 
-.. list-table:: Latency budget at full rate
+.. list-table:: Latency at full rate, lane ``l``
    :header-rows: 1
 
    * - part
      - cycles
-   * - position streams into the partition
-     - 64
-   * - 7 further steps in the window
-     - 448
-   * - retire sweep slot (8) and read-to-write-back pipeline (7)
-     - 15
-   * - position streams out on ``od_data``
-     - 64
-   * - subtotal, partition and output stream
-     - 591
-   * - framer, deskew write and read, distributor, gather registers
-     - about 15 (to be measured on the RTL)
+   * - framer, first deskew line and distributor, to ``in_start``
+     - 11
    * - grid wait
-     - at most 63
-   * - total
-     - about 669, a margin of about 51
-   * - measured, worst lane, ``test=virus``
-     - (to be filled from ``FIGURE latency_cycles``)
+     - 0 to 63
+   * - 8 steps, from the position's ``in_start`` to that of its retire step
+     - 512
+   * - retire offset R
+     - 6
+   * - gather and output registers
+     - ``5 + l``
+   * - position streams out, word 0 to word 63
+     - 63
+   * - total, ``597 + wait + l``
+     - at most 663, a margin of 57
+   * - measured, worst lane, ``test=virus`` (``FIGURE latency_cycles``)
+     - 650
 
-Skew adds nothing beyond the grid wait, because each lane is decoded and sent on
-its own timing. With input at a fraction ``ρ`` of the cycles the steps follow
-the input, so the 8 steps of a position stretch to about ``512/ρ`` cycles and the
-latency grows by about ``512 (1/ρ - 1)`` cycles (73 cycles at one idle cycle in
-eight). The 720-cycle limit applies at full rate, and at reduced rate the limit
-is ``720 + 512 (1/ρ - 1)`` cycles, rounded up. Positions at the end of a frame
-that retire through the timeout flush are outside both limits.
+The top's share is ``11 + 5 + l``, which is 16 to 19 cycles. Skew adds nothing
+beyond the grid wait, because each lane is decoded and sent on its own timing.
+
+With input at a fraction ``ρ`` of the cycles the steps follow the input, so the
+8 steps of a position stretch to about ``512/ρ`` cycles and the latency grows by
+about ``512 (1/ρ - 1)`` cycles (73 cycles at one idle cycle in eight). The
+720-cycle limit applies at full rate, and at reduced rate the limit is
+``720 + 512 (1/ρ - 1)`` cycles, rounded up. The testbench checks this limit in
+``test=reduced_rate``, which measures 737 cycles at one idle cycle in eight
+against a limit of 794. Positions at the end of a frame that retire through the
+timeout flush are outside both limits.
 
 LANES
 -----
@@ -721,7 +794,11 @@ to 96 lanes that the statement of work allows.
   cycles in which a position arrives, so the window falls behind the input, and 7
   steps alone take 597 cycles, which breaks the latency limit.
 
-The cell count at the first synthesis is recorded at 64 lanes.
+A 48-lane partition cannot be built from this design. The datapath handles one
+whole circulant column of Z = 64 bits per cycle, and 4,096/48 is not a whole
+number of cycles per step. The cell count at 48 lanes is therefore an estimate
+and not a synthesis. Scaling the lanes and shifters of the trial synthesis by
+0.75 gives about 35,200 cells.
 
 
 Clocks, resets, modes and scan
@@ -749,17 +826,30 @@ Clocks, resets, modes and scan
 The clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty 8
 ps in both modes, with 5% derates. The demapper inputs have an input delay of 380
 ps, the outer-decoder outputs an output delay of 420 ps, and the register port 4
-ns in both directions. Every crossing between the clocks goes through
+ns in both directions.
+
+The partition's ports carry the same budgets, because every input comes from a
+register of the top and every output goes to a register or an output SRAM of the
+top, one channel away. An input arrives 380 ps after the clock edge and an output
+must be at its pin 420 ps before the next edge. The top's 380 ps hold its
+clock-to-output (about 80 ps at SS), the 100 ps of skew allowed across the
+hierarchy and some 200 um of buffered wire. The partition keeps 941 - 25 - 380 =
+536 ps from an input pin to its first register and 941 - 25 - 420 = 496 ps from
+its last register to an output pin.
+
+Every crossing between the clocks goes through
 ``ldpc_sync`` (two flip-flops), either as a handshake whose data waits in a
 holding register (configuration load, status copy) or as a single level or toggle
 (BIST start, core ready, reload request).
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and can be asserted
-asynchronously. Each is sampled by its own two-flip-flop synchroniser at the top,
-so assertion and release both take effect two cycles of its clock later. All
-flip-flops have a synchronous reset or none, because the ASAP7 scan flip-flops
-have no asynchronous reset. A partition gets the synchronised core reset on
-``rst_n``. SRAM contents are never reset.
+asynchronously. Each is sampled by its own two-flip-flop synchroniser at the
+top, so assertion and release both take effect two cycles of its clock later. At
+power-up both resets must be asserted together for at least 4 ``clk_reg``
+cycles, because the crossing handshakes and the status copy are cleared only
+while both domains are in reset. All flip-flops have a synchronous reset or
+none, because the ASAP7 scan flip-flops have no asynchronous reset. A partition
+gets the synchronised core reset on ``rst_n``. SRAM contents are never reset.
 
 .. list-table:: Resets alone
    :header-rows: 1
@@ -771,8 +861,8 @@ have no asynchronous reset. A partition gets the synchronised core reset on
        windows empty, outputs idle, grid counter, counters and BIST status
        cleared, live copy at reset values. Input is dropped during the reset.
        After the release the core runs at once with the reset values until the
-       reload from the programmed copy lands at a grid cycle 0. The register port
-       works throughout.
+       reload from the programmed copy lands, 3 to 24 core cycles later and not
+       at a grid boundary. The register port works throughout.
    * - ``rst_reg_n``
      - The programmed copy takes its reset values and the port holds ``reg_ack``
        low and ignores requests. The core keeps decoding with its live copy
@@ -788,9 +878,9 @@ Scan uses mux-D flip-flops, with chains that never mix clock domains. Each
 partition has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top has
 8 of its own, so the top ports are ``scan_in[39:0]`` and ``scan_out[39:0]`` with
 bits ``[8l+7:8l]`` for partition ``l`` and ``[39:32]`` for the top. The RTL ties
-``scan_out`` to 0 and the chains are stitched in layout. At about 12,000
-flip-flops a partition chain is about 1,500 flip-flops long, which takes 15 us to
-load at 100 MHz.
+``scan_out`` to 0 and the chains are stitched in layout. At the 9,725
+flip-flops of the flow synthesis a partition chain is about 1,220 flip-flops
+long, which takes about 12 us to load at 100 MHz.
 
 
 Floorplan and clocking
@@ -800,38 +890,61 @@ Partition
 ---------
 
 The partition is a rectangle of 1.6:1, wider than tall, sized for 54%
-utilisation of cells, taps and SRAMs over the core.
+utilisation of cells, taps and SRAMs over the core, with every flip-flop counted
+at the size of its scan version. The plan sized it at about 160 x 100 um for
+45,000 cells. The flow now sizes it from the synthesized netlist.
 
-.. list-table:: Partition size at the planned cell count
+.. list-table:: Partition size, planned and from the flow (synthesis and placement with ideal clocks)
    :header-rows: 1
 
    * - item
-     - figure
-   * - scan flip-flops, 12,000 at 0.36 um²
-     - 4,320 um²
-   * - other cells, 33,000 at about 0.08 um²
-     - 2,640 um²
-   * - SRAMs, 3 x 8.36 x 33.6 um plus 3 x 8.36 x 28.0 um
-     - 1,545 um²
-   * - core at 54%
-     - 15,750 um²
+     - planned
+     - flow
+   * - cells
+     - 45,000, with 12,000 flip-flops
+     - 39,127, with 9,725 flip-flops
+   * - area for utilisation (cells at scan size, SRAMs, and taps in the flow)
+     - 8,505 um²
+     - 8,274 um² (54.13% of the core)
    * - core at 1.6:1
      - about 160 x 100 um
-   * - from the trial synthesis
-     - (to be filled at the first synthesis)
+     - 156.384 x 97.740 um
+   * - die, with 8 rows of margin above and below
+     -
+     - 163.296 x 102.060 um
+   * - utilisation, floorplan and placed
+     - 54%
+     - 54.13% and 56.04%
+   * - placed instances
+     -
+     - 42,944 cells, 851 taps, 724 endcaps
 
-The six SRAMs stand in one row along the south edge in orientation N, so their
-pin edges face west into access channels. A channel is either at least 14 um
-wide, so that its rows get taps, or covered by a hard placement blockage. Six
-SRAMs with six 14 um channels take 134 um of the 160 um edge. The lane array lies
-in a band above the SRAMs, the two shifters above the lanes, and the check-node
-state units along the north edge next to the ports. The ports sit on the north
-edge in its east third. The partition has 197 ports, which fit in that
-53 um even at a pitch of 0.2 um.
+The placement meets setup with 34 ps of slack at the slow corner with ideal
+clocks. The worst path runs through a lane's posterior sum, three full-adder
+stages. Hold fails by up to 8.8 ps on port inputs, also with ideal clocks,
+before the clock tree is built.
 
-The partition routes on M1 to M6. Its grid is M1 rails and M2 with M5 and M6
-straps, whose pitch is set around the 576-bit shifter buses, and its supply pins
-are the M6 straps.
+The six SRAMs stand in one row along the south edge in orientation N, with their
+pin edges facing west into access channels. The message SRAMs stand to the west,
+and the channel and flag SRAMs to the east, nearer the input pins that write the
+channel SRAMs. A channel must either be at least 14 um wide, so that its rows get
+taps, or lie under a hard placement blockage. Six channels with 14 um of rows
+between the 2 um halos do not fit beside the SRAMs in the 156 um core. Every
+channel is therefore 6.0 to 6.3 um wide under a hard placement blockage, and the
+rows are cut a channel's width beside each SRAM so that no row piece, tap or
+endcap is left under a blockage. The placer arranges the lanes, shifters and
+check-state units above the SRAM row by wire length and timing.
+
+The 197 ports are on M5 on the north edge, in its east third (108.9 to 159.8
+um), in data-flow order. Clock and reset come first, nearest the middle of the
+die, then scan control, the configuration, the step input, the retire burst
+with each lane's decision and mark side by side, and the test outputs last. No
+pin sits on an M5 supply strap.
+
+The partition routes on M1 to M6. Its grid has M1 and M2 rails, M5 strap pairs
+every 10.8 um, M5 pairs every 2.7 um over each SRAM, and M6 strap pairs every 5.4
+um, which are its supply pins. The M5 pitch is twice the platform's, so that the
+vertical shifter buses keep about 97% of the M5 tracks over the lanes.
 
 The SRAM clock pins take an early branch of the clock tree, so their 50 ps input
 hold is met by skew and not by hold buffers at every SRAM pin.
@@ -839,41 +952,45 @@ hold is met by skew and not by hold buffers at every SRAM pin.
 Top
 ---
 
-The top is an L. Its bounding box is W by H, and the notch at the north-east,
-which belongs to the outer decoder, is 0.4 W by 0.4 H. The four partitions form a
-2 by 2 array in the south band with 12 um channels between them: XI and XQ in the
-south row, YI and YQ in the north row. The west column (XI, YI) is in orientation
-N and the east column (XQ, YQ) in FN, so the ports of every partition face the
-vertical channel.
+The top is an L. The four partitions form a 2 by 2 array in the south band, with
+XI and XQ in the south row and YI and YQ in the north row. The west column (XI,
+YI) is in orientation N and the east column (XQ, YQ) in FN, so the ports of
+every partition face the vertical channel. The notch at the north-east belongs
+to the outer decoder and takes 40% of the width and 40% of the height.
 
-.. list-table:: Top size with 160 x 100 um partitions
+The outline below was built with a stand-in view of the partition that has the
+placed partition's outline, and it holds until the routed partition's abstract
+replaces that view.
+
+.. list-table:: Top outline (floorplan on the stand-in partition view)
    :header-rows: 1
 
    * - item
      - figure
-   * - array width, 2 x 160 + 12
-     - 332 um
-   * - array height, 2 x 100 + 12
-     - 212 um
-   * - W, the array and a margin of about 6 um a side
-     - about 345 um
-   * - H, so that 0.6 H clears the array and a strip of up to 12 um
-     - about 375 um
-   * - notch
-     - about 138 x 150 um
+   * - partition
+     - 163.296 x 102.060 um
+   * - vertical channel, hard-blocked
+     - 11.976 um
+   * - horizontal channel, hard-blocked
+     - 11.880 um
+   * - strip between YQ and the notch
+     - 11.880 um
+   * - die
+     - 342.912 x 383.400 um
+   * - notch, from (205.740, 230.040) to the north-east corner
+     - 137.172 x 153.360 um
    * - west arm above the array
-     - about 207 x 150 um
-   * - outline from the trial synthesis
-     - (to be filled when the outline is frozen)
+     - about 206 x 165 um
 
-The shared logic fills the west arm above the array. The framers and deskew SRAMs
-stand against the west edge and the demapper pins, the distributor in the middle,
-and the gather logic and the two output SRAMs against the notch's west-facing
-edge. The register block and BIST controller sit above the vertical channel,
-which carries the register port and scan from the south edge. A strip of up to 12
-um between YQ and the notch carries the outer-decoder pins of the notch's
-south-facing edge. The arm has far more room than the shared logic needs, because
-the box is set by the array and the notch.
+The shared logic fills the west arm above the array. The four deskew SRAMs stand
+in a column against the west edge, mirrored so that their pins face east, with
+the demapper pins in the gaps between them. The distributor lies in the middle,
+and the gather logic and the two output SRAMs stand against the notch's
+west-facing edge. The register block and BIST controller sit above the vertical
+channel, which carries the register port and scan from the south edge. The strip
+between YQ and the notch carries the outer-decoder pins of the notch's
+south-facing edge. The arm has far more room than the shared logic needs,
+because the box is set by the array and the notch.
 
 .. list-table:: Top pins by edge
    :header-rows: 1
@@ -901,13 +1018,29 @@ Power grid and IR drop
 Bumps stand on a 50 um array over the outline, VDD and VSS alternating like a
 checkerboard, the first site 25 um in from the south and west edges. Each bump
 lands as a 20 um square on M9, and no bump stands in the notch or where its
-landing would come within 5 um of an edge, notch edges included. At the 345 x 375
-um outline the array has 7 x 7 sites, of which 9 fall in or near the notch, which
-leaves 40 bumps (20 VDD, 20 VSS). The partition at the inner corner, YQ, is fed
-partly sideways through the grid because the notch has no bumps.
+landing would come within 5 um of an edge, notch edges included. The 342.912 x
+383.400 um outline has 7 x 7 sites, of which 9 fall in or near the notch, which
+leaves 40 bumps (20 VDD, 20 VSS) with 380 feed points on M9 for each rail. The
+partition at the inner corner, YQ, is fed partly sideways through the grid
+because the notch has no bumps.
 
-The top grid is M1 rails, M2, M5 and M6 over the shared logic, M7 straps joining
-each partition's M6 pins, and wide M8 and M9 meshes under the bumps.
+.. list-table:: Top power grid (on the stand-in partition view)
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails
+   * - M5
+     - 0.12 um pairs every 5.4 um, every 1.08 um over the SRAMs
+   * - M6
+     - 0.288 um pairs every 5.4 um
+   * - M7
+     - 0.288 um pairs every 5.4 um, joining each partition's M6 pins
+   * - M8, M9
+     - 1.6 um straps, pairs every 5.2 um
+
+The M7 pitch puts a strap of each rail over every SRAM, which is 8.36 um wide.
 
 The limit is 3% static drop on each rail at 1.25 times the virus power. Static
 drop scales with current, so that is 2.4% at the virus power. The drops of the
@@ -921,12 +1054,12 @@ two levels add, so the budget is split at the virus power at the slow corner
      - path
      - budget
      - at 0.63 V
-     - measured
+     - early estimate
    * - top
      - bump to partition pin
      - 1.8%
      - 11.3 mV
-     - (to be measured)
+     - VDD 1.01%, VSS 1.08%
    * - partition
      - pin to cell
      - 0.6%
@@ -940,8 +1073,20 @@ two levels add, so the budget is split at the virus power at the slow corner
 
 The top gets the larger share because M8 and M9 carry power alone and can be
 nearly solid, while the partition is fed along the whole length of its M6 pins.
-An early IR run on the floorplan grid, with the virus power estimated from the
-trial netlist, sizes M7 to M9 and the partition straps before routing.
+
+The early figures come from the early IR run on the placed top with the
+stand-in partition views, before the clock tree and routing. They are estimates
+that rest on these assumptions:
+
+* a total of 207 mW, with each partition a single load of 46 mW
+* a partition's 46 mW is the power of its trial placement at the slow corner with
+  a quarter of the nets toggling each cycle (25.3 mW, ideal clocks), its six
+  SRAMs at 3 mW each and 3 mW for its clock tree
+* the top's six SRAMs at 3 mW each and its own logic at the same activity of a
+  quarter
+* the bumps as the only sources, at 0.63 V
+
+The sign-off IR check at both levels replaces these figures.
 
 
 Power virus and error rate
@@ -949,9 +1094,10 @@ Power virus and error rate
 
 The power virus is the testbench run ``test=virus``:
 
-* all four lanes at full rate, with 64 cycles of skew between them
+* all four lanes at full rate, with skews of 0, 21, 43 and 64 cycles
 * every position at the code's highest accepted pre-FEC error rate ``p_max``
-* freezing off (CONTROL.freeze_en = 0)
+* freezing off (CONTROL.freeze_en = 0), with LEVELS.freeze_level at 0, the
+  level that would freeze every bit
 * every clock gate open (CONTROL.cg_force = 1)
 * every SRAM as busy as the function allows
 
@@ -1003,11 +1149,13 @@ T = 286) gives the following. ``p_max`` is therefore 0.35%.
      - 1.02e-4
    * - 0.45%
      - 4.64e-3
-     - 1.34e-4
+     - 1.41e-4
 
 The margin is small, because messages of 3 bits and 8 sweeps leave about five
 full iterations for each position. Note that the virus run needs only a rate
-that keeps every unit busy, and it takes ``p_max``.
+that keeps every unit busy, and it takes ``p_max``. The testbench run
+``test=rates`` decodes at 0, ``p_max/2``, ``p_max`` and 3%, and checks every
+output against the model.
 
 
 Sizes
@@ -1018,30 +1166,52 @@ Sizes
 
    * - item
      - planned
-     - first synthesis
+     - trial synthesis
+     - flow
    * - partition cells
-     - 45,000 (about 12,000 flip-flops)
-     - (to be filled)
+     - 45,000
+     - 38,209
+     - 39,127 synthesized, 42,944 placed with 851 taps and 724 endcaps
+   * - partition flip-flops
+     - about 12,000
+     - 9,597
+     - 9,725
    * - partition check-state flip-flops
      - 10,240
-     - (to be filled)
+     - 7,680
+     - 7,680
+   * - partition area with SRAMs
+     -
+     - 7,413 um²
+     - 7,469.7 um²
    * - partition SRAMs
      - 3 x 128x64, 3 x 64x64
      -
+     -
    * - top cells, own logic
      - 16,000
-     - (to be filled)
+     - 10,326, with 2,445 flip-flops, 3,069 um²
+     - (to be filled from the top's synthesis)
    * - top SRAMs
      - 6 x 128x64
      -
-   * - placed design, 4 x 45,000 + 16,000
-     - about 196,000 cells, 30 SRAMs
-     - (to be filled)
+     -
+   * - placed design
+     - about 196,000 cells (4 x 45,000 + 16,000), 30 SRAMs
+     -
+     - (to be filled at the top's placement)
+
+The trial synthesis ran at the slow corner with LVT and RVT cells and a 941 ps
+clock, and its internal paths close at about 803 ps. The flow's synthesis keeps
+every register of the RTL under its own name and polarity, so that the layout's
+flip-flops pair with the RTL's.
 
 The statement of work estimates 26,000 cells for a partition, 16,000 for the top
-and about 120,000 as placed. The check-state banks with their enable multiplexers
-and the lane and shifter pipelines put the planned partition at about 45,000
-cells. The sign-off limits plan 52,000 cells for a partition and 32,000 for the
-top, twice the statement of work's estimates. The trial synthesis decides the
-partition size, and the floorplan figures above follow from it without padding
-or cutting the design.
+and about 120,000 as placed. The plan put the partition at about 45,000 cells,
+from about 12,000 flip-flops in the check-state banks and the lane and shifter
+pipelines. The trial synthesis gives 38,209 cells with 9,597 flip-flops, fewer
+than planned because the row storage is smaller (see Check states in
+flip-flops), and this measured figure replaces the plan's 45,000. The partition
+is neither padded nor cut to meet a figure. The sign-off limits plan 52,000
+cells for a partition and 32,000 for the top, twice the statement of work's
+estimates, and the partition's ceiling is 78,000 (1.5 x 52,000).
