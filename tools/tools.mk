@@ -69,3 +69,10 @@ tools-check:
 	@$(EQCHECK) --version | head -n 1
 
 .PHONY: tools-check
+
+# Gate-level simulation for the scan and X checks (begin)
+# The checks fill in {files}, a file list, and {top}, their testbench. The netlist runs
+# from X without timing, at 1 ns units.
+GATE_SIMULATION = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+    -f {files} --top {top}
+# Gate-level simulation for the scan and X checks (end)
