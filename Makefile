@@ -159,3 +159,19 @@ ci:
 	scripts/ci_checks
 
 .PHONY: ci
+
+-include flow/ldpc_slice_backend.mk
+
+# Scan shift and X checks of the placed partition
+WINDOW_CHECKS = $(BUILD)/scan/ldpc_window
+
+scan-flush-window: $(WINDOW)/placed.v
+	scripts/scan_flush --top ldpc_window --work $(WINDOW_CHECKS)/flush --simulator '$(GATE_SIMULATION)' $<
+
+xcheck-window: $(WINDOW)/placed.v
+	scripts/xcheck --top ldpc_window --work $(WINDOW_CHECKS)/xcheck --simulator '$(GATE_SIMULATION)' \
+	    --clock clk_core=1 --reset rst_n=0 \
+	    --set cfg_freeze_en=1 --set cfg_freeze_level=8 --set cfg_mark_level=4 --set cfg_frame_len=286 \
+	    --control out_valid --control out_start --control out_frame --control bist_busy --control bist_fail $<
+
+.PHONY: scan-flush-window xcheck-window

@@ -22,11 +22,18 @@ $(SLICE)/grid.stamp: $(SLICE)/floorplan.odb FORCE
 $(SLICE)/grid.odb: $(SLICE)/grid.stamp
 	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/grid.log flow/ldpc_slice/grid.tcl
 
-$(SLICE)/placed.stamp: $(SLICE)/grid.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/place.tcl \
+$(SLICE)/scan.stamp: $(SLICE)/grid.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/common/scan.tcl flow/ldpc_slice/scan.tcl \
 	    $(LAYOUT_WORDS)
 
-$(SLICE)/placed.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(SLICE)/placed.stamp
+$(SLICE)/scan.odb: $(SLICE)/scan.stamp
+	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/scan.log flow/ldpc_slice/scan.tcl
+
+$(SLICE)/placed.stamp: $(SLICE)/scan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/common/stitch.tcl flow/ldpc_slice/place.tcl \
+	    $(LAYOUT_WORDS)
+
+$(SLICE)/placed.odb $(SLICE)/placed.def $(SLICE)/placed.v $(SLICE)/chains.txt &: $(SLICE)/placed.stamp
 	$(SLICE_STAGE) $(LAYOUT) -log $(SLICE)/place.log flow/ldpc_slice/place.tcl
 
 # Bump landings and the sign-off feed points
@@ -45,10 +52,11 @@ $(SLICE)/ir_early.log: $(SLICE)/ir_early.stamp
 
 floorplan-slice: $(SLICE)/floorplan.odb
 grid-slice: $(SLICE)/grid.odb
+scan-slice: $(SLICE)/scan.odb
 place-slice: $(SLICE)/placed.odb
 bumps-slice: signoff/ldpc_slice.sources.toml
 ir-early-slice: $(SLICE)/ir_early.log
-.PHONY: floorplan-slice grid-slice place-slice bumps-slice ir-early-slice
+.PHONY: floorplan-slice grid-slice scan-slice place-slice bumps-slice ir-early-slice
 
 # Floorplan targets of the placed top
 check-floorplan-slice: $(SLICE)/placed.def signoff/ldpc_slice.sources.toml
@@ -56,3 +64,20 @@ check-floorplan-slice: $(SLICE)/placed.def signoff/ldpc_slice.sources.toml
 	    --sources signoff/ldpc_slice.sources.toml --flow flow/ldpc_slice
 
 .PHONY: check-floorplan-slice
+
+# Scan shift and X checks of the placed top
+# The partitions run as the placed partition netlist.
+SLICE_CHECKS = $(BUILD)/scan/ldpc_slice
+
+scan-flush-slice: $(SLICE)/placed.v $(WINDOW)/placed.v
+	scripts/scan_flush --top ldpc_slice --work $(SLICE_CHECKS)/flush --simulator '$(GATE_SIMULATION)' \
+	    $(SLICE)/placed.v $(WINDOW)/placed.v
+
+xcheck-slice: $(SLICE)/placed.v $(WINDOW)/placed.v
+	scripts/xcheck --top ldpc_slice --work $(SLICE_CHECKS)/xcheck --simulator '$(GATE_SIMULATION)' \
+	    --clock clk_core=1 --clock clk_reg=8 --reset rst_core_n=0 --reset rst_reg_n=0 \
+	    --control od_valid --control od_start --control reg_ack \
+	    --read 0x0000 --read 0x0014 --read 0x0018 --read 0x001c \
+	    $(SLICE)/placed.v $(WINDOW)/placed.v
+
+.PHONY: scan-flush-slice xcheck-slice
