@@ -36,6 +36,9 @@ module ldpc_march #(
   logic [2:0] element;
   logic [6:0] address;
   logic       phase;
+  logic       read_issued;
+  logic       issued_one;
+  logic [6:0] issued_address;
   logic       check;
   logic       expect_one;
   logic [6:0] check_address;
@@ -88,18 +91,23 @@ module ldpc_march #(
     end
   end
 
-  // compare one cycle after each read
+  // Compare two cycles after each read: the wrapper registers the bus for a
+  // cycle, and the macro returns the word a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check <= 1'b0;
+      read_issued <= 1'b0;
+      check       <= 1'b0;
     end else begin
-      check <= reading;
+      read_issued <= reading;
+      check       <= read_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    expect_one    <= (element == 3'd2) | (element == 3'd4);
-    check_address <= address;
+    issued_one     <= (element == 3'd2) | (element == 3'd4);
+    issued_address <= address;
+    expect_one     <= issued_one;
+    check_address  <= issued_address;
   end
 
   for (genvar m = 0; m < COUNT; m++) begin : compare
@@ -120,9 +128,11 @@ module ldpc_march #(
     end
   end
 
-  // drive the BIST bus
-  assign busy        = running | check;
-  assign bist_active = busy;
+  // Drive the BIST bus. The wrappers register it, so bist_active stays high
+  // until the last read has reached the macros, and busy also covers its
+  // compare.
+  assign busy        = running | read_issued | check;
+  assign bist_active = running | read_issued;
   assign bist_ren    = reading;
   assign bist_raddr  = address;
   assign bist_wen    = writing;

@@ -21,6 +21,14 @@ module ldpc_ram #(
 
   logic        bist_read_here;
   logic        bist_write_here;
+  logic        bist_selected;
+  logic        bist_data_selected;
+  logic        bist_mask_selected;
+  logic        bist_ren_q;
+  logic [6:0]  bist_raddr_q;
+  logic        bist_wen_q;
+  logic [6:0]  bist_waddr_q;
+  logic        bist_data_q;
   logic        macro_ren;
   logic [6:0]  macro_raddr;
   logic        macro_wen;
@@ -32,13 +40,30 @@ module ldpc_ram #(
   assign bist_read_here  = bist_ren & ((DEPTH > 64) | ~bist_raddr[6]);
   assign bist_write_here = bist_wen & ((DEPTH > 64) | ~bist_waddr[6]);
 
+  // Register the BIST bus at the macro, so the select and the pins are driven
+  // by local flops and the long broadcast from the engine gets a cycle of its
+  // own. The engine compares one cycle later to match. The select is kept in
+  // three copies (address and enables, data, mask) to split its fan-out of
+  // about 140 pins. March C- writes only all-zero or all-one words, so a
+  // single flop carries the data.
+  always_ff @(posedge clk) begin
+    bist_selected      <= bist_active;
+    bist_data_selected <= bist_active;
+    bist_mask_selected <= bist_active;
+    bist_ren_q    <= bist_read_here;
+    bist_raddr_q  <= bist_raddr;
+    bist_wen_q    <= bist_write_here;
+    bist_waddr_q  <= bist_waddr;
+    bist_data_q   <= bist_wdata[0];
+  end
+
   // select the BIST bus or the function
-  assign macro_ren   = bist_active ? bist_read_here : ren;
-  assign macro_raddr = bist_active ? bist_raddr : raddr;
-  assign macro_wen   = bist_active ? bist_write_here : wen;
-  assign macro_waddr = bist_active ? bist_waddr : waddr;
-  assign macro_wdata = bist_active ? bist_wdata : wdata;
-  assign macro_wmask = bist_active ? '1 : wmask;
+  assign macro_ren   = bist_selected ? bist_ren_q : ren;
+  assign macro_raddr = bist_selected ? bist_raddr_q : raddr;
+  assign macro_wen   = bist_selected ? bist_wen_q : wen;
+  assign macro_waddr = bist_selected ? bist_waddr_q : waddr;
+  assign macro_wdata = bist_data_selected ? {64{bist_data_q}} : wdata;
+  assign macro_wmask = bist_mask_selected ? '1 : wmask;
 
   if (DEPTH == 64) begin : regfile
     fakeregfile_64x64 u_macro (
@@ -64,6 +89,14 @@ module ldpc_ram #(
       .wdata_in  (macro_wdata),
       .wmask_in  (macro_wmask)
     );
+  end
+
+  // check that BIST words are uniform, as the single data flop needs
+  always_ff @(posedge clk) begin
+    if (bist_active === 1'b1 && bist_wen === 1'b1) begin
+      assert (bist_wdata == {64{bist_wdata[0]}})
+        else $error("ldpc_ram: BIST write data is not all zeros or all ones");
+    end
   end
 
 endmodule

@@ -32,7 +32,7 @@ module ldpc_bist_control (
   assign refuse = start & ~busy & ~lanes_idle;
 
   // The partitions start a cycle after the top engine and raise their busy
-  // long before its 1,281-cycle run ends, so the top engine's busy covers the
+  // long before its 1,282-cycle run ends, so the top engine's busy covers the
   // gap before theirs rises.
   assign finished = ~march_busy & ~(|window_bist_busy);
 

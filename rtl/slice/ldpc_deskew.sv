@@ -10,6 +10,8 @@ module ldpc_deskew (
   input  logic         read_line,
   input  logic         read_partial,
   input  logic         drop,
+  input  logic         discard_frame,
+  output logic         overflow,
   output logic [9:0]   word_count,
   output logic         head_frame_start,
   output logic         line_valid,
@@ -34,7 +36,6 @@ module ldpc_deskew (
   logic        discarding;
 
   logic        full;
-  logic        overflow;
   logic        accept;
   logic        collide;
   logic        ram_wen;
@@ -57,7 +58,7 @@ module ldpc_deskew (
   // is safe because a line read in the cycle between needs an open frame or
   // a frame start at the head, and either keeps the skip from arming.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || clear || discard_frame) begin
       skip_armed <= 1'b0;
     end else begin
       skip_armed <= drop & ~skip_armed & ~read_line & (word_count >= 10'd4) & ~head_frame_start;
@@ -95,13 +96,20 @@ module ldpc_deskew (
     end
   end
 
-  // keep the pointers, the count and the flags
+  // Keep the pointers, the count and the flags. An overflow outside a frame
+  // empties the buffer, so the whole frame is dropped rather than entering the
+  // window short and being cut at the next frame start.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       write_pointer <= 10'd0;
       read_pointer  <= 10'd0;
       word_count    <= 10'd0;
       discarding    <= 1'b0;
+    end else if (discard_frame) begin
+      write_pointer <= {write_pointer[9:6], 6'd0};
+      read_pointer  <= {write_pointer[9:6], 6'd0};
+      word_count    <= 10'd0;
+      discarding    <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       read_pointer  <= read_pointer + removed;
@@ -169,6 +177,8 @@ module ldpc_deskew (
         else $error("deskew: two reads in one cycle");
       assert (!(skip_armed && read_line))
         else $error("deskew: line skip armed while the head line is read");
+      assert (!discard_frame || (overflow && !read_line && !read_partial))
+        else $error("deskew: frame discarded without an overflow or during a read");
     end
   end
 

@@ -16,6 +16,8 @@ module ldpc_distributor #(
   output logic        read_line,
   output logic        read_partial,
   output logic        drop,
+  input  logic        overflow,
+  output logic        discard_frame,
   input  logic        line_valid,
   input  logic [63:0] line_data,
   output logic        in_start,
@@ -126,6 +128,10 @@ module ldpc_distributor #(
     end
   end
 
+  // A frame start that meets an open frame cuts it, and this empty step begins
+  // a full flush of 8, as after a timeout. The rows just beyond a cut are not
+  // absent, so with a shorter gap they would share row storage with the new
+  // frame's first rows.
   always_comb begin
     empty_step    = 1'b0;
     position_step = 1'b0;
@@ -139,7 +145,7 @@ module ldpc_distributor #(
           if (frame_open) begin
             empty_step = 1'b1;
             cut_frame  = 1'b1;
-          end else begin
+          end else if (!overflow) begin
             position_step = 1'b1;
             new_frame     = 1'b1;
           end
@@ -158,6 +164,12 @@ module ldpc_distributor #(
 
   // drop data outside a frame up to the next frame start
   assign drop = ~frame_open & ~active & ~request_valid;
+
+  // A frame that fills the buffer before its first step, during a flush or at
+  // the slot that would start it, is dropped whole. Kept in part, it would be
+  // cut at the next frame start, whose flush fills the buffer again at full
+  // rate.
+  assign discard_frame = overflow & ~frame_open & ~active & ~request_valid & enable;
 
   // update the step and frame state
   always_ff @(posedge clk) begin
@@ -188,7 +200,8 @@ module ldpc_distributor #(
           header_due <= 1'b0;
         end
         if (cut_frame) begin
-          frame_open <= 1'b0;
+          frame_open  <= 1'b0;
+          flush_count <= FLUSH_STEPS - 4'd1;
         end
       end
 
@@ -245,8 +258,8 @@ module ldpc_distributor #(
         end
       end
 
-      // count frames that ended short
-      if (((fire && lost_mode) || cut_frame) && lost != 8'hFF) begin
+      // count frames that ended short or were dropped
+      if (((fire && lost_mode) || cut_frame || discard_frame) && lost != 8'hFF) begin
         lost <= lost + 8'd1;
       end
     end

@@ -24,8 +24,9 @@ module ldpc_slice (
 
   // Cycles from a partition's in_start to the out_start of its retire burst.
   // Only the gather's read phase and the idle wait depend on it, so a value
-  // other than the partition's costs latency, never data.
-  localparam int RETIRE_OFFSET = 16;
+  // other than the partition's costs latency, never data. An assertion below
+  // holds it to the partition.
+  localparam int RETIRE_OFFSET = 6;
 
   logic         core_rst_n;
   logic         reg_rst_n;
@@ -35,6 +36,7 @@ module ldpc_slice (
 
   // live configuration
   logic [3:0]   lane_en;
+  logic [3:0]   lane_enable;
   logic         freeze_en;
   logic         cg_force;
   logic [3:0]   freeze_level;
@@ -71,6 +73,8 @@ module ldpc_slice (
   logic [3:0]   read_line;
   logic [3:0]   read_partial;
   logic [3:0]   drop;
+  logic [3:0]   overflow;
+  logic [3:0]   discard_frame;
   logic [9:0]   word_count [4];
   logic [3:0]   head_frame_start;
   logic [3:0]   line_valid;
@@ -146,6 +150,10 @@ module ldpc_slice (
   // BIST may start only with every lane disabled, flushed and drained
   assign lanes_idle = (lane_en == 4'd0) & (&distributor_idle) & gather_idle;
 
+  // Hold every lane disabled while BIST runs, so that a lane enabled during
+  // the run writes nothing into the macros under test.
+  assign lane_enable = lane_en & {4{~bist_busy}};
+
   ldpc_bist_control u_bist (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -172,7 +180,7 @@ module ldpc_slice (
     ldpc_framer u_framer (
       .clk               (clk_core),
       .rst_n             (core_rst_n),
-      .enable            (lane_en[l]),
+      .enable            (lane_enable[l]),
       .frame_len         (frame_len),
       .dm_valid          (dm_valid[l]),
       .dm_data           (dm_data[16*l +: 16]),
@@ -185,13 +193,15 @@ module ldpc_slice (
     ldpc_deskew u_deskew (
       .clk               (clk_core),
       .rst_n             (core_rst_n),
-      .clear             (~lane_en[l]),
+      .clear             (~lane_enable[l]),
       .write_valid       (write_valid[l]),
       .write_data        (write_data[16*l +: 16]),
       .write_frame_start (write_frame_start[l]),
       .read_line         (read_line[l]),
       .read_partial      (read_partial[l]),
       .drop              (drop[l]),
+      .discard_frame     (discard_frame[l]),
+      .overflow          (overflow[l]),
       .word_count        (word_count[l]),
       .head_frame_start  (head_frame_start[l]),
       .line_valid        (line_valid[l]),
@@ -211,7 +221,7 @@ module ldpc_slice (
     ) u_distributor (
       .clk              (clk_core),
       .rst_n            (core_rst_n),
-      .enable           (lane_en[l]),
+      .enable           (lane_enable[l]),
       .frame_len        (frame_len),
       .timeout          (timeout),
       .grid             (grid),
@@ -221,6 +231,8 @@ module ldpc_slice (
       .read_line        (read_line[l]),
       .read_partial     (read_partial[l]),
       .drop             (drop[l]),
+      .overflow         (overflow[l]),
+      .discard_frame    (discard_frame[l]),
       .line_valid       (line_valid[l]),
       .line_data        (line_data[64*l +: 64]),
       .in_start         (in_start[l]),
@@ -373,5 +385,15 @@ module ldpc_slice (
 
   // The top's own chains are stitched in layout.
   assign scan_out[39:32] = 8'd0;
+
+  // check that each retire burst starts RETIRE_OFFSET after its lane's grid slot
+  for (genvar l = 0; l < 4; l++) begin : retire_check
+    always_ff @(posedge clk_core) begin
+      if (core_rst_n) begin
+        assert (!out_start[l] || grid == 6'((8 * l + RETIRE_OFFSET) % 64))
+          else $error("slice: retire burst of lane %0d at grid cycle %0d, RETIRE_OFFSET does not match the partition", l, grid);
+      end
+    end
+  end
 
 endmodule
