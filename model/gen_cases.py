@@ -17,6 +17,9 @@ ACCEPTED_ERROR_RATE = 0.0035
 TIMEOUT = 512
 TAIL = 3 * TIMEOUT + 1024
 LATENCY_LIMIT = 720
+
+# Far past the threshold, so that signs and minima of every check keep changing
+HEAVY_ERROR_RATE = 0.03
 SKEW_BOUND = 64
 META_WORDS = 16
 
@@ -171,7 +174,9 @@ def decode_history(decisions, reliable, cfg):
 
 def case_virus(root, error_rate):
     rng = np.random.default_rng(101)
-    setup = [(REGISTER_CONTROL, 0x2F)]
+
+    # hold freezing off by CONTROL alone, with a level that would freeze every bit
+    setup = [(REGISTER_CONTROL, 0x2F), (REGISTER_LEVELS, 0x400)]
     skews = (0, 21, 43, 64)
     lanes = []
     for lane in range(LANE_COUNT):
@@ -186,7 +191,7 @@ def case_virus(root, error_rate):
 def case_rates(root, error_rate):
     rng = np.random.default_rng(102)
     setup = [(REGISTER_FRAME, 12)]
-    rates = (0.0, error_rate / 4, error_rate / 2, error_rate)
+    rates = (0.0, error_rate / 2, error_rate, HEAVY_ERROR_RATE)
     lanes = []
     for lane in range(LANE_COUNT):
 
@@ -228,7 +233,7 @@ def case_frame_end(root, error_rate):
 def case_skew(root, error_rate):
     rng = np.random.default_rng(104)
     setup = [(REGISTER_FRAME, 12)]
-    skews = (0, 64, 65, 300)
+    skews = (64, 0, 129, 300)
     lanes = []
     for lane in range(LANE_COUNT):
         words = lane_stream(rng, 12, 3, error_rate)
@@ -272,8 +277,8 @@ def case_core_reset(root, error_rate):
     frame_size = (length + 1) * WORDS
 
     # reset inside the data of the third frame, ending long before the fourth header
-    reset_cycle = 2 * frame_size + 3 * WORDS + 17
-    reset_length = 40
+    reset_cycle = 2 * frame_size + WORDS + 17
+    reset_length = 160
     lanes = []
     for lane, skew in enumerate((0, 8, 16, 24)):
         words = lane_stream(rng, length, 6, error_rate)
