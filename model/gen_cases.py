@@ -190,8 +190,11 @@ def case_virus(root, error_rate):
 
 def case_rates(root, error_rate):
     rng = np.random.default_rng(102)
-    setup = [(REGISTER_FRAME, 12)]
-    rates = (0.0, error_rate / 2, error_rate, HEAVY_ERROR_RATE)
+
+    # freezing off by CONTROL with a level that would freeze every bit, so a lane that ignores
+    # freeze_en shows at once
+    setup = [(REGISTER_FRAME, 12), (REGISTER_CONTROL, 0x0F), (REGISTER_LEVELS, 0x400)]
+    rates = (HEAVY_ERROR_RATE, HEAVY_ERROR_RATE / 3, HEAVY_ERROR_RATE, HEAVY_ERROR_RATE)
     lanes = []
     for lane in range(LANE_COUNT):
 
