@@ -91,11 +91,12 @@ $(WINDOW)/scan.odb: $(WINDOW)/scan.stamp
 	$(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW)/scan.log flow/ldpc_window/scan.tcl
 
 $(WINDOW)/placed.stamp: $(WINDOW)/scan.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_FLOW) flow/common/stitch.tcl flow/ldpc_window/place.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_FLOW) flow/common/stitch.tcl flow/common/checks.tcl flow/ldpc_window/place.tcl scripts/check_log \
 	    $(LAYOUT_WORDS)
 
 $(WINDOW)/placed.odb $(WINDOW)/placed.def $(WINDOW)/placed.v $(WINDOW)/chains.txt &: $(WINDOW)/placed.stamp
 	$(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW)/place.log flow/ldpc_window/place.tcl
+	scripts/check_log $(WINDOW)/place.log
 
 synth-window: $(WINDOW)/synth.v
 floorplan-window: $(WINDOW)/floorplan.odb
@@ -131,6 +132,93 @@ check-floorplan-window: $(WINDOW)/placed.odb
 
 .PHONY: check-floorplan-window
 
+# Partition after placement: clock tree, routing, final layout
+# These stages load the slow and the fast corner together, so that repairs see both.
+WINDOW_LATE_FLOW = flow/common/platform.tcl flow/common/rc.tcl flow/ldpc_window/settings.tcl \
+    flow/ldpc_window/libraries.tcl flow/ldpc_window/corners.tcl $(WINDOW_SDC) $(MACRO_LIBERTY)
+WINDOW_CORNERS = slow typical fast
+
+$(WINDOW)/clock.stamp: $(WINDOW)/placed.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_LATE_FLOW) flow/ldpc_window/clock.tcl $(LAYOUT_WORDS)
+
+$(WINDOW)/clock.odb: $(WINDOW)/clock.stamp
+	$(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW)/clock.log flow/ldpc_window/clock.tcl
+
+$(WINDOW)/route.stamp: $(WINDOW)/clock.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_LATE_FLOW) flow/ldpc_window/route.tcl $(LAYOUT_WORDS)
+
+$(WINDOW)/routed.odb $(WINDOW)/routed.def &: $(WINDOW)/route.stamp
+	$(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW)/route.log flow/ldpc_window/route.tcl
+
+$(WINDOW)/finish.stamp: $(WINDOW)/routed.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_LATE_FLOW) flow/ldpc_window/finish.tcl $(LAYOUT_WORDS)
+
+$(WINDOW)/final.odb $(WINDOW)/final.def $(WINDOW)/final.v &: $(WINDOW)/finish.stamp
+	$(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW)/finish.log flow/ldpc_window/finish.tcl
+
+# GDS, merged with the cells' layouts
+# The register files have no layout and stay empty cells, black boxes to sign-off.
+WINDOW_GDS_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(WINDOW)/gds.stamp: $(WINDOW)/final.def FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) scripts/window_gds.py $(WINDOW_GDS_INPUTS)
+
+$(WINDOW)/final.gds: $(WINDOW)/gds.stamp
+	$(PYTHON_EXE) scripts/window_gds.py --def $(WINDOW)/final.def --tech $(word 1,$(WINDOW_GDS_INPUTS)) \
+	    $(foreach file,$(filter %.lef,$(WINDOW_GDS_INPUTS)),--lef $(file)) \
+	    $(foreach file,$(filter %.gds,$(WINDOW_GDS_INPUTS)),--gds $(file)) \
+	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
+
+# Picture of the final layout
+$(WINDOW)/final.png: $(WINDOW)/final.def scripts/window_picture.tcl
+	LEF_FILES="$(filter %.lef,$(WINDOW_GDS_INPUTS))" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/window_picture.tcl
+
+clock-window: $(WINDOW)/clock.odb
+route-window: $(WINDOW)/routed.odb
+finish-window: $(WINDOW)/final.def
+gds-window: $(WINDOW)/final.gds
+picture-window: $(WINDOW)/final.png
+.PHONY: clock-window route-window finish-window gds-window picture-window
+
+# Views for the top, one session a corner
+# The timing views come from a copy of the functional constraints without set_driving_cell,
+# whose cell the timing model would count into every arc.
+WINDOW_VIEWS = $(WINDOW)/views
+WINDOW_VIEW_SDC = $(WINDOW_VIEWS)/ldpc_window.views.sdc
+
+$(WINDOW_VIEW_SDC): $(WINDOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(WINDOW_VIEWS)/views.stamp: $(WINDOW)/final.odb $(WINDOW_VIEW_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
+	    flow/ldpc_window/views.tcl $(MACRO_LIBERTY) $(LAYOUT_WORDS)
+
+$(WINDOW_VIEWS)/ldpc_window_%.lib $(WINDOW_VIEWS)/ldpc_window_%.spef: $(WINDOW_VIEWS)/views.stamp
+	CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW_VIEWS)/views_$*.log flow/ldpc_window/views.tcl
+
+$(WINDOW_VIEWS)/ldpc_window.lef: $(WINDOW_VIEWS)/ldpc_window_slow.lib
+
+views-window: $(WINDOW_VIEWS)/ldpc_window.lef $(foreach corner,$(WINDOW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).lib)
+.PHONY: views-window
+
+# Hand-off: netlist, parasitics of each corner and constraints
+WINDOW_HANDOFF = $(WINDOW)/handoff
+
+handoff-window: $(WINDOW)/final.v $(foreach corner,$(WINDOW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).spef)
+	mkdir -p $(WINDOW_HANDOFF)
+	cp $(WINDOW)/final.v $(WINDOW_HANDOFF)/ldpc_window.v
+	$(foreach corner,$(WINDOW_CORNERS),cp $(WINDOW_VIEWS)/ldpc_window_$(corner).spef $(WINDOW_HANDOFF)/;)
+	cp constraints/ldpc_window.func.sdc constraints/ldpc_window.shift.sdc $(WINDOW_HANDOFF)/
+	ls -l $(WINDOW_HANDOFF)
+
+.PHONY: handoff-window
+
 # Top
 SLICE = $(BUILD)/ldpc_slice
 SLICE_SDC = constraints/ldpc_slice.func.sdc
@@ -149,6 +237,8 @@ clean-window:
 	rm -rf $(WINDOW)/stages $(WINDOW)/equivalence_synth $(WINDOW)/equivalence_placed
 	rm -f $(WINDOW)/*.stamp $(WINDOW)/*.odb $(WINDOW)/*.def $(WINDOW)/*.v $(WINDOW)/*.log $(WINDOW)/chains.txt
 	rm -f $(WINDOW)/synth_*.txt $(WINDOW)/reference.*
+	rm -rf $(WINDOW)/views $(WINDOW)/handoff
+	rm -f $(WINDOW)/final.gds $(WINDOW)/final.png $(WINDOW)/*.rpt
 
 .PHONY: clean-window
 
@@ -175,3 +265,25 @@ xcheck-window: $(WINDOW)/placed.v
 	    --control out_valid --control out_start --control out_frame --control bist_busy --control bist_fail $<
 
 .PHONY: scan-flush-window xcheck-window
+
+# Project's own sign-off scripts (begin)
+# Each reads what the flow and sign-off left under $(BUILD) and builds nothing, so a
+# missing level or run shows as a failure and not as a rebuild.
+OWN_CHECKS = $(BUILD)/own_checks
+
+flat-timing: $(MACRO_LIBERTY)
+	scripts/flat_timing --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/flat_timing \
+	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)'
+
+hierarchy-skew: $(MACRO_LIBERTY)
+	scripts/hierarchy_skew --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/hierarchy_skew \
+	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)'
+
+slvt-share:
+	scripts/slvt_share --build $(BUILD) --platform $(PLATFORM_DIR)
+
+ir-maps:
+	scripts/ir_maps --build $(BUILD) --out $(BUILD)/ir_maps
+
+.PHONY: flat-timing hierarchy-skew slvt-share ir-maps
+# Project's own sign-off scripts (end)

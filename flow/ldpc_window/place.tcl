@@ -3,6 +3,7 @@
 set stage_input $::env(BUILD_DIR)/scan.odb
 source flow/ldpc_window/setup.tcl
 source flow/common/stitch.tcl
+source flow/common/checks.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -20,6 +21,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement
+
+# Stop on unconstrained endpoints, illegal macros or loose supplies
+check_constraints
+check_macros
+check_supplies
 
 # Time the slow corner with ideal clocks
 estimate_parasitics -placement
