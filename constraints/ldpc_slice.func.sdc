@@ -57,9 +57,12 @@ for {set chain 0} {$chain < 39} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 380 [get_ports $core_scan_in]
+# The partition chains' ports go straight to partition pins, whose own budgets are
+# 380 ps in and 420 ps out. About 180 ps of that is the top's wire up the channel,
+# so the top's pins get 200 ps each way and the two levels add up.
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 420 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register -max 4000 [get_ports {scan_in[39]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[39]}]

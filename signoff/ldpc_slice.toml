@@ -42,12 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and scan_mode low"
 
-# Functional budgets of the ports that the locked limits leave out
+# Functional budgets of the ports that the locked limits leave out; the scan ports'
+# budget is the partitions' less the top's wire to their pins
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
