@@ -166,9 +166,21 @@ module ldpc_deskew (
     .bist_wdata  (bist_wdata)
   );
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A whole-line read never meets a write of its own line.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(read_line && accept && collide))
         else $error("deskew: line read and write of one line in one cycle");
       assert (!(read_line && word_count < 10'd4))

@@ -392,8 +392,20 @@ module ldpc_distributor #(
     end
   end
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!in_start || grid == 6'(8 * LANE))
         else $error("distributor %0d: in_start off its grid cycle", LANE);
       assert (!in_start || since_start >= 7'd64)

@@ -286,8 +286,20 @@ module ldpc_gather #(
     end
   end
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((out_valid & (out_valid - 4'd1)) == 4'd0)
         else $error("gather: retire bursts of two lanes overlap");
       assert (!(|out_valid) || selected_start || (burst_length != 4'd0 && burst_length < 4'd8))

@@ -386,10 +386,22 @@ module ldpc_slice (
   // The top's own chains are stitched in layout.
   assign scan_out[39:32] = 8'd0;
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    reset_history <= {reset_history[1:0], !core_rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that each retire burst starts RETIRE_OFFSET after its lane's grid slot
   for (genvar l = 0; l < 4; l++) begin : retire_check
     always_ff @(posedge clk_core) begin
-      if (core_rst_n) begin
+      if (core_rst_n && checks_armed) begin
         assert (!out_start[l] || grid == 6'((8 * l + RETIRE_OFFSET) % 64))
           else $error("slice: retire burst of lane %0d at grid cycle %0d, RETIRE_OFFSET does not match the partition", l, grid);
       end

@@ -301,28 +301,40 @@ module ldpc_window
   // Scan chains are stitched in layout.
   assign scan_out = '0;
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one requester per macro port
   property bist_alone;
-    @(posedge clk_core) disable iff (!rst_n || !reset_n) bist_active |-> !(read_enable || write_enable || channel_write_enable);
+    @(posedge clk_core) disable iff (!rst_n || !reset_n || !checks_armed) bist_active |-> !(read_enable || write_enable || channel_write_enable);
   endproperty
 
   // no word read and written in one cycle
   property message_read_write;
-    @(posedge clk_core) disable iff (!rst_n || !reset_n) (read_enable && write_enable) |-> message_read_address != message_write_address;
+    @(posedge clk_core) disable iff (!rst_n || !reset_n || !checks_armed) (read_enable && write_enable) |-> message_read_address != message_write_address;
   endproperty
 
   property flag_read_write;
-    @(posedge clk_core) disable iff (!rst_n || !reset_n) (read_enable && write_enable) |-> bit_read_address != bit_write_address;
+    @(posedge clk_core) disable iff (!rst_n || !reset_n || !checks_armed) (read_enable && write_enable) |-> bit_read_address != bit_write_address;
   endproperty
 
   property channel_read_write;
-    @(posedge clk_core) disable iff (!rst_n || !reset_n) (read_enable && channel_write_enable) |-> bit_read_address != channel_write_address;
+    @(posedge clk_core) disable iff (!rst_n || !reset_n || !checks_armed) (read_enable && channel_write_enable) |-> bit_read_address != channel_write_address;
   endproperty
 
   // Every message write-back follows the read of the same window column by
   // at most 7 cycles.
   property write_back_latency;
-    @(posedge clk_core) disable iff (!rst_n || !reset_n) write_enable |->
+    @(posedge clk_core) disable iff (!rst_n || !reset_n || !checks_armed) write_enable |->
       ($past(read_enable, 1) && $past(message_read_address[5:0], 1) == message_write_address[5:0]) ||
       ($past(read_enable, 2) && $past(message_read_address[5:0], 2) == message_write_address[5:0]) ||
       ($past(read_enable, 3) && $past(message_read_address[5:0], 3) == message_write_address[5:0]) ||

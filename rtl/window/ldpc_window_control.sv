@@ -463,20 +463,32 @@ module ldpc_window_control
   assign channel_dec_data      = {8{stream_data[3][7:0]}};
   assign channel_rel_data      = {8{stream_data[3][15:8]}};
 
+  // hold the checks off until a reset of three cycles has acted, so that a random
+  // start, or inputs from logic not yet reset, cannot trip them
+  logic [2:0] reset_history = 3'b000;
+  logic       checks_armed  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the step spacing one cycle after the ports
   property start_spacing;
-    @(posedge clk) disable iff (!rst_n || !reset_n) start_q |-> (!running || sweep == 6'd63) && !open;
+    @(posedge clk) disable iff (!rst_n || !reset_n || !checks_armed) start_q |-> (!running || sweep == 6'd63) && !open;
   endproperty
 
   property words_in_position;
-    @(posedge clk) disable iff (!rst_n || !reset_n) (valid_q && !start_q) |-> open;
+    @(posedge clk) disable iff (!rst_n || !reset_n || !checks_armed) (valid_q && !start_q) |-> open;
   endproperty
 
   // Rows are stored by window position, so a frame's positions must come in
   // consecutive steps, and a new frame may start only where no edge of the
   // previous positions reaches its rows.
   property frame_order;
-    @(posedge clk) disable iff (!rst_n || !reset_n) (slot_update && incoming_present) |->
+    @(posedge clk) disable iff (!rst_n || !reset_n || !checks_armed) (slot_update && incoming_present) |->
       (incoming_index < frame_len) &&
       (incoming_first ?
         (!present[oldest - 3'd1] || {1'b0, index[oldest - 3'd1]} + 10'd1 >= {1'b0, frame_len}) &&
@@ -487,7 +499,7 @@ module ldpc_window_control
   // The accumulating rows hold through their data path alone, so no merge
   // control may be active while their clock gate is closed.
   property merge_idle;
-    @(posedge clk) disable iff (!rst_n || !reset_n) !accumulate |-> !step_first && !row_shift && inverse_select == '0;
+    @(posedge clk) disable iff (!rst_n || !reset_n || !checks_armed) !accumulate |-> !step_first && !row_shift && inverse_select == '0;
   endproperty
 
   assert property (merge_idle);
