@@ -287,3 +287,22 @@ ir-maps:
 
 .PHONY: flat-timing hierarchy-skew slvt-share ir-maps
 # Project's own sign-off scripts (end)
+
+# Every level from the checkout to GDS, then sign-off and the project's own checks
+# The partition's whole sign-off run comes first, since the top's levels check
+# and its power read the partition's own run. One whole run at a time fits memory.
+SIGNOFF_CORES ?= 8
+
+signoff:
+	$(MAKE) gds-window views-window handoff-window
+	$(MAKE) gds-slice picture-slice
+	failed=0; \
+	signoff run signoff/ldpc_window.toml -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) || failed=1; \
+	for check in scan-flush-window xcheck-window scan-flush-slice xcheck-slice \
+	    flat-timing hierarchy-skew slvt-share ir-maps; do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+.PHONY: signoff

@@ -71,7 +71,7 @@
       "+test=bist",
       "+test=freeze",
       "+test=reduced_rate",
-      "+test=bist_fault +fault_macro=u_window_yi.u_flag +fault_bit=37 +fault_expect=23"
+      "+test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
     ],
     "timescale": "1ns/1ps"
   },

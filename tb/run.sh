@@ -26,7 +26,7 @@ runs="+test=virus
 +test=bist
 +test=freeze
 +test=reduced_rate
-+test=bist_fault +fault_macro=u_window_yi.u_flag +fault_bit=37 +fault_expect=23"
++test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
 
 # build when a source is newer than the binary
 stale=0

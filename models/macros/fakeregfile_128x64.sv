@@ -31,11 +31,28 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // The fault text may hold several parts separated by commas, each of which
+  // must appear in the instance path. A netlist escapes flattened names, so a
+  // path such as u_window_yi.u_flag is found there only part by part.
+  function automatic bit path_matches(string path, string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i == start || !path_contains(path, text.substr(start, i - 1))) begin
+          return 1'b0;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // plant a stuck-at-0 read bit when the plusargs name this instance
   initial begin
     read_keep = '1;
     if ($value$plusargs("fault_macro=%s", fault_macro) && $value$plusargs("fault_bit=%d", fault_bit)) begin
-      if (fault_bit >= 0 && fault_bit < 64 && path_contains($sformatf("%m"), fault_macro)) begin
+      if (fault_bit >= 0 && fault_bit < 64 && path_matches($sformatf("%m"), fault_macro)) begin
         read_keep[fault_bit] = 1'b0;
         $display("%m: read bit %0d stuck at 0", fault_bit);
       end
