@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run that reached a stage and decided something. Slacks are at the
+slow corner unless marked, hold at the fast corner after the clock tree; "ideal"
+means before the clock tree. A record of the run stands beside this file where
+the last column names one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first placement, RTL of 86a7037
+     - ldpc_window
+     - global placement
+     - +34.0 (ideal)
+     - 0
+     - -8.8 (ideal)
+     - -
+     - -
+     - 8,565 (56%)
+     - ``window-backend.rst``
+   * - first routing
+     - ldpc_window
+     - detailed route
+     - +28.7
+     - 0
+     - +6.7
+     - 7 edges over a 25% reserve
+     - 1,126 router markers
+     - 8,959
+     - ``window-backend.rst``
+   * - final, whole sign-off
+     - ldpc_window
+     - sign-off
+     - +50.8
+     - 0
+     - +1.47
+     - 0
+     - 0 router markers; DRC pass
+     - 8,959 (57.97%)
+     - ``window-backend.rst``
+   * - first placement, stand-in partition view
+     - ldpc_slice
+     - global placement
+     - -162
+     - -504
+     - -18.9 (ideal)
+     - -
+     - -
+     - 1,681 of cells
+     - ``slice-early-ir.rst``
+   * - placement with scan
+     - ldpc_slice
+     - global placement
+     - -176
+     - -519
+     - -4.9 (ideal)
+     - -
+     - -
+     - 70,348 (die rows)
+     - -
+   * - first whole sign-off
+     - ldpc_slice
+     - sign-off
+     - -1.4
+     - -1.4
+     - +9.6
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 132,693 (die)
+     - ``slice-signoff.rst``
+
+Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
+the accepted error rate), ``mutants.rst`` (the cases that mutants showed weak).
