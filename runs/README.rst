@@ -79,6 +79,16 @@ the last column names one.
      - 0 router markers; DRC and LVS pass
      - 132,693 (die)
      - ``slice-signoff.rst``
+   * - second whole sign-off, after the crossings, gatesim and scan-budget fixes
+     - ldpc_slice
+     - sign-off
+     - +31.7
+     - 0
+     - +12.3
+     - 0
+     - 0 router markers; DRC and LVS pass; IR 2.76% (fail)
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate), ``mutants.rst`` (the cases that mutants showed weak).
