@@ -42,7 +42,7 @@ Figures below come from commit e1762cb and the runs recorded in [runs/](runs/)
 | hold at SS, TT and FF | 0 ps | partition +1.5 ps (FF), top +12.3 ps | whole sign-off runs |
 | modes | func and shift | both timed at every corner | whole sign-off runs |
 | skew across the hierarchy | 100 ps | 94.6 ps at SS (flat, both levels) | `make hierarchy-skew` |
-| flat timing across the hierarchy | met | setup -40.2 ps, hold -7.5 ps (open) | `make flat-timing` |
+| flat timing across the hierarchy | met | setup +31.6 ps, hold -5.0 ps at FF on 23 od_data paths (open) | `make flat-timing` |
 | SLVT share | at most 28% | 0.0% at each level and overall | `make slvt-share` |
 | partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um (1.600:1), 54.1% at floorplan, 58.0% routed | `make check-floorplan-window`, sign-off |
 | partition routing | M1 to M6 | M2 to M6 used, 0 router markers | sign-off `routing` |
