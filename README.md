@@ -18,7 +18,7 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 
 ## Status
 
-Figures below come from commit e1762cb and the runs recorded in [runs/](runs/)
+Figures below come from commits up to 883287a and the runs recorded in [runs/](runs/)
 (sign-off 1.6d). **The design is not signed off.**
 
 * `ldpc_window` gives **SIGNOFF PASS** in a whole run on its routed layout (27 checks,
