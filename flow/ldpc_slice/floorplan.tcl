@@ -166,16 +166,18 @@ foreach name $output_rams {
     set y [expr {$y + $ram_height}]
 }
 
-# Close the channels and the notch to cells
+# Close the notch to cells and keep the channels for buffers
+# The channels keep their rows under soft blockages, so global placement leaves them empty while
+# the repair steps can still buffer the port nets and the wires between partitions that run there.
 set west_ux [expr {$core_lx + $window_width}]
 set south_uy [expr {$core_ly + $window_height}]
-set closed [list \
+set channels [list \
     [list $west_ux $core_ly $east_x $array_uy] \
-    [list $core_lx $south_uy $core_ux $north_y] \
-    [list $notch_x $notch_y $die_ux $die_uy]]
-foreach box $closed {
-    create_blockage -region $box
+    [list $core_lx $south_uy $core_ux $north_y]]
+foreach box $channels {
+    create_blockage -region $box -soft
 }
+create_blockage -region [list $notch_x $notch_y $die_ux $die_uy]
 
 # Close the notch to wires
 # The notch belongs to the neighbouring block, so every routing layer is obstructed there.
@@ -187,10 +189,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     }
 }
 
-# Remove the rows in the channels and the notch
+# Remove the rows in the notch
 # One row more is removed under the notch, so that no rail of the strip runs along its edge.
-set cut [lreplace $closed 2 2 [list $notch_x [expr {$notch_y - $row_height}] $die_ux $die_uy]]
-foreach box $cut {
+foreach box [list [list $notch_x [expr {$notch_y - $row_height}] $die_ux $die_uy]] {
     lassign [lmap value $box {expr {round($value * $dbu)}}] box_lx box_ly box_ux box_uy
     foreach row [$block getRows] {
         set bounds [$row getBBox]

@@ -12,7 +12,8 @@ set east_reach 6.0
 set output_lift 18.0
 set macro_halo 2.0
 set tap_distance 25
-set row_min_width 14
+# The channel rows, about 8 um between the partitions' halos, must still get taps.
+set row_min_width 6
 
 # Bumps
 set bump_first 25.0
