@@ -23,6 +23,11 @@ read_db $build/final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/ldpc_window_$corner.spef
 
+# Time the parasitics as written
+# Timed straight after extraction, the clock tree came out about 80 ps faster at the slow
+# corner than with the same parasitics read from the file, which sign-off and flat timing read.
+read_spef $views/ldpc_window_$corner.spef
+
 # Read the constraints without their driving cells
 # write_timing_model counts a port's driving cell into every arc, 25 ps at the clock port,
 # so the copy of the functional constraints leaves set_driving_cell out.
