@@ -50,6 +50,12 @@ proc read_constraints {built} {
     unset_case_analysis [get_ports scan_en]
     if {$built} {
         set_propagated_clock [all_clocks]
+
+        # Ask 25 ps more hold of the outer-decoder outputs than the constraints do
+        # Timed flat, the registers' mean clock arrival also counts the partitions' registers,
+        # which moved the output budgets' reference 17 ps later in one build, and od_data
+        # then missed hold by 5 ps.
+        set_output_delay {*}[at_mean_arrival clk_core] -min -25 [get_ports od_*]
     }
 }
 
