@@ -9,15 +9,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Centre the M7 straps on the partitions
+# The sign-off solver takes a partition's current into the middle of each of its M6 supply pins,
+# all of which lie on the partition's vertical centre line. Each rail therefore gets one M7 strap
+# beside that line and one a pair further out, in both columns, which sets the M7 pitch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc centre_x {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+}
+set west_centre [centre_x u_window_xi]
+set east_centre [centre_x u_window_xq]
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set steps [expr {round(($east_centre - $west_centre) / $m7_target_pitch)}]
+set m7_pitch [expr {round(($east_centre - $west_centre) / $steps * $dbu) / double($dbu)}]
+if {abs($m7_pitch * $steps - ($east_centre - $west_centre)) > 0.5 / $dbu} {
+    error "grid: the partitions' centre lines, [expr {$east_centre - $west_centre}] um apart, are no whole number of M7 pitches"
+}
+set inner_offset [expr {fmod($west_centre - ($m7_width + $m7_spacing) / 2 - $core_lx, $m7_pitch)}]
+set outer_offset [expr {fmod($west_centre - $m7_outer - $core_lx, $m7_pitch)}]
+set outer_spacing [expr {2 * $m7_outer - $m7_width}]
+puts [format "grid: M7 pitch %.3f um, centre lines at %.3f and %.3f um" $m7_pitch $west_centre $east_centre]
+
 # Build the core grid
-# M8 and M9 carry power alone, so they are nearly solid: 1.6 um straps, 1.0 um apart (the wide-wire spacing).
-# The M7 pairs stand 5.4 um apart so that every register file, 8.36 um wide, has a strap of each rail over it.
+# M8 and M9 carry power alone, so they are nearly solid: 2.0 um straps, the widest these layers
+# allow, 1.0 um apart (the wide-wire spacing).
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $inner_offset \
+    -starts_with GROUND
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $outer_spacing -pitch $m7_pitch -offset $outer_offset \
+    -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 

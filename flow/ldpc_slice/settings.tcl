@@ -32,11 +32,12 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 set m7_width 0.288
-set m7_pitch 5.4
-set m7_offset 2.0
-set mesh_width 1.6
+set m7_spacing 0.096
+set m7_target_pitch 4.3
+set m7_outer 0.768
+set mesh_width 2.0
 set mesh_spacing 1.0
-set mesh_pitch 5.2
+set mesh_pitch 6.0
 set mesh_offset 1.0
 set macro_m5_pitch 1.08
 
