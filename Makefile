@@ -207,13 +207,15 @@ $(WINDOW_VIEWS)/ldpc_window.lef: $(WINDOW_VIEWS)/ldpc_window_slow.lib
 views-window: $(WINDOW_VIEWS)/ldpc_window.lef $(foreach corner,$(WINDOW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).lib)
 .PHONY: views-window
 
-# Hand-off: netlist, parasitics of each corner and constraints
+# Hand-off of the partition: GDS, LEF, Liberty, netlist, parasitics and constraints
 WINDOW_HANDOFF = $(WINDOW)/handoff
 
-handoff-window: $(WINDOW)/final.v $(foreach corner,$(WINDOW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).spef)
+handoff-window: views-window $(WINDOW)/final.gds $(WINDOW)/final.v
 	mkdir -p $(WINDOW_HANDOFF)
+	cp $(WINDOW)/final.gds $(WINDOW_HANDOFF)/ldpc_window.gds
 	cp $(WINDOW)/final.v $(WINDOW_HANDOFF)/ldpc_window.v
-	$(foreach corner,$(WINDOW_CORNERS),cp $(WINDOW_VIEWS)/ldpc_window_$(corner).spef $(WINDOW_HANDOFF)/;)
+	cp $(WINDOW_VIEWS)/ldpc_window.lef $(WINDOW_HANDOFF)/
+	$(foreach corner,$(WINDOW_CORNERS),cp $(WINDOW_VIEWS)/ldpc_window_$(corner).lib $(WINDOW_VIEWS)/ldpc_window_$(corner).spef $(WINDOW_HANDOFF)/;)
 	cp constraints/ldpc_window.func.sdc constraints/ldpc_window.shift.sdc $(WINDOW_HANDOFF)/
 	ls -l $(WINDOW_HANDOFF)
 
@@ -294,8 +296,8 @@ ir-maps:
 SIGNOFF_CORES ?= 8
 
 signoff:
-	$(MAKE) gds-window views-window handoff-window
-	$(MAKE) gds-slice picture-slice
+	$(MAKE) gds-window picture-window handoff-window
+	$(MAKE) gds-slice picture-slice handoff-slice
 	failed=0; \
 	signoff run signoff/ldpc_window.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) || failed=1; \

@@ -46,3 +46,41 @@ finish-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
 picture-slice: $(SLICE)/final.png
 .PHONY: clock-slice route-slice finish-slice gds-slice picture-slice
+
+# Views for chip integration, one session a corner
+SLICE_VIEWS = $(SLICE)/views
+SLICE_VIEW_SDC = $(SLICE_VIEWS)/ldpc_slice.views.sdc
+SLICE_VIEW_CORNERS = slow typical fast
+
+$(SLICE_VIEW_SDC): $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/views.stamp: $(SLICE)/final.odb $(SLICE_VIEW_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
+	    flow/ldpc_slice/views.tcl $(MACRO_LIBERTY) $(WINDOW_LEF) \
+	    $(foreach corner,$(SLICE_VIEW_CORNERS),$(WINDOW)/views/ldpc_window_$(corner).lib) $(LAYOUT_WORDS)
+
+$(SLICE_VIEWS)/ldpc_slice_%.lib $(SLICE_VIEWS)/ldpc_slice_%.spef: $(SLICE_VIEWS)/views.stamp
+	CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) BUILD_DIR=$(SLICE) WINDOW_LEF=$(WINDOW_LEF) \
+	    WINDOW_VIEWS=$(WINDOW)/views $(LAYOUT) -log $(SLICE_VIEWS)/views_$*.log flow/ldpc_slice/views.tcl
+
+$(SLICE_VIEWS)/ldpc_slice.lef: $(SLICE_VIEWS)/ldpc_slice_slow.lib
+
+views-slice: $(SLICE_VIEWS)/ldpc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/ldpc_slice_$(corner).lib)
+
+# Hand-off of the top: GDS, LEF, Liberty, netlists, parasitics and constraints
+SLICE_HANDOFF = $(SLICE)/handoff
+
+handoff-slice: views-slice $(SLICE)/final.gds $(SLICE)/final.v
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE)/final.gds $(SLICE_HANDOFF)/ldpc_slice.gds
+	cp $(SLICE)/final.v $(SLICE_HANDOFF)/ldpc_slice.v
+	cp $(SLICE_VIEWS)/ldpc_slice.lef $(SLICE_HANDOFF)/
+	$(foreach corner,$(SLICE_VIEW_CORNERS),cp $(SLICE_VIEWS)/ldpc_slice_$(corner).lib $(SLICE_VIEWS)/ldpc_slice_$(corner).spef $(SLICE_HANDOFF)/;)
+	cp constraints/ldpc_slice.func.sdc constraints/ldpc_slice.shift.sdc $(SLICE_HANDOFF)/
+	ls -l $(SLICE_HANDOFF)
+
+handoff: handoff-window handoff-slice
+
+.PHONY: views-slice handoff-slice handoff
