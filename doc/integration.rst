@@ -68,18 +68,17 @@ Power and IR drop
 
 The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
 2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
-and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. An
-early IR run on the placed top, with stand-in partition views and an estimated
-207 mW (46 mW per partition), gives 1.01% on VDD and 1.08% on VSS for the top's
-share. These are estimates. The virus power and the drops at sign-off are (to
-be filled from the sign-off run).
+and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. At
+the virus power (193.9 mW at the slow corner), sign-off gives the top 1.55% on VDD
+and 1.47% on VSS, and each partition 0.51% and 0.46%, so the two levels together
+drop at most 2.06%.
 
 The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
 outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over
 its outline, the first site 25 um in from the south and west edges, each landing
 as a 20 um square on M9, none in the notch and none whose landing comes within 5
-um of an edge. The outline is 342.912 x 383.400 um on the stand-in partition
-views, which gives 40 bumps (20 VDD, 20 VSS). M8 and M9 inside the outline carry
+um of an edge. The outline is 344.640 x 385.020 um with the notch from (206.766,
+231.120), which gives 40 bumps (20 VDD, 20 VSS). M8 and M9 inside the outline carry
 power only, and the block's signals stay on M7 and below.
 
 The outer-decoder pins of lanes 0 and 1 are on the notch's west-facing edge and
@@ -90,7 +89,9 @@ south edge.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and copies them to
+``build/ldpc_window/handoff`` and ``build/ldpc_slice/handoff``. Each timing view
+and its parasitics come from a session of their own corner.
 
 .. list-table::
    :header-rows: 1
@@ -98,17 +99,20 @@ The Makefile builds every view from a clean checkout.
    * - view
      - contents
    * - GDS
-     - the top with the four partitions and the SRAMs merged
+     - the top with the four partitions merged, and the partition alone; the
+       SRAMs are empty cells, since the kit has no layout for them
    * - LEF
-     - abstract of the L outline with its pins and obstructions
+     - abstracts of the top's L outline and of the partition, with pins and
+       obstructions
    * - Liberty
-     - timing model of the top at the slow and fast corners
+     - timing models of the top and of the partition at the slow, typical and
+       fast corners
    * - netlist
      - final Verilog of the top and of ``ldpc_window``
    * - SPEF
-     - parasitics of both levels at both corners
+     - parasitics of both levels at the three corners
    * - SDC
-     - constraints of the top in ``func`` and ``shift``
+     - constraints of both levels in ``func`` and ``shift``
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
 models and are estimates.

@@ -902,27 +902,27 @@ at the size of its scan version. The plan sized it at about 160 x 100 um for
      - flow
    * - cells
      - 45,000, with 12,000 flip-flops
-     - 39,127, with 9,725 flip-flops
+     - 39,326, with 9,838 flip-flops
    * - area for utilisation (cells at scan size, SRAMs, and taps in the flow)
      - 8,505 um²
-     - 8,274 um² (54.13% of the core)
+     - 8,331 um² (53.91% of the core)
    * - core at 1.6:1
      - about 160 x 100 um
-     - 156.384 x 97.740 um
+     - 157.248 x 98.280 um
    * - die, with 8 rows of margin above and below
      -
-     - 163.296 x 102.060 um
+     - 164.160 x 102.600 um
    * - utilisation, floorplan and placed
      - 54%
-     - 54.13% and 56.04%
+     - 53.91% and 55.64%
    * - placed instances
      -
-     - 42,944 cells, 851 taps, 724 endcaps
+     - 44,665, with 857 taps and 728 endcaps
 
-The placement meets setup with 34 ps of slack at the slow corner with ideal
-clocks. The worst path runs through a lane's posterior sum, three full-adder
-stages. Hold fails by up to 8.8 ps on port inputs, also with ideal clocks,
-before the clock tree is built.
+The first placement met setup with 34 ps of slack at the slow corner with ideal
+clocks. Its worst path ran through a lane's posterior sum, three full-adder
+stages. Hold failed by up to 8.8 ps on port inputs, also with ideal clocks,
+before the clock tree was built.
 
 The six SRAMs stand in one row along the south edge in orientation N, with their
 pin edges facing west into access channels. The message SRAMs stand to the west,
@@ -958,29 +958,36 @@ YI) is in orientation N and the east column (XQ, YQ) in FN, so the ports of
 every partition face the vertical channel. The notch at the north-east belongs
 to the outer decoder and takes 40% of the width and 40% of the height.
 
-The outline below was built with a stand-in view of the partition that has the
-placed partition's outline, and it holds until the routed partition's abstract
-replaces that view.
+The outline below is the floorplan's, built on the routed partition's abstract,
+and it is frozen with the RTL (see RTL freeze).
 
-.. list-table:: Top outline (floorplan on the stand-in partition view)
+.. list-table:: Top outline
    :header-rows: 1
 
    * - item
      - figure
    * - partition
-     - 163.296 x 102.060 um
-   * - vertical channel, hard-blocked
+     - 164.160 x 102.600 um
+   * - vertical channel, under a soft placement blockage
      - 11.976 um
-   * - horizontal channel, hard-blocked
+   * - horizontal channel, under a soft placement blockage
      - 11.880 um
    * - strip between YQ and the notch
      - 11.880 um
-   * - die
-     - 342.912 x 383.400 um
-   * - notch, from (205.740, 230.040) to the north-east corner
-     - 137.172 x 153.360 um
+   * - bounding box
+     - 344.640 x 385.020 um
+   * - notch, from (206.766, 231.120) to the north-east corner
+     - 137.874 x 153.900 um (40.0% of the width and of the height)
+   * - die area, the bounding box less the notch
+     - 111,474 um²
    * - west arm above the array
-     - about 206 x 165 um
+     - about 207 x 164 um
+
+The channels keep their rows and taps under soft placement blockages. Global
+placement leaves them empty, and the repair steps then buffer the port nets that
+run up the vertical channel from the south edge and the nets between partitions.
+With the channels hard-blocked and their rows removed, those nets ran about 220 um
+without a buffer and broke the slew limit.
 
 The shared logic fills the west arm above the array. The four deskew SRAMs stand
 in a column against the west edge, mirrored so that their pins face east, with
@@ -1018,13 +1025,14 @@ Power grid and IR drop
 Bumps stand on a 50 um array over the outline, VDD and VSS alternating like a
 checkerboard, the first site 25 um in from the south and west edges. Each bump
 lands as a 20 um square on M9, and no bump stands in the notch or where its
-landing would come within 5 um of an edge, notch edges included. The 342.912 x
-383.400 um outline has 7 x 7 sites, of which 9 fall in or near the notch, which
-leaves 40 bumps (20 VDD, 20 VSS) with 380 feed points on M9 for each rail. The
-partition at the inner corner, YQ, is fed partly sideways through the grid
-because the notch has no bumps.
+landing would come within 5 um of an edge, notch edges included. The 344.640 x
+385.020 um outline has 7 x 7 sites, of which 9 fall in or near the notch, which
+leaves 40 bumps (20 VDD, 20 VSS). The feed points are the M9 strap points under
+each landing, 4 um apart: 325 for VDD and 345 for VSS. The partition at the
+inner corner, YQ, is fed partly sideways through the grid because the notch has
+no bumps.
 
-.. list-table:: Top power grid (on the stand-in partition view)
+.. list-table:: Top power grid
    :header-rows: 1
 
    * - layer
@@ -1036,11 +1044,17 @@ because the notch has no bumps.
    * - M6
      - 0.288 um pairs every 5.4 um
    * - M7
-     - 0.288 um pairs every 5.4 um, joining each partition's M6 pins
+     - two 0.288 um pairs every 4.296 um, joining each partition's M6 pins
    * - M8, M9
-     - 1.6 um straps, pairs every 5.2 um
+     - 2.0 um straps, pairs every 6.0 um
 
-The M7 pitch puts a strap of each rail over every SRAM, which is 8.36 um wide.
+The M7 pattern is set by the partitions. Sign-off's solver takes each
+partition's current into the middle of each M6 supply pin, and those middles lie
+on the partition's vertical centre line. Each rail therefore has one M7 strap
+0.192 um from that line and one 0.768 um from it, in both columns, and the pitch
+is the distance between the two columns' centre lines (176.136 um) over 41. The
+pattern also puts straps of both rails over every SRAM, which is 8.36 um wide.
+``runs/slice-ir-grid.rst`` records how the grid was chosen.
 
 The limit is 3% static drop on each rail at 1.25 times the virus power. Static
 drop scales with current, so that is 2.4% at the virus power. The drops of the
@@ -1055,21 +1069,25 @@ two levels add, so the budget is split at the virus power at the slow corner
      - budget
      - at 0.63 V
      - early estimate
+     - sign-off, VDD and VSS
    * - top
      - bump to partition pin
      - 1.8%
      - 11.3 mV
      - VDD 1.01%, VSS 1.08%
+     - 1.547%, 1.468%
    * - partition
      - pin to cell
      - 0.6%
      - 3.8 mV
-     - (to be measured)
+     -
+     - 0.508%, 0.457%
    * - total
      -
      - 2.4%
      - 15.1 mV
      -
+     - 2.06%, 1.93%
 
 The top gets the larger share because M8 and M9 carry power alone and can be
 nearly solid, while the partition is fed along the whole length of its M6 pins.
@@ -1086,7 +1104,10 @@ that rest on these assumptions:
   quarter
 * the bumps as the only sources, at 0.63 V
 
-The sign-off IR check at both levels replaces these figures.
+The sign-off figures come from the whole sign-off run of each level at the
+virus power (193.9 mW for the slice, 42.0 mW for a partition). The early
+estimate was low mostly because it spread each partition's current over its pin
+nodes, while sign-off's solver takes it into the middle of each supply pin.
 
 
 Power virus and error rate
@@ -1191,7 +1212,7 @@ Sizes
    * - top cells, own logic
      - 16,000
      - 10,326, with 2,445 flip-flops, 3,069 um²
-     - (to be filled from the top's synthesis)
+     - 10,551 synthesized, with 2,565 flip-flops
    * - top SRAMs
      - 6 x 128x64
      -
@@ -1199,7 +1220,7 @@ Sizes
    * - placed design
      - about 196,000 cells (4 x 45,000 + 16,000), 30 SRAMs
      -
-     - (to be filled at the top's placement)
+     - 167,805 cells over all levels (sign-off ``levels``), 30 SRAMs
 
 The trial synthesis ran at the slow corner with LVT and RVT cells and a 941 ps
 clock, and its internal paths close at about 803 ps. The flow's synthesis keeps
@@ -1215,3 +1236,33 @@ flip-flops), and this measured figure replaces the plan's 45,000. The partition
 is neither padded nor cut to meet a figure. The sign-off limits plan 52,000
 cells for a partition and 32,000 for the top, twice the statement of work's
 estimates, and the partition's ceiling is 78,000 (1.5 x 52,000).
+
+
+RTL freeze
+==========
+
+The RTL is frozen. Its last change made the RTL assertions wait for three
+consecutive reset cycles (commit ce4b4ee), after the first whole sign-off run of
+the top had seen them fire before any reset. The frozen design is every file
+under ``rtl/``, the macro and clock-gate models under ``models/`` and the top's
+outline in Floorplan and clocking, which the floorplan gives at the partition's
+54% utilisation:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - partition
+     - 164.160 x 102.600 um, 1.6:1, 53.9% at the floorplan
+   * - top bounding box
+     - 344.640 x 385.020 um
+   * - notch at the north-east corner
+     - 137.874 x 153.900 um, from (206.766, 231.120)
+   * - top die area
+     - 111,474 um²
+
+After the freeze, an RTL change needs a reason from a sign-off report, a review
+or a failing test, and its commit message names that reason. A change asked for
+as an ECO leaves the frozen RTL and scripts as they are and is applied as a
+patch and a script on the frozen design's database.

@@ -88,6 +88,56 @@ the last column names one.
      - 0
      - 0 router markers; DRC and LVS pass; IR 2.76% (fail)
      - 132,693 (die)
+     - ``slice-signoff.rst``
+   * - whole sign-off again, rebuilt from an empty build folder
+     - ldpc_window
+     - sign-off
+     - +50.8
+     - 0
+     - +1.47
+     - 0
+     - 0 router markers; DRC pass
+     - 8,959 (57.97%)
+     - ``signoff-ldpc_window.txt``
+   * - channels under soft blockages with rows and taps
+     - ldpc_slice
+     - sign-off ``--only electrical,slack``
+     - +120.3
+     - 0
+     - +8.5
+     - 0
+     - -
+     - 132,693 (die)
+     - -
+   * - flat timing with the first views
+     - both
+     - flat timing
+     - -15.4
+     - -57.6
+     - -2.6
+     - -
+     - -
+     - -
+     - ``slice-flat-timing.rst``
+   * - grid experiments A, B, E, F and G
+     - ldpc_slice
+     - sign-off ``--only power,ir``
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 132,693 (die)
+     - ``slice-ir-grid.rst``
+   * - third whole sign-off: views from the read-back SPEF, grid G, ``--record``
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +71.5
+     - 0
+     - +10.7
+     - 0
+     - 0 router markers; DRC and LVS pass; IR 1.55% and 1.47%
+     - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
