@@ -197,7 +197,7 @@ $(WINDOW_VIEW_SDC): $(WINDOW_SDC)
 
 $(WINDOW_VIEWS)/views.stamp: $(WINDOW)/final.odb $(WINDOW_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
-	    flow/ldpc_window/views.tcl $(MACRO_LIBERTY) $(LAYOUT_WORDS)
+	    flow/common/views.tcl flow/ldpc_window/views.tcl $(MACRO_LIBERTY) $(LAYOUT_WORDS)
 
 $(WINDOW_VIEWS)/ldpc_window_%.lib $(WINDOW_VIEWS)/ldpc_window_%.spef: $(WINDOW_VIEWS)/views.stamp
 	CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW_VIEWS)/views_$*.log flow/ldpc_window/views.tcl
