@@ -140,5 +140,10 @@ the last column names one.
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
 
+The last whole pass was ``make signoff`` on a clean clone of 0a068ea with an empty
+build folder: both levels rebuilt to GDS and hand-off, SIGNOFF PASS at both (the top's
+``record`` check matched all 22 recorded figures), and the scan flush, X-check, flat
+timing, skew, SLVT share and IR maps passed, with the figures of the rows above.
+
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate), ``mutants.rst`` (the cases that mutants showed weak).

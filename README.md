@@ -25,6 +25,9 @@ commit 3b43a51 and the top's on the layout of commit 9029c69, both recorded at 0
 [runs/signoff-ldpc_window.txt](runs/signoff-ldpc_window.txt) and
 [runs/signoff-ldpc_slice.txt](runs/signoff-ldpc_slice.txt).
 
+* `make signoff` on a clean clone of 0a068ea, with an empty build folder, rebuilt both
+  levels to GDS, gave SIGNOFF PASS at both levels with the same figures (the top's `record`
+  check compared all 22 with runs/signoff.csv), and every project script passed.
 * `ldpc_window`: SIGNOFF PASS, 28 checks.
 * `ldpc_slice`: SIGNOFF PASS, 29 checks, with `levels` reading the partition's passing run
   on the same GDS.
@@ -50,6 +53,9 @@ is the floorplan's at the partition's 54% utilisation:
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
 ## Targets and results
+
+The sign-off figures come from the two whole runs named above, and the project scripts'
+figures from those runs' files; the clean `make signoff` run of 0a068ea repeated all of them.
 
 | target | limit | result | source |
 |---|---|---|---|
