@@ -142,7 +142,7 @@ the last column names one.
 
 The last whole pass was ``make signoff`` on a clean clone of 0a068ea with an empty
 build folder: both levels rebuilt to GDS and hand-off, SIGNOFF PASS at both (the top's
-``record`` check matched all 22 recorded figures), and the scan flush, X-check, flat
+``record`` check passed its 22 items against ``signoff.csv``), and the scan flush, X-check, flat
 timing, skew, SLVT share and IR maps passed, with the figures of the rows above.
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and

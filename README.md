@@ -26,8 +26,8 @@ commit 3b43a51 and the top's on the layout of commit 9029c69, both recorded at 0
 [runs/signoff-ldpc_slice.txt](runs/signoff-ldpc_slice.txt).
 
 * `make signoff` on a clean clone of 0a068ea, with an empty build folder, rebuilt both
-  levels to GDS, gave SIGNOFF PASS at both levels with the same figures (the top's `record`
-  check compared all 22 with runs/signoff.csv), and every project script passed.
+  levels to GDS, gave SIGNOFF PASS at both levels with the same figures (the top's `record` check
+  passed its 22 items against runs/signoff.csv), and every project script passed.
 * `ldpc_window`: SIGNOFF PASS, 28 checks.
 * `ldpc_slice`: SIGNOFF PASS, 29 checks, with `levels` reading the partition's passing run
   on the same GDS.
