@@ -207,17 +207,20 @@ $(WINDOW_VIEWS)/ldpc_window.lef: $(WINDOW_VIEWS)/ldpc_window_slow.lib
 views-window: $(WINDOW_VIEWS)/ldpc_window.lef $(foreach corner,$(WINDOW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).lib)
 .PHONY: views-window
 
-# Hand-off of the partition: GDS, LEF, Liberty, netlist, parasitics and constraints
-WINDOW_HANDOFF = $(WINDOW)/handoff
+# Copy a level's hand-off: GDS, LEF, Liberty, netlist, parasitics and constraints
+# $(1) is the design, $(2) its build folder and $(3) its corners.
+define copy_handoff
+	mkdir -p $(2)/handoff
+	cp $(2)/final.gds $(2)/handoff/$(1).gds
+	cp $(2)/final.v $(2)/handoff/$(1).v
+	cp $(2)/views/$(1).lef $(2)/handoff/
+	$(foreach corner,$(3),cp $(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef $(2)/handoff/;)
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/handoff/
+	ls -l $(2)/handoff
+endef
 
 handoff-window: views-window $(WINDOW)/final.gds $(WINDOW)/final.v
-	mkdir -p $(WINDOW_HANDOFF)
-	cp $(WINDOW)/final.gds $(WINDOW_HANDOFF)/ldpc_window.gds
-	cp $(WINDOW)/final.v $(WINDOW_HANDOFF)/ldpc_window.v
-	cp $(WINDOW_VIEWS)/ldpc_window.lef $(WINDOW_HANDOFF)/
-	$(foreach corner,$(WINDOW_CORNERS),cp $(WINDOW_VIEWS)/ldpc_window_$(corner).lib $(WINDOW_VIEWS)/ldpc_window_$(corner).spef $(WINDOW_HANDOFF)/;)
-	cp constraints/ldpc_window.func.sdc constraints/ldpc_window.shift.sdc $(WINDOW_HANDOFF)/
-	ls -l $(WINDOW_HANDOFF)
+	$(call copy_handoff,ldpc_window,$(WINDOW),$(WINDOW_CORNERS))
 
 .PHONY: handoff-window
 

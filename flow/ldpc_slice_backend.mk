@@ -69,17 +69,9 @@ $(SLICE_VIEWS)/ldpc_slice.lef: $(SLICE_VIEWS)/ldpc_slice_slow.lib
 
 views-slice: $(SLICE_VIEWS)/ldpc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/ldpc_slice_$(corner).lib)
 
-# Hand-off of the top: GDS, LEF, Liberty, netlists, parasitics and constraints
-SLICE_HANDOFF = $(SLICE)/handoff
-
+# Hand-off of the top
 handoff-slice: views-slice $(SLICE)/final.gds $(SLICE)/final.v
-	mkdir -p $(SLICE_HANDOFF)
-	cp $(SLICE)/final.gds $(SLICE_HANDOFF)/ldpc_slice.gds
-	cp $(SLICE)/final.v $(SLICE_HANDOFF)/ldpc_slice.v
-	cp $(SLICE_VIEWS)/ldpc_slice.lef $(SLICE_HANDOFF)/
-	$(foreach corner,$(SLICE_VIEW_CORNERS),cp $(SLICE_VIEWS)/ldpc_slice_$(corner).lib $(SLICE_VIEWS)/ldpc_slice_$(corner).spef $(SLICE_HANDOFF)/;)
-	cp constraints/ldpc_slice.func.sdc constraints/ldpc_slice.shift.sdc $(SLICE_HANDOFF)/
-	ls -l $(SLICE_HANDOFF)
+	$(call copy_handoff,ldpc_slice,$(SLICE),$(SLICE_VIEW_CORNERS))
 
 handoff: handoff-window handoff-slice
 
