@@ -75,3 +75,9 @@ max = 4096
 [[goal]]
 figure = "bench_latency_cycles"
 max = 720
+
+# Frozen outline: the L's bounding box, 344.64 x 385.02 um, set by the partition
+# array at 54% utilization with 12 um channels and the 40% notch.
+[[goal]]
+figure = "die_area_um2"
+max = 132700

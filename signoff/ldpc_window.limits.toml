@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 3.0 }
+
+# Frozen outline: 164.16 x 102.60 um, the 1.6:1 rectangle at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 16850
