@@ -22,14 +22,41 @@ configuration within 24 core cycles of the release while the register domain is
 out of reset. A register reset alone leaves the core decoding with its last
 loaded configuration.
 
+Demapper
+========
+
+Each lane carries its own frames of 64 + 62T + F words: a 64-word header with
+the alignment word in its first four words, T positions of 62 words, and F =
+2T mod 64 fill words, whose value is ignored. At the reset value T = 295 a frame
+is 18,368 words with 14 fill words, the size of the reference frame that carries
+one OTU-4 frame.
+
+The demapper must keep every lane within a bucket bound: at most
+floor(62n/64) + 16 words in any n consecutive cycles. A lane at the bound
+delivers exactly one frame every 296 steps of 64 cycles, and its 512-word deskew
+buffer does not fill. An average over a frame is not
+enough, because a frame sent at one word a cycle and then followed by idle
+cycles meets the average but fills the deskew buffer near position 230. Input
+beyond the bound fills the buffer, and the frame is then cut by the full-buffer
+rule. The four lanes may be skewed by up to 64 cycles against one another.
+
 Outer decoder
 =============
 
 Each lane sends its own frames on its own timing, so the outer decoder must
 frame each lane by itself. ``od_start[l]`` marks word 0 of position 0 of every
-frame on lane ``l``. A complete frame is T x 64 words with no header, and its
-last two positions carry known zeros in their information bits. Lane ``l`` of
-``od_data`` is 0 whenever ``od_valid[l]`` is low.
+frame on lane ``l``. A complete frame carries the information words of
+positions 0 to T-3, 56 words a position, with no header and no parity: 293 x
+56 = 16,408 words at T = 295. Word w of a position holds bits 8(w mod 8) to
+8(w mod 8) + 7 of block column w / 8, with the decisions in bits 7 to 0 and
+their marks in bits 15 to 8. Lane ``l`` of ``od_data`` is 0 whenever
+``od_valid[l]`` is low.
+
+The decision bytes of a frame's words, in order, are the payload: byte k of the
+16,320-byte OTU-4 frame is the decision byte of word k, bit b of the byte in
+bit b. The last 88 words of a frame at T = 295 are known-zero fill. For another
+T, information bit i of the frame (bit i mod 8 of word i / 8) is payload below
+130,560 and fill at or above it.
 
 A frame can be cut short by an input timeout, by a new frame start, by a full
 deskew buffer or by disabling the lane. It then has fewer than T positions, and
@@ -41,7 +68,7 @@ but not those cut by disabling the lane.
 Programming
 ===========
 
-After reset every lane is enabled with T = 286, freezing on at level 8, marks at
+After reset every lane is enabled with T = 295, freezing on at level 8, marks at
 level 4 and a timeout of 512 cycles. To change them:
 
 #. If FRAME is to change during traffic, first write CONTROL.lane_en = 0 and
