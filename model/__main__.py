@@ -34,7 +34,8 @@ def main(argv=None):
     curve.add_argument("--seed", type=int, default=7)
     curve.add_argument("--rates", type=float, nargs="*", default=None)
 
-    commands.add_parser("min-weight", help="search low-weight codewords at a frame end")
+    commands.add_parser("min-weight", help="search low-weight codewords at a frame end and inside a frame")
+    commands.add_parser("cycles", help="search 4-cycles and checks with two punctured members")
 
     args = parser.parse_args(argv)
 
@@ -65,6 +66,10 @@ def main(argv=None):
     if args.command == "min-weight":
         from .checks import min_weight_report
         return min_weight_report()
+
+    if args.command == "cycles":
+        from .checks import cycle_report
+        return cycle_report()
 
     return 1
 

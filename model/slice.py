@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, replace
 
-from .code import FAW, FRAME_LENGTH_DEFAULT, WORDS, output_words
+from .code import FAW, FRAME_LENGTH_DEFAULT, INFO_COLUMNS, POSITION_WORDS, WORDS, frame_size, output_words
 from .window import SLOTS, Window, WindowConfig
 
 LANE_COUNT = 4
@@ -77,7 +77,8 @@ class Lane:
     def frame_words(self, words):
         """Yield PositionWord for every position word the framer writes."""
         length = self.cfg.frame_len
-        frame_size = (length + 1) * WORDS
+        size = frame_size(length)
+        data_words = POSITION_WORDS * length
         history = deque([0, 0, 0, 0], maxlen=4)
         in_sync = False
         count = 0
@@ -105,10 +106,11 @@ class Lane:
                         continue
                 frame += 1
                 self.frames_found += 1
-            if count >= WORDS:
-                offset = count - WORDS
-                yield PositionWord(cycle, frame, offset // WORDS, offset % WORDS, value)
-            count = (count + 1) % frame_size
+            # pass position words on and skip the fill after position T-1
+            offset = count - WORDS
+            if 0 <= offset < data_words:
+                yield PositionWord(cycle, frame, offset // POSITION_WORDS, offset % POSITION_WORDS, value)
+            count = (count + 1) % size
 
     # distributor
 
@@ -130,7 +132,7 @@ class Lane:
 
         def time_out():
             if pending:
-                filler = pending + [0] * (WORDS - len(pending))
+                filler = pending + [0] * (POSITION_WORDS - len(pending))
                 steps.append((filler, expected_position == 0))
             steps.extend([(None, False)] * SLOTS)
             self.lost = min(self.lost + 1, 255)
@@ -158,7 +160,7 @@ class Lane:
             # collect one position, then hand it to the window
             pending.append(item.value)
             last_cycle = item.cycle
-            if item.word == WORDS - 1:
+            if item.word == POSITION_WORDS - 1:
                 steps.append((pending, expected_position == 0))
                 pending = []
                 expected_position += 1
@@ -177,7 +179,9 @@ class Lane:
     # window and gather
 
     def decode(self, words, end_cycle):
-        """Return the lane's od words as (od_start << 16) | od_data."""
+        """Return the lane's od words as (od_start << 16) | od_data.
+
+        Every retired position up to index T-3 leaves as its 56 information words."""
         if not self.cfg.lane_en:
             return []
         self.distribute(words, end_cycle)
@@ -186,10 +190,10 @@ class Lane:
         out = []
         for step_words, first in self.steps:
             retired = window.step(step_words, first, window_cfg)
-            if retired is None:
+            if retired is None or retired.index > self.cfg.frame_len - 3:
                 continue
-            self.marks_set += int(retired.marks.sum())
-            self.changed += int((retired.decisions != retired.channel).sum())
+            self.marks_set += int(retired.marks[:INFO_COLUMNS].sum())
+            self.changed += int((retired.decisions != retired.channel)[:INFO_COLUMNS].sum())
             for index, value in enumerate(output_words(retired.decisions, retired.marks)):
                 start = 1 if index == 0 and retired.first_of_frame else 0
                 out.append((start << 16) | value)

@@ -4,7 +4,7 @@ import os
 
 import numpy as np
 
-from .code import WORDS, channel, encode, position_words, random_information
+from .code import POSITION_WORDS, channel, encode, position_words, random_information
 from .window import SLOTS, Window, WindowConfig
 
 FRAME_ERROR_RATES = (0.0, 0.005, 0.02, 0.05)
@@ -27,11 +27,11 @@ def build_steps(rng, steps, length):
         # cut the third frame inside position length // 2
         if frame_number == 2:
             cut_position = length // 2
-            cut_word = int(rng.integers(1, WORDS))
+            cut_word = int(rng.integers(1, POSITION_WORDS))
             for index in range(cut_position + 1):
                 words = position_words(decisions[index], reliable[index])
                 if index == cut_position:
-                    words = words[:cut_word] + [0] * (WORDS - cut_word)
+                    words = words[:cut_word] + [0] * (POSITION_WORDS - cut_word)
                 sequence.append((words, index == 0))
             sequence.extend([(None, False)] * SLOTS)
         else:

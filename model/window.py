@@ -4,7 +4,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .code import COLUMNS, EDGES, INFO_COLUMNS, LANES, SHIFTS, FRAME_LENGTH_DEFAULT, words_to_bits
+from .code import (COLUMNS, EDGES, FRAME_LENGTH_DEFAULT, LANES, PUNCTURED, SHIFTS, known_zero_columns,
+                   words_to_bits)
 
 SLOTS = 8
 NO_MEMBER = 31
@@ -72,6 +73,10 @@ class Position:
         self.index = index
         self.channel, reliable = words_to_bits(words)
         magnitude = np.where(reliable == 1, LLR_RELIABLE, LLR_UNRELIABLE)
+
+        # force punctured bits to LLR 0 and channel decision 0, whatever the word held
+        self.channel[PUNCTURED] = 0
+        magnitude[PUNCTURED] = 0
         self.llr = np.where(self.channel == 1, -magnitude, magnitude).astype(np.int64)
         self.flag = np.zeros((COLUMNS, LANES), dtype=bool)
         self.signs = np.zeros((EDGES, COLUMNS, LANES), dtype=np.int64)
@@ -124,9 +129,7 @@ class Window:
         """Update every bit of one position from the previous sweep's rows and merge its
         new messages.  Only the merges depend on order, so they run column by column."""
         length = cfg.frame_len
-        known_zero = np.zeros((COLUMNS, 1), dtype=bool)
-        if position.index >= length - 2:
-            known_zero[:INFO_COLUMNS] = True
+        known_zero = known_zero_columns(length, position.index)[:, np.newaxis]
 
         # form check-to-variable messages from the previous sweep
         c2v = np.zeros((EDGES, COLUMNS, LANES), dtype=np.int64)
