@@ -287,9 +287,9 @@ def inner_low_weight(first, positions, max_weight=3, shifts=SHIFTS):
     return None
 
 
-def describe(found):
+def describe(found, max_weight=4):
     if found is None:
-        return "no codeword of weight 4 or less"
+        return f"no codeword of weight {max_weight} or less"
     if found[0][0] == "punctured":
         return f"codeword of punctured bits alone: {found[0][1]}"
     return f"codeword of weight {len(found)}: {found}"
@@ -300,20 +300,20 @@ def min_weight_report():
     expected clean fails the command when it finds a codeword."""
     print("low-weight search in sent bits, punctured bits free, known zeros left out", flush=True)
     runs = (
-        (f"T = {FRAME_LENGTH_DEFAULT}, last 5 positions", lambda: low_weight_codewords(FRAME_LENGTH_DEFAULT, 5, True), True),
-        ("T = 294, last 5 positions", lambda: low_weight_codewords(294, 5, True), None),
-        ("T = 12, last 3 positions", lambda: low_weight_codewords(12, 3, True), True),
-        ("inside a frame, positions 100 to 102, weight 3 or less", lambda: inner_low_weight(100, 3), True),
+        (f"T = {FRAME_LENGTH_DEFAULT}, last 5 positions", lambda: low_weight_codewords(FRAME_LENGTH_DEFAULT, 5, True), True, 4),
+        ("T = 294, last 5 positions", lambda: low_weight_codewords(294, 5, True), None, 4),
+        ("T = 12, last 3 positions", lambda: low_weight_codewords(12, 3, True), True, 4),
+        ("inside a frame, positions 100 to 102", lambda: inner_low_weight(100, 3), True, 3),
         (f"T = {FRAME_LENGTH_DEFAULT}, frozen shifts 30 and 26, last 5 positions",
-         lambda: low_weight_codewords(FRAME_LENGTH_DEFAULT, 5, True, shifts=FROZEN_SHIFTS), None),
-        ("inside a frame, frozen shifts 30 and 26, weight 3 or less",
-         lambda: inner_low_weight(100, 3, shifts=FROZEN_SHIFTS), None),
-        ("T = 12, last 3 positions, unterminated (bad input)", lambda: low_weight_codewords(12, 3, False), False),
+         lambda: low_weight_codewords(FRAME_LENGTH_DEFAULT, 5, True, shifts=FROZEN_SHIFTS), None, 4),
+        ("inside a frame, frozen shifts 30 and 26, positions 100 to 102",
+         lambda: inner_low_weight(100, 3, shifts=FROZEN_SHIFTS), None, 3),
+        ("T = 12, last 3 positions, unterminated (bad input)", lambda: low_weight_codewords(12, 3, False), False, 4),
     )
     failures = 0
-    for label, search, expect_clean in runs:
+    for label, search, expect_clean, max_weight in runs:
         found = search()
-        print(f"  {label}: {describe(found)}", flush=True)
+        print(f"  {label}: {describe(found, max_weight)}", flush=True)
         if expect_clean is not None and expect_clean != (found is None):
             failures += 1
             print(f"    unexpected result")
@@ -336,7 +336,17 @@ def cycle_report():
             failures += 1
     good = shift_survey()
     print(f"  {len(good)} of 4096 pairs (S[1][7], S[2][7]) keep the punctured images disjoint and no 4-cycle; "
-          f"(21, 43) {'is' if (21, 43) in good else 'is not'} one of them")
+          f"(21, 43) {'is' if (21, 43) in good else 'is not'} one of them", flush=True)
+
+    # count the pairs without a codeword of 3 sent bits inside a frame
+    clean = []
+    for first, second in good:
+        shifts = [list(row) for row in SHIFTS]
+        shifts[1][PUNCTURED_COLUMN], shifts[2][PUNCTURED_COLUMN] = first, second
+        if inner_low_weight(100, 3, shifts=shifts) is None:
+            clean.append((first, second))
+    print(f"  {len(clean)} of these {len(good)} pairs have no codeword of 3 or fewer sent bits in positions "
+          f"100 to 102{': ' + str(clean) if clean else ''}")
     print(f"cycle check {'failed' if failures else 'passed'}")
     return 1 if failures else 0
 
@@ -534,7 +544,7 @@ def selftest():
     tally.check("codeword found without termination (bad input)", found is not None, describe(found))
     found = inner_low_weight(100, 3)
     tally.check("no codeword of weight 3 or less inside a frame (positions 100 to 102)", found is None,
-                describe(found))
+                describe(found, 3))
 
     # slice: one frame at the demapper bound, then silence
     length = default
