@@ -131,7 +131,17 @@ A lane word is taken in every ``clk_core`` cycle in which its bit of ``dm_valid`
 is high. There is no back-pressure, and ``dm_valid`` can be low in any cycle. The
 lanes are independent and can be skewed. Each lane carries whole frames, header
 included: 64 header words with the frame alignment word in words 0 to 3, then T
-positions of 64 words. A word with its ``dm_valid`` bit low is ignored.
+positions of 62 words, then ``2T mod 64`` fill words, which are sent as 0 and
+ignored. At the reset value T = 295 a frame is 64 + 18,290 + 14 = 18,368
+words. Words 62 and 63 of a position, bits 48 to 63 of column 7, are punctured
+and never sent. A word with its ``dm_valid`` bit low is ignored.
+
+A lane carries at most ``floor(62n/64) + 16`` words in any window of n cycles.
+This bound is a bucket and not an average over a frame: from an idle line a
+lane can send 512 words back to back and then 62 words in every 64 cycles, and
+a frame then takes at least 18,944 cycles (296 steps). Input beyond the bound
+fills the deskew buffer, and a full buffer cuts the frame, which counts in
+LOST.
 
 The specified skew is 64 cycles between the frame starts of any lane and lane 0.
 Skew beyond it sets STATUS.skew and changes nothing else.
@@ -140,12 +150,17 @@ Skew beyond it sets STATUS.skew and changes nothing else.
 Outer decoder output
 ====================
 
-Each lane sends its retired positions in order, each as 64 words in 64
-consecutive cycles with ``od_valid[l]`` high, in the same bit order as the input.
-``od_start[l]`` is high with word 0 of position 0 of every frame and low
-otherwise. Positions are sent without the header, so a complete frame is T x 64
-words after its ``od_start``. Between positions ``od_valid[l]`` can be low for
-any number of cycles, and lane ``l`` of ``od_data`` is 0 while it is low.
+Each lane sends its retired positions 0 to T-3 in order, each as its 56
+information words (columns 0 to 6) in 56 consecutive cycles with ``od_valid[l]``
+high, in the same bit order as the input. Column 7 and positions T-2 and T-1 are
+never sent. ``od_start[l]`` is high with word 0 of position 0 of every frame and
+low otherwise. Positions are sent without the header, so a complete frame is
+``(T-2) x 56`` words after its ``od_start``, 16,408 at T = 295. Payload byte
+``k`` (0 to 16,319) of the OTU-4 frame is bits ``[7:0]`` of word ``k`` after
+``od_start``, bit ``b`` of the byte in bit ``b`` of the word, and the remaining
+words, 88 at T = 295, carry fill zeros. Between positions ``od_valid[l]`` can be
+low for any number of cycles, and lane ``l`` of ``od_data`` is 0 while it is
+low.
 
 .. list-table:: Output of one position on lane ``l``
    :header-rows: 1
@@ -158,24 +173,26 @@ any number of cycles, and lane ``l`` of ``od_data`` is 0 while it is low.
      - 1
      - 1 for position 0 of a frame, else 0
      - word 0: decisions ``[7:0]``, marks ``[15:8]``
-   * - 1 to 63
+   * - 1 to 55
      - 1
      - 0
-     - words 1 to 63
-   * - 64 on
+     - words 1 to 55
+   * - 56 on
      - 0 or the next position
      - 0 or as above
      -
 
-The information bits of positions T-2 and T-1 are known zeros and leave with
-decision 0 and mark 1. A frame cut short by a timeout, by a new frame start, by
-a full deskew buffer or by disabling its lane has fewer than T positions, and
-the next ``od_start`` on the lane ends it. Every mark of a position is 0 when
-one of its rows below T lacked a member at its retire sweep, which marks the
-positions next to the cut. The latency from the first word of a position on
-``dm_data`` to its last word on ``od_data`` is at most 720 cycles at full rate,
-and ``720 + 512 (1/ρ - 1)`` cycles, rounded up, with input at a fraction ``ρ``
-of the cycles.
+The fill bits (payload index ``448 i + 64 c + j`` of 130,560 or more, which
+at T = 295 is columns 3 to 6 of position 291 and all of 292) are known zeros
+and leave with decision 0 and mark 1. A frame cut short by a timeout, by a new frame
+start, by a full deskew buffer or by disabling its lane has fewer than T
+positions, and the next ``od_start`` on the lane ends it. Every mark of a
+position is 0 when one of its rows below T lacked a member at its retire sweep,
+which marks the positions next to the cut. The latency from the first word of a
+position on ``dm_data`` to its last information word (word 55) on ``od_data`` is
+at most 720 cycles at full rate, the demapper bound, and ``720 + 512 (1/ρ - 1)``
+cycles, rounded up, with input at a fraction ``ρ`` of the bound's rate of 62
+words in 64 cycles.
 
 
 Register port
@@ -244,7 +261,7 @@ Register map
    * - 0x000C
      - FRAME
      - RW
-     - ``[8:0]`` length T (286), a written value below 4 is stored as 4
+     - ``[8:0]`` length T (295), a written value below 4 is stored as 4
    * - 0x0010
      - TIMEOUT
      - RW
@@ -288,7 +305,9 @@ Register map
    * - LEVELS.mark_level
      - a bit with ``|L|`` at least this level at its retire sweep is marked
    * - FRAME.length
-     - T, positions per frame (4 to 511)
+     - T, positions per frame (4 to 511). A frame has ``2T mod 64`` fill words
+       after its last position, and the information bits with payload index
+       130,560 or more are fill.
    * - TIMEOUT.cycles
      - core cycles without input after which a stalled frame is ended (128 to
        4,095)
@@ -532,12 +551,13 @@ Partition ports
 Partition input
 ---------------
 
-A step starts with a one-cycle ``in_start``. A step in which ``in_valid`` is high
-together with ``in_start`` is a position step, and ``in_data`` then holds word 0.
-Words 1 to 63 follow in order in later cycles with ``in_valid`` high, with gaps of
-any length. A step with ``in_start`` high and ``in_valid`` low is an empty step:
-no position enters, but the window still sweeps and the oldest position still
-retires.
+A step starts with a one-cycle ``in_start``. A step in which ``in_valid`` is
+high together with ``in_start`` is a position step, and ``in_data`` then holds
+word 0. Words 1 to 61 follow in order in later cycles with ``in_valid`` high,
+with gaps of any length. The punctured words 62 and 63 never come, and the
+partition takes their bits as LLR 0 and channel decision 0. A step with
+``in_start`` high and ``in_valid`` low is an empty step: no position enters, but
+the window still sweeps and the oldest position still retires.
 
 Every input is registered at the port. The partition samples its ``cfg_*``
 inputs at ``in_start`` and uses them for the whole step, so they need not be
@@ -547,9 +567,9 @@ the partition counts the indices of a frame from there. The sender must keep
 these rules, and RTL assertions in the partition check them:
 
 * ``in_start`` comes at least 64 cycles after the previous ``in_start``, and only
-  after the 64th word of the previous position.
+  after the 62nd word of the previous position.
 * ``in_valid`` without ``in_start`` carries only words of an open position, that
-  is a position step whose 64 words have not all arrived.
+  is a position step whose 62 words have not all arrived.
 * A position step without ``in_frame`` directly follows a position step.
 * Every position has an index below T.
 * A new frame starts only where no edge of the last two positions reaches its
@@ -576,7 +596,7 @@ then 0.
        on the port
      -
    * - 1 on
-     - words 1 to 63 with ``in_valid``, gaps allowed
+     - words 1 to 61 with ``in_valid``, gaps allowed
      -
    * - 6 to 13
      -

@@ -37,6 +37,10 @@ Every bit ``(i, c, j)`` has three edges ``e`` = 0, 1 and 2. Edge ``e`` goes into
 check ``(j + S[e][c]) mod 64`` of row ``i + e``. A check of row ``r`` therefore
 has 24 members, one bit of each column of positions ``r``, ``r-1`` and ``r-2``.
 
+Bits 48 to 63 of column 7 are punctured in every position. They are parity bits
+like the rest of column 7 and take part in every check as members, but the
+transmitter never sends them, and the decoder starts them with channel LLR 0.
+
 .. list-table:: Circulant shifts S[e][c]
    :header-rows: 1
    :stub-columns: 1
@@ -67,7 +71,7 @@ has 24 members, one bit of each column of positions ``r``, ``r-1`` and ``r-2``.
      - 43
      - 11
      - 40
-     - 30
+     - 21
    * - e = 2
      - 47
      - 33
@@ -76,11 +80,24 @@ has 24 members, one bit of each column of positions ``r``, ``r-1`` and ``r-2``.
      - 52
      - 49
      - 52
-     - 26
+     - 43
 
-The shifts are chosen so that the lifted graph has no 4-cycle. The parity
-column has three edges like the others, with the identity circulant on edge 0,
-which keeps every column at weight 3 and the encoder causal.
+The shifts are chosen so that the lifted graph has no 4-cycle and no check holds
+two punctured members. The punctured bits of position ``i`` reach checks 48 to
+63 of row ``i`` (edge 0), 5 to 20 of row ``i+1`` (edge 1) and 27 to 42 of row
+``i+2`` (edge 2). These three ranges are disjoint, so every check holds at most
+one punctured member. A check with two would start with two messages of
+magnitude 0 and pass nothing to its other members until one of them had grown.
+The parity column has three edges like the others, with the identity circulant
+on edge 0, which keeps every column at weight 3 and the encoder causal.
+
+Note that when the punctured bits are free to take any value, three sent bits of
+one column in consecutive positions and three punctured bits can form a
+codeword (for example bits ``(100, 4, 6)``, ``(101, 4, 27)`` and
+``(102, 4, 49)`` with punctured bits ``(100, 7, 48)``, ``(101, 7, 49)`` and
+``(102, 7, 58)``). The code's distance counted in sent bits is therefore 3. The
+same holds with the shifts 30 and 26 that column 7 had before, so it comes from
+puncturing the parity column and not from the choice of shifts.
 
 Encoder
 -------
@@ -90,19 +107,27 @@ position ``i`` in check ``j`` of row ``i``. It is the XOR of the other 23 member
 of that check: columns 0 to 6 of position ``i`` (edge 0), and all 8 columns of
 positions ``i-1`` (edge 1) and ``i-2`` (edge 2). Members of positions below 0 do
 not exist. The encoder is causal and needs only the two previous positions.
+It computes the punctured bits like every other parity bit and then leaves them
+out of the stream.
 
 Frame and termination
 ---------------------
 
-A frame is a header of 64 words followed by T positions of 64 words each. The
-decisions of header words 0 to 3 hold the frame alignment word (FAW) 0xF6, 0xF6,
-0x28, 0x28. Header words 4 to 63 are reserved and ignored, and the reliability
-bits of the whole header are ignored. T is the register field FRAME.length with
-a reset value of 286, so a frame is (T+1) x 64 = 18,368 words by default. T is a
-register so that the frame length can change without a new netlist, and 286
-gives a frame of 18,368 bytes, the size of the reference frame below. The
-header takes exactly one step of the window, which gives every lane one empty
-step between frames.
+A frame is a header of 64 words, then T positions of 62 words each, then
+``F = 2T mod 64`` fill words. The decisions of header words 0 to 3 hold the
+frame alignment word (FAW) 0xF6, 0xF6, 0x28, 0x28. Header words 4 to 63 are
+reserved and ignored, and the reliability bits of the whole header are ignored.
+The fill words make the data after the header ``62T + F`` words, a whole number
+of 64-word blocks, so that every frame fills whole lines of the deskew buffer.
+The transmitter sends them as 0 and the decoder ignores their value.
+
+T is the register field FRAME.length with a reset value of 295, so a frame is
+64 + 295 x 62 + 14 = 18,368 words by default, and the data after the header is
+18,304 words (286 blocks). T is a register so that the frame length can change
+without a new netlist, and 295 gives a frame of 18,368 bytes that carries a
+whole OTU-4 frame (see Rate and overhead). A frame takes T+1 steps of the
+window, 296 at the reset value: one for each position and one empty step for
+the header, which gives every lane one empty step between frames.
 
 Rows below 0 and edges from positions below 0 do not exist. Rows T and T+1 are
 absent, so the edges of positions T-2 and T-1 into them carry magnitude 0 and no
@@ -113,11 +138,64 @@ with decision 0. Without this termination every bit of the last position would
 keep a single edge, and two information bits of one check would form a codeword
 of weight 2.
 
+Information bit ``(i, c, j)``, with ``c`` at most 6, has the payload index
+``448 i + 64 c + j``. It carries payload when the index is below 130,560 (the
+16,320 bytes of an OTU-4 frame) and is fill otherwise. Fill bits are known zeros
+in the same way as the termination bits: the transmitter sends them as zeros,
+and the decoder ignores what it receives and treats them as frozen bits with
+decision 0. Because 130,560 is a multiple of 64, fill never splits a column, and
+column ``c`` (0 to 6) of position ``i`` is a known zero when ``i`` is at least
+T-2, when ``i`` is at least 292, or when ``i`` is 291 and ``c`` is at least 3.
+
+.. list-table:: Payload and known zeros for each FRAME.length
+   :header-rows: 1
+
+   * - T
+     - payload bits
+     - fill bits
+     - termination
+   * - 4 to 293
+     - ``(T-2) x 448``, less than an OTU-4 frame
+     - none
+     - positions T-2 and T-1
+   * - 294
+     - 130,560
+     - columns 3 to 6 of position 291, 256 bits
+     - positions 292 and 293
+   * - 295 (reset)
+     - 130,560
+     - columns 3 to 6 of position 291 (T-4) and all of 292 (T-3), 704 bits
+     - positions 293 and 294
+   * - 296 to 511
+     - 130,560
+     - columns 3 to 6 of position 291 and all of 292 to T-3,
+       ``(T-2) x 448 - 130,560`` bits
+     - positions T-2 and T-1
+
+At the reset value position T-3 is all fill on purpose. The punctured bits of
+position T-1 have a single edge, because rows T and T+1 are absent, and they
+start with LLR 0, so their checks in row T-1 pass nothing to the bits of T-3
+that share them. With T of 294 or less, position T-3 carries payload and the
+frame end is weaker: the model's low-weight search finds a codeword of 4 sent
+bits in the last positions of a frame of T = 12 and of T = 294, and none in the
+last 5 positions at T = 295.
+
 Stream order
 ------------
 
-The demapper and the outer decoder use the same order. Word ``w`` (0 to 63) of a
-position carries the bits ``n = 8w`` to ``8w+7``, where ``n = 64c + j``.
+The demapper and the outer decoder use the same order. Word ``w`` of a position
+carries the bits ``n = 8w`` to ``8w+7``, where ``n = 64c + j``. The demapper
+sends words 0 to 61. Words 62 and 63 hold the punctured bits and are never
+sent. The outer decoder gets words 0 to 55, the information bits, of positions 0
+to T-3. Column 7 is never sent, and neither are positions T-2 and T-1, whose
+information bits are all known zeros.
+
+Output word ``w`` of position ``i`` is word ``56 i + w`` of the frame's output,
+and its decision bit ``b`` is information bit ``448 i + 64 c + j = 8 (56 i + w) +
+b``. Payload byte ``k`` (0 to 16,319) of the OTU-4 frame is therefore the
+decision byte of output word ``k``, with bit ``b`` of the byte in decision bit
+``b``. The output words from 16,320 on carry only fill zeros, 88 words at
+T = 295. A frame leaves as ``(T-2) x 56`` words, 16,408 at T = 295.
 
 .. list-table:: Bit order of a 16-bit lane word
    :header-rows: 1
@@ -135,18 +213,39 @@ position carries the bits ``n = 8w`` to ``8w+7``, where ``n = 64c + j``.
 Rate and overhead
 -----------------
 
-The code rate is 448/512. The parity takes 12.5% of the codeword, which is an
-overhead of 14.3% over the information. At T = 286 a frame carries
-(T-2) x 448 = 284 x 448 = 127,232 information bits (15,904 bytes) in 18,368 bytes
-of decisions, because the header takes 64 bytes, the parity 2,288 bytes and the
-termination 112 bytes. The whole frame has an overhead of 15.5% over its
-information.
+The mother code has rate 448/512. A position sends 496 of its 512 bits, so the
+code rate after puncturing is 448/496 (0.903), and the sent parity is an
+overhead of 10.7% over the information. At T = 295 a frame carries the 130,560
+payload bits of one OTU-4 frame (16,320 bytes) in 18,368 bytes of decisions.
 
-The paper on the concatenated NB-LDPC FEC for 100G OTU-4 (section II.C) uses a
-frame of the same 18,368 bytes to carry the 16,320 bytes of an OTU-4 frame. This
-frame falls 416 bytes short of that. Matching it needs a code change, for
-example puncturing about 3,328 of the frame's 18,304 parity bits, and that
-change is open.
+.. list-table:: Frame of T = 295, in bytes of decisions
+   :header-rows: 1
+
+   * - part
+     - bytes
+   * - header
+     - 64
+   * - payload, positions 0 to 291
+     - 16,320
+   * - fill bits, positions 291 and 292
+     - 88
+   * - termination, information bits of positions 293 and 294
+     - 112
+   * - sent parity, 6 bytes a position
+     - 1,770
+   * - fill words
+     - 14
+   * - frame
+     - 18,368
+
+The whole frame has an overhead of 12.5% over its payload. The paper on the
+concatenated NB-LDPC FEC for 100G OTU-4 (section II.C) uses a frame of the same
+18,368 bytes for the 16,320 bytes of an OTU-4 frame, and this frame now carries
+the same payload. Puncturing 8 bits a position would not have been enough:
+with 63-word positions, even an 8-word header and termination positions that
+send only their parity leave room for 291 information positions, 130,368 bits.
+With 16 punctured bits the 64-word header and whole termination positions fit,
+with 14 words to spare.
 
 
 Decoding
@@ -177,6 +276,13 @@ Messages
    * - 1
      - 1
      - -3
+
+A punctured bit (column 7, lanes 48 to 63) has channel LLR 0 and channel
+decision 0, whatever its channel SRAM words hold. Those words are never
+written, so their content is unknown after power-up, and the variable-node lane
+forces both the magnitude and the channel decision to 0 for these lanes of
+column 7. A punctured bit's decision otherwise comes from its posterior like any
+bit's, and a posterior of 0 gives the channel decision 0.
 
 A variable-to-check message (v2c) is a sign and a magnitude of 0 to 3. A
 check-to-variable message (c2v) has a magnitude of 0 to 3.
@@ -308,9 +414,11 @@ correct flag. The retire sweep also writes the retiring slot's flags as 0.
 Marks and output
 ----------------
 
-A retiring position leaves as 8 words (columns 0 to 7) of 64 decisions and 64
-marks, taken from its retire sweep. The mark of a bit is 1 if the bit is frozen
-or ``|L|`` is at least LEVELS.mark_level at the retire sweep.
+A retiring position leaves the partition as 8 words (columns 0 to 7) of 64
+decisions and 64 marks, taken from its retire sweep. The gather sends only
+columns 0 to 6 of positions 0 to T-3 to the outer decoder. The mark of a bit is
+1 if the bit is frozen or ``|L|`` is at least LEVELS.mark_level at the retire
+sweep.
 
 Every mark of a position is then 0 if any existing row of the position (rows
 ``i``, ``i+1`` and ``i+2`` below T) was invalid at its retire sweep. This
@@ -476,10 +584,12 @@ the signs of its first sweep are never used (all its rows are invalid).
      - ``slot(0) x 8 + w / 8``
      - bits ``8 (w mod 8)`` to ``+7``, 8-bit mask
 
-Column ``c`` of the retiring slot is read in cycle ``3 + c``, and the words of
-that column are written in cycle ``8c + 5`` at the earliest, so no word is read
-and written in one cycle. Writes delayed by gaps in the input can run into the
-next step, which reaches that slot only at column 56.
+A position step carries words 0 to 61, so the channel words of the punctured
+bits (bits 48 to 63 of column 7) are never written, and the lanes never use
+what they read there. Column ``c`` of the retiring slot is read in cycle
+``3 + c``, and the words of that column are written in cycle ``8c + 5`` at the
+earliest, so no word is read and written in one cycle. Writes delayed by gaps in
+the input can run into the next step, which reaches that slot only at column 56.
 
 .. list-table:: Flag SRAM (``fakeregfile_64x64``)
    :header-rows: 1
@@ -563,15 +673,17 @@ Framer
 ------
 
 Each lane has a framer. In HUNT it compares the decisions of every 4 consecutive
-valid words with the FAW, and a match is at most 3 differing bits of the 32. On a
-match it enters SYNC, and the next word is header word 4. In SYNC it counts
-words, skips header words 4 to 63, and writes the T x 64 position words into the
-lane's deskew buffer, marking the first word of position 0. At every expected
-header it checks the FAW with the same tolerance. A miss increments a miss
-counter and a match clears it. After 3 consecutive misses the lane has lost the
-frame and returns to HUNT, and the data already written stays. After a single
-miss the frame keeps flowing (flywheel). A disabled lane (CONTROL.lane_en = 0)
-stays in HUNT and writes nothing.
+valid words with the FAW, and a match is at most 3 differing bits of the 32. On
+a match it enters SYNC, and the next word is header word 4. In SYNC it counts
+words, skips header words 4 to 63, and writes every word after the header into
+the lane's deskew buffer, the ``62T`` position words and the F fill words,
+marking the first word of position 0. A frame's data is therefore a whole number
+of 64-word slots, and every frame starts at a slot boundary of the ring. At
+every expected header it checks the FAW with the same tolerance. A miss
+increments a miss counter and a match clears it. After 3 consecutive misses the
+lane has lost the frame and returns to HUNT, and the data already written stays.
+After a single miss the frame keeps flowing (flywheel). A disabled lane
+(CONTROL.lane_en = 0) stays in HUNT and writes nothing.
 
 Deskew buffers and step grid
 ----------------------------
@@ -589,6 +701,17 @@ costs a lane at most 63 cycles of wait whatever the skew. The distributor of
 lane ``l`` decides on its next step at grid cycle ``8l - 4`` (modulo 64), its
 ``in_start`` reaches the partition at grid cycle ``8l``, and the retire burst
 follows R cycles later.
+
+The demapper's rate is bounded as a bucket. In any window of n cycles a lane
+carries at most ``floor(62n/64) + 16`` words. From an idle line the fastest
+stream at the bound is 512 words back to back, which spends the bucket, and then
+62 words in every 64 cycles, so a frame of 18,368 words takes at least 18,944
+cycles, exactly T+1 = 296 steps. A rate averaged over a frame is not enough. A
+frame sent at one word a cycle and followed by 576 idle cycles meets the
+average, but the buffer gains 2 words a step while the frame streams in, and it
+fills between positions 224 and 256, so the full-buffer rule below cuts every
+frame. Input beyond the bound fills the buffer, and the full-buffer rule then
+cuts the frame. Nothing else acts on it.
 
 The specified lane skew is 64 cycles. Each lane counts the cycles since its
 latest frame start, modulo the frame time of (T+1) x 64 cycles. Lanes ``l`` and
@@ -615,15 +738,16 @@ bit 0 is always 0. Skew beyond the bound changes nothing in the decoding.
      - four words
 
 The distributor never reads a line in the cycle one of its words is written (RTL
-assertion). The depth covers a flush without filler. At full rate the buffer
-holds at most the grid wait of 63 words. While a flush of 8 empty steps (512
-cycles) runs, a new frame can deliver 512 - 64 = 448 position words behind its
-header, and 63 + 448 = 511 words fit in 512. Note that a flush which first
-completes a position with filler can last up to 63 + 63 + 512 = 638 cycles, and
-a new frame that starts at once can then bring up to 574 words. If the buffer
-fills, the position being written is taken back, so that the buffer holds whole
-positions only, and the lane discards every write up to the next frame start.
-The frame then ends short and counts once in LOST.
+assertion). The depth covers a flush without filler. At the bound the buffer
+holds at most the grid wait of 63 words and the 16 words of the bucket. While a
+flush of 8 empty steps (512 cycles) runs, a new frame can deliver at most
+496 + 16 = 512 words, 448 position words behind its header, and
+63 + 448 = 511 words fit in 512. Note that a flush which first completes a
+position with filler can last up to 63 + 63 + 512 = 638 cycles, and a new frame
+that starts at once can then bring up to 618 + 16 - 64 = 570 position words. If
+the buffer fills, the position being written is taken back, so that the buffer
+holds whole positions only, and the lane discards every write up to the next
+frame start. The frame then ends short and counts once in LOST.
 
 Distributor
 -----------
@@ -631,18 +755,23 @@ Distributor
 At each of its lane's grid slots the distributor acts on the first rule that
 applies:
 
-#. If the previous position's 64 words have not all been delivered, wait for the
+#. If the previous position's 62 words have not all been delivered, wait for the
    next slot.
-#. After position T-1 of a frame, send an empty step (the header slot).
+#. After position T-1 of a frame, send an empty step (the header slot), and
+   drop the rest of the frame's data, the F fill words, up to the next frame
+   start.
 #. If a flush is running, send an empty step until 8 have been sent.
-#. If the buffer holds a complete line (4 words) of the next position, start a
-   position step: ``in_start`` with word 0 (and ``in_frame`` for position 0),
-   then the other words one per cycle, line by line as complete lines arrive,
-   with gaps where they do not.
+#. If the buffer holds the complete line (4 words) that holds word 0 of the
+   next position, start a position step: ``in_start`` with word 0 (and
+   ``in_frame`` for position 0), then words 1 to 61 one per cycle, line by line
+   as complete lines arrive, with gaps where they do not.
 #. Otherwise send nothing. The window holds still, with no sweep and no retire.
 
-Waiting for a complete line costs up to 3 cycles of latency, and it keeps a line
-from being read while one of its words is written. ``in_data`` is 0 whenever
+Positions are 62 words, so an even position starts at a line boundary and an
+odd one at word 2 of a line (``62k mod 4 = 2 (k mod 2)``). A line can then hold
+the last 2 words of one position and the first 2 of the next. Waiting for a
+complete line costs up to 3 cycles of latency, and it keeps a line from being
+read while one of its words is written. ``in_data`` is 0 whenever
 ``in_valid`` is low.
 
 A timeout ends a stalled frame. The timer runs while a position is started or a
@@ -675,9 +804,11 @@ Gather and output
 
 Two ``fakeregfile_128x64`` hold the retired decisions and marks. Lane ``l`` owns
 lines ``32l`` to ``32l+31``, which are 4 position buffers of 8 lines. A retire
-burst is written as it comes, and each lane then sends its positions on
-``od_data`` at 16 bits a cycle, 64 cycles per position without a gap, in the
-stream order. ``od_start`` is high with word 0 of a position whose ``out_frame``
+burst is written as it comes, and each lane then sends columns 0 to 6 of its
+positions 0 to T-3 on ``od_data`` at 16 bits a cycle, 56 words per position in
+56 cycles without a gap, in the stream order. Column 7 and positions T-2 and
+T-1 are never sent, so a frame leaves as ``(T-2) x 56`` words, 16,408 at
+T = 295. ``od_start`` is high with word 0 of a position whose ``out_frame``
 was set, so the outer decoder knows where every frame starts, also after a frame
 that was cut short. Each lane leaves on its own partition's timing, since the
 outer decoder takes one frame per lane.
@@ -694,8 +825,8 @@ outer decoder takes one frame per lane.
      - ``32l + 8b + c``, position buffer ``b``
      - 64 decisions or marks of column ``c``
    * - read
-     - lane ``l``'s fixed slot, once every 8 cycles
-     - ``32l + 8b + w / 8``
+     - lane ``l``'s fixed slot, once every 8 cycles, 7 reads a position
+     - ``32l + 8b + w / 8``, ``w`` = 0 to 55
      - the line for words ``w`` to ``w+7``
 
 A line is read no earlier than the cycle after its write. Each port is used by
@@ -738,15 +869,19 @@ Throughput
 ----------
 
 A partition takes one position every 4,096/LANES = 64 cycles, which is also the
-time a position takes to arrive at 16 bits a cycle. At 1.0625 GHz that is 8.5
-Gb/s of code bits per lane and 34 Gb/s per slice.
+time a position of 62 words takes to arrive at the demapper bound. At 1.0625 GHz
+that is 8.23 Gb/s of sent bits per lane (496 bits every 64 cycles) and 32.9 Gb/s
+per slice. A lane takes one frame every 296 steps (18,944 cycles, 17.83 us), so
+the payload is 7.32 Gb/s per lane and 29.3 Gb/s per slice.
 
 Latency
 -------
 
-Latency runs from the first word of a position on ``dm_data`` to the last word
-of its decisions on ``od_data``, for the worst lane. The limit is 720 cycles at
-full rate with 64 cycles of lane skew.
+Latency runs from the first word of a position on ``dm_data`` to its last
+information word (word 55) on ``od_data``, for the worst lane. The limit is 720
+cycles at full rate with 64 cycles of lane skew. Full rate is the demapper
+bound itself, a frame that starts on an idle line with the bucket spent in 512
+words back to back and then 62 words in every 64 cycles.
 
 .. list-table:: Latency at full rate, lane ``l``
    :header-rows: 1
@@ -757,30 +892,36 @@ full rate with 64 cycles of lane skew.
      - 11
    * - grid wait
      - 0 to 63
+   * - queue behind the initial burst, which runs ahead of the steps by 2
+       words a position for 7 positions
+     - 0 to 14
    * - 8 steps, from the position's ``in_start`` to that of its retire step
      - 512
    * - retire offset R
      - 6
    * - gather and output registers
      - ``5 + l``
-   * - position streams out, word 0 to word 63
-     - 63
-   * - total, ``597 + wait + l``
-     - at most 663, a margin of 57
-   * - measured, worst lane, ``test=virus`` (``FIGURE latency_cycles``)
+   * - position streams out, word 0 to word 55
+     - 55
+   * - total, ``589 + wait + queue + l``
+     - at most 669, a margin of 51
+   * - measured on the frozen RTL, to word 63 at one word a cycle, worst lane,
+       ``test=virus`` (``FIGURE latency_cycles``)
      - 650
 
 The top's share is ``11 + 5 + l``, which is 16 to 19 cycles. Skew adds nothing
 beyond the grid wait, because each lane is decoded and sent on its own timing.
 
-With input at a fraction ``ρ`` of the cycles the steps follow the input, so the
-8 steps of a position stretch to about ``512/ρ`` cycles and the latency grows by
-about ``512 (1/ρ - 1)`` cycles (73 cycles at one idle cycle in eight). The
+With input at a fraction ``ρ`` of the bound's rate of 62 words in 64 cycles,
+the steps follow the input, so the 8 steps of a position stretch to about
+``512/ρ`` cycles and the latency grows by about ``512 (1/ρ - 1)`` cycles. One
+idle cycle in eight is ``ρ = (7/8) / (62/64) = 0.903`` and adds 55 cycles. The
 720-cycle limit applies at full rate, and at reduced rate the limit is
-``720 + 512 (1/ρ - 1)`` cycles, rounded up. The testbench checks this limit in
-``test=reduced_rate``, which measures 737 cycles at one idle cycle in eight
-against a limit of 794. Positions at the end of a frame that retire through the
-timeout flush are outside both limits.
+``720 + 512 (1/ρ - 1)`` cycles, rounded up, 775 cycles at one idle cycle in
+eight. The testbench checks this limit in ``test=reduced_rate``. On the frozen
+RTL, with ``ρ`` counted against one word a cycle, it measured 737 cycles
+against the limit of 794 that applied then. Positions at the end of a frame
+that retire through the timeout flush are outside both limits.
 
 LANES
 -----
@@ -1115,7 +1256,8 @@ Power virus and error rate
 
 The power virus is the testbench run ``test=virus``:
 
-* all four lanes at full rate, with skews of 0, 21, 43 and 64 cycles
+* all four lanes at the demapper bound (the bucket spent, then 62 words in
+  every 64 cycles), with skews of 0, 21, 43 and 64 cycles
 * every position at the code's highest accepted pre-FEC error rate ``p_max``
 * freezing off (CONTROL.freeze_en = 0), with LEVELS.freeze_level at 0, the
   level that would freeze every bit
@@ -1132,26 +1274,27 @@ The power virus is the testbench run ``test=virus``:
      - about 99.7%
      - about 99.7%
    * - deskew (top)
-     - 25%, one line for four words
-     - about 99.7%
+     - about 24%, one line for four words
+     - about 97.0%, 18,368 words in 18,944 cycles
    * - output (top)
-     - 50%
-     - 50%
+     - about 43%, 7 lines a position for positions 0 to T-3
+     - at most 50%
 
 The sweep SRAMs idle only in the 8 steps that carry the empty slot of a header
-(64 of 18,368 cycles). The deskew and output SRAMs cannot read or write on every
-cycle at full rate, because a line holds 4 input words or 8 output words. Every
-SRAM counts 3 mW in power and IR analysis whatever its duty.
+(64 of 18,944 cycles). The deskew and output SRAMs cannot read or write on every
+cycle, because a line holds 4 input words or 8 output words, and the bound
+leaves the input idle in 2 cycles of every 64. Every SRAM counts 3 mW in power
+and IR analysis whatever its duty.
 
 The error model draws every bit independently. A bit is unreliable (reliability
 bit 0) with probability 1/4, and its decision is then wrong with probability
 ``3p``. A reliable bit is wrong with probability ``p/3``. The pre-FEC error rate
 is therefore ``p``. ``p_max`` is the highest ``p`` at which the reference model,
-with freezing off, leaves an error rate below 10^-4 in the information bits of
-positions 0 to T-3 (the model's threshold run, ``python3 -m model threshold``).
+with freezing off, leaves an error rate below 10^-4 in the payload bits of a
+frame (the model's threshold run, ``python3 -m model threshold``).
 
-The threshold run (568 positions of 448 information bits for each point, seed 7,
-T = 286) gives the following. ``p_max`` is therefore 0.35%.
+The threshold run (at least 4,000 positions for each point, seed 7, T = 295)
+gives the following. ``p_max`` is therefore 0.20%.
 
 .. list-table:: Post-decoder error rate
    :header-rows: 1
@@ -1159,24 +1302,25 @@ T = 286) gives the following. ``p_max`` is therefore 0.35%.
    * - ``p``
      - channel error rate
      - decoder error rate
+   * - 0.15%
+     - 1.47e-3
+     - 1.04e-5
+   * - 0.20%
+     - 2.01e-3
+     - 4.98e-5
+   * - 0.25%
+     - 2.50e-3
+     - 1.01e-4
    * - 0.30%
-     - 2.88e-3
-     - 0
-   * - 0.35%
-     - 3.33e-3
-     - 1.2e-5
-   * - 0.40%
-     - 4.12e-3
-     - 1.02e-4
-   * - 0.45%
-     - 4.64e-3
-     - 1.41e-4
+     - 3.05e-3
+     - 2.29e-4
 
 The margin is small, because messages of 3 bits and 8 sweeps leave about five
-full iterations for each position. Note that the virus run needs only a rate
-that keeps every unit busy, and it takes ``p_max``. The testbench run
-``test=rates`` decodes at 0, ``p_max/2``, ``p_max`` and 3%, and checks every
-output against the model.
+full iterations for each position, and the punctured bits start with LLR 0.
+Without puncturing the same run gave a ``p_max`` of 0.40%. Note that the virus
+run needs only a rate that keeps every unit busy, and it takes ``p_max``. The
+testbench run ``test=rates`` decodes at 0, ``p_max/2``, ``p_max`` and 3%, and
+checks every output against the model.
 
 
 Sizes
