@@ -240,11 +240,16 @@ def bound_violation(cycles, burst=BOUND_BURST):
     return None
 
 
-def bound_schedule(count, start=0, burst=BOUND_BURST):
+def bound_schedule(count, start=0, burst=BOUND_BURST, rate=BOUND_RATE):
     """Return the cycle of each of `count` words sent as early as the bound allows
     from `start` after an idle line: 32 * burst words back to back (the bucket spent),
-    then 62 words in every 64 cycles.  A larger `burst` gives a stream beyond the bound."""
-    rate, period = BOUND_RATE
+    then 62 words in every 64 cycles.
+
+    A larger `burst` or `rate` (words, cycles) gives a stream beyond the bound.  Note
+    that burst=17 breaks the bound by one word only, far from filling the deskew
+    buffer, while rate=(63, 64) gains about a word a step on it and fills it within
+    two frames."""
+    rate, period = rate
     limit = period * burst - (period - rate)
     cycles = []
     lowest = None
