@@ -95,6 +95,8 @@ both codes. For the frozen code it ran the model of commit f2e4632 (T = 286).
      0.3000%  freezing off  1908480     3.00e-03     4.19e-06
      0.3500%  freezing off  1908480     3.45e-03     2.67e-05
      0.4000%  freezing off  1908480     3.91e-03     6.71e-05
+   python3 -m model threshold --positions 4000 --rates 0.0045
+     0.4500%  freezing off  1908480     4.57e-03     1.27e-04
 
 The accepted rate is defined with freezing off. With freezing at the reset
 levels the longer run also gives 0.20%, while the run of 400 positions gives
@@ -128,5 +130,4 @@ in consecutive positions and three punctured bits), which the code without
 puncturing does not have. The punctured code still
 leaves 7.7e-6 at 0.1%, more than the frozen code's 4.2e-6 at 0.3%.
 
-Not run: points between 0.20% and 0.25%, the frozen code at 0.45% with 4,000
-positions, and a run with more seeds.
+Not run: points between 0.20% and 0.25%, and runs with other seeds.
