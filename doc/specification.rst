@@ -96,8 +96,10 @@ one column in consecutive positions and three punctured bits can form a
 codeword (for example bits ``(100, 4, 6)``, ``(101, 4, 27)`` and
 ``(102, 4, 49)`` with punctured bits ``(100, 7, 48)``, ``(101, 7, 49)`` and
 ``(102, 7, 58)``). The code's distance counted in sent bits is therefore 3. The
-same holds with the shifts 30 and 26 that column 7 had before, so it comes from
-puncturing the parity column and not from the choice of shifts.
+same holds with the shifts 30 and 26 that column 7 had before and with every
+one of the 164 pairs of ``S[1][7]`` and ``S[2][7]`` that keep the punctured
+images disjoint without a 4-cycle, so it comes from puncturing the parity column
+and not from the choice of shifts.
 
 Encoder
 -------
