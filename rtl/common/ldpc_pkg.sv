@@ -9,6 +9,15 @@ package ldpc_pkg;
   localparam int SLOTS      = 8;
   localparam int INDEX_BITS = 9;
 
+  // transmitted words of a position
+  localparam int WORDS = 62;
+
+  // first fill bit
+  // Information bits from the payload size on are fill and decode as known zeros.
+  localparam int PAYLOAD_BITS  = 130560;
+  localparam int FILL_POSITION = PAYLOAD_BITS / ((COLUMNS - 1) * LANES);
+  localparam int FILL_COLUMN   = PAYLOAD_BITS % ((COLUMNS - 1) * LANES) / LANES;
+
   // check state {par, idx, min2, min1}
   localparam int STATE_BITS = 10;
   localparam int ROW_BITS   = LANES * STATE_BITS;
@@ -16,8 +25,8 @@ package ldpc_pkg;
   // circulant shifts S[e][c], edge e into check (j + S[e][c]) mod 64
   localparam logic [0:EDGES-1][0:COLUMNS-1][5:0] SHIFT = {
     6'd26, 6'd63, 6'd28, 6'd57, 6'd42, 6'd57, 6'd54, 6'd0,
-    6'd24, 6'd31, 6'd11, 6'd22, 6'd43, 6'd11, 6'd40, 6'd30,
-    6'd47, 6'd33, 6'd25, 6'd2,  6'd52, 6'd49, 6'd52, 6'd26
+    6'd24, 6'd31, 6'd11, 6'd22, 6'd43, 6'd11, 6'd40, 6'd21,
+    6'd47, 6'd33, 6'd25, 6'd2,  6'd52, 6'd49, 6'd52, 6'd43
   };
 
   // check of row i + e reached by lane j of column c

@@ -104,6 +104,7 @@ module ldpc_window_control
   logic [EDGES-1:0]                   absent;
   logic                               slot_present;
   logic [INDEX_BITS-1:0]              slot_index;
+  logic                               fill;
 
   // address stage
   logic                               a_run;
@@ -269,6 +270,10 @@ module ldpc_window_control
   assign slot_present = present[row_slot[0]];
   assign slot_index   = index[row_slot[0]];
 
+  // find the fill columns past the payload
+  assign fill = (slot_index > INDEX_BITS'(FILL_POSITION)) |
+                ((slot_index == INDEX_BITS'(FILL_POSITION)) & (column >= 3'(FILL_COLUMN)));
+
   // address stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -288,7 +293,7 @@ module ldpc_window_control
     a_mask        <= row_present & ~absent;
     a_merge       <= ~absent;
     a_rows_ok     <= &(row_present | absent);
-    a_known_zero  <= absent[2] & (column != 3'd7);
+    a_known_zero  <= (absent[2] | fill) & (column != 3'd7);
     a_frame_first <= slot_index == '0;
     a_base        <= slot_present & (slot_index != '0);
   end
@@ -422,7 +427,7 @@ module ldpc_window_control
       open <= 1'b0;
       word <= '0;
     end else if (word_valid) begin
-      open <= word_index != 6'd63;
+      open <= word_index != 6'(WORDS - 1);
       word <= word_index + 6'd1;
     end else if (start_q) begin
       open <= 1'b0;
