@@ -9,8 +9,12 @@ package ldpc_pkg;
   localparam int SLOTS      = 8;
   localparam int INDEX_BITS = 9;
 
-  // transmitted words of a position
-  localparam int WORDS = 62;
+  // position words and punctured lanes
+  // A position is sent as 62 words of 8 bits, so the last 16 lanes of the parity
+  // column are punctured.
+  localparam int WORDS            = 62;
+  localparam int PUNCTURED_COLUMN = WORDS * 8 / LANES;
+  localparam int PUNCTURED_LANE   = WORDS * 8 % LANES;
 
   // first fill bit
   // Information bits from the payload size on are fill and decode as known zeros.

@@ -13,6 +13,7 @@ module ldpc_lane (
 
   // lane stage, column controls
   input  logic       known_zero,
+  input  logic       punctured,
   input  logic       rows_ok,
   input  logic       keep_flag,
   input  logic       freeze_en,
@@ -36,6 +37,7 @@ module ldpc_lane (
   logic              flag_q;
 
   // lane stage
+  logic              channel_decision;
   logic signed [4:0] llr;
   logic signed [4:0] head;
   logic signed [4:0] tail;
@@ -63,8 +65,14 @@ module ldpc_lane (
     flag_q   <= stored_flag & ~first_sweep;
   end
 
+  // take LLR 0 and decision 0 for a punctured bit
+  // Its channel word is never written, so the read data can be anything, X in
+  // simulation, and must not reach the sums or the decision.
+  assign channel_decision = dec_q & ~punctured;
+  assign llr              = punctured ? 5'sd0 :
+                            channel_decision ? (rel_q ? -5'sd3 : -5'sd2) : (rel_q ? 5'sd3 : 5'sd2);
+
   // sum the posterior and the extrinsic messages in two levels of pairs
-  assign llr          = dec_q ? (rel_q ? -5'sd3 : -5'sd2) : (rel_q ? 5'sd3 : 5'sd2);
   assign head         = llr + 5'(c2v[0]);
   assign tail         = 5'(c2v[1]) + 5'(c2v[2]);
   assign posterior    = head + tail;
@@ -88,7 +96,7 @@ module ldpc_lane (
   // decide, keeping the stored decision of a frozen bit
   assign magnitude     = posterior[4] ? 4'(-posterior) : posterior[3:0];
   assign frozen_before = flag_q | known_zero;
-  assign decision      = frozen_before ? own_sign & ~known_zero : posterior[4] | ((posterior == 5'sd0) & dec_q);
+  assign decision      = frozen_before ? own_sign & ~known_zero : posterior[4] | ((posterior == 5'sd0) & channel_decision);
 
   // freeze and mark
   ldpc_threshold u_threshold (

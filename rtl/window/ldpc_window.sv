@@ -72,6 +72,7 @@ module ldpc_window
   logic [EDGES*COLUMNS-1:0]      forward_select;
   logic                          first_sweep;
   logic                          known_zero;
+  logic                          punctured;
   logic                          rows_ok;
   logic                          keep_flag;
   logic                          freeze_en;
@@ -118,6 +119,7 @@ module ldpc_window
     .forward_select        (forward_select),
     .first_sweep           (first_sweep),
     .known_zero            (known_zero),
+    .punctured             (punctured),
     .rows_ok               (rows_ok),
     .keep_flag             (keep_flag),
     .freeze_en             (freeze_en),
@@ -286,6 +288,7 @@ module ldpc_window
       .c2v_in       (c2v),
       .first_sweep  (first_sweep),
       .known_zero   (known_zero),
+      .punctured    (j >= PUNCTURED_LANE ? punctured : 1'b0),
       .rows_ok      (rows_ok),
       .keep_flag    (keep_flag),
       .freeze_en    (freeze_en),

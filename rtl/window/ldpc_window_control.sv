@@ -43,6 +43,7 @@ module ldpc_window_control
 
   // lane stage
   output logic                     known_zero,
+  output logic                     punctured,
   output logic                     rows_ok,
   output logic                     keep_flag,
   output logic                     freeze_en,
@@ -356,6 +357,7 @@ module ldpc_window_control
     l_frame_first <= r_frame_first;
     l_base        <= r_base;
     known_zero    <= r_known_zero;
+    punctured     <= r_column == 3'(PUNCTURED_COLUMN);
     rows_ok       <= r_rows_ok;
     keep_flag     <= ~r_known_zero & (r_position != 3'd0);
   end
