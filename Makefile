@@ -266,7 +266,7 @@ scan-flush-window: $(WINDOW)/placed.v
 xcheck-window: $(WINDOW)/placed.v
 	scripts/xcheck --top ldpc_window --work $(WINDOW_CHECKS)/xcheck --simulator '$(GATE_SIMULATION)' \
 	    --clock clk_core=1 --reset rst_n=0 \
-	    --set cfg_freeze_en=1 --set cfg_freeze_level=8 --set cfg_mark_level=4 --set cfg_frame_len=286 \
+	    --set cfg_freeze_en=1 --set cfg_freeze_level=8 --set cfg_mark_level=4 --set cfg_frame_len=295 \
 	    --control out_valid --control out_start --control out_frame --control bist_busy --control bist_fail $<
 
 .PHONY: scan-flush-window xcheck-window
