@@ -9,58 +9,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
-# Add up the synthesized area, each plain flop at the size of its scan twin
-set cell_area 0.0
-set macro_area 0.0
+# Make the die and rows at the frozen outline
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
+source flow/common/tracks.tcl
+set core [$block getCoreArea]
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f [microns [$core dx]]] x [format %.3f [microns [$core dy]]] um"
+
+# Collect the register files
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[set twin [scan_twin $master]] ne "NULL"} {
-        set master $twin
-    }
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } else {
-        set cell_area [expr {$cell_area + $area}]
     }
 }
-puts "floorplan: [llength [$block getInsts]] instances, cells [format %.1f $cell_area] um2 with scan, macros [format %.1f $macro_area] um2"
-
-# Size the core for the target utilisation, taps included
-set tap [$db findMaster $tap_master]
-set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-foreach lib [$db getLibs] {
-    if {[set row_site [$lib findSite $site]] ne "NULL"} break
-}
-set row_height [microns [$row_site getHeight]]
-set site_width [microns [$row_site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-for {set round 0} {$round < 4} {incr round} {
-    set width [expr {sqrt($core_area * $aspect)}]
-    set rows [expr {int($width / $aspect / $row_height)}]
-    set taps [expr {$rows * (2 + int(ceil($width / (2.0 * $tap_distance))))}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilisation}]
-}
-
-# Round to an even number of rows and whole sites
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source flow/common/tracks.tcl
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
-puts "floorplan: estimated utilisation [format %.2f [expr {100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]%"
 
 # Place the register files in one row along the south edge
 # Message macros go west and the channel and flag macros east, nearer the input pins
 # that write the channel macros. Each stands in orientation N with its pin edge facing
 # west into its own blocked channel.
-set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
@@ -118,7 +84,7 @@ if {[lsort $order] ne $ports} {
 # The grid snaps each strap pair to the track grid, so keep 0.15 um clear on both sides.
 set tracks {}
 set first [expr {$die_width * (1 - $pin_share)}]
-set last [expr {$die_width - $margin_x}]
+set last [microns [$core xMax]]
 set clearance 0.15
 for {set track 0.012} {$track < $last} {set track [expr {$track + 0.048}]} {
     if {$track < $first} continue
@@ -143,5 +109,19 @@ puts "floorplan: $count pins on $pin_layer from [format %.2f [lindex $tracks 0]]
 # or endcap is left under a channel's blockage.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $channel -halo_width_y $macro_halo
+
+# Report the utilisation at the outline, each plain flop at the size of its scan twin
+# The figure is kept in the database for the floorplan check.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[set twin [scan_twin $master]] ne "NULL"} {
+        set master $twin
+    }
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilisation [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+odb::dbDoubleProperty_create $block floorplan_utilisation $utilisation
+puts "floorplan: [llength [$block getInsts]] instances, taps included, fill [format %.2f $utilisation]% of the core with the flops at scan size"
 
 write_db $build/floorplan.odb

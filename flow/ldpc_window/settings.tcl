@@ -1,11 +1,11 @@
 # ldpc_window layout settings
 
 # Floorplan
-set utilisation 0.54
-set aspect 1.6
-# Eight rows of margin above and below the core, and as much again times the aspect at the sides.
-set margin_y [expr {8 * 0.270}]
-set margin_x [expr {$margin_y * $aspect}]
+# The outline is frozen with the RTL at the size that gave 54% utilisation: a 1.6:1 core
+# with eight rows of margin above and below, and that margin times 1.6 at the sides.
+set die_width 164.160
+set die_height 102.600
+set core_box {3.456 2.160 160.704 100.440}
 set macro_halo 2.0
 # Each macro's pin edge faces west into a channel under a hard placement blockage. Six
 # channels with 14 um of rows besides the halos would not fit beside the macros on a
