@@ -80,16 +80,20 @@ if {[lsort $order] ne $ports} {
     error "floorplan: the pin order does not name each port once"
 }
 
-# Keep the pins off the M5 supply straps, whose positions follow the grid's settings.
-# The grid snaps each strap pair to the track grid, so keep 0.15 um clear on both sides.
+# Keep the pins clear of the M5 supply straps
+# The grid centres the first strap of each pair at the strap offset from the core's west edge,
+# so a track is free when the pin on it keeps the clearance to both edges of every pair.
+set pin_half [expr {[microns [[[ord::get_db_tech] findLayer $pin_layer] getWidth]] / 2}]
+set pair_west [expr {$core_left + $m5_offset - $m5_width / 2}]
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
 set tracks {}
 set first [expr {$die_width * (1 - $pin_share)}]
 set last [microns [$core xMax]]
-set clearance 0.15
 for {set track 0.012} {$track < $last} {set track [expr {$track + 0.048}]} {
     if {$track < $first} continue
-    set from [expr {fmod($track - $core_left - $m5_offset + $clearance, $m5_pitch)}]
-    if {$from < 2 * ($m5_width + $clearance) + $m5_spacing} continue
+    set from [expr {fmod($track - $pair_west, $m5_pitch)}]
+    if {$from < $pair_width + $pin_clearance + $pin_half - 1e-6} continue
+    if {$from > $m5_pitch - $pin_clearance - $pin_half + 1e-6} continue
     lappend tracks $track
 }
 set count [llength $order]

@@ -14,6 +14,9 @@ set channel 6.048
 set tap_distance 25
 set pin_layer M5
 set pin_share 0.3333
+# Pins keep this much clear of the M5 strap pairs, edge to edge, above the 0.072 um
+# spacing that a 0.12 um strap needs.
+set pin_clearance 0.15
 
 # Power grid
 set rail_pitch 0.54
