@@ -14,10 +14,6 @@ proc snap_down {value origin step} {
     return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
-proc snap_near {value origin step} {
-    return [expr {$origin + round(($value - $origin) / $step) * $step}]
-}
-
 # Measure the partition, the register file and the row site
 set window [[ord::get_db] findMaster ldpc_window]
 set window_width [microns [$window getWidth]]
@@ -81,29 +77,16 @@ proc place_fixed {name x y orient} {
     return [list $x $y]
 }
 
-# Size the array
-set core_lx $margin
-set core_ly $margin
-set east_x [expr {$core_lx + $window_width + $channel}]
-set core_ux [expr {$east_x + $window_width}]
-set north_y [snap_down [expr {$core_ly + $window_height + $channel}] $core_ly $row_height]
+# Lay the array out from the frozen outline
+# The partitions sit in the core's south-west corner with the frozen channels between them,
+# and the strip between the array and the notch must come out as frozen too.
+lassign $core_box core_lx core_ly core_ux core_uy
+set east_x [expr {$core_lx + $window_width + $vertical_channel}]
+set north_y [expr {$core_ly + $window_height + $horizontal_channel}]
 set array_uy [expr {$north_y + $window_height}]
-
-# Size the notch and the die height
-# The notch starts at most a strip above YQ, and takes its share of the die's height above that.
-set notch_y [snap_down [expr {$array_uy + $strip}] $core_ly $row_height]
-set core_uy [snap_down [expr {$notch_y / (1.0 - $notch_share) - $margin}] $core_ly $row_height]
-set die_uy [expr {$core_uy + $margin}]
-
-# Size the die width
-set bump_reach [expr {$bump_landing / 2 + $bump_clearance}]
-set die_ux [expr {$core_ux + $margin}]
-set last_column [expr {$bump_first + $bump_pitch * floor(($die_ux - $bump_reach - $bump_first) / $bump_pitch)}]
-set widened [expr {$last_column + $bump_pitch + $bump_reach}]
-if {$widened - $die_ux <= $east_reach} {
-    set die_ux $widened
+if {abs($notch_y - $array_uy - $strip) > 0.5 / $dbu || $east_x + $window_width > $core_ux} {
+    error [format "floorplan: a partition of %.3f x %.3f um does not fit the frozen outline" $window_width $window_height]
 }
-set notch_x [snap_near [expr {(1.0 - $notch_share) * $die_ux}] $core_lx $site_width]
 
 # Check that the west arm holds the deskew column
 set arm_height [expr {$core_uy - $array_uy}]
@@ -112,9 +95,7 @@ if {$arm_height < 4 * $ram_height + 10.0} {
 }
 
 # Make the die and rows
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_ux $die_uy] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source flow/common/tracks.tcl
 
 # Place the partitions
@@ -177,7 +158,7 @@ set channels [list \
 foreach box $channels {
     create_blockage -region $box -soft
 }
-create_blockage -region [list $notch_x $notch_y $die_ux $die_uy]
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
 
 # Close the notch to wires
 # The notch belongs to the neighbouring block, so every routing layer is obstructed there.
@@ -185,13 +166,13 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
         odb::dbObstruction_create $block $layer \
             [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
-            [expr {round($die_ux * $dbu)}] [expr {round($die_uy * $dbu)}]
+            [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
     }
 }
 
 # Remove the rows in the notch
 # One row more is removed under the notch, so that no rail of the strip runs along its edge.
-foreach box [list [list $notch_x [expr {$notch_y - $row_height}] $die_ux $die_uy]] {
+foreach box [list [list $notch_x [expr {$notch_y - $row_height}] $die_width $die_height]] {
     lassign [lmap value $box {expr {round($value * $dbu)}}] box_lx box_ly box_ux box_uy
     foreach row [$block getRows] {
         set bounds [$row getBBox]
@@ -228,10 +209,10 @@ tapcell -distance $tap_distance \
 
 # Report the outline
 set core [$block getCoreArea]
-puts [format "floorplan: die %.3f x %.3f um, core (%.3f, %.3f) to (%.3f, %.3f)" $die_ux $die_uy \
+puts [format "floorplan: die %.3f x %.3f um, core (%.3f, %.3f) to (%.3f, %.3f)" $die_width $die_height \
     [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 puts [format "floorplan: notch from (%.3f, %.3f), %.1f%% of the width and %.1f%% of the height" \
-    $notch_x $notch_y [expr {100.0 * ($die_ux - $notch_x) / $die_ux}] [expr {100.0 * ($die_uy - $notch_y) / $die_uy}]]
+    $notch_x $notch_y [expr {100.0 * ($die_width - $notch_x) / $die_width}] [expr {100.0 * ($die_height - $notch_y) / $die_height}]]
 puts [format "floorplan: partition %.3f x %.3f um, channels %.3f and %.3f um, strip %.3f um" \
     $window_width $window_height [expr {$east_x - $west_ux}] [expr {$north_y - $south_uy}] [expr {$notch_y - $array_uy}]]
 

@@ -1,13 +1,18 @@
 # ldpc_slice layout settings
 
+# Outline
+# The outline is frozen with the RTL. The core starts eight rows in from the die on every
+# side, and the notch at the north-east corner belongs to the outer decoder.
+set die_width 344.640
+set die_height 385.020
+set core_box {2.160 2.160 342.468 382.860}
+set notch_x 206.766
+set notch_y 231.120
+set vertical_channel 11.976
+set horizontal_channel 11.880
+set strip 11.880
+
 # Floorplan
-# The core starts eight rows in from the die on every side, so that its corners lie on the row grid.
-set margin [expr {8 * 0.270}]
-set channel 12.0
-set strip 12.0
-set notch_share 0.4
-# The die may grow east by this much when that lets one more bump column land over the east partitions.
-set east_reach 6.0
 # The output buffers start this far above the notch's inner corner, which keeps the corner for the outer-decoder pins.
 set output_lift 18.0
 set macro_halo 2.0
