@@ -162,12 +162,16 @@ create_blockage -region [list $notch_x $notch_y $die_width $die_height]
 
 # Close the notch to wires
 # The notch belongs to the neighbouring block, so every routing layer is obstructed there.
+# On the outer-decoder pins' layers it starts the gap of the settings inside the edges.
 foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer \
-            [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
-            [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    if {[$layer getType] ne "ROUTING"} continue
+    set inset 0
+    if {[$layer getName] in [concat $notch_west_layers $notch_south_layers]} {
+        set inset [expr {round($notch_pin_gap * $dbu)}]
     }
+    odb::dbObstruction_create $block $layer \
+        [expr {round($notch_x * $dbu) + $inset}] [expr {round($notch_y * $dbu) + $inset}] \
+        [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
 # Remove the rows in the notch

@@ -168,9 +168,9 @@ set high [expr {$low + 36 * 0.384}]
 if {$high > [microns $output_ly]} {
     error "outer-decoder pins reach the output buffers"
 }
-place_in_order [concat [od_lane 0] [od_lane 1]] notch_west M4 $low $high
+place_in_order [concat [od_lane 0] [od_lane 1]] notch_west $notch_west_layers $low $high
 set low [expr {[microns $notch_x] + 1.0}]
-place_in_order [concat [od_lane 2] [od_lane 3]] notch_south {M3 M5} $low [expr {$low + 36 * 0.384}]
+place_in_order [concat [od_lane 2] [od_lane 3]] notch_south $notch_south_layers $low [expr {$low + 36 * 0.384}]
 
 # Check that every port has a pin
 foreach bterm [$block getBTerms] {

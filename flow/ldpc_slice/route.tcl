@@ -3,36 +3,6 @@
 set stage_input $::env(BUILD_DIR)/clock.odb
 source flow/ldpc_slice/corners.tcl
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Pull the notch's obstructions back from the outer-decoder pins
-# The pins end on the notch's edge, where the obstruction begins, so each pin would touch it
-# (a short and an end-of-line fault to the router). A gap of 0.1 um on the signal layers clears both.
-set gap [expr {round(0.1 * $dbu)}]
-set pulled 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > 7} continue
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
-    set touched 0
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach shape [$bpin getBoxes] {
-                if {[$shape getTechLayer] ne $layer} continue
-                if {[$shape xMax] == $lx && [$shape yMin] >= $ly && [$shape yMax] <= $uy} { set touched 1 }
-                if {[$shape yMax] == $ly && [$shape xMin] >= $lx && [$shape xMax] <= $ux} { set touched 1 }
-            }
-        }
-    }
-    if {!$touched} continue
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer [expr {$lx + $gap}] [expr {$ly + $gap}] $ux $uy
-    incr pulled
-}
-puts "route: $pulled notch obstructions pulled back from the port pins"
-
 # Route globally
 # Signals stay on M2 to M7, and the partitions' obstructions leave them M7 alone above the
 # partitions. M8 and M9 carry the supply mesh only. The run stops here on any overflow.

@@ -12,6 +12,14 @@ set vertical_channel 11.976
 set horizontal_channel 11.880
 set strip 11.880
 
+# Notch pins
+# The outer-decoder pins end on the notch's edges. On their layers the notch's obstruction
+# starts a gap inside those edges, since a pin that touches it is a short and an
+# end-of-line fault to the router.
+set notch_west_layers {M4}
+set notch_south_layers {M3 M5}
+set notch_pin_gap 0.1
+
 # Floorplan
 # The output buffers start this far above the notch's inner corner, which keeps the corner for the outer-decoder pins.
 set output_lift 18.0
