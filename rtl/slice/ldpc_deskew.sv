@@ -7,6 +7,7 @@ module ldpc_deskew (
   input  logic         write_valid,
   input  logic [15:0]  write_data,
   input  logic         write_frame_start,
+  input  logic         write_position_start,
   input  logic         read_line,
   input  logic         read_partial,
   input  logic         drop,
@@ -14,6 +15,7 @@ module ldpc_deskew (
   output logic         overflow,
   output logic [9:0]   word_count,
   output logic         head_frame_start,
+  output logic         head_end,
   output logic         line_valid,
   output logic [63:0]  line_data,
   input  logic         bist_active,
@@ -25,11 +27,22 @@ module ldpc_deskew (
   output logic [63:0]  ram_rdata
 );
 
-  // Pointers count words and carry one wrap bit. The buffer holds 8
-  // positions, so slot = pointer[8:6], line = pointer[8:2].
+  // Pointers count words and carry one wrap bit. The buffer holds 8 slots
+  // of 64 words, so slot = pointer[8:6], line = pointer[8:2]. Frames start at
+  // slot boundaries and positions every 62 words.
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
   logic [9:0]  write_pointer_next;
+  logic [9:0]  target;
+  logic [6:0]  pad;
+  logic        jump;
+  logic        room;
+  logic        full_here;
+  logic [7:0]  keep_line;
+  logic [7:0]  back_line;
+  logic [9:0]  back_pointer;
+  logic [7:0]  end_line;
+  logic        end_valid;
   logic [9:0]  removed;
   logic [9:0]  count_change;
   logic [7:0]  frame_flag;
@@ -45,13 +58,31 @@ module ldpc_deskew (
   logic        skip_armed;
   logic        read_pending;
 
-  // admit a word unless the buffer is full or a frame is being discarded
-  assign full     = word_count[9];
-  assign overflow = write_valid & full & ~discarding;
-  assign accept   = write_valid & ~full & (~discarding | write_frame_start);
+  // A frame start after a take-back lands at the next slot boundary. The
+  // pad words before it count as buffered and are skipped once the cut
+  // frame has ended.
+  assign jump   = write_frame_start & (write_pointer[5:0] != 6'd0);
+  assign pad    = 7'd64 - {1'b0, write_pointer[5:0]};
+  assign target = jump ? {write_pointer[9:6] + 4'd1, 6'd0} : write_pointer;
+  assign room   = ({1'b0, word_count} + {4'd0, pad}) < 11'd512;
 
-  // find the head position's frame start
+  // admit a word unless the buffer is full or a frame is being discarded
+  assign full      = word_count[9];
+  assign full_here = jump ? ~room : full;
+  assign overflow  = write_valid & full_here & ~discarding;
+  assign accept    = write_valid & ~full_here & (~discarding | write_frame_start);
+
+  // find the head position's frame start, or the end of a frame cut short
   assign head_frame_start = (read_pointer[5:0] == 6'd0) & frame_flag[read_pointer[8:6]];
+  assign head_end         = end_valid & (read_pointer[9:2] == end_line);
+
+  // The buffer is full only at a line boundary, because reads take whole
+  // lines. An overflow takes back the position being written to its first
+  // whole line, so that an odd position leaves its first two words to
+  // complete the even one before it. A second overflow before the reader has
+  // reached the first cut takes everything back to that cut.
+  assign back_line    = end_valid ? end_line : (write_position_start ? write_pointer[9:2] : keep_line);
+  assign back_pointer = {back_line, 2'd0};
 
   // Skip complete lines up to the next frame start, one line every other
   // cycle. The decision is registered to keep it off the count adder. That
@@ -71,12 +102,12 @@ module ldpc_deskew (
   // write is suppressed because that word is dropped anyway, and the macro
   // would return X for both.
   assign ram_ren = read_line | read_partial;
-  assign collide = ram_ren & (write_pointer[8:2] == read_pointer[8:2]);
+  assign collide = ram_ren & (target[8:2] == read_pointer[8:2]);
   assign ram_wen = accept & ~collide;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      ram_wmask[16*w +: 16] = {16{write_pointer[1:0] == 2'(w)}};
+      ram_wmask[16*w +: 16] = {16{target[1:0] == 2'(w)}};
     end
   end
 
@@ -88,11 +119,11 @@ module ldpc_deskew (
     write_pointer_next = write_pointer;
     count_change       = 10'd0 - removed;
     if (overflow) begin
-      write_pointer_next = {write_pointer[9:6], 6'd0};
-      count_change       = 10'd0 - {4'd0, write_pointer[5:0]} - removed;
+      write_pointer_next = back_pointer;
+      count_change       = back_pointer - write_pointer - removed;
     end else if (accept) begin
-      write_pointer_next = write_pointer + 10'd1;
-      count_change       = 10'd1 - removed;
+      write_pointer_next = target + 10'd1;
+      count_change       = (jump ? {3'd0, pad} : 10'd0) + 10'd1 - removed;
     end
   end
 
@@ -122,11 +153,33 @@ module ldpc_deskew (
     end
   end
 
+  // keep the first whole line of the position being written
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      keep_line <= 8'd0;
+    end else if (accept && write_position_start) begin
+      keep_line <= target[9:2] + {7'd0, target[1]};
+    end
+  end
+
+  // mark where a frame cut by an overflow ends, until the reader passes it
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || discard_frame) begin
+      end_valid <= 1'b0;
+      end_line  <= 8'd0;
+    end else if (overflow) begin
+      end_valid <= 1'b1;
+      end_line  <= back_line;
+    end else if (head_end && (read_line || skip)) begin
+      end_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       frame_flag <= 8'd0;
-    end else if (accept && write_pointer[5:0] == 6'd0) begin
-      frame_flag[write_pointer[8:6]] <= write_frame_start;
+    end else if (accept && target[5:0] == 6'd0) begin
+      frame_flag[target[8:6]] <= write_frame_start;
     end
   end
 
@@ -155,7 +208,7 @@ module ldpc_deskew (
     .raddr       (read_pointer[8:2]),
     .rdata       (ram_rdata),
     .wen         (ram_wen),
-    .waddr       (write_pointer[8:2]),
+    .waddr       (target[8:2]),
     .wdata       ({4{write_data}}),
     .wmask       (ram_wmask),
     .bist_active (bist_active),
@@ -191,6 +244,10 @@ module ldpc_deskew (
         else $error("deskew: line skip armed while the head line is read");
       assert (!discard_frame || (overflow && !read_line && !read_partial))
         else $error("deskew: frame discarded without an overflow or during a read");
+      assert (!overflow || write_pointer[1:0] == 2'd0)
+        else $error("deskew: overflow inside a line");
+      assert (!(accept && jump) || discarding)
+        else $error("deskew: frame start off a slot boundary outside a discard");
     end
   end
 

@@ -13,6 +13,7 @@ module ldpc_distributor #(
   input  logic        arrival,
   input  logic [9:0]  word_count,
   input  logic        head_frame_start,
+  input  logic        head_end,
   output logic        read_line,
   output logic        read_partial,
   output logic        drop,
@@ -70,30 +71,36 @@ module ldpc_distributor #(
   // decisions of this cycle
   logic        empty_step;
   logic        position_step;
+  logic        odd_step;
   logic        new_frame;
   logic        cut_frame;
   logic        line_op;
   logic        partial_op;
   logic        filler_op;
-  logic [2:0]  filler_count;
+  logic [2:0]  line_count;
+  logic [1:0]  partial_count;
 
   // read and send pipeline: request, fetch, line
   logic        request_valid;
   logic        request_start;
   logic        request_frame;
   logic        request_ram;
+  logic        request_held;
   logic        request_partial;
   logic [2:0]  request_count;
   logic        fetch_valid;
   logic        fetch_start;
   logic        fetch_frame;
   logic        fetch_ram;
+  logic        fetch_held;
   logic [2:0]  fetch_count;
   logic        line_op_valid;
   logic        line_start;
   logic        line_frame;
   logic        line_ram;
-  logic [2:0]  line_count;
+  logic        line_held;
+  logic [2:0]  send_count;
+  logic [1:0]  first_index;
   logic [1:0]  send_left;
   logic [1:0]  send_index;
   logic        send_ram;
@@ -128,39 +135,50 @@ module ldpc_distributor #(
     end
   end
 
-  // A frame start that meets an open frame cuts it, and this empty step begins
-  // a full flush of 8, as after a timeout. The rows just beyond a cut are not
-  // absent, so with a shorter gap they would share row storage with the new
-  // frame's first rows.
+  // A frame start or the end of an overflowed frame that meets an open frame
+  // cuts it, and this empty step begins a full flush of 8, as after a
+  // timeout. The rows just beyond a cut are not absent, so with a shorter gap
+  // they would share row storage with the new frame's first rows.
+  //
+  // An even position starts on its first line. An odd one starts on its
+  // first two words, which the even position before it read with its last
+  // line and which the deskew line register still holds.
   always_comb begin
     empty_step    = 1'b0;
     position_step = 1'b0;
+    odd_step      = 1'b0;
     new_frame     = 1'b0;
     cut_frame     = 1'b0;
     if (step_ready) begin
       if (flush_count != 4'd0 || header_due) begin
         empty_step = 1'b1;
-      end else if (line_ready && enable) begin
-        if (head_frame_start) begin
-          if (frame_open) begin
-            empty_step = 1'b1;
-            cut_frame  = 1'b1;
-          end else if (!overflow) begin
+      end else if (enable) begin
+        if (frame_open && (head_end || (line_ready && head_frame_start))) begin
+          empty_step = 1'b1;
+          cut_frame  = 1'b1;
+        end else if (frame_open && !position[0]) begin
+          position_step = 1'b1;
+          odd_step      = 1'b1;
+        end else if (line_ready && head_frame_start) begin
+          if (!frame_open && !overflow) begin
             position_step = 1'b1;
             new_frame     = 1'b1;
           end
-        end else if (frame_open) begin
+        end else if (line_ready && frame_open && !head_end) begin
           position_step = 1'b1;
         end
       end
     end
   end
 
-  // stream the rest of the position, or complete it after a timeout
-  assign line_op      = op_free & active & ~fill & line_ready & enable;
-  assign partial_op   = op_free & active & fill & (partial_left != 2'd0);
-  assign filler_op    = op_free & active & fill & (partial_left == 2'd0);
-  assign filler_count = (words_left < 7'd4) ? words_left[2:0] : 3'd4;
+  // Stream the rest of the position, or complete it after a timeout. The
+  // last line of an even position carries the next position's first two
+  // words, which are not sent with it.
+  assign line_op       = op_free & active & ~fill & line_ready & enable;
+  assign partial_op    = op_free & active & fill & (partial_left != 2'd0);
+  assign filler_op     = op_free & active & fill & (partial_left == 2'd0);
+  assign line_count    = (words_left < 7'd4) ? words_left[2:0] : 3'd4;
+  assign partial_count = ({5'd0, word_count[1:0]} > words_left) ? words_left[1:0] : word_count[1:0];
 
   // drop data outside a frame up to the next frame start
   assign drop = ~frame_open & ~active & ~request_valid;
@@ -208,7 +226,7 @@ module ldpc_distributor #(
       if (position_step) begin
         op_wait    <= 2'd3;
         empty_run  <= 4'd0;
-        words_left <= 7'd60;
+        words_left <= odd_step ? 7'd60 : 7'd58;
         position   <= next_position;
         frame_open <= ~next_last;
         header_due <= next_last;
@@ -216,19 +234,22 @@ module ldpc_distributor #(
 
       if (line_op) begin
         op_wait    <= 2'd3;
-        words_left <= words_left - 7'd4;
+        words_left <= words_left - {4'd0, line_count};
       end
 
       if (partial_op) begin
         op_wait      <= 2'd3;
         words_left   <= words_left - {5'd0, partial_left};
         partial_left <= 2'd0;
+        if (words_left == {5'd0, partial_left}) begin
+          fill <= 1'b0;
+        end
       end
 
       if (filler_op) begin
         op_wait    <= 2'd3;
-        words_left <= words_left - {4'd0, filler_count};
-        if (words_left == {4'd0, filler_count}) begin
+        words_left <= words_left - {4'd0, line_count};
+        if (words_left == {4'd0, line_count}) begin
           fill <= 1'b0;
         end
       end
@@ -241,7 +262,7 @@ module ldpc_distributor #(
         flush_count <= FLUSH_STEPS;
         if (active) begin
           fill         <= 1'b1;
-          partial_left <= word_count[1:0];
+          partial_left <= partial_count;
         end
       end
 
@@ -294,31 +315,39 @@ module ldpc_distributor #(
   always_ff @(posedge clk) begin
     request_start   <= empty_step | position_step;
     request_frame   <= new_frame;
-    request_ram     <= position_step | line_op | partial_op;
+    request_ram     <= (position_step & ~odd_step) | line_op | partial_op;
+    request_held    <= odd_step;
     request_partial <= partial_op;
     if (empty_step) begin
       request_count <= 3'd0;
+    end else if (odd_step) begin
+      request_count <= 3'd2;
     end else if (partial_op) begin
       request_count <= {1'b0, partial_left};
-    end else if (filler_op) begin
-      request_count <= filler_count;
+    end else if (filler_op || line_op) begin
+      request_count <= line_count;
     end else begin
       request_count <= 3'd4;
     end
     fetch_start <= request_start;
     fetch_frame <= request_frame;
     fetch_ram   <= request_ram;
+    fetch_held  <= request_held;
     fetch_count <= request_count;
     line_start  <= fetch_start;
     line_frame  <= fetch_frame;
     line_ram    <= fetch_ram;
-    line_count  <= fetch_count;
+    line_held   <= fetch_held;
+    send_count  <= fetch_count;
   end
 
   assign read_line    = request_valid & request_ram & ~request_partial;
   assign read_partial = request_valid & request_ram & request_partial;
 
-  // send each line as words, one a cycle
+  // Send each line as words, one a cycle. A held op sends the upper two words
+  // of the line read last.
+  assign first_index = line_held ? 2'd2 : 2'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_start   <= 1'b0;
@@ -331,10 +360,10 @@ module ldpc_distributor #(
       in_start <= line_op_valid & line_start;
       in_frame <= line_op_valid & line_start & line_frame;
       if (line_op_valid) begin
-        in_valid   <= line_count != 3'd0;
-        send_left  <= (line_count == 3'd0) ? 2'd0 : 2'(line_count - 3'd1);
-        send_index <= 2'd1;
-        send_ram   <= line_ram;
+        in_valid   <= send_count != 3'd0;
+        send_left  <= (send_count == 3'd0) ? 2'd0 : 2'(send_count - 3'd1);
+        send_index <= first_index + 2'd1;
+        send_ram   <= line_ram | line_held;
       end else begin
         in_valid <= send_left != 2'd0;
         if (send_left != 2'd0) begin
@@ -347,7 +376,7 @@ module ldpc_distributor #(
 
   always_ff @(posedge clk) begin
     if (line_op_valid) begin
-      in_data <= (line_ram && line_count != 3'd0) ? line_data[15:0] : 16'd0;
+      in_data <= ((line_ram || line_held) && send_count != 3'd0) ? line_data[16*first_index +: 16] : 16'd0;
     end else begin
       in_data <= (send_ram && send_left != 2'd0) ? line_data[16*send_index +: 16] : 16'd0;
     end
@@ -370,6 +399,16 @@ module ldpc_distributor #(
   logic [6:0] since_start;
   logic [6:0] words_sent;
   logic       position_open;
+  logic       held_ready;
+
+  // track that the line register holds the last line of an even position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_ready <= 1'b0;
+    end else if (line_op_valid && (line_ram || line_held)) begin
+      held_ready <= line_ram && !line_held && send_count == 3'd2 && position[0] == 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -410,14 +449,16 @@ module ldpc_distributor #(
         else $error("distributor %0d: in_start off its grid cycle", LANE);
       assert (!in_start || since_start >= 7'd64)
         else $error("distributor %0d: in_start within 64 cycles of the last", LANE);
-      assert (!in_start || !position_open || words_sent == 7'd64)
-        else $error("distributor %0d: in_start before 64 words of the position", LANE);
+      assert (!in_start || !position_open || words_sent == 7'd62)
+        else $error("distributor %0d: in_start before 62 words of the position", LANE);
       assert (!in_valid || in_start || position_open)
         else $error("distributor %0d: word outside a position step", LANE);
-      assert (!(in_valid && !in_start && words_sent >= 7'd64))
-        else $error("distributor %0d: more than 64 words in a position", LANE);
+      assert (!(in_valid && !in_start && words_sent >= 7'd62))
+        else $error("distributor %0d: more than 62 words in a position", LANE);
       assert (!line_op_valid || (line_ram == line_valid))
         else $error("distributor %0d: line read out of step", LANE);
+      assert (!(line_op_valid && line_held) || held_ready)
+        else $error("distributor %0d: odd position without the words of the even one before", LANE);
     end
   end
 

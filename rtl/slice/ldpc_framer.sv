@@ -10,6 +10,7 @@ module ldpc_framer (
   output logic        write_valid,
   output logic [15:0] write_data,
   output logic        write_frame_start,
+  output logic        write_position_start,
   output logic        in_sync
 );
 
@@ -46,7 +47,10 @@ module ldpc_framer (
   logic        faw_match;
 
   logic        header;
+  logic        fill;
   logic [5:0]  word;
+  logic [5:0]  word_last;
+  logic [5:0]  fill_last;
   logic [8:0]  position;
   logic [1:0]  misses;
   logic        last_position;
@@ -97,14 +101,19 @@ module ldpc_framer (
   end
 
   // Compare the position with the frame length a cycle ahead, since it
-  // changes only at the end of a position.
+  // changes only at the end of a position. The fill after position T-1 is
+  // (2T) mod 64 words, which makes the frame's data whole 64-word blocks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_position <= 1'b0;
+      fill_last     <= 6'd63;
     end else begin
       last_position <= {1'b0, position} + 10'd1 >= {1'b0, frame_len};
+      fill_last     <= {frame_len[4:0], 1'b0} - 6'd1;
     end
   end
+
+  assign word_last = header ? 6'd63 : (fill ? fill_last : 6'd61);
 
   // hunt, then follow the frame
 
@@ -112,6 +121,7 @@ module ldpc_framer (
     if (!rst_n || !enable) begin
       in_sync  <= 1'b0;
       header   <= 1'b1;
+      fill     <= 1'b0;
       word     <= 6'd0;
       position <= 9'd0;
       misses   <= 2'd0;
@@ -120,6 +130,7 @@ module ldpc_framer (
         if (faw_match) begin
           in_sync <= 1'b1;
           header  <= 1'b1;
+          fill    <= 1'b0;
           word    <= 6'd4;
           misses  <= 2'd0;
         end
@@ -137,22 +148,28 @@ module ldpc_framer (
           end
         end
 
-        // step from the header to the positions and back
-        if (word == 6'd63) begin
+        // step from the header to the positions, the fill and back
+        if (word == word_last) begin
+          word <= 6'd0;
           if (header) begin
             header   <= 1'b0;
             position <= 9'd0;
-          end else if (last_position) begin
+          end else if (fill) begin
+            fill   <= 1'b0;
             header <= 1'b1;
-          end else begin
+          end else if (!last_position) begin
             position <= position + 9'd1;
+          end else if (frame_len[4:0] != 5'd0) begin
+            fill <= 1'b1;
+          end else begin
+            header <= 1'b1;
           end
         end
       end
     end
   end
 
-  // write the position words to the deskew buffer
+  // write the position and fill words to the deskew buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -162,8 +179,9 @@ module ldpc_framer (
   end
 
   always_ff @(posedge clk) begin
-    write_data        <= word_data;
-    write_frame_start <= (position == 9'd0) && (word == 6'd0);
+    write_data           <= word_data;
+    write_frame_start    <= ~fill && (position == 9'd0) && (word == 6'd0);
+    write_position_start <= word == 6'd0;
   end
 
 endmodule

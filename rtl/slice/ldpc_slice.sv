@@ -70,6 +70,7 @@ module ldpc_slice (
   logic [3:0]   write_valid;
   logic [63:0]  write_data;
   logic [3:0]   write_frame_start;
+  logic [3:0]   write_position_start;
   logic [3:0]   read_line;
   logic [3:0]   read_partial;
   logic [3:0]   drop;
@@ -77,6 +78,7 @@ module ldpc_slice (
   logic [3:0]   discard_frame;
   logic [9:0]   word_count [4];
   logic [3:0]   head_frame_start;
+  logic [3:0]   head_end;
   logic [3:0]   line_valid;
   logic [255:0] line_data;
   logic [3:0]   distributor_idle;
@@ -178,41 +180,44 @@ module ldpc_slice (
   for (genvar l = 0; l < 4; l++) begin : lane
 
     ldpc_framer u_framer (
-      .clk               (clk_core),
-      .rst_n             (core_rst_n),
-      .enable            (lane_enable[l]),
-      .frame_len         (frame_len),
-      .dm_valid          (dm_valid[l]),
-      .dm_data           (dm_data[16*l +: 16]),
-      .write_valid       (write_valid[l]),
-      .write_data        (write_data[16*l +: 16]),
-      .write_frame_start (write_frame_start[l]),
-      .in_sync           (lane_sync[l])
+      .clk                  (clk_core),
+      .rst_n                (core_rst_n),
+      .enable               (lane_enable[l]),
+      .frame_len            (frame_len),
+      .dm_valid             (dm_valid[l]),
+      .dm_data              (dm_data[16*l +: 16]),
+      .write_valid          (write_valid[l]),
+      .write_data           (write_data[16*l +: 16]),
+      .write_frame_start    (write_frame_start[l]),
+      .write_position_start (write_position_start[l]),
+      .in_sync              (lane_sync[l])
     );
 
     ldpc_deskew u_deskew (
-      .clk               (clk_core),
-      .rst_n             (core_rst_n),
-      .clear             (~lane_enable[l]),
-      .write_valid       (write_valid[l]),
-      .write_data        (write_data[16*l +: 16]),
-      .write_frame_start (write_frame_start[l]),
-      .read_line         (read_line[l]),
-      .read_partial      (read_partial[l]),
-      .drop              (drop[l]),
-      .discard_frame     (discard_frame[l]),
-      .overflow          (overflow[l]),
-      .word_count        (word_count[l]),
-      .head_frame_start  (head_frame_start[l]),
-      .line_valid        (line_valid[l]),
-      .line_data         (line_data[64*l +: 64]),
-      .bist_active       (bist_active),
-      .bist_ren          (bist_ren),
-      .bist_raddr        (bist_raddr),
-      .bist_wen          (bist_wen),
-      .bist_waddr        (bist_waddr),
-      .bist_wdata        (bist_wdata),
-      .ram_rdata         (bist_rdata[64*l +: 64])
+      .clk                  (clk_core),
+      .rst_n                (core_rst_n),
+      .clear                (~lane_enable[l]),
+      .write_valid          (write_valid[l]),
+      .write_data           (write_data[16*l +: 16]),
+      .write_frame_start    (write_frame_start[l]),
+      .write_position_start (write_position_start[l]),
+      .read_line            (read_line[l]),
+      .read_partial         (read_partial[l]),
+      .drop                 (drop[l]),
+      .discard_frame        (discard_frame[l]),
+      .overflow             (overflow[l]),
+      .word_count           (word_count[l]),
+      .head_frame_start     (head_frame_start[l]),
+      .head_end             (head_end[l]),
+      .line_valid           (line_valid[l]),
+      .line_data            (line_data[64*l +: 64]),
+      .bist_active          (bist_active),
+      .bist_ren             (bist_ren),
+      .bist_raddr           (bist_raddr),
+      .bist_wen             (bist_wen),
+      .bist_waddr           (bist_waddr),
+      .bist_wdata           (bist_wdata),
+      .ram_rdata            (bist_rdata[64*l +: 64])
     );
 
     ldpc_distributor #(
@@ -228,6 +233,7 @@ module ldpc_slice (
       .arrival          (write_valid[l]),
       .word_count       (word_count[l]),
       .head_frame_start (head_frame_start[l]),
+      .head_end         (head_end[l]),
       .read_line        (read_line[l]),
       .read_partial     (read_partial[l]),
       .drop             (drop[l]),
