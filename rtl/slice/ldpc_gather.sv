@@ -6,6 +6,7 @@ module ldpc_gather #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic [2:0]   grid_phase,
+  input  logic [8:0]   frame_len,
   input  logic [3:0]   out_valid,
   input  logic [3:0]   out_start,
   input  logic [3:0]   out_frame,
@@ -38,6 +39,10 @@ module ldpc_gather #(
   logic [63:0] selected_mark;
   logic [2:0]  next_column;
 
+  logic [8:0]  selected_index;
+  logic        selected_sent;
+  logic        burst_sent;
+
   logic        burst_valid;
   logic [2:0]  burst_column;
   logic [6:0]  burst_address;
@@ -45,6 +50,7 @@ module ldpc_gather #(
   logic [63:0] burst_mark;
 
   // position slots, four a lane
+  logic [8:0]  retired_index [4];
   logic [1:0]  write_slot [4];
   logic [1:0]  read_slot [4];
   logic [2:0]  read_column [4];
@@ -94,15 +100,23 @@ module ldpc_gather #(
 
   assign next_column = selected_start ? 3'd0 : burst_column + 3'd1;
 
+  // Count the lane's retired positions from its frame start. Positions
+  // T-2 and T-1 and column 7 of every position are not sent, so they are
+  // not written either.
+  assign selected_index = selected_frame ? 9'd0 : retired_index[selected_lane] + {8'd0, retired_index[selected_lane] != 9'h1FF};
+  assign selected_sent  = selected_start ? ({1'b0, selected_index} + 10'd3 <= {1'b0, frame_len}) : burst_sent;
+
   // register the burst; lane l owns lines 32l to 32l + 31
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_valid  <= 1'b0;
       burst_column <= 3'd0;
+      burst_sent   <= 1'b0;
     end else begin
-      burst_valid <= |out_valid;
+      burst_valid <= |out_valid & selected_sent & (next_column != 3'd7);
       if (|out_valid) begin
         burst_column <= next_column;
+        burst_sent   <= selected_sent;
       end
     end
   end
@@ -129,15 +143,17 @@ module ldpc_gather #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_slot[l]  <= 2'd0;
-        read_slot[l]   <= 2'd0;
-        read_column[l] <= 3'd0;
-        ready[l]       <= 4'd0;
-        slot_frame[l]  <= 4'd0;
+        retired_index[l] <= 9'd0;
+        write_slot[l]    <= 2'd0;
+        read_slot[l]     <= 2'd0;
+        read_column[l]   <= 3'd0;
+        ready[l]         <= 4'd0;
+        slot_frame[l]    <= 4'd0;
       end else begin
         if (read_here) begin
           read_column[l] <= read_column[l] + 3'd1;
-          if (read_column[l] == 3'd7) begin
+          if (read_column[l] == 3'd6) begin
+            read_column[l]         <= 3'd0;
             ready[l][read_slot[l]] <= 1'b0;
             read_slot[l]           <= read_slot[l] + 2'd1;
           end
@@ -145,10 +161,13 @@ module ldpc_gather #(
 
         // mark a slot readable as its first line is captured
         if (burst_here && selected_start) begin
+          retired_index[l] <= selected_index;
+        end
+        if (burst_here && selected_start && selected_sent) begin
           ready[l][write_slot[l]]      <= 1'b1;
           slot_frame[l][write_slot[l]] <= selected_frame;
         end
-        if (burst_here && next_column == 3'd7) begin
+        if (burst_here && selected_sent && next_column == 3'd7) begin
           write_slot[l] <= write_slot[l] + 2'd1;
         end
       end
@@ -308,8 +327,10 @@ module ldpc_gather #(
         else $error("gather: retire burst cut short by another");
       assert ((|out_valid) || burst_length == 4'd0 || burst_length == 4'd8)
         else $error("gather: retire burst shorter than 8 lines");
-      assert (!(|out_valid && selected_start && ready[selected_lane][write_slot[selected_lane]]))
+      assert (!(|out_valid && selected_start && selected_sent && ready[selected_lane][write_slot[selected_lane]]))
         else $error("gather: output buffer of lane %0d full", selected_lane);
+      assert (!(read_enable && read_address[2:0] == 3'd7))
+        else $error("gather: column 7 read for the outer decoder");
       assert (!(read_enable && burst_valid && read_address == burst_address))
         else $error("gather: read and write of one line in one cycle");
     end

@@ -265,6 +265,7 @@ module ldpc_slice (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .grid_phase     (grid[2:0]),
+    .frame_len      (frame_len),
     .out_valid      (out_valid),
     .out_start      (out_start),
     .out_frame      (out_frame),
