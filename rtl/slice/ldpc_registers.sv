@@ -43,7 +43,7 @@ module ldpc_registers (
 
   // Configuration word: timeout, frame_len, mark_level, freeze_level, cg_force, freeze_en, lane_en
   localparam int          CONFIG_BITS  = 35;
-  localparam logic [34:0] CONFIG_RESET = {12'd512, 9'd286, 4'd4, 4'd8, 1'b0, 1'b1, 4'hF};
+  localparam logic [34:0] CONFIG_RESET = {12'd512, 9'd295, 4'd4, 4'd8, 1'b0, 1'b1, 4'hF};
 
   // Status word: BIST start echo, bist_fail, bist_refused, bist_done, bist_busy, lost, skew, lane_sync
   localparam int STATUS_BITS = 74;
