@@ -64,7 +64,18 @@ module ldpc_deskew (
   assign jump   = write_frame_start & (write_pointer[5:0] != 6'd0);
   assign pad    = 7'd64 - {1'b0, write_pointer[5:0]};
   assign target = jump ? {write_pointer[9:6] + 4'd1, 6'd0} : write_pointer;
-  assign room   = ({1'b0, word_count} + {4'd0, pad}) < 11'd512;
+
+  // Register the room for the pad to keep it off the count adder. A jump
+  // comes only while a frame is discarded, when the write pointer stands
+  // still and the count can only fall, so the value of the cycle before is
+  // safe. The take-back itself is at least 3 words before a frame start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= ({1'b0, word_count} + {4'd0, pad}) < 11'd512;
+    end
+  end
 
   // admit a word unless the buffer is full or a frame is being discarded
   assign full      = word_count[9];
@@ -105,9 +116,12 @@ module ldpc_deskew (
   assign collide = ram_ren & (target[8:2] == read_pointer[8:2]);
   assign ram_wen = accept & ~collide;
 
+  // Decode the mask from the write pointer alone, to keep the jump off the
+  // mask fan-out. A jump follows a take-back, which leaves the pointer on a
+  // line boundary, so both give word 0.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      ram_wmask[16*w +: 16] = {16{target[1:0] == 2'(w)}};
+      ram_wmask[16*w +: 16] = {16{write_pointer[1:0] == 2'(w)}};
     end
   end
 
@@ -246,8 +260,10 @@ module ldpc_deskew (
         else $error("deskew: frame discarded without an overflow or during a read");
       assert (!overflow || write_pointer[1:0] == 2'd0)
         else $error("deskew: overflow inside a line");
-      assert (!(accept && jump) || discarding)
+      assert (!(accept && jump) || (discarding && write_pointer[1:0] == 2'd0))
         else $error("deskew: frame start off a slot boundary outside a discard");
+      assert (!(accept && jump) || ({1'b0, word_count} + {4'd0, pad}) < 11'd512)
+        else $error("deskew: frame start jumps into a full buffer");
     end
   end
 
