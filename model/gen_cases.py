@@ -5,50 +5,85 @@ import shutil
 
 import numpy as np
 
-from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, WORDS, channel, encode,
-                   frame_words, position_words, random_information)
+from .checks import decode_frame
+from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
+                   encode, frame_size, frame_words, payload_bytes, position_words, random_information)
 from .slice import (LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
                     register_write)
 from .window import Window
 
 # Highest pre-FEC error rate the code accepts, from `python3 -m model threshold`.
-ACCEPTED_ERROR_RATE = 0.0035
+ACCEPTED_ERROR_RATE = 0.002
 
 TIMEOUT = 512
 TAIL = 3 * TIMEOUT + 1024
 LATENCY_LIMIT = 720
+HEADER_WORDS = 64
+POSITION_WORDS = 62
+OUT_WORDS = 56
+
+# OTU-4 frame carried by one FEC frame
+PAYLOAD_BYTES = 16320
+PAYLOAD_SEED = 0x5A
+PAYLOAD_ATTEMPTS = 40
 
 # Far past the threshold, so that signs and minima of every check keep changing
 HEAVY_ERROR_RATE = 0.03
 SKEW_BOUND = 64
 META_WORDS = 16
 
+# meta.hex fields beyond the counts
+META_EVENT = 6
+META_EVENT_LENGTH = 7
+META_LATENCY = 8
+META_CUT_LANES = 9
+META_PAYLOAD_LANES = 10
+META_BOUND_LANES = 11
+META_SYNC_CYCLE = 12
+META_SYNC_LANES = 13
+META_LATENCY_LANES = 14
+
 
 # stimulus assembly
 
-def lane_stream(rng, length, frames, error_rate, header_flips=None, alter=None, positions=None):
+def lane_stream(rng, length, frames, error_rate, header_flips=None, alter=None, positions=None, information=None):
     """Return the words of `frames` frames of one lane.
 
     header_flips maps a frame number to the FAW bits to invert; alter(frame,
     decisions, reliable, word) may change the received bits of a frame in place;
-    positions cuts the last frame after that many positions."""
+    positions cuts the last frame after that many positions, with no fill;
+    information maps a frame number to its information bits."""
     words = []
     for frame in range(frames):
-        word = encode(random_information(rng, length))
+        info = (information or {}).get(frame)
+        if info is None:
+            info = random_information(rng, length)
+        word = encode(info)
         decisions, reliable = channel(rng, word, error_rate)
         if alter is not None:
             alter(frame, decisions, reliable, word)
+        fill = None
         if positions is not None and frame == frames - 1:
             decisions = decisions[:positions]
             reliable = reliable[:positions]
+            fill = 0
         flips = (header_flips or {}).get(frame, ())
-        words.extend(frame_words(decisions, reliable, flips))
+        words.extend(frame_words(decisions, reliable, flips, fill=fill))
     return words
 
 
-def place(words, start=0, idle_every=0, stop=None):
-    """Return the cycle of every word: from `start`, one word a cycle, with one idle cycle
-    in every `idle_every`, and `stop` = (word number, idle cycles) inserted before a word."""
+def place(words, start=0, rate="bound", idle_every=0, stop=None):
+    """Return the cycle of every word from `start`.
+
+    rate "bound" sends every word as early as the demapper bound allows, from a full
+    bucket; rate "full" sends one word a cycle, with one idle cycle in every
+    `idle_every`. stop = (word number, idle cycles) inserts a pause before a word,
+    after which the bound starts again from a full bucket."""
+    if rate == "bound":
+        if stop is None:
+            return list(bound_schedule(len(words), start))
+        first = list(bound_schedule(stop[0], start))
+        return first + list(bound_schedule(len(words) - stop[0], first[-1] + 1 + stop[1]))
     cycles = []
     cycle = start
     for number in range(len(words)):
@@ -74,15 +109,31 @@ def assemble(lanes):
     return valid, data
 
 
+def require_bound(lanes, allowed=()):
+    """Stop when a lane's stream breaks the demapper bound, except lanes in `allowed`."""
+    for lane, (_, cycles) in enumerate(lanes):
+        if lane in allowed:
+            continue
+        violation = bound_violation(cycles)
+        if violation is not None:
+            raise AssertionError(f"lane {lane} breaks the demapper bound between words {violation}")
+
+
+def lane_mask(lanes):
+    return sum(1 << lane for lane in lanes)
+
+
 # case files
 
-def write_case(root, name, setup, valid, data, expected, event=0, event_length=0, latency=0, model=None):
+def write_case(root, name, setup, valid, data, expected, meta_fields=None, model=None, payload=None):
     directory = os.path.join(root, name)
     if os.path.isdir(directory):
         shutil.rmtree(directory)
     os.makedirs(directory)
-    meta = [len(valid)] + [len(words) for words in expected] + [len(setup), event, event_length, latency]
+    meta = [len(valid)] + [len(words) for words in expected] + [len(setup)]
     meta += [0] * (META_WORDS - len(meta))
+    for index, value in (meta_fields or {}).items():
+        meta[index] = value
     with open(os.path.join(directory, "meta.hex"), "w") as handle:
         handle.writelines(f"{value:x}\n" for value in meta)
     with open(os.path.join(directory, "setup.hex"), "w") as handle:
@@ -94,6 +145,9 @@ def write_case(root, name, setup, valid, data, expected, event=0, event_length=0
     for lane, words in enumerate(expected):
         with open(os.path.join(directory, f"expect_l{lane}.hex"), "w") as handle:
             handle.writelines(f"{value:05x}\n" for value in words)
+    if payload is not None:
+        with open(os.path.join(directory, "payload.hex"), "w") as handle:
+            handle.writelines(f"{value:02x}\n" for value in payload)
     print(f"  {name}: {len(valid)} cycles, expected words {[len(words) for words in expected]}, "
           f"{len(setup)} register writes", flush=True)
     if model is not None:
@@ -119,7 +173,46 @@ def run_slice(setup, valid, data, core_reset=None):
 
 
 def positions_out(expected):
-    return [len(words) // WORDS for words in expected]
+    return [len(words) // OUT_WORDS for words in expected]
+
+
+def word_cycle(lanes, lane, number):
+    return lanes[lane][1][number]
+
+
+# payload of one OTU-4 frame
+
+def payload_pattern():
+    """Return the 16,320 payload bytes: a byte counter mixed with its block count and a constant."""
+    index = np.arange(PAYLOAD_BYTES)
+    return (((index & 0xFF) ^ ((index >> 8) * 0x1D) ^ PAYLOAD_SEED) & 0xFF).astype(np.uint8)
+
+
+def payload_information(payload, length):
+    """Place payload byte k into the information bits of output word k.
+
+    Word k is position k // 56, column (k % 56) // 8, and bit b of the byte is lane
+    8 * (k % 8) + b. Every other information bit is a known zero."""
+    info = np.zeros((length, INFO_COLUMNS, LANES), dtype=np.uint8)
+    for number, value in enumerate(payload):
+        position, word = divmod(number, OUT_WORDS)
+        column = word // 8
+        first = 8 * (word % 8)
+        for bit in range(8):
+            info[position, column, first + bit] = (int(value) >> bit) & 1
+    return info
+
+
+def payload_channel(rng, payload, length, error_rate, cfg):
+    """Return the codeword and received bits of a payload frame that the model decodes to
+    the payload exactly, trying fresh channel draws at `error_rate`."""
+    word = encode(payload_information(payload, length))
+    for attempt in range(PAYLOAD_ATTEMPTS):
+        decisions, reliable = channel(rng, word, error_rate)
+        result, _ = decode_frame(word, decisions, reliable, cfg)
+        if (result[:, :INFO_COLUMNS] == word[:, :INFO_COLUMNS]).all():
+            return word, decisions, reliable, attempt + 1
+    raise RuntimeError(f"no payload frame decoded exactly at p = {error_rate} in {PAYLOAD_ATTEMPTS} draws")
 
 
 # error patterns for the frame-end case
@@ -136,24 +229,30 @@ def o1_pair(decisions, reliable, length):
         reliable[length - 1, column, lane] = 1
 
 
-def late_error(rng, word, length, error_rate, cfg, attempts=60):
+def late_error(rng, word, error_rate, cfg, positions=20, attempts=60):
     """Find received bits for `word` with an error that the decoder still carries into a
-    position's retire sweep.  Prefer a bit whose decision changes in that last sweep."""
+    position's retire sweep. Prefer a bit whose decision changes in that last sweep.
+
+    The search decodes the first `positions` positions alone, which retire the
+    positions below positions - 8 exactly as the whole frame does."""
     fallback = None
+    settled = positions - 8
     for _ in range(attempts):
         decisions, reliable = channel(rng, word, error_rate)
-        position = int(rng.integers(0, length - 2))
+        position = int(rng.integers(0, settled - 2))
         for _ in range(int(rng.integers(1, 4))):
             column = int(rng.integers(0, INFO_COLUMNS + 1))
             lane = int(rng.integers(0, LANES))
             decisions[position, column, lane] ^= 1
-        history = decode_history(decisions, reliable, cfg)
+        history = decode_history(decisions[:positions], reliable[:positions], cfg)
         for (index, sweeps) in history.items():
+            if index >= settled:
+                continue
             wrong_last = sweeps[-1] != word[index]
             changed = (sweeps[-1] != sweeps[-2]) & ~wrong_last
             if changed.any():
                 return decisions, reliable, "decision corrected in the retire sweep"
-            if fallback is None and wrong_last.any() and index <= length - 3:
+            if fallback is None and wrong_last.any():
                 fallback = (decisions.copy(), reliable.copy())
     if fallback is None:
         raise RuntimeError("no late error pattern found")
@@ -162,8 +261,7 @@ def late_error(rng, word, length, error_rate, cfg, attempts=60):
 
 def decode_history(decisions, reliable, cfg):
     window = Window(record=True)
-    length = decisions.shape[0]
-    for index in range(length):
+    for index in range(decisions.shape[0]):
         window.step(position_words(decisions[index], reliable[index]), index == 0, cfg)
     window.step(None, False, cfg)
     window.flush(cfg)
@@ -182,10 +280,12 @@ def case_virus(root, error_rate):
     for lane in range(LANE_COUNT):
         words = lane_stream(rng, FRAME_LENGTH_DEFAULT, 1, error_rate, positions=40)
         lanes.append((words, place(words, skews[lane])))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
     assert positions_out(expected) == [40] * LANE_COUNT, positions_out(expected)
-    write_case(root, "virus", setup, valid, data, expected, latency=LATENCY_LIMIT, model=model)
+    write_case(root, "virus", setup, valid, data, expected, model=model,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_rates(root, error_rate):
@@ -193,58 +293,102 @@ def case_rates(root, error_rate):
 
     # freezing off by CONTROL with a level that would freeze every bit, so a lane that ignores
     # freeze_en shows at once
-    setup = [(REGISTER_FRAME, 12), (REGISTER_CONTROL, 0x0F), (REGISTER_LEVELS, 0x400)]
+    length = 12
+    setup = [(REGISTER_FRAME, length), (REGISTER_CONTROL, 0x0F), (REGISTER_LEVELS, 0x400)]
     rates = (HEAVY_ERROR_RATE, HEAVY_ERROR_RATE / 3, HEAVY_ERROR_RATE, HEAVY_ERROR_RATE)
     lanes = []
     for lane in range(LANE_COUNT):
 
         # invert lane + 1 FAW bits of the second header; four bits on lane 3 are one miss
         flips = {1: tuple(range(0, 8 * (lane + 1), 8))}
-        words = lane_stream(rng, 12, 3, rates[lane], header_flips=flips)
+        words = lane_stream(rng, length, 3, rates[lane], header_flips=flips)
         lanes.append((words, place(words)))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [36] * LANE_COUNT, positions_out(expected)
-    write_case(root, "rates", setup, valid, data, expected, model=model)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "rates", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_frame_end(root, error_rate):
+    """Four lanes at the default T: the payload frame alone (XI), a frame beyond the
+    bound and one at it (XQ), two frames at the bound (YI), the O1 pair and a late
+    error (YQ)."""
     rng = np.random.default_rng(103)
-    length = 6
-    setup = [(REGISTER_FRAME, length)]
+    length = FRAME_LENGTH_DEFAULT
+    setup = []
     cfg = configure(setup).window()
-    notes = set()
-    lanes = []
-    for lane in range(LANE_COUNT):
-        def alter(frame, decisions, reliable, word):
-            if frame == 1:
-                o1_pair(decisions, reliable, length)
-            if frame == 2:
-                late, late_reliable, note = late_error(rng, word, length, error_rate, cfg)
-                decisions[:] = late
-                reliable[:] = late_reliable
-                notes.add(note)
-        words = lane_stream(rng, length, 4, error_rate, alter=alter)
-        lanes.append((words, place(words)))
+    notes = []
+
+    # XI: the payload frame, then silence
+    payload = payload_pattern()
+    _, decisions, reliable, attempts = payload_channel(rng, payload, length, error_rate, cfg)
+    notes.append(f"payload frame decoded exactly at draw {attempts}")
+    payload_words = frame_words(decisions, reliable)
+    lanes = [(payload_words, place(payload_words))]
+
+    # XQ: one frame at one word a cycle, the next at the bound right after it
+    beyond = lane_stream(rng, length, 1, error_rate)
+    within = lane_stream(rng, length, 1, error_rate)
+    beyond_cycles = place(beyond, 19, rate="full")
+    within_cycles = place(within, beyond_cycles[-1] + 1)
+    lanes.append((beyond + within, beyond_cycles + within_cycles))
+
+    # YI: two frames at the bound, back to back
+    words = lane_stream(rng, length, 2, error_rate)
+    lanes.append((words, place(words, 37)))
+
+    # YQ: the O1 pair in the first frame, a late error in the second
+    def alter(frame, decisions, reliable, word):
+        if frame == 0:
+            o1_pair(decisions, reliable, length)
+        if frame == 1:
+            late, late_reliable, note = late_error(rng, word, error_rate, cfg)
+            decisions[:] = late
+            reliable[:] = late_reliable
+            notes.append(f"late error: {note}")
+    words = lane_stream(rng, length, 2, error_rate, alter=alter)
+    lanes.append((words, place(words, 53)))
+
+    require_bound(lanes, allowed=(1,))
+    violation = bound_violation(within_cycles)
+    if violation is not None:
+        raise AssertionError(f"XQ second frame breaks the bound between words {violation}")
+    if bound_violation(beyond_cycles) is None:
+        raise AssertionError("XQ first frame keeps the bound")
+
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [4 * length] * LANE_COUNT, positions_out(expected)
-    write_case(root, "frame_end", setup, valid, data, expected, model=model)
-    print(f"    late error: {', '.join(sorted(notes))}")
+    assert positions_out(expected) == [length - 2] + [2 * (length - 2)] * 3, positions_out(expected)
+    assert list(payload_bytes(expected[0][:(length - 2) * OUT_WORDS])) == payload.tolist()
+
+    # read STATUS while the second frames stream in
+    sync_cycle = within_cycles[len(within) // 2]
+    write_case(root, "frame_end", setup, valid, data, expected, model=model, payload=payload,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_CUT_LANES: lane_mask((1,)),
+                            META_PAYLOAD_LANES: lane_mask((0,)), META_BOUND_LANES: lane_mask((0, 2, 3)),
+                            META_SYNC_CYCLE: sync_cycle, META_SYNC_LANES: lane_mask((1, 2, 3)),
+                            META_LATENCY_LANES: lane_mask((0, 2, 3))})
+    for note in notes:
+        print(f"    {note}")
 
 
 def case_skew(root, error_rate):
     rng = np.random.default_rng(104)
-    setup = [(REGISTER_FRAME, 12)]
+    length = 12
+    setup = [(REGISTER_FRAME, length)]
     skews = (64, 0, 129, 300)
     lanes = []
     for lane in range(LANE_COUNT):
-        words = lane_stream(rng, 12, 3, error_rate)
+        words = lane_stream(rng, length, 3, error_rate)
         lanes.append((words, place(words, skews[lane])))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [36] * LANE_COUNT, positions_out(expected)
-    write_case(root, "skew", setup, valid, data, expected, event=SKEW_BOUND, model=model)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "skew", setup, valid, data, expected, model=model,
+               meta_fields={META_EVENT: SKEW_BOUND, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_lane_stop(root, error_rate):
@@ -252,10 +396,9 @@ def case_lane_stop(root, error_rate):
     length = 12
     setup = [(REGISTER_FRAME, length)]
     stop_length = 4 * TIMEOUT
-    frame_size = (length + 1) * WORDS
 
     # stop lane 1 inside word 30 of position 5 of its second frame
-    stop_word = frame_size + WORDS + 5 * WORDS + 30
+    stop_word = frame_size(length) + HEADER_WORDS + 5 * POSITION_WORDS + 30
     lanes = []
     stop_cycle = None
     for lane in range(LANE_COUNT):
@@ -266,74 +409,92 @@ def case_lane_stop(root, error_rate):
         else:
             cycles = place(words)
         lanes.append((words, cycles))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [36, 12 + 6 + 12, 36, 36], positions_out(expected)
+    full = length - 2
+    assert positions_out(expected) == [3 * full, full + 6 + full, 3 * full, 3 * full], positions_out(expected)
     assert model.lanes[1].lost == 1
-    write_case(root, "lane_stop", setup, valid, data, expected, event=stop_cycle, event_length=stop_length, model=model)
+    write_case(root, "lane_stop", setup, valid, data, expected, model=model,
+               meta_fields={META_EVENT: stop_cycle, META_EVENT_LENGTH: stop_length,
+                            META_BOUND_LANES: lane_mask((0, 2, 3))})
 
 
 def case_core_reset(root, error_rate):
     rng = np.random.default_rng(106)
     length = 12
     setup = [(REGISTER_FRAME, length)]
-    frame_size = (length + 1) * WORDS
 
     # reset inside the data of the third frame, ending long before the fourth header
-    reset_cycle = 2 * frame_size + WORDS + 17
+    reset_word = 2 * frame_size(length) + HEADER_WORDS + 17
     reset_length = 160
     lanes = []
     for lane, skew in enumerate((0, 8, 16, 24)):
         words = lane_stream(rng, length, 6, error_rate)
         lanes.append((words, place(words, skew)))
+    require_bound(lanes)
+    reset_cycle = word_cycle(lanes, 0, reset_word)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data, core_reset=(reset_cycle, reset_length))
-    assert positions_out(expected) == [3 * length] * LANE_COUNT, positions_out(expected)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
     assert all(words[0] >> 16 == 1 for words in expected)
     assert all(lane.frames_found == 3 for lane in model.lanes)
-    write_case(root, "core_reset", setup, valid, data, expected, event=reset_cycle, event_length=reset_length, model=model)
+    write_case(root, "core_reset", setup, valid, data, expected, model=model,
+               meta_fields={META_EVENT: reset_cycle, META_EVENT_LENGTH: reset_length,
+                            META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_reg_reset(root, error_rate):
     rng = np.random.default_rng(107)
     length = 12
     setup = [(REGISTER_FRAME, length), (REGISTER_LEVELS, 0x0608)]
-    frame_size = (length + 1) * WORDS
-    reset_cycle = 2 * frame_size + 3 * WORDS + 17
+    reset_word = 2 * frame_size(length) + HEADER_WORDS + 2 * POSITION_WORDS + 17
     reset_length = 200
     lanes = []
     for lane, skew in enumerate((0, 8, 16, 24)):
         words = lane_stream(rng, length, 6, error_rate)
         lanes.append((words, place(words, skew)))
+    require_bound(lanes)
+    reset_cycle = word_cycle(lanes, 0, reset_word)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [6 * length] * LANE_COUNT, positions_out(expected)
-    write_case(root, "reg_reset", setup, valid, data, expected, event=reset_cycle, event_length=reset_length, model=model)
+    assert positions_out(expected) == [6 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "reg_reset", setup, valid, data, expected, model=model,
+               meta_fields={META_EVENT: reset_cycle, META_EVENT_LENGTH: reset_length,
+                            META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_freeze(root, error_rate):
+    """Freezing at freeze_level 0, where every bit freezes at its first settled sweep and
+    the punctured bits freeze with their forced channel decision, at a T other than the
+    default so that the fill of positions 291 to T-3 is checked too."""
     rng = np.random.default_rng(108)
-    setup = [(REGISTER_CONTROL, 0x1F), (REGISTER_FRAME, 12), (REGISTER_LEVELS, 0x0506)]
+    length = 300
+    setup = [(REGISTER_CONTROL, 0x1F), (REGISTER_FRAME, length), (REGISTER_LEVELS, 0x0500)]
     lanes = []
-    for lane in range(LANE_COUNT):
-        words = lane_stream(rng, 12, 3, error_rate)
-        lanes.append((words, place(words)))
+    for lane, skew in enumerate((0, 8, 16, 24)):
+        words = lane_stream(rng, length, 1, error_rate)
+        lanes.append((words, place(words, skew)))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [36] * LANE_COUNT, positions_out(expected)
-    write_case(root, "freeze", setup, valid, data, expected, model=model)
+    assert positions_out(expected) == [length - 2] * LANE_COUNT, positions_out(expected)
+    write_case(root, "freeze", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_reduced_rate(root, error_rate):
     rng = np.random.default_rng(109)
-    setup = [(REGISTER_FRAME, 12)]
+    length = 12
+    setup = [(REGISTER_FRAME, length)]
     lanes = []
     for lane in range(LANE_COUNT):
-        words = lane_stream(rng, 12, 3, error_rate)
-        lanes.append((words, place(words, idle_every=8)))
+        words = lane_stream(rng, length, 3, error_rate)
+        lanes.append((words, place(words, rate="full", idle_every=8)))
+    require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [36] * LANE_COUNT, positions_out(expected)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
     write_case(root, "reduced_rate", setup, valid, data, expected, model=model)
 
 
