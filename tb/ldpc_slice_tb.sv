@@ -27,7 +27,7 @@ module ldpc_slice_tb;
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_001F;
   localparam logic [31:0] LEVELS_RESET = 32'h0000_0408;
-  localparam logic [31:0] FRAME_RESET = 32'd286;
+  localparam logic [31:0] FRAME_RESET = 32'd295;
   localparam logic [31:0] TIMEOUT_RESET = 32'd512;
 
   // frame alignment word, header word 0 in the top byte
@@ -40,6 +40,18 @@ module ldpc_slice_tb;
   localparam int FULL_RATE_LATENCY = 720;
   localparam int SKEW_BOUND = 64;
   localparam int LANES = 64;
+
+  // frame and output layout
+  localparam int HEADER_WORDS = 64;
+  localparam int POSITION_WORDS = 62;
+  localparam int OUT_WORDS = 56;
+  localparam int PAYLOAD_BYTES = 16320;
+  localparam int PAYLOAD_BITS = 8 * PAYLOAD_BYTES;
+  localparam int FRAME_STARTS = 64;
+
+  // demapper bound: at most floor(62n/64) + 16 words in any n cycles
+  localparam int BOUND_WORDS = 62;
+  localparam int BOUND_BUCKET = 16;
 
   // design ports
   logic clk_core = 1'b0;
@@ -108,9 +120,16 @@ module ldpc_slice_tb;
   int event_line = 0;
   int event_length = 0;
   int latency_limit = 0;
+  logic [3:0] cut_lanes = '0;
+  logic [3:0] payload_lanes = '0;
+  logic [3:0] bound_lanes = '0;
+  int sync_line = 0;
+  logic [3:0] sync_lanes = '0;
+  logic [3:0] latency_lanes = '0;
+  logic [8:0] payload [0:PAYLOAD_BYTES-1];
 
   // configuration as programmed by the setup
-  int frame_length = 286;
+  int frame_length = 295;
   int timeout_cycles = 512;
   logic [31:0] control_value = CONTROL_RESET;
   logic [31:0] levels_value = LEVELS_RESET;
@@ -127,9 +146,11 @@ module ldpc_slice_tb;
   int lost_expected [4];
   bit lost_checkable [4];
   bit lane_synced [4];
-  bit lane_gapless [4];
   int first_valid_line [4];
   int last_valid_line [4];
+  int frame_line [4][0:FRAME_STARTS-1];
+  int bound_excess [4];
+  int second_frame_excess [4];
 
   // stimulus progress
   int stimulus_line = -1;
@@ -153,6 +174,17 @@ module ldpc_slice_tb;
   real first_word_ns [4];
   longint position_first_cycle [4][0:UNIT_LIMIT-1];
   longint position_last_cycle [4][0:UNIT_LIMIT-1];
+
+  // lanes whose first frame a full deskew buffer may cut are compared once the cut is known
+  logic [16:0] held_words [4][0:WORD_LIMIT-1];
+  int expected_second_start [4];
+  int received_second_start [4];
+
+  // payload and fill of the output frames
+  int output_frames [4];
+  int payload_checked [4];
+  int payload_errors [4];
+  int fill_checked [4];
 
   // output frames, for the rules that need no model
   int frame_position [4];
@@ -270,41 +302,66 @@ module ldpc_slice_tb;
     endcase
   endfunction
 
-  // Frame rules on the output itself: the known zeros of positions T-2 and T-1 leave with decision 0
-  // and mark 1, and the last two positions of a frame cut short leave with every mark 0.
+  // Frame rules on the output itself: information bits at or above bit 130,560 of a frame are
+  // known-zero fill and leave with decision 0 and, unless the whole position is unmarked, mark 1.
+  // The last two positions of a frame cut short leave with every mark 0.
   function automatic void close_frame(int lane);
-    if (frame_position[lane] < 0 || frame_position[lane] + 1 >= frame_length) return;
+    if (frame_position[lane] < 0 || frame_position[lane] + 1 >= frame_length - 2) return;
     short_frames[lane]++;
     if (last_marked[lane] || (frame_position[lane] > 0 && previous_marked[lane]))
       report_lane_error(lane, $sformatf("lane %0d: frame cut after %0d positions, its last two positions carry marks",
                              lane, frame_position[lane] + 1));
   endfunction
 
+  function automatic bit is_fill(int position, int column);
+    return 448 * position + 64 * column >= PAYLOAD_BITS;
+  endfunction
+
   function automatic void frame_rules(int lane, int index, logic [16:0] word);
     int column_word;
-    bit known_zero;
-    column_word = index % 64;
+    int frame_word;
+    bit fill;
+    column_word = index % OUT_WORDS;
     if (column_word == 0) begin
       if (word[16]) begin
         close_frame(lane);
         frame_position[lane] = 0;
+        output_frames[lane]++;
       end else if (frame_position[lane] >= 0) begin
         frame_position[lane]++;
       end
       position_marked[lane] = 1'b0;
       zero_marks_full[lane] = 1'b1;
     end
-    known_zero = frame_position[lane] >= frame_length - 2 && column_word < 56;
-    if (known_zero) begin
+    fill = frame_position[lane] >= 0 && is_fill(frame_position[lane], column_word / 8);
+    if (fill) begin
+      fill_checked[lane]++;
       if (word[7:0] !== 8'h00)
-        report_lane_error(lane, $sformatf("lane %0d position %0d word %0d: known zero decided 1 (%h)",
+        report_lane_error(lane, $sformatf("lane %0d position %0d word %0d: fill decided 1 (%h)",
                                lane, frame_position[lane], column_word, word[15:0]));
       if (word[15:8] !== 8'hFF) zero_marks_full[lane] = 1'b0;
     end
     if (word[15:8] !== 8'h00) position_marked[lane] = 1'b1;
-    if (column_word == 63) begin
-      if (frame_position[lane] >= frame_length - 2 && position_marked[lane] && !zero_marks_full[lane])
-        report_lane_error(lane, $sformatf("lane %0d position %0d: known zeros not all marked", lane, frame_position[lane]));
+
+    // payload bytes of the first frame, byte k in the decisions of word k
+    if (payload_lanes[lane] && output_frames[lane] == 1 && frame_position[lane] >= 0) begin
+      frame_word = frame_position[lane] * OUT_WORDS + column_word;
+      if (frame_word < PAYLOAD_BYTES) begin
+        payload_checked[lane]++;
+        if (word[7:0] !== payload[frame_word][7:0]) begin
+          payload_errors[lane]++;
+          if (payload_errors[lane] <= MISMATCH_PRINTS)
+            report_error($sformatf("lane %0d payload byte %0d: expected %h, got %h", lane, frame_word,
+                                   payload[frame_word][7:0], word[7:0]));
+          else
+            errors++;
+        end
+      end
+    end
+
+    if (column_word == OUT_WORDS - 1) begin
+      if (position_marked[lane] && !zero_marks_full[lane])
+        report_lane_error(lane, $sformatf("lane %0d position %0d: fill not all marked", lane, frame_position[lane]));
       previous_marked[lane] = last_marked[lane];
       last_marked[lane] = position_marked[lane];
     end
@@ -319,34 +376,108 @@ module ldpc_slice_tb;
       return;
     end
     index = received[lane];
-    if (index >= expected_count[lane]) begin
-      extra_words[lane]++;
-      if (extra_words[lane] <= RULE_PRINTS)
-        report_error($sformatf("lane %0d: od word %0d beyond the %0d expected (start %b data %h)",
-                               lane, index + extra_words[lane] - 1, expected_count[lane], word[16], word[15:0]));
-      return;
+    if (cut_lanes[lane]) begin
+      if (index >= WORD_LIMIT) begin
+        report_lane_error(lane, $sformatf("lane %0d: more than %0d od words", lane, WORD_LIMIT));
+        return;
+      end
+      held_words[lane][index] = word;
+      if (word[16] && index > 0 && received_second_start[lane] < 0) received_second_start[lane] = index;
+    end else begin
+      if (index >= expected_count[lane]) begin
+        extra_words[lane]++;
+        if (extra_words[lane] <= RULE_PRINTS)
+          report_error($sformatf("lane %0d: od word %0d beyond the %0d expected (start %b data %h)",
+                                 lane, index + extra_words[lane] - 1, expected_count[lane], word[16], word[15:0]));
+        return;
+      end
+      expected = expected_word(lane, index);
+      if (word !== expected[16:0]) begin
+        mismatches[lane]++;
+        if (mismatches[lane] <= MISMATCH_PRINTS)
+          report_error($sformatf("lane %0d word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
+                                 lane, index, index / OUT_WORDS, index % OUT_WORDS, expected[16], expected[15:0],
+                                 word[16], word[15:0]));
+        else
+          errors++;
+      end
     end
-    expected = expected_word(lane, index);
-    if (word !== expected[16:0]) begin
-      mismatches[lane]++;
-      if (mismatches[lane] <= MISMATCH_PRINTS)
-        report_error($sformatf("lane %0d word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
-                               lane, index, index / 64, index % 64, expected[16], expected[15:0], word[16], word[15:0]));
-      else
-        errors++;
-    end
-    if (index % 64 == 0) begin
-      position_first_cycle[lane][index / 64] = core_cycle;
+    if (index % OUT_WORDS == 0) begin
+      position_first_cycle[lane][index / OUT_WORDS] = core_cycle;
       if (index == 0) first_word_ns[lane] = $realtime;
     end else if (last_word_cycle[lane] != core_cycle - 1) begin
       report_lane_error(lane, $sformatf("lane %0d: gap of %0d cycles inside position %0d before word %0d",
-                             lane, core_cycle - last_word_cycle[lane] - 1, index / 64, index % 64));
+                             lane, core_cycle - last_word_cycle[lane] - 1, index / OUT_WORDS, index % OUT_WORDS));
     end
-    if (index % 64 == 63) position_last_cycle[lane][index / 64] = core_cycle;
+    if (index % OUT_WORDS == OUT_WORDS - 1) position_last_cycle[lane][index / OUT_WORDS] = core_cycle;
     last_word_cycle[lane] = core_cycle;
     frame_rules(lane, index, word);
     received[lane]++;
   endfunction
+
+  // Compare a lane whose first frame the full buffer cut. Positions up to eight before the cut
+  // retire before the cut can reach their sweeps, so they must equal the model's decoding of the
+  // whole frame. The seven after them are held to the frame rules alone, and the next frame must
+  // equal the model word for word.
+  task automatic compare_cut_lane(int lane);
+    int cut;
+    int exact_words;
+    int second_words;
+    int wrong;
+    logic [23:0] expected;
+    if (received_second_start[lane] < 0) begin
+      report_error($sformatf("lane %0d: no frame start after the frame beyond the bound, %0d words received",
+                             lane, received[lane]));
+      return;
+    end
+    if (received_second_start[lane] % OUT_WORDS != 0)
+      report_error($sformatf("lane %0d: next frame starts at word %0d, not at a position", lane, received_second_start[lane]));
+    cut = received_second_start[lane] / OUT_WORDS;
+    if (cut >= frame_length - 2)
+      report_error($sformatf("lane %0d: the frame beyond the bound left whole (%0d positions), a full-buffer cut expected",
+                             lane, cut));
+    if (cut < WINDOW)
+      report_error($sformatf("lane %0d: the frame beyond the bound cut after %0d positions, the buffer holds more",
+                             lane, cut));
+
+    // positions the cut cannot reach
+    exact_words = (cut > WINDOW - 1) ? (cut - (WINDOW - 1)) * OUT_WORDS : 0;
+    wrong = 0;
+    for (int index = 0; index < exact_words; index++) begin
+      expected = expected_word(lane, index);
+      if (held_words[lane][index] !== expected[16:0]) begin
+        wrong++;
+        if (wrong <= MISMATCH_PRINTS)
+          report_error($sformatf("lane %0d cut frame word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
+                                 lane, index, index / OUT_WORDS, index % OUT_WORDS, expected[16], expected[15:0],
+                                 held_words[lane][index][16], held_words[lane][index][15:0]));
+        else
+          errors++;
+      end
+    end
+
+    // the next frame, whole
+    second_words = expected_count[lane] - expected_second_start[lane];
+    for (int offset = 0; offset < second_words && received_second_start[lane] + offset < received[lane]; offset++) begin
+      expected = expected_word(lane, expected_second_start[lane] + offset);
+      if (held_words[lane][received_second_start[lane] + offset] !== expected[16:0]) begin
+        wrong++;
+        if (wrong <= MISMATCH_PRINTS)
+          report_error($sformatf("lane %0d next frame word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
+                                 lane, offset, offset / OUT_WORDS, offset % OUT_WORDS, expected[16], expected[15:0],
+                                 held_words[lane][received_second_start[lane] + offset][16],
+                                 held_words[lane][received_second_start[lane] + offset][15:0]));
+        else
+          errors++;
+      end
+    end
+    if (received[lane] - received_second_start[lane] != second_words)
+      report_error($sformatf("lane %0d: next frame has %0d words, %0d expected", lane,
+                             received[lane] - received_second_start[lane], second_words));
+    mismatches[lane] = wrong;
+    $display("lane %0d: full buffer cut the first frame after %0d positions; positions 0 to %0d and the next frame's %0d words compared, %0d mismatches",
+             lane, cut, cut - WINDOW, second_words, wrong);
+  endtask
 
   always @(negedge clk_core) begin
     if (monitor_on) begin
@@ -519,6 +650,12 @@ module ldpc_slice_tb;
     event_line = meta[6];
     event_length = meta[7];
     latency_limit = meta[8];
+    cut_lanes = meta[9][3:0];
+    payload_lanes = meta[10][3:0];
+    bound_lanes = meta[11][3:0];
+    sync_line = meta[12];
+    sync_lanes = meta[13][3:0];
+    latency_lanes = meta[14][3:0];
     if (stimulus_lines > LINE_LIMIT || setup_count > SETUP_LIMIT) begin
       report_error($sformatf("case %s too large for the bench: %0d stimulus lines, %0d setup writes",
                              folder, stimulus_lines, setup_count));
@@ -579,15 +716,45 @@ module ldpc_slice_tb;
         report_error($sformatf("%s has more than the %0d lines that meta.hex gives", path, expected_count[lane]));
         complete = 1'b0;
       end
-      if (expected_count[lane] % 64 != 0) begin
+      if (expected_count[lane] % OUT_WORDS != 0) begin
         report_error($sformatf("%s: %0d words is not a whole number of positions", path, expected_count[lane]));
         complete = 1'b0;
+      end
+
+      // the expectation of a lane that may be cut holds the whole frame and the next one
+      expected_second_start[lane] = -1;
+      for (int line = 1; cut_lanes[lane] && line < expected_count[lane]; line++) begin
+        if (expected_word(lane, line)[16]) begin
+          expected_second_start[lane] = line;
+          break;
+        end
+      end
+      if (cut_lanes[lane] && expected_second_start[lane] < 0) begin
+        report_error($sformatf("%s: a lane that may be cut needs a second frame", path));
+        complete = 1'b0;
+      end
+    end
+
+    // payload bytes of the first frame of the payload lanes
+    if (payload_lanes != 4'h0) begin
+      path = {folder, "/payload.hex"};
+      if (!file_present(path)) return 1'b0;
+      for (int line = 0; line < PAYLOAD_BYTES; line++) payload[line] = 9'h1FF;
+      $readmemh(path, payload);
+      for (int line = 0; line < PAYLOAD_BYTES; line++) begin
+        if ($isunknown(payload[line]) || payload[line][8]) begin
+          report_error($sformatf("%s line %0d missing or malformed", path, line));
+          complete = 1'b0;
+          break;
+        end
       end
     end
 
     $display("case %s: %0d stimulus cycles, %0d setup writes, expected words %0d %0d %0d %0d, event at %0d for %0d, latency limit %0d",
              folder, stimulus_lines, setup_count, expected_count[0], expected_count[1], expected_count[2],
              expected_count[3], event_line, event_length, latency_limit);
+    $display("case %s: lanes at the bound %b, cut by a full buffer %b, with payload %b, latency %b, sync read at %0d for %b",
+             folder, bound_lanes, cut_lanes, payload_lanes, latency_lanes, sync_line, sync_lanes);
     return complete;
   endfunction
 
@@ -610,10 +777,39 @@ module ldpc_slice_tb;
              frame_length, timeout_cycles, control_value, levels_value);
   endfunction
 
+  // Excess of a lane's input over the demapper bound from stimulus line `first` on, in 1/64 words.
+  // With D(t) = 64 C(t) - 62 t over the word count C(t) before line t, the bound holds for every
+  // window exactly when no D(b) - D(a) with a < b passes 64 x 16. The result is the largest such
+  // difference less that, so it is at most 0 within the bound and above -64 at it.
+  function automatic int input_excess(int lane, int first);
+    longint level;
+    longint lowest;
+    longint largest;
+    level = 0;
+    lowest = 0;
+    largest = 0;
+    for (int line = first; line < stimulus_lines; line++) begin
+      level += (stimulus[line][64 + lane] === 1'b1) ? 64 - BOUND_WORDS : -BOUND_WORDS;
+      if (level - lowest > largest) largest = level - lowest;
+      if (level < lowest) lowest = level;
+    end
+    return int'(largest) - 64 * BOUND_BUCKET;
+  endfunction
+
+  function automatic string bound_text(int excess);
+    if (excess > 0) return $sformatf("beyond the bound by %0d/64 words", excess);
+    if (excess > -64) return "at the bound";
+    return $sformatf("within the bound by %0d/64 words", -excess);
+  endfunction
+
   // framing of the stimulus, as the slice must see it
+  // A frame is a 64-word header, T positions of 62 words and 2T mod 64 fill words. Only the
+  // positions up to T-3 leave the slice, so position_line lists those alone.
   function automatic void scan_stimulus(int start_line, string label);
     int frame_words;
-    frame_words = (frame_length + 1) * 64;
+    int data_words;
+    frame_words = HEADER_WORDS + POSITION_WORDS * frame_length + (2 * frame_length) % 64;
+    data_words = POSITION_WORDS * frame_length;
     for (int lane = 0; lane < 4; lane++) begin
       bit hunting;
       bit frame_open;
@@ -643,7 +839,6 @@ module ldpc_slice_tb;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
       lost_checkable[lane] = 1'b1;
-      lane_gapless[lane] = 1'b1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
 
@@ -651,7 +846,6 @@ module ldpc_slice_tb;
         if (stimulus[line][64 + lane] !== 1'b1) continue;
         decisions = stimulus[line][16*lane +: 8];
         if (first_valid_line[lane] < 0) first_valid_line[lane] = line;
-        else if (line != last_valid + 1) lane_gapless[lane] = 1'b0;
 
         // timeout of an open frame
         if (frame_open && last_valid >= 0) begin
@@ -675,15 +869,17 @@ module ldpc_slice_tb;
             misses = 0;
             unit_count[lane]++;
             last_frame_line[lane] = recent[hunt_words % 4];
+            if (frame_count[lane] < FRAME_STARTS) frame_line[lane][frame_count[lane]] = last_frame_line[lane];
             frame_count[lane]++;
           end
           continue;
         end
 
-        if (count < 64) begin
+        if (count < HEADER_WORDS) begin
           if (count == 0) begin
             unit_count[lane]++;
             last_frame_line[lane] = line;
+            if (frame_count[lane] < FRAME_STARTS) frame_line[lane][frame_count[lane]] = line;
             frame_count[lane]++;
           end
           if (count < 4) header = {header[23:0], decisions};
@@ -697,18 +893,18 @@ module ldpc_slice_tb;
               continue;
             end
           end
-        end else begin
-          offset = count - 64;
-          if (offset % 64 == 0) begin
+        end else if (count < HEADER_WORDS + data_words) begin
+          offset = count - HEADER_WORDS;
+          if (offset % POSITION_WORDS == 0) begin
             unit_count[lane]++;
-            if (!dropping && position_count[lane] < UNIT_LIMIT) begin
+            if (!dropping && offset / POSITION_WORDS <= frame_length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
               position_count[lane]++;
             end
             if (offset == 0 && !dropping) frame_open = 1'b1;
           end
-          if (offset == frame_length * 64 - 1) frame_open = 1'b0;
+          if (offset == data_words - 1) frame_open = 1'b0;
         end
         count++;
         if (count == frame_words) begin
@@ -717,25 +913,29 @@ module ldpc_slice_tb;
         end
       end
 
-      // a frame cut short at the end times out as well
+      // a frame cut short at the end times out as well, and a full buffer cuts the first frame of a cut lane
       if (frame_open) lost_expected[lane]++;
+      if (cut_lanes[lane]) lost_expected[lane]++;
       lane_synced[lane] = !hunting;
       last_valid_line[lane] = last_valid;
-      $display("%slane %0d: %0d frames, %0d positions delivered, %0d lost expected, %s", label, lane,
-               frame_count[lane], position_count[lane], lost_expected[lane], lane_gapless[lane] ? "full rate" : "with gaps");
+      bound_excess[lane] = input_excess(lane, start_line);
+      second_frame_excess[lane] = (frame_count[lane] > 1) ? input_excess(lane, frame_line[lane][1]) : 0;
+      $display("%slane %0d: %0d frames, %0d positions out expected, %0d lost expected, %s", label,
+               lane, frame_count[lane], position_count[lane], lost_expected[lane], bound_text(bound_excess[lane]));
       if (!lost_checkable[lane])
         $display("lane %0d: LOST not checked, a gap ends within one grid slot of TIMEOUT", lane);
     end
   endfunction
 
-  // cycles from lane 0's latest frame start, modulo the frame length
+  // cycles between a lane's latest frame start and lane 0's start of the same frame
   function automatic int lane_skew(int lane);
-    int length;
+    int frame;
     int difference;
-    length = (frame_length + 1) * 64;
-    difference = (last_frame_line[lane] - last_frame_line[0]) % length;
-    if (difference < 0) difference += length;
-    return (difference > length - difference) ? length - difference : difference;
+    frame = (frame_count[lane] < frame_count[0]) ? frame_count[lane] : frame_count[0];
+    if (frame > FRAME_STARTS) frame = FRAME_STARTS;
+    if (frame == 0) return 0;
+    difference = frame_line[lane][frame - 1] - frame_line[0][frame - 1];
+    return (difference < 0) ? -difference : difference;
   endfunction
 
   // setup writes
@@ -833,9 +1033,16 @@ module ldpc_slice_tb;
              received[0], received[1], received[2], received[3]);
   endtask
 
+  // words a lane must deliver; a cut lane owes the next frame whole once its start is seen
+  function automatic int words_due(int lane);
+    if (!cut_lanes[lane]) return expected_count[lane];
+    if (received_second_start[lane] < 0) return WORD_LIMIT;
+    return received_second_start[lane] + expected_count[lane] - expected_second_start[lane];
+  endfunction
+
   function automatic bit all_received();
     for (int lane = 0; lane < 4; lane++)
-      if (received[lane] < expected_count[lane]) return 1'b0;
+      if (received[lane] < words_due(lane)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -846,7 +1053,7 @@ module ldpc_slice_tb;
     limit = core_cycle + timeout_cycles + WINDOW * GRID + 3000;
     while (!all_received() && core_cycle < limit) @(negedge clk_core);
     for (int lane = 0; lane < 4; lane++) begin
-      if (received[lane] < expected_count[lane])
+      if (!cut_lanes[lane] && received[lane] < expected_count[lane])
         report_error($sformatf("lane %0d: %0d of %0d expected words arrived within %0d cycles after the stimulus",
                                lane, received[lane], expected_count[lane], limit - stimulus_end_cycle));
     end
@@ -855,6 +1062,14 @@ module ldpc_slice_tb;
     while (core_cycle < quiet_end) @(negedge clk_core);
     for (int lane = 0; lane < 4; lane++) begin
       close_frame(lane);
+      if (cut_lanes[lane]) compare_cut_lane(lane);
+      if (payload_lanes[lane]) begin
+        if (payload_checked[lane] != PAYLOAD_BYTES)
+          report_error($sformatf("lane %0d: %0d of the %0d payload bytes received", lane, payload_checked[lane], PAYLOAD_BYTES));
+        $display("lane %0d: %0d payload bytes compared with the OTU-4 frame, %0d differ", lane, payload_checked[lane],
+                 payload_errors[lane]);
+      end
+      if (fill_checked[lane] > 0) $display("lane %0d: %0d fill words checked", lane, fill_checked[lane]);
       $display("lane %0d: %0d words compared, %0d mismatches, %0d beyond the expectation, %0d frames cut short",
                lane, received[lane], mismatches[lane], extra_words[lane], short_frames[lane]);
       if (ignored_words[lane] > 0)
@@ -908,11 +1123,11 @@ module ldpc_slice_tb;
     end
   endtask
 
-  // latency of each position that later input retires
+  // latency of each position that later input retires, to its word 55 on od_data
   // Positions close to the end of the input retire through the timeout flush and are left out.
   // At reduced rate the limit is 720 + 512 (1/rho - 1) cycles, rounded up, where rho is the lane's
-  // share of valid input cycles, measured here over its stimulus from first to last word.
-  task automatic report_latency(input bit figures, input bit reduced_rate);
+  // words a cycle over its stimulus from first to last word, against the full rate of 62/64.
+  task automatic report_latency(input bit figures, input bit reduced_rate, input string figure_name = "");
     int worst;
     int worst_lane;
     int step;
@@ -929,16 +1144,18 @@ module ldpc_slice_tb;
       int steady;
       longint words;
       longint span;
+      if (latency_lanes != 4'h0 && !latency_lanes[lane]) continue;
       lane_worst = -1;
       words = 0;
       for (int line = first_valid_line[lane]; line >= 0 && line <= last_valid_line[lane]; line++)
         if (stimulus[line][64 + lane] === 1'b1) words++;
       span = last_valid_line[lane] - first_valid_line[lane] + 1;
       bound = base;
-      if (reduced_rate && words > 0) bound = base + int'((512 * (span - words) + words - 1) / words);
+      if (reduced_rate && words > 0 && BOUND_WORDS * span > 64 * words)
+        bound = base + int'((8 * (BOUND_WORDS * span - 64 * words) + words - 1) / words);
 
       steady = 0;
-      for (int position = 0; position < position_count[lane] && position < received[lane] / 64; position++) begin
+      for (int position = 0; position < position_count[lane] && position < received[lane] / OUT_WORDS; position++) begin
         int latency;
         if (position_unit[lane][position] + WINDOW >= unit_count[lane]) break;
         steady = position + 1;
@@ -955,7 +1172,7 @@ module ldpc_slice_tb;
 
       // step between successive positions of one frame
       for (int position = 0; position + 1 < steady; position++) begin
-        if (expected_word(lane, (position + 1) * 64)[16] == 1'b0) begin
+        if (expected_word(lane, (position + 1) * OUT_WORDS)[16] == 1'b0) begin
           int interval;
           interval = int'(position_first_cycle[lane][position + 1] - position_first_cycle[lane][position]);
           if (interval > step) step = interval;
@@ -975,6 +1192,7 @@ module ldpc_slice_tb;
       $display("FIGURE latency_cycles %0d", worst);
     end
     if (reduced_rate) $display("FIGURE reduced_rate_latency_cycles %0d", worst);
+    if (figure_name != "") $display("FIGURE %s %0d", figure_name, worst);
   endtask
 
   // time window of steady traffic on all four lanes
@@ -1082,11 +1300,21 @@ module ldpc_slice_tb;
     check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset");
   endtask
 
+  // STATUS lane sync at one stimulus line, for lanes that must hold their frames there
+  task automatic check_sync_at(input int line, input logic [3:0] lanes);
+    logic [31:0] status;
+    wait (stimulus_line >= line);
+    register_read(ADDRESS_STATUS, status);
+    $display("STATUS %h at stimulus cycle %0d: sync %b, lanes %b must be in sync", status, line, status[3:0], lanes);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane] && status[lane] !== 1'b1) report_error($sformatf("STATUS lane_sync %0d is 0 at stimulus cycle %0d", lane, line));
+  endtask
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
     bit loaded;
-    bit all_full_rate;
+    bit all_at_bound;
     int max_skew;
     loaded = load_case({case_dir, "/", case_name});
     if (!loaded) return;
@@ -1094,17 +1322,27 @@ module ldpc_slice_tb;
     scan_stimulus(0, "");
     watchdog_ns = $realtime + (stimulus_lines + event_length + 4 * timeout_cycles + 30000) * core_period_ns + 20000.0;
 
-    all_full_rate = 1'b1;
+    all_at_bound = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      if (!lane_gapless[lane] || frame_count[lane] == 0) all_full_rate = 1'b0;
+      if (bound_excess[lane] > 0 || frame_count[lane] == 0) all_at_bound = 1'b0;
     max_skew = 0;
     for (int lane = 0; lane < 4; lane++)
       if (frame_count[lane] > 0 && lane_skew(lane) > max_skew) max_skew = lane_skew(lane);
     $display("lane skew from XI: %0d %0d %0d %0d cycles", lane_skew(0), lane_skew(1), lane_skew(2), lane_skew(3));
 
     // scenario preconditions in the case itself
+    for (int lane = 0; lane < 4; lane++) begin
+      if (bound_lanes[lane] && (bound_excess[lane] > 0 || bound_excess[lane] <= -64))
+        report_error($sformatf("%s case: lane %0d not at the demapper bound (%0d/64 words over it)", test_name, lane,
+                               bound_excess[lane]));
+      if (cut_lanes[lane] && bound_excess[lane] <= 0)
+        report_error($sformatf("%s case: lane %0d should go beyond the demapper bound", test_name, lane));
+      if (cut_lanes[lane] && (frame_count[lane] < 2 || second_frame_excess[lane] > 0 || second_frame_excess[lane] <= -64))
+        report_error($sformatf("%s case: lane %0d needs a next frame at the bound (%0d/64 words over it)", test_name, lane,
+                               second_frame_excess[lane]));
+    end
     if (test_name == "virus") begin
-      if (!all_full_rate) report_error("virus case: a lane is not at full rate");
+      if (bound_lanes != 4'hF) report_error("virus case: a lane is not at the demapper bound");
       if (max_skew != SKEW_BOUND) report_error($sformatf("virus case: largest lane skew %0d, %0d expected", max_skew, SKEW_BOUND));
     end
     if (test_name == "lane_stop") begin
@@ -1154,7 +1392,10 @@ module ldpc_slice_tb;
       begin
         if (test_name == "skew" || test_name == "virus" || test_name == "rates" || test_name == "freeze" ||
             test_name == "reduced_rate")
-          check_status_framing(all_full_rate);
+          check_status_framing(all_at_bound);
+      end
+      begin
+        if (sync_line != 0) check_sync_at(sync_line, sync_lanes);
       end
     join
     if (test_name == "skew" && max_skew <= SKEW_BOUND)
@@ -1174,7 +1415,7 @@ module ldpc_slice_tb;
     end else if (test_name == "reduced_rate") begin
       report_latency(1'b0, 1'b1);
     end else if (latency_limit != 0) begin
-      report_latency(1'b0, 1'b0);
+      report_latency(1'b0, 1'b0, {test_name, "_latency_cycles"});
     end
   endtask
 
@@ -1420,6 +1661,12 @@ module ldpc_slice_tb;
       last_input_ns[lane] = 0.0;
       expected_count[lane] = 0;
       rule_errors[lane] = 0;
+      expected_second_start[lane] = -1;
+      received_second_start[lane] = -1;
+      output_frames[lane] = 0;
+      payload_checked[lane] = 0;
+      payload_errors[lane] = 0;
+      fill_checked[lane] = 0;
     end
     apply_resets();
     case (test_name)
