@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, in three parts (ordinary operation, limits and mode changes, budgets),
-and read a second time once the decoding rules were fixed. Each row gives the
+and read a second time once the decoding rules were fixed. The code-rate change
+after the RTL freeze was read again from the requirements, the plan and the
+specification (rows C1 to C4), with no severity given. Each row gives the
 failing case, its severity, the fix or the reason for none, and what covers it.
 
 .. list-table::
@@ -156,9 +158,15 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        of the codeword (14.3% over the information), 15.5% over the information
        for the whole frame.
      - medium
-     - Open. Matching the reference frame needs a code change such as
-       puncturing.
-     - None yet.
+     - Closed by the code-rate change. Words 62 and 63 of every position are
+       punctured and T is 295, so 293 x 448 = 131,264 information bits carry the
+       130,560 bits of the OTU-4 frame and 704 known-zero fill bits in the same
+       18,368 words.
+     - ``test=frame_end``, lane XI: a 16,320-byte payload from a pattern typed
+       into the case generator is placed into the payload bits, encoded, sent
+       at p and decoded. The testbench compares the first 16,320 decision bytes
+       of the output frame with the payload byte for byte and checks that the
+       other 88 words decide 0.
    * - S2
      - The outer decoder is not told where a frame starts, and after a frame cut
        short it cannot find the next one.
@@ -184,3 +192,59 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        The live copy then keeps the earlier value, and software waits for
        STATUS.load_pending = 0 after each write.
      - ``test=reg_reset`` with the reset placed during a pending load.
+   * - C1
+     - A frame-average duty rule lets a compliant demapper lose every frame: a
+       frame at one word a cycle followed by 576 idle cycles meets the average,
+       but the deskew ring gains 2 words a step and the full-buffer rule cuts
+       the frame near position 230. No test drove the real bound.
+     - not rated
+     - The demapper bound is a bucket of at most ``floor(62n/64) + 16`` words in
+       any ``n`` cycles. Input beyond it fills the ring, and the full-buffer
+       rule alone cuts the frame.
+     - ``test=virus``, every lane at the bound. ``test=frame_end``: lane YI
+       sends two frames at the bound (every word against the model, LOST 0), and
+       lane XQ sends a frame at one word a cycle and the next frame at the bound
+       right after it. For XQ the run checks that LOST reads exactly 1, that
+       STATUS.lane_sync reads 1 during the next frame, that the positions up to
+       seven before the cut equal the model and the last two carry no marks, and
+       that the next frame equals the model word for word. The ports do not show
+       which rule ended the frame beyond LOST and the output, and those are what
+       the run checks.
+   * - C2
+     - With 62-word positions the last line of a frame at T = 295 is incomplete
+       in the 4-word deskew ring and waits for the next frame, so a single frame
+       times out into LOST and continuous traffic retires positions at 730
+       cycles.
+     - not rated
+     - The framer writes the 14 fill words into the ring, so a frame's data is
+       whole lines, and the distributor skips them.
+     - ``test=frame_end``, lane XI: one frame then silence, all 16,408 od words
+       against the model, LOST 0. The latency of every position of lanes XI, YI
+       and YQ that later input retires is checked against 720 cycles and printed
+       as ``FIGURE frame_end_latency_cycles``; the lanes start at cycles 0, 37
+       and 53 of the stimulus, so three phases of the grid are driven, and the
+       virus adds its four skews.
+   * - C3
+     - The 704 fill bits span two positions, so freezing one position's
+       information bits leaves 256 of them unknown, and below T = 294 the fill
+       would be negative.
+     - not rated
+     - Fill is every information bit at or above bit 130,560 of the frame,
+       columns 3 to 6 of position T-4 and all of T-3 at T = 295, and the
+       specification gives the fill for any FRAME.length.
+     - ``test=frame_end`` at the FRAME reset value of 295 and ``test=freeze``
+       with FRAME = 300. The testbench derives the fill from that rule, checks
+       that every fill word decides 0 and is marked, and compares every payload
+       bit with the model.
+   * - C4
+     - At freeze_level 0 a punctured bit with LLR 0 freezes with the channel
+       decision of a channel SRAM word that is never written, X in the SRAM
+       model and arbitrary in silicon.
+     - not rated
+     - The lane forces the channel decision of a punctured bit to 0 as well as
+       its magnitude, in the RTL and in the model.
+     - ``test=freeze`` at freeze_level 0 with freezing on, against the model. The
+       channel words of the punctured lanes are never written. In Verilator
+       they start at 0, so only the four-state run of ``test=freeze`` (X) and
+       the gate-level runs (random) would show a lane that reads them. The
+       four-state reset check (``scripts/xcheck``) covers the control outputs.
