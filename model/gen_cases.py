@@ -32,6 +32,18 @@ HEAVY_ERROR_RATE = 0.03
 SKEW_BOUND = 64
 META_WORDS = 16
 
+# First cycle of each lane in the runs that check latency. The testbench starts a case at
+# cycle 0 of the core's step grid and lane l steps at grid cycle 8l, so these put the lanes
+# at grid phases 15, 28, 42, 55 (virus, skews 0, 21, 43 and 64), 0, 21, 29 (frame_end, XQ
+# aside), 40 (rates) and 3, 17, 45, 60 (freeze). A sweep of every phase on the RTL found
+# the longest wait for a step at phase 55 in a steady frame and at 40 across frame starts.
+GRID_STARTS = {
+    "virus": (15, 36, 58, 79),
+    "frame_end": (0, 19, 37, 53),
+    "rates": (40, 48, 56, 64),
+    "freeze": (3, 25, 61, 20),
+}
+
 # meta.hex fields beyond the counts
 META_EVENT = 6
 META_EVENT_LENGTH = 7
@@ -275,11 +287,10 @@ def case_virus(root, error_rate):
 
     # hold freezing off by CONTROL alone, with a level that would freeze every bit
     setup = [(REGISTER_CONTROL, 0x2F), (REGISTER_LEVELS, 0x400)]
-    skews = (0, 21, 43, 64)
     lanes = []
-    for lane in range(LANE_COUNT):
+    for start in GRID_STARTS["virus"]:
         words = lane_stream(rng, FRAME_LENGTH_DEFAULT, 1, error_rate, positions=40)
-        lanes.append((words, place(words, skews[lane])))
+        lanes.append((words, place(words, start)))
     require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
@@ -297,18 +308,18 @@ def case_rates(root, error_rate):
     setup = [(REGISTER_FRAME, length), (REGISTER_CONTROL, 0x0F), (REGISTER_LEVELS, 0x400)]
     rates = (HEAVY_ERROR_RATE, HEAVY_ERROR_RATE / 3, HEAVY_ERROR_RATE, HEAVY_ERROR_RATE)
     lanes = []
-    for lane in range(LANE_COUNT):
+    for lane, start in enumerate(GRID_STARTS["rates"]):
 
         # invert lane + 1 FAW bits of the second header; four bits on lane 3 are one miss
         flips = {1: tuple(range(0, 8 * (lane + 1), 8))}
         words = lane_stream(rng, length, 3, rates[lane], header_flips=flips)
-        lanes.append((words, place(words)))
+        lanes.append((words, place(words, start)))
     require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
     assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
     write_case(root, "rates", setup, valid, data, expected, model=model,
-               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_frame_end(root, error_rate):
@@ -325,19 +336,20 @@ def case_frame_end(root, error_rate):
     payload = payload_pattern()
     _, decisions, reliable, attempts = payload_channel(rng, payload, length, error_rate, cfg)
     notes.append(f"payload frame decoded exactly at draw {attempts}")
+    starts = GRID_STARTS["frame_end"]
     payload_words = frame_words(decisions, reliable)
-    lanes = [(payload_words, place(payload_words))]
+    lanes = [(payload_words, place(payload_words, starts[0]))]
 
     # XQ: one frame at one word a cycle, the next at the bound right after it
     beyond = lane_stream(rng, length, 1, error_rate)
     within = lane_stream(rng, length, 1, error_rate)
-    beyond_cycles = place(beyond, 19, rate="full")
+    beyond_cycles = place(beyond, starts[1], rate="full")
     within_cycles = place(within, beyond_cycles[-1] + 1)
     lanes.append((beyond + within, beyond_cycles + within_cycles))
 
     # YI: two frames at the bound, back to back
     words = lane_stream(rng, length, 2, error_rate)
-    lanes.append((words, place(words, 37)))
+    lanes.append((words, place(words, starts[2])))
 
     # YQ: the O1 pair in the first frame, a late error in the second
     def alter(frame, decisions, reliable, word):
@@ -349,7 +361,7 @@ def case_frame_end(root, error_rate):
             reliable[:] = late_reliable
             notes.append(f"late error: {note}")
     words = lane_stream(rng, length, 2, error_rate, alter=alter)
-    lanes.append((words, place(words, 53)))
+    lanes.append((words, place(words, starts[3])))
 
     require_bound(lanes, allowed=(1,))
     violation = bound_violation(within_cycles)
@@ -472,15 +484,15 @@ def case_freeze(root, error_rate):
     length = 300
     setup = [(REGISTER_CONTROL, 0x1F), (REGISTER_FRAME, length), (REGISTER_LEVELS, 0x0500)]
     lanes = []
-    for lane, skew in enumerate((0, 8, 16, 24)):
+    for start in GRID_STARTS["freeze"]:
         words = lane_stream(rng, length, 1, error_rate)
-        lanes.append((words, place(words, skew)))
+        lanes.append((words, place(words, start)))
     require_bound(lanes)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
     assert positions_out(expected) == [length - 2] * LANE_COUNT, positions_out(expected)
     write_case(root, "freeze", setup, valid, data, expected, model=model,
-               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
 def case_reduced_rate(root, error_rate):

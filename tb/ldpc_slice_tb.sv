@@ -103,6 +103,7 @@ module ldpc_slice_tb;
   real watchdog_override_ns = 0.0;
   int errors = 0;
   longint core_cycle = 0;
+  longint release_cycle = 0;
   real core_period_ns = 0.941;
   real watchdog_ns = 200000.0;
 
@@ -599,6 +600,7 @@ module ldpc_slice_tb;
     repeat (6) @(negedge clk_reg);
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    release_cycle = core_cycle;
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
     x_check_on = 1'b1;
@@ -988,6 +990,10 @@ module ldpc_slice_tb;
     total = stimulus_lines;
     if ((core_event || reg_event) && event_line + event_length + 1 > total) total = event_line + event_length + 1;
     reset_end_line = event_line + event_length;
+
+    // Start at a fixed phase of the core's step grid, which runs from the core reset, so that
+    // a lane's first cycle in the case sets its grid phase whatever the setup writes took.
+    while ((core_cycle - release_cycle) % GRID != 0) @(negedge clk_core);
 
     for (int line = 0; line < total; line++) begin
       @(negedge clk_core);
