@@ -87,8 +87,10 @@ module ldpc_registers (
 
   // Register domain
 
-  // take a request on its first cycle only
-  assign accept       = reg_req & ~served;
+  // Take a request on its first cycle out of reset only. The BIST toggle
+  // ignores rst_reg_n on its own, so a request held across the end of the
+  // reset must not reach it before the reset has ended.
+  assign accept       = rst_reg_n & reg_req & ~served;
   assign write_access = accept & reg_write;
   assign config_write = write_access & (reg_addr == ADDRESS_CONTROL || reg_addr == ADDRESS_LEVELS ||
                                         reg_addr == ADDRESS_FRAME || reg_addr == ADDRESS_TIMEOUT);
