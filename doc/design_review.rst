@@ -57,7 +57,8 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        frame start with lane 0's at either lane's start, modulo the frame time,
        with exactly 64 cycles inside the bound.
      - ``test=virus`` with skews of 0, 21, 43 and 64 cycles and its
-       ``latency_cycles`` goal (650 measured), and ``test=skew`` with lanes 64
+       ``latency_cycles`` goal (668 measured after the code-rate change, with
+       one lane at the longest grid wait), and ``test=skew`` with lanes 64
        cycles early and 65 and 300 cycles late, checking STATUS.skew.
    * - O5
      - The input stream's first write to the retiring slot fell in cycles 0 and 1,
@@ -92,7 +93,8 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - medium
      - The 720-cycle limit holds at full rate. At a fraction ``ρ`` of the cycles
        the specification allows ``720 + 512 (1/ρ - 1)``, rounded up.
-     - ``test=reduced_rate`` against that limit (737 measured against 794 at
+     - ``test=reduced_rate`` against that limit, with ``ρ`` counted against
+       the demapper bound of 62 words in 64 cycles (738 measured against 775 at
        one idle cycle in eight), and the figure of ``test=virus``.
    * - L4
      - Forcing the clock gates open corrupts banks that use the gate as their only
@@ -219,11 +221,13 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - The framer writes the 14 fill words into the ring, so a frame's data is
        whole lines, and the distributor skips them.
      - ``test=frame_end``, lane XI: one frame then silence, all 16,408 od words
-       against the model, LOST 0. The latency of every position of lanes XI, YI
-       and YQ that later input retires is checked against 720 cycles and printed
-       as ``FIGURE frame_end_latency_cycles``; the lanes start at cycles 0, 37
-       and 53 of the stimulus, so three phases of the grid are driven, and the
-       virus adds its four skews.
+       against the model, LOST 0. The testbench starts each case on the step
+       grid, and a sweep of all 64 grid phases found the longest wait for a
+       step at phase 55 within a frame and at phase 40 across frame starts.
+       ``test=virus`` has a lane at phase 55 and ``test=rates`` every lane at
+       phase 40. These runs, ``test=frame_end`` and ``test=freeze`` check the
+       latency of every position that later input retires against 720 cycles
+       and print it (683 cycles at most, in ``test=rates``).
    * - C3
      - The 704 fill bits span two positions, so freezing one position's
        information bits leaves 256 of them unknown, and below T = 294 the fill
