@@ -69,7 +69,7 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=bist",
-      "+test=freeze",
+      "+test=freeze +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reduced_rate",
       "+test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
     ],
