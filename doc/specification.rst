@@ -746,10 +746,20 @@ flush of 8 empty steps (512 cycles) runs, a new frame can deliver at most
 496 + 16 = 512 words, 448 position words behind its header, and
 63 + 448 = 511 words fit in 512. Note that a flush which first completes a
 position with filler can last up to 63 + 63 + 512 = 638 cycles, and a new frame
-that starts at once can then bring up to 618 + 16 - 64 = 570 position words. If
-the buffer fills, the position being written is taken back, so that the buffer
-holds whole positions only, and the lane discards every write up to the next
-frame start. The frame then ends short and counts once in LOST.
+that starts at once can then bring up to 618 + 16 - 64 = 570 position words.
+
+The buffer can fill only at a line boundary, because it is read in whole lines.
+If it fills, the position being written is taken back to its first complete
+line, and the lane discards every write up to the next frame start. An odd
+position keeps its first two words, since they complete the last line of the
+even position before it. The distributor sends the positions before the
+take-back point as usual, and when its head reaches that point it cuts the
+frame at the next slot. The frame ends short, counts once in LOST, and the
+window is flushed with 8 empty steps. The next frame start is written at the
+next 64-word slot boundary of the ring, and the words in between are skipped.
+If the buffer fills again before the head has reached the first cut,
+everything written after that cut is taken back and the new frame is dropped
+whole, without a second count in LOST.
 
 Distributor
 -----------
