@@ -4,7 +4,6 @@ set stage_input $::env(BUILD_DIR)/synth.v
 source flow/ldpc_window/setup.tcl
 source flow/common/scan.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
