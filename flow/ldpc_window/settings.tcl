@@ -1,8 +1,8 @@
 # ldpc_window layout settings
 
 # Floorplan
-# The outline is frozen with the RTL at the size that gave 54% utilisation: a 1.6:1 core
-# with eight rows of margin above and below, and that margin times 1.6 at the sides.
+# The outline is frozen with the RTL at the size that gave 54% utilisation. The core is
+# 1.6:1, with eight rows of margin above and below and that margin times 1.6 at the sides.
 set die_width 164.160
 set die_height 102.600
 set core_box {3.456 2.160 160.704 100.440}
