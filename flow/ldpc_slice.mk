@@ -8,8 +8,9 @@ SLICE_STAGE = BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) DONT_USE="$(BARRED)" WINDOW_LE
 SLICE_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(WINDOW_LEF)
 
-$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/common/tracks.tcl flow/ldpc_slice/floorplan.tcl \
+# The partition's views are prerequisites, so that a new partition layout renews them first
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v $(WINDOW_LEF) $(WINDOW_LIB) FORCE
+	@$(STAMP) $@ $(filter-out FORCE $(WINDOW_LEF) $(WINDOW_LIB),$^) $(SLICE_FLOW) flow/common/tracks.tcl flow/ldpc_slice/floorplan.tcl \
 	    $(LAYOUT_WORDS)
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp

@@ -5,8 +5,8 @@ WINDOW_GDS ?= $(WINDOW)/final.gds
 SLICE_CORNERS = $(SLICE_FLOW) $(WINDOW_FAST_LIB) flow/ldpc_slice/corners.tcl
 SLICE_BACKEND_STAGE = $(SLICE_STAGE) WINDOW_FAST_LIB=$(WINDOW_FAST_LIB)
 
-$(SLICE)/clock.stamp: $(SLICE)/placed.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_CORNERS) flow/ldpc_slice/clock.tcl $(LAYOUT_WORDS)
+$(SLICE)/clock.stamp: $(SLICE)/placed.odb $(WINDOW_FAST_LIB) FORCE
+	@$(STAMP) $@ $(filter-out FORCE $(WINDOW_FAST_LIB),$^) $(SLICE_CORNERS) flow/ldpc_slice/clock.tcl $(LAYOUT_WORDS)
 
 $(SLICE)/clock.odb: $(SLICE)/clock.stamp
 	$(SLICE_BACKEND_STAGE) $(LAYOUT) -log $(SLICE)/clock.log flow/ldpc_slice/clock.tcl
