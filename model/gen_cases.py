@@ -55,6 +55,10 @@ META_SYNC_CYCLE = 12
 META_SYNC_LANES = 13
 META_LATENCY_LANES = 14
 
+# lanes whose freeze frame follows a frame beyond the bound
+FREEZE_CUT_LANES = (0, 2, 3)
+FREEZE_LEAD_GAP = 32 * 64
+
 
 # stimulus assembly
 
@@ -409,15 +413,21 @@ def case_lane_stop(root, error_rate):
     setup = [(REGISTER_FRAME, length)]
     stop_length = 4 * TIMEOUT
 
-    # stop lane 1 inside word 30 of position 5 of its second frame
-    stop_word = frame_size(length) + HEADER_WORDS + 5 * POSITION_WORDS + 30
+    # stop lane 1 inside word 30 of position 5 of its second frame, lane 0 inside word 10 of
+    # position 2 of its second frame and lane 2 inside word 45 of position 7 of its third
+    stops = {
+        1: (frame_size(length) + HEADER_WORDS + 5 * POSITION_WORDS + 30, stop_length),
+        0: (frame_size(length) + HEADER_WORDS + 2 * POSITION_WORDS + 10, 3 * TIMEOUT),
+        2: (2 * frame_size(length) + HEADER_WORDS + 7 * POSITION_WORDS + 45, 5 * TIMEOUT),
+    }
     lanes = []
     stop_cycle = None
     for lane in range(LANE_COUNT):
         words = lane_stream(rng, length, 3, error_rate)
-        if lane == 1:
-            cycles = place(words, stop=(stop_word, stop_length))
-            stop_cycle = cycles[stop_word - 1] + 1
+        if lane in stops:
+            cycles = place(words, stop=stops[lane])
+            if lane == 1:
+                stop_cycle = cycles[stops[lane][0] - 1] + 1
         else:
             cycles = place(words)
         lanes.append((words, cycles))
@@ -425,8 +435,8 @@ def case_lane_stop(root, error_rate):
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
     full = length - 2
-    assert positions_out(expected) == [3 * full, full + 6 + full, 3 * full, 3 * full], positions_out(expected)
-    assert model.lanes[1].lost == 1
+    assert positions_out(expected) == [full + 3 + full, full + 6 + full, 2 * full + 8, 3 * full], positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1, 1, 1, 0]
     write_case(root, "lane_stop", setup, valid, data, expected, model=model,
                meta_fields={META_EVENT: stop_cycle, META_EVENT_LENGTH: stop_length,
                             META_BOUND_LANES: lane_mask((0, 2, 3))})
@@ -484,15 +494,36 @@ def case_freeze(root, error_rate):
     length = 300
     setup = [(REGISTER_CONTROL, 0x1F), (REGISTER_FRAME, length), (REGISTER_LEVELS, 0x0500)]
     lanes = []
-    for start in GRID_STARTS["freeze"]:
+    for lane, start in enumerate(GRID_STARTS["freeze"]):
         words = lane_stream(rng, length, 1, error_rate)
-        lanes.append((words, place(words, start)))
-    require_bound(lanes)
+        lead = lane_stream(rng, length, 1, error_rate)
+        second = start + frame_size(length) + FREEZE_LEAD_GAP
+
+        # Lead with a frame at one word a cycle on the cut lanes, which the full buffer cuts and
+        # the idle cycles after it drain. The other lanes send the lead frame and the freeze frame
+        # back to back at the bound. Every freeze frame starts a whole number of steps after the
+        # lane's first cycle, so it keeps the lane's grid phase, and the lanes keep their skews.
+        if lane in FREEZE_CUT_LANES:
+            lead_cycles = place(lead, start, rate="full")
+            if bound_violation(lead_cycles) is None:
+                raise AssertionError(f"freeze lane {lane}: the lead frame keeps the bound")
+            if second - lead_cycles[-1] <= 2 * TIMEOUT:
+                raise AssertionError(f"freeze lane {lane}: the gap after the lead frame is too short for the model")
+            lanes.append((lead + words, lead_cycles + place(words, second)))
+        else:
+            first = second - place(lead + words)[len(lead)]
+            assert first >= 0, first
+            lanes.append((lead + words, place(lead + words, first)))
+        if lanes[-1][1][len(lead)] != second or bound_violation(lanes[-1][1][len(lead):]) is not None:
+            raise AssertionError(f"freeze lane {lane}: the freeze frame is not at the bound from cycle {second}")
+    require_bound(lanes, allowed=FREEZE_CUT_LANES)
     valid, data = assemble(lanes)
     model, expected = run_slice(setup, valid, data)
-    assert positions_out(expected) == [length - 2] * LANE_COUNT, positions_out(expected)
+    assert positions_out(expected) == [2 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    whole = [lane for lane in range(LANE_COUNT) if lane not in FREEZE_CUT_LANES]
     write_case(root, "freeze", setup, valid, data, expected, model=model,
-               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(whole),
+                            META_CUT_LANES: lane_mask(FREEZE_CUT_LANES)})
 
 
 def case_reduced_rate(root, error_rate):

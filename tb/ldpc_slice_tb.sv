@@ -1148,6 +1148,8 @@ module ldpc_slice_tb;
       int lane_worst;
       int bound;
       int steady;
+      int first;
+      int shift;
       longint words;
       longint span;
       if (latency_lanes != 4'h0 && !latency_lanes[lane]) continue;
@@ -1160,12 +1162,22 @@ module ldpc_slice_tb;
       if (reduced_rate && words > 0 && BOUND_WORDS * span > 64 * words)
         bound = base + int'((8 * (BOUND_WORDS * span - 64 * words) + words - 1) / words);
 
-      steady = 0;
-      for (int position = 0; position < position_count[lane] && position < received[lane] / OUT_WORDS; position++) begin
+      // A lane cut by a full buffer is measured from the start of its next frame. Its received
+      // positions stand behind the expected ones by the positions the cut removed.
+      first = 0;
+      shift = 0;
+      if (cut_lanes[lane]) begin
+        if (received_second_start[lane] < 0) continue;
+        first = expected_second_start[lane] / OUT_WORDS;
+        shift = (received_second_start[lane] - expected_second_start[lane]) / OUT_WORDS;
+      end
+
+      steady = first;
+      for (int position = first; position < position_count[lane] && position + shift < received[lane] / OUT_WORDS; position++) begin
         int latency;
         if (position_unit[lane][position] + WINDOW >= unit_count[lane]) break;
         steady = position + 1;
-        latency = int'(position_last_cycle[lane][position] - (stimulus_base_cycle + position_line[lane][position] + 1));
+        latency = int'(position_last_cycle[lane][position + shift] - (stimulus_base_cycle + position_line[lane][position] + 1));
         counted++;
         if (latency > lane_worst) lane_worst = latency;
         if ((latency_limit != 0 || reduced_rate) && latency > bound)
@@ -1177,14 +1189,14 @@ module ldpc_slice_tb;
       end
 
       // step between successive positions of one frame
-      for (int position = 0; position + 1 < steady; position++) begin
+      for (int position = first; position + 1 < steady; position++) begin
         if (expected_word(lane, (position + 1) * OUT_WORDS)[16] == 1'b0) begin
           int interval;
-          interval = int'(position_first_cycle[lane][position + 1] - position_first_cycle[lane][position]);
+          interval = int'(position_first_cycle[lane][position + shift + 1] - position_first_cycle[lane][position + shift]);
           if (interval > step) step = interval;
         end
       end
-      $display("lane %0d: worst latency %0d cycles over %0d positions, limit %0d", lane, lane_worst, steady, bound);
+      $display("lane %0d: worst latency %0d cycles over %0d positions, limit %0d", lane, lane_worst, steady - first, bound);
     end
     if (counted == 0) begin
       report_error("no position was retired by later input, latency not measured");
@@ -1328,9 +1340,11 @@ module ldpc_slice_tb;
     scan_stimulus(0, "");
     watchdog_ns = $realtime + (stimulus_lines + event_length + 4 * timeout_cycles + 30000) * core_period_ns + 20000.0;
 
+    // a lane cut by a full buffer counts from its next frame
     all_at_bound = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      if (bound_excess[lane] > 0 || frame_count[lane] == 0) all_at_bound = 1'b0;
+      if ((cut_lanes[lane] ? second_frame_excess[lane] : bound_excess[lane]) > 0 || frame_count[lane] == 0)
+        all_at_bound = 1'b0;
     max_skew = 0;
     for (int lane = 0; lane < 4; lane++)
       if (frame_count[lane] > 0 && lane_skew(lane) > max_skew) max_skew = lane_skew(lane);
