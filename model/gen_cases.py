@@ -57,7 +57,8 @@ META_LATENCY_LANES = 14
 
 # lanes whose freeze frame follows a frame beyond the bound
 FREEZE_CUT_LANES = (0, 2, 3)
-FREEZE_LEAD_GAP = 32 * 64
+FREEZE_LEAD_DELAY = 7 * 64
+FREEZE_LEAD_GAP = 2 * 64
 
 
 # stimulus assembly
@@ -497,18 +498,21 @@ def case_freeze(root, error_rate):
     for lane, start in enumerate(GRID_STARTS["freeze"]):
         words = lane_stream(rng, length, 1, error_rate)
         lead = lane_stream(rng, length, 1, error_rate)
-        second = start + frame_size(length) + FREEZE_LEAD_GAP
+        second = start + FREEZE_LEAD_DELAY + frame_size(length) + FREEZE_LEAD_GAP
 
-        # Lead with a frame at one word a cycle on the cut lanes, which the full buffer cuts and
-        # the idle cycles after it drain. The other lanes send the lead frame and the freeze frame
-        # back to back at the bound. Every freeze frame starts a whole number of steps after the
-        # lane's first cycle, so it keeps the lane's grid phase, and the lanes keep their skews.
+        # Lead with a frame at one word a cycle on the cut lanes, which the full buffer cuts.
+        # The head reaches the cut long before the frame's last word, and the next frame start
+        # follows that word within TIMEOUT/2 cycles, so a head that missed the cut meets the
+        # moved frame start before a timeout can end the frame. The other lanes send the lead
+        # frame and the freeze frame back to back at the bound. Every freeze frame starts a
+        # whole number of steps after the lane's cycle above, so it keeps the lane's grid phase
+        # and latency, and the lanes keep their skews.
         if lane in FREEZE_CUT_LANES:
-            lead_cycles = place(lead, start, rate="full")
+            lead_cycles = place(lead, start + FREEZE_LEAD_DELAY, rate="full")
             if bound_violation(lead_cycles) is None:
                 raise AssertionError(f"freeze lane {lane}: the lead frame keeps the bound")
-            if second - lead_cycles[-1] <= 2 * TIMEOUT:
-                raise AssertionError(f"freeze lane {lane}: the gap after the lead frame is too short for the model")
+            if second - lead_cycles[-1] >= TIMEOUT // 2:
+                raise AssertionError(f"freeze lane {lane}: the gap after the lead frame reaches TIMEOUT/2")
             lanes.append((lead + words, lead_cycles + place(words, second)))
         else:
             first = second - place(lead + words)[len(lead)]
