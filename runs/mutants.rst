@@ -66,3 +66,72 @@ so they stand as listed weaknesses of the testbench.
      - the engine neither writes nor compares those addresses for a 64-word macro, so a read there is unseen
 
 The runs took 541 to 800 s with 6 cores, the last 745 s.
+
+Full-buffer cut and timeout on every lane
+-----------------------------------------
+
+A later run (``--only lock,design,bench,coverage,mutants`` on the merge that specified the
+full-buffer cut for 62-word positions) met both bars but left four control mutants, each
+in one lane:
+
+.. code-block:: text
+
+   survivor 99 (control): rtl/slice/ldpc_deskew.sv:88: lane[3].u_deskew.end_valid stuck at 0 in 'end_valid & (read_pointer[9:2] == end_line)'
+   survivor 102 (control): rtl/slice/ldpc_deskew.sv:64: 'write_pointer[5:0] != 6'd0' stuck at 0, lane 3
+   survivor 94 (control): ldpc_distributor.sv empty_run bit 0 stuck at 1, lane 2
+   survivor 105 (control): ldpc_distributor.sv 'words_left == {4'd0, line_count}' stuck at 1 for 'fill <= 1'b0', lane 0
+
+Only lane 1 went beyond the demapper bound (``test=frame_end``), and only lane 1 stopped
+inside a frame (``test=lane_stop``), so the take-back, the cut at the head and the moved
+frame start were exercised on lane 1 alone, as was the timeout that completes a position
+with filler. Mutants are drawn on random lanes.
+
+Two cases changed. In ``test=freeze`` every lane now sends a lead frame
+first. On lanes 0, 2 and 3 it runs at one word a cycle, the full buffer cuts it after 233
+to 257 positions, and the next frame start arrives while the write pointer is off a slot
+boundary. The testbench compares these lanes as it does lane 1 of ``test=frame_end`` (LOST,
+lane sync, the output up to the cut, the next frame word for word) and now also measures
+the latency of the next frame of a cut lane, so the freeze frames keep their latency and
+STATUS checks. In ``test=lane_stop`` lanes 0 and 2 also stop inside a frame, for 3 and
+5 x TIMEOUT cycles.
+
+Each new test was run once on a copy of the RTL under ``build/`` with the mutant's change
+made by hand in one lane, and on the real RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - run
+     - result
+   * - ``end_valid`` held at 0 in ``head_end``, lane 3
+     - ``test=freeze``
+     - fails: ``lane 3: no frame start after the frame beyond the bound, 16688 words received``,
+       ``LOST lane 3 is 0, expected 1`` (passes on the case before the change)
+   * - ``jump`` held at 0, lane 3
+     - ``test=freeze``
+     - fails: ``lane 3: no frame start after the frame beyond the bound, 13048 words received``
+       (passes on the case before the change)
+   * - ``fill`` cleared at every filler line, lane 0
+     - ``test=lane_stop``
+     - fails: ``lane 0 word 560 (position 10 word 0): expected start 1 data e809, got start 1 data ff09``
+       and more (passes on the case before the change)
+   * - ``empty_run`` bit 0 held at 1, lane 2
+     - ``test=lane_stop``
+     - passes, not caught
+   * - none
+     - all 12 runs, Verilator and the four-state simulator (``tb/run.sh``, 4 jobs)
+     - 24 of 24 pass, the Verilator runs 21.2 s together (17.8 s before) on a loaded machine.
+       ``test=freeze`` was run again in both after its last change: pass, 5.8 s and 20.2 s
+
+A first form of the freeze case left 2,048 idle cycles after each cut lead frame. The
+``head_end`` mutant passed it. Lane 3 then ended after 234 positions instead of 233, by the
+timer as read from the RTL, and the testbench accepts any cut point for a cut frame. The idle time is now 128 cycles, below
+TIMEOUT/2, and the table shows the final form.
+
+The ``empty_run`` mutant is not caught by a timeout. Read from the RTL, ``empty_run`` acts
+only through ``flushed``, which is read only while ``flush_count`` is 0. Every run of four
+or more empty steps after a position step is a whole flush of 8, so a lane never holds 4 to
+7 empty steps with ``flush_count`` at 0. By this reading the mutant, which reports
+``flushed`` after 4 empty steps, changes no output. It stands as a listed survivor, likely
+equivalent but not proved.
