@@ -124,6 +124,10 @@ made by hand in one lane, and on the real RTL:
      - 24 of 24 pass, the Verilator runs 21.2 s together (17.8 s before) on a loaded machine.
        ``test=freeze`` was run again in both after its last change: pass, 5.8 s and 20.2 s
 
+The latency of the next frame of a cut lane, which the testbench now measures, was seen to
+fail once on a copy of the freeze case with its limit lowered from 720 to 600 cycles (worst
+653, 613 and 663 cycles on lanes 0, 2 and 3, ``BENCH FAIL``).
+
 A first form of the freeze case left 2,048 idle cycles after each cut lead frame. The
 ``head_end`` mutant passed it. Lane 3 then ended after 234 positions instead of 233, by the
 timer as read from the RTL, and the testbench accepts any cut point for a cut frame. The idle time is now 128 cycles, below
