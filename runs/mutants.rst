@@ -139,3 +139,46 @@ or more empty steps after a position step is a whole flush of 8, so a lane never
 7 empty steps with ``flush_count`` at 0. By this reading the mutant, which reports
 ``flushed`` after 4 empty steps, changes no output. It stands as a listed survivor, likely
 equivalent but not proved.
+
+The run that followed (``signoff run signoff/ldpc_slice.toml --only
+lock,design,bench,coverage,mutants -j 4`` on these cases, default draw) passed its four
+stages, with SIGNOFF PARTIAL because the other checks were not run. Mutants 99, 102 and 105
+were caught, the first two by ``test=freeze`` and the third by ``test=lane_stop``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - equivalent
+     - survived
+   * - all modules (bar 26 of 30)
+     - 27
+     - 2
+     - 3
+   * - control logic (bar 14 of 20)
+     - 17
+     - 1
+     - 3
+
+The stages took 15 s (design), 209 s (bench), 244 s (coverage) and 898 s (mutants) on a
+machine shared with other work. Survivors of this run, with reasons read from the RTL and
+not shown by a run except where noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - likely reason
+   * - 2: ``u_window_xi.u_control.a_base`` logic stuck at 1
+     - as before, at a frame's first position the base rows hold empty states
+   * - 14, 90: ``u_skew.frame_last[0]`` stuck at 0, ``since[l] == frame_last`` stuck at 1
+     - as before, the skew counters restart at every frame start and never reach the frame
+       length while lanes are in sync
+   * - 19: ``u_grid.grid_start`` stuck at 1
+     - as before, loading the live configuration every cycle only moves when it is seen
+   * - 94: ``empty_run`` bit 0 stuck at 1, lane 2
+     - likely equivalent, see above; the lane 2 timeout of ``test=lane_stop`` was shown not to
+       catch it on a broken copy
+   * - 103: ``~bist_raddr[6]`` stuck at 1 in ``u_window_yi.u_channel_rel``
+     - as before, the engine neither writes nor compares those addresses for a 64-word macro
