@@ -297,14 +297,16 @@ ir-maps:
 # The partition's whole sign-off run comes first, since the top's levels check
 # and its power read the partition's own run. One whole run at a time fits memory.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds-window picture-window handoff-window
 	$(MAKE) gds-slice picture-slice handoff-slice
 	failed=0; \
-	signoff run signoff/ldpc_window.toml -j $(SIGNOFF_CORES) || failed=1; \
-	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) || failed=1; \
-	for check in scan-flush-window xcheck-window scan-flush-slice xcheck-slice \
+	signoff run signoff/ldpc_window.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
+	    scan-flush-slice xcheck-slice \
 	    flat-timing hierarchy-skew slvt-share ir-maps; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
