@@ -1,0 +1,77 @@
+include = "signoff/ldpc_window.limits.toml"
+design = "designs/ldpc_window.json"
+patience = 4
+
+name = "ldpc_window.eco_clock_spread-$round"
+
+# The ECO has two rounds: clock_spread moves the buffers, and clock_hold repairs hold on the
+# parasitics of the first round's sign-off run (-D round=clock_spread).
+[vars]
+round = "clock_hold"
+
+[files]
+synth = "build/ldpc_window/synth.v"
+def = "build/ldpc_window/eco_$round/final.def"
+gds = "build/ldpc_window/eco_$round/final.gds"
+
+# Clock buffers of the gated trees' root cluster moved apart on the strap ECO's layout, the
+# moved buffers' nets routed again, and hold repaired by buffering and sizing only. Every
+# layer above M6 is held.
+[frozen]
+start = "build/ldpc_window/final.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "the clock buffers move and the repair may add buffers and size cells; the logic, pins and outline stay"
+
+# Target of this ECO: the gated trees' root cluster, at 0.41% on VDD and 0.42% on VSS
+# before, comes below the lane array's own spot (0.43% on VSS), so that with the strap
+# ECO's rows the worst drop of either rail is under 0.44%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.44
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_window.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_window.shift.sdc"]
+
+# Partition port budgets, derived from the top's in constraints/ldpc_window.func.sdc
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.sv"]
+lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
+
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and scan_mode low"
