@@ -256,6 +256,7 @@ ci:
 .PHONY: ci
 
 -include flow/ldpc_slice_backend.mk
+-include flow/eco.mk
 
 # Scan shift and X checks of the placed partition
 WINDOW_CHECKS = $(BUILD)/scan/ldpc_window
