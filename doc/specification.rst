@@ -1045,32 +1045,36 @@ Partition
 The partition is a rectangle of 1.6:1, wider than tall, sized for 54%
 utilisation of cells, taps and SRAMs over the core, with every flip-flop counted
 at the size of its scan version. The plan sized it at about 160 x 100 um for
-45,000 cells. The flow now sizes it from the synthesized netlist.
+45,000 cells. The first layouts sized the core from the synthesized netlist.
+Since the RTL freeze the die and the core are constants of the floorplan, and
+the floorplan reports the utilisation that the netlist gives at that outline.
+The floorplan check holds both the floorplan's and the placed figure between
+53.5% and 58%.
 
 .. list-table:: Partition size, planned and from the flow (synthesis and placement with ideal clocks)
    :header-rows: 1
 
    * - item
      - planned
-     - flow
+     - flow, RTL after the code-rate change
    * - cells
      - 45,000, with 12,000 flip-flops
-     - 39,326, with 9,838 flip-flops
+     - 40,220, with 9,839 flip-flops
    * - area for utilisation (cells at scan size, SRAMs, and taps in the flow)
      - 8,505 um²
-     - 8,331 um² (53.91% of the core)
+     - 8,365 um² (54.13% of the core)
    * - core at 1.6:1
      - about 160 x 100 um
-     - 157.248 x 98.280 um
+     - 157.248 x 98.280 um, from (3.456, 2.160)
    * - die, with 8 rows of margin above and below
      -
      - 164.160 x 102.600 um
    * - utilisation, floorplan and placed
      - 54%
-     - 53.91% and 55.64%
-   * - placed instances
+     - 54.13% and 55.89%
+   * - taps and endcaps
      -
-     - 44,665, with 857 taps and 728 endcaps
+     - 857 taps and 728 endcaps
 
 The first placement met setup with 34 ps of slack at the slow corner with ideal
 clocks. Its worst path ran through a lane's posterior sum, three full-adder
@@ -1397,12 +1401,14 @@ estimates, and the partition's ceiling is 78,000 (1.5 x 52,000).
 RTL freeze
 ==========
 
-The RTL is frozen. Its last change made the RTL assertions wait for three
-consecutive reset cycles (commit ce4b4ee), after the first whole sign-off run of
-the top had seen them fire before any reset. The frozen design is every file
-under ``rtl/``, the macro and clock-gate models under ``models/`` and the top's
-outline in Floorplan and clocking, which the floorplan gives at the partition's
-54% utilisation:
+The RTL is frozen again at commit 84305b5, after the code-rate change. That
+change punctured two words of block column 7, gave S[1][7] and S[2][7] new
+values and made the frame carry the 16,320-byte OTU-4 frame (review case S1),
+with the fixes of review cases C1 to C4. Its last commit keeps the register
+port from taking a request while the synchronised register reset is still
+asserted, after ``test=reg_reset`` failed on it. The frozen design is every file
+under ``rtl/``, the macro and clock-gate models under ``models/`` and the
+outline below, which the floorplan holds as constants:
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -1410,13 +1416,18 @@ outline in Floorplan and clocking, which the floorplan gives at the partition's
    * - item
      - figure
    * - partition
-     - 164.160 x 102.600 um, 1.6:1, 53.9% at the floorplan
+     - 164.160 x 102.600 um, 1.6:1, 54.13% at the floorplan
    * - top bounding box
-     - 344.640 x 385.020 um
+     - 344.640 x 385.020 um, 132,694 um²
    * - notch at the north-east corner
      - 137.874 x 153.900 um, from (206.766, 231.120)
    * - top die area
-     - 111,474 um²
+     - 111,474 um² (the box less the notch)
+   * - channels between the partitions
+     - 11.976 um and 11.880 um
+
+Sign-off's ``die_area_um2`` is the bounding box, so the limits hold the top to
+132,700 um² and the partition to 16,850 um².
 
 After the freeze, an RTL change needs a reason from a sign-off report, a review
 or a failing test, and its commit message names that reason. A change asked for
