@@ -209,7 +209,10 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        right after it. For XQ the run checks that LOST reads exactly 1, that
        STATUS.lane_sync reads 1 during the next frame, that the positions up to
        seven before the cut equal the model and the last two carry no marks, and
-       that the next frame equals the model word for word. The ports do not show
+       that the next frame equals the model word for word. ``test=freeze`` cuts a
+       lead frame beyond the bound on lanes XI, YI and YQ in the same way, with
+       the next frame start arriving off a slot boundary of the ring. The ports
+       do not show
        which rule ended the frame beyond LOST and the output, and those are what
        the run checks.
    * - C2
@@ -248,7 +251,8 @@ failing case, its severity, the fix or the reason for none, and what covers it.
      - The lane forces the channel decision of a punctured bit to 0 as well as
        its magnitude, in the RTL and in the model.
      - ``test=freeze`` at freeze_level 0 with freezing on, against the model. The
-       channel words of the punctured lanes are never written. In Verilator
-       they start at 0, so only the four-state run of ``test=freeze`` (X) and
-       the gate-level runs (random) would show a lane that reads them. The
-       four-state reset check (``scripts/xcheck``) covers the control outputs.
+       channel words of the punctured lanes are never written. The Verilator
+       run starts from random register and memory contents
+       (``+verilator+rand+reset+2``, seed 7), the four-state run from X, so
+       both show a lane that reads those words. The four-state reset check
+       (``scripts/xcheck``) covers the control outputs.
