@@ -141,5 +141,25 @@ and its parasitics come from a session of their own corner.
    * - SDC
      - constraints of both levels in ``func`` and ``shift``
 
+The partition's timing views carry its own clock tree, from its ``clk_core`` pin
+to the SRAM clocks and the flip-flops. The top's tree is balanced against these
+latencies, so a top built on other views must read the same.
+
+.. list-table:: Clock latency inside ``ldpc_window``, from its timing views (ps)
+   :header-rows: 1
+
+   * - corner
+     - earliest (SRAM clock)
+     - latest (flip-flop)
+   * - slow
+     - 206.6
+     - 293.0
+   * - typical
+     - 137.9
+     - 205.2
+   * - fast
+     - 112.6
+     - 171.3
+
 Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
 models and are estimates.
