@@ -182,3 +182,24 @@ not shown by a run except where noted:
        catch it on a broken copy
    * - 103: ``~bist_raddr[6]`` stuck at 1 in ``u_window_yi.u_channel_rel``
      - as before, the engine neither writes nor compares those addresses for a 64-word macro
+
+Mutants of the partition after the code-rate change
+---------------------------------------------------
+
+The partition's whole sign-off run in ``make signoff`` on a clean clone of 589410d
+caught 29 of 30 mutants (one more proved equivalent) and 19 of 20 on control logic,
+against bars of 85% and 70%. Its two survivors were read from the RTL only, with no run
+to show the reason, so they stand as listed weaknesses of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - likely reason
+   * - 22: ``u_control.freeze_level[2]`` stuck at 0 where the level is taken at the first
+       column of a step
+     - the cases program freeze levels of 0 and 8 and 4 for marks, and a level below 4 with
+       bit 2 cleared decides the same bits at the error rates the cases use
+   * - 102: ``u_control.reset_n`` stuck at 1 in the write-enable logic
+     - the bench resets the core only while no step runs, so no macro write is pending when
+       the reset comes
