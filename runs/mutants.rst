@@ -198,8 +198,9 @@ to show the reason, so they stand as listed weaknesses of the testbench:
      - likely reason
    * - 22: ``u_control.freeze_level[2]`` stuck at 0 where the level is taken at the first
        column of a step
-     - the cases program freeze levels of 0 and 8 and 4 for marks, and a level below 4 with
-       bit 2 cleared decides the same bits at the error rates the cases use
-   * - 102: ``u_control.reset_n`` stuck at 1 in the write-enable logic
-     - the bench resets the core only while no step runs, so no macro write is pending when
-       the reset comes
+     - no case programs a freeze level with bit 2 set: the cases use 8 (the reset value)
+       and 0
+   * - 102: ``u_control.reset_n`` stuck at 1 in the write-stage registers
+     - likely equivalent while a reset lasts more than one cycle: the stage before the write
+       stage is cleared by the reset, so the write stage empties one cycle later anyway, and
+       every reset in the cases lasts at least 4 cycles
