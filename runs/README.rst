@@ -139,6 +139,86 @@ the last column names one.
      - 0 router markers; DRC and LVS pass; IR 1.55% and 1.47%
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
+   * - partition straps ECO, first version, on the layout before the code-rate change
+     - ldpc_window
+     - sign-off ``--only`` 7 checks
+     - +44.9
+     - 0
+     - +1.24
+     - 0
+     - DRC pass (sampled windows)
+     - 16,843 (die)
+     - ``eco-straps.rst``
+   * - partition clock-spread ECO, round 1, same layout
+     - ldpc_window
+     - sign-off ``--only`` 9 checks
+     - +39.5
+     - 0
+     - -6.06
+     - 0
+     - DRC pass (sampled windows)
+     - 16,843 (die)
+     - ``eco-clock-spread.rst``
+   * - partition clock-spread ECO, round 2 (one buffer a scan input), same layout
+     - ldpc_window
+     - sign-off ``--only`` 9 checks
+     - +39.5
+     - 0
+     - +1.04
+     - 0
+     - DRC pass (sampled windows)
+     - 16,843 (die)
+     - ``eco-clock-spread.rst``
+   * - top straps ECO, same layouts
+     - ldpc_slice
+     - sign-off ``--only`` power, IR, timing
+     - +71.5
+     - 0
+     - +10.7
+     - 0
+     - not run; the hot spot missed its target
+     - 132,693 (die)
+     - ``eco-slice-straps.rst``
+   * - code-rate change: partition, layout of 1e70269, ``--only slack``
+     - ldpc_window
+     - sign-off ``--only slack``
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - -
+     - 16,843 (die)
+     - ``code-rate-closure.rst``
+   * - code-rate change: partition, first whole run (``record`` against the frozen row)
+     - ldpc_window
+     - sign-off, SIGNOFF FAIL on ``record`` only
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - 0 router markers; DRC pass
+     - 16,843 (die)
+     - ``code-rate-closure.rst``
+   * - code-rate change: top on the new partition's views, layout checks
+     - ldpc_slice
+     - sign-off, 20 checks, ``goals`` without the bench
+     - +74.6
+     - 0
+     - +12.6
+     - 0
+     - DRC, LVS and IR pass
+     - 132,693 (die)
+     - ``code-rate-closure.rst``
+   * - partition ECOs (straps, clock spread) on the new frozen layout, trial
+     - ldpc_window
+     - sign-off ``--only`` 8 checks
+     - +52.6
+     - 0
+     - -16.7
+     - 0
+     - not run
+     - 16,843 (die)
+     - ``eco-new-layout.rst``
 
 The last whole pass was ``make signoff`` on a clean clone of 0a068ea with an empty
 build folder: both levels rebuilt to GDS and hand-off, SIGNOFF PASS at both (the top's
@@ -146,4 +226,6 @@ build folder: both levels rebuilt to GDS and hand-off, SIGNOFF PASS at both (the
 timing, skew, SLVT share and IR maps passed, with the figures of the rows above.
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
-the accepted error rate), ``mutants.rst`` (the cases that mutants showed weak).
+the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the
+cases that mutants showed weak), ``ir-hotspots.rst`` (the IR hot spots of both levels and
+an estimate of the top's drop with the partitions' current spread over their area).
