@@ -41,7 +41,8 @@ foreach name $partition_names {
 }
 
 # Count drivers of a net that no file annotates
-# The netlists hold a few buffers whose output drives nothing, and those are left out.
+# The netlists hold a few cells whose output drives nothing, such as buffers and the unused
+# carry of a full adder, and those are left out, since an unloaded net has nothing to route.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set partial 0
@@ -54,7 +55,13 @@ foreach line [split $annotation \n] {
         set counting partial
     } elseif {[string trim $line] ne "" && $counting ne ""} {
         set pin [get_pins -quiet [string trim $line]]
-        if {$counting eq "partial" || [get_nets -quiet -of_objects $pin] ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {$net ne ""} {
+            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {$counting eq "partial" || [llength $loads] > 0} {
             lappend bare [string trim $line]
         }
     }
