@@ -18,69 +18,82 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 
 ## Status
 
-**Both levels give SIGNOFF PASS** in whole sign-off runs (sign-off 1.6d), and the project's
-own scripts pass. The figures below come from those runs: the partition's on the layout of
-commit 3b43a51 and the top's on the layout of commit 9029c69, both recorded at 0a068ea in
-[runs/signoff.csv](runs/signoff.csv), with excerpts in
+**Both levels give SIGNOFF PASS** (sign-off 1.6d) on layouts of the RTL after the code-rate
+change, and the project's own scripts pass. All figures below come from one `make signoff`
+run with `SIGNOFF_FLAGS=--record` on a clean clone of commit 589410d with an empty build
+folder, recorded in [runs/signoff.csv](runs/signoff.csv), with excerpts in
 [runs/signoff-ldpc_window.txt](runs/signoff-ldpc_window.txt) and
-[runs/signoff-ldpc_slice.txt](runs/signoff-ldpc_slice.txt).
+[runs/signoff-ldpc_slice.txt](runs/signoff-ldpc_slice.txt). In that run the flat timing and
+hierarchy skew scripts failed on four unloaded full-adder carry nets that have no
+parasitics. The count now leaves unloaded nets out (6ef9fd3), and both scripts then passed
+on the same run's files, from a checkout of 6ef9fd3.
 
-* `make signoff` on a clean clone of 0a068ea, with an empty build folder, rebuilt both
-  levels to GDS, gave SIGNOFF PASS at both levels with the same figures (the top's `record` check
-  passed its 22 items against runs/signoff.csv), and every project script passed.
-* `ldpc_window`: SIGNOFF PASS, 28 checks.
-* `ldpc_slice`: SIGNOFF PASS, 29 checks, with `levels` reading the partition's passing run
-  on the same GDS.
-* One item stays open in [signoff/pending](signoff/pending): the code carries 127,232
-  information bits a frame, short of the 130,560 bits of the OTU-4 payload. Matching it
-  needs a change of the code, which has not been reviewed.
+* `ldpc_window`: SIGNOFF PASS, 28 checks, `die_area_um2` 16,843 against 16,850 um².
+* `ldpc_slice`: SIGNOFF PASS, 29 checks, with `levels` reading the partition's passing run on
+  the same GDS, `die_area_um2` 132,693 against 132,700 um².
+* The frame now carries the 16,320-byte OTU-4 frame. The payload test of `test=frame_end`
+  passes it through the model and the RTL byte for byte, and review cases S1 and C1 to C4
+  are closed with their tests ([doc/design_review.rst](doc/design_review.rst)).
+* [signoff/pending](signoff/pending) lists two properties of the punctured code that the
+  model's self-test finds and counts as listed misses: a distance of 3 in sent bits inside a
+  frame (`sent_distance`), and a weaker terminated frame end below T = 295
+  (`short_frame_end`).
+* The IR-drop ECOs are not released. The hot spots of both levels are listed and ECO
+  scripts with their own sign-off configurations exist, but they were tried only in part,
+  first on the layouts before the code-rate change and then on the new partition, where
+  the clock-spread ECO broke hold ([runs/eco-new-layout.rst](runs/eco-new-layout.rst)). No
+  whole sign-off run was made on an ECO configuration, and no release was tagged.
 * The top's IR check passes under sign-off's model, which takes each partition's current
-  into the middle of each of its supply pins. The grid was shaped around that model
-  ([runs/slice-ir-grid.rst](runs/slice-ir-grid.rst)).
+  into the middle of each of its supply pins. An estimate of the project's own, with the
+  partitions' current spread over their area, gave at most 1.25% on the layout before the
+  change ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
 
 ## RTL freeze and outline
 
-The RTL is frozen, and the top's outline with it. After the freeze, an RTL change needs a
+The RTL is frozen again at commit 84305b5, after the code-rate change. An RTL change needs a
 reason from a sign-off report, a review or a failing test, named in its commit. The outline
-is the floorplan's at the partition's 54% utilisation:
+is held as constants of the floorplan:
 
 | item | figure |
 |---|---|
-| partition | 164.160 x 102.600 um (1.600:1), 53.9% at the floorplan |
-| top bounding box | 344.640 x 385.020 um |
+| partition | 164.160 x 102.600 um (1.600:1), 54.13% at the floorplan, 55.89% placed |
+| top bounding box | 344.640 x 385.020 um, 132,694 um² |
 | notch at the north-east corner | 137.874 x 153.900 um from (206.766, 231.120), 40.0% of width and height |
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
 ## Targets and results
 
-The sign-off figures come from the two whole runs named above, and the project scripts'
-figures from those runs' files; the clean `make signoff` run of 0a068ea repeated all of them.
+Every figure comes from the `make signoff` run of 589410d named above: the sign-off
+figures from its two whole runs, and the scripts' figures from those runs' files.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps | partition +50.8 ps, top +71.5 ps | whole sign-off runs |
-| hold at SS, TT and FF | 0 ps | partition +1.5 ps (FF), top +10.7 ps (FF) | whole sign-off runs |
+| core clock, setup at SS with 5% OCV | 941 ps | partition +62.0 ps, top +74.6 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +1.5 ps (FF), top +12.6 ps (FF) | whole sign-off runs |
 | modes | func and shift | both timed at every corner | whole sign-off runs |
-| flat timing across the hierarchy | met | setup +48.6 ps, hold +1.5 ps (FF), both modes | `make flat-timing` on the sign-off runs' files |
-| skew across the hierarchy | 100 ps | 59.1 ps at SS | `make hierarchy-skew` on the same files |
+| flat timing across the hierarchy | met | setup +61.0 ps, hold +1.6 ps (FF), both modes | `make flat-timing` |
+| skew across the hierarchy | 100 ps | 48.0 ps (FF) | `make hierarchy-skew` |
 | SLVT share | at most 28% | 0.0% at each level and overall | `make slvt-share` |
-| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um (1.600:1), 53.9% at floorplan, 58.0% routed | `make check-floorplan-window`, sign-off |
-| partition routing | M1 to M6 | M2 to M6 used, 0 router markers | sign-off `routing` |
-| top outline | L, notch 40% | 344.64 x 385.02 um, notch 40.0% of width and height | `make check-floorplan-slice` |
+| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um, 54.13% at floorplan, 55.89% placed | `make check-floorplan-window` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.98 um and 11.88 um | `make check-floorplan-slice` |
-| static IR drop, partition | 0.6% at virus power | VDD 0.508%, VSS 0.457% | partition sign-off `ir` |
-| static IR drop, top | 1.8% at virus power | VDD 1.547%, VSS 1.468% | top sign-off `ir` |
-| static IR drop, both levels | 2.4% at virus power (3% at 1.25 times) | VDD 2.06%, VSS 1.93% | sum of the two runs' worst drops |
-| power at the virus run (SS) | - | partition 42.0 mW, slice 193.9 mW | sign-off `power` |
+| static IR drop, partition | 0.6% at virus power | VDD 0.440%, VSS 0.485% | partition sign-off `ir` |
+| static IR drop, top | 1.8% at virus power | VDD 1.542%, VSS 1.463% | top sign-off `ir` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.48%, VSS 2.43% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | - | partition 41.8 mW, slice 193.1 mW | sign-off `power` |
 | message SRAM read to write-back | at most 7 cycles | 3 cycles from the read address, held by an assertion | RTL, every run |
-| position in to decisions out | at most 720 cycles | 648 cycles (worst lane, 64 cycles of skew) | `test=virus` |
+| position in to last information word out | at most 720 cycles | 668 cycles (worst lane, demapper bound, 64 cycles of skew) | `test=virus` |
 | throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | `test=virus` |
-| cells | partition 78,000, top 48,000 (1.5 x planned) | 39,326 and 10,551 after synthesis; 167,805 over all levels | sign-off `size`, `levels` |
-| highest accepted pre-FEC error rate | - | 0.35% | [runs/decoder-threshold.rst](runs/decoder-threshold.rst) |
-| mutants caught | 85% of 30, 70% of 20 on control | top 26 and 16, partition 30 and 19 | sign-off `mutants` |
-| coverage | 90% of lines and branches | top 97.7% and 97.0%, partition 100% and 100% | sign-off `coverage` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | sign-off `size` |
+| highest accepted pre-FEC error rate | - | 0.20% (0.35% before the change) | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
+| mutants caught | 85% of 30, 70% of 20 on control | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
 | scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | `make scan-flush-window scan-flush-slice` |
+| unknown control outputs after reset | none | none at either level | `make xcheck-window xcheck-slice` |
+
+CI (`.ci/run`) passed 11 of 11 steps on a clean clone of 589410d with an empty HOME and an
+empty build folder of its own, in 12 minutes 51 seconds.
 
 ## Building and testing
 
@@ -106,13 +119,15 @@ sign-off's early check of both levels.
 | `make place-window`, `make place-slice` | a level through placement |
 | `make views-window`, `make views-slice` | a level's LEF, and its Liberty and SPEF one corner a session |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS and hand-off, then `signoff run` and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS and hand-off, then `signoff run` and the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco-window`, `make eco-window-clock-hold`, `make eco-slice-straps` | the IR-drop ECOs on copies of the frozen databases, each under `build/LEVEL/eco_NAME/`; trials only, not part of `make signoff` |
+| `make ir-spread-slice` | the project's own estimate of the top's drop with the partitions' current spread over their area |
 | `python3 -m model cases --out tests/cases` | the testbench cases, generated again |
 | `tb/run.sh` | the testbench in Verilator and the four-state simulator |
 
 Make a build folder outside the checkout first, for example
 `ln -s /var/cache/consuegra-build build`. Keep one thread count (`THREADS`, 4 by default;
-the recorded runs used 8) for every make call on a build folder. The count is part of each
+the recorded runs and CI use 8) for every make call on a build folder. The count is part of each
 stage's inputs, because layouts differ between counts, so a call with another count
 rebuilds the layouts.
 
