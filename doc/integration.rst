@@ -96,9 +96,9 @@ Power and IR drop
 The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
 2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
 and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. At
-the virus power (193.9 mW at the slow corner), sign-off gives the top 1.55% on VDD
-and 1.47% on VSS, and each partition 0.51% and 0.46%, so the two levels together
-drop at most 2.06%.
+the virus power (193.1 mW at the slow corner), sign-off gives the top 1.54% on VDD
+and 1.46% on VSS, and each partition 0.44% and 0.49%, so the two levels together
+drop at most 1.98%, or 2.48% at 1.25 times the virus power.
 
 The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
 outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over

@@ -219,11 +219,32 @@ the last column names one.
      - not run
      - 16,843 (die)
      - ``eco-new-layout.rst``
+   * - ``make signoff`` with ``--record`` on a clean clone of 589410d
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - 0 router markers; DRC and LVS pass; IR 0.44% and 0.49%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.txt``
+   * - ``make signoff`` with ``--record`` on a clean clone of 589410d
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +74.6
+     - 0
+     - +12.6
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
 
-The last whole pass was ``make signoff`` on a clean clone of 0a068ea with an empty
-build folder: both levels rebuilt to GDS and hand-off, SIGNOFF PASS at both (the top's
-``record`` check passed its 22 items against ``signoff.csv``), and the scan flush, X-check, flat
-timing, skew, SLVT share and IR maps passed, with the figures of the rows above.
+The last whole pass was ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean
+clone of 589410d with an empty build folder: both levels rebuilt to GDS and hand-off,
+SIGNOFF PASS at both, the figures written to ``signoff.csv``, and the project's scripts
+passed, flat timing and hierarchy skew after the fix of 6ef9fd3
+(``code-rate-closure.rst``).
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the

@@ -77,3 +77,33 @@ default activity's, not the virus's. DRC took 58 minutes of the 60.
    * - worst lane latency at the bound, 64 cycles of skew
      - 648 cycles
      - 668 cycles
+
+Record run
+----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of 589410d with
+an empty build folder. It rebuilt both levels to GDS and hand-off with the same
+finish figures as the runs above, and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_window: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat_timing: FAIL: worst setup 61.0 ps (func slow), worst hold 1.6 ps (func fast)
+   flat_timing: miss: func slow: 4 driven nets have no parasitics, as _18985_/CON ...
+   hierarchy_skew: FAIL: worst spread 48.0 ps (clk_core, fast), limit 100 ps
+
+The four nets are the carry outputs of full adders in the new top that drive
+nothing, so they have no wire and no parasitics. The flat session now leaves
+unloaded nets out of its count, and still fails on a copy of the top's
+parasitics without one loaded net. Run again from a checkout of 6ef9fd3 on the
+same run's files, both scripts passed:
+
+.. code-block:: text
+
+   flat_timing: PASS: worst setup 61.0 ps (func slow), worst hold 1.6 ps (func fast)
+   hierarchy_skew: PASS: worst spread 48.0 ps (clk_core, fast), limit 100 ps
+
+The floorplan checks (45 and 24 items), the scan flush of all 40 chains, the
+four-state reset check of both levels, the SLVT share (0%) and the IR sum
+(VDD 2.48% and VSS 2.43% at 1.25 times the virus power) passed in the run itself.
