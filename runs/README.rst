@@ -244,7 +244,10 @@ The last whole pass was ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a cl
 clone of 589410d with an empty build folder: both levels rebuilt to GDS and hand-off,
 SIGNOFF PASS at both, the figures written to ``signoff.csv``, and the project's scripts
 passed, flat timing and hierarchy skew after the fix of 6ef9fd3
-(``code-rate-closure.rst``).
+(``code-rate-closure.rst``). ``make signoff`` on a clean clone of 975a6d4 with an empty
+build folder then repeated it in one run with exit code 0: SIGNOFF PASS at both levels, the
+``record`` check passing 23 and 25 items against ``signoff.csv``, and every project script
+passing with the same figures.
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the

@@ -107,3 +107,8 @@ same run's files, both scripts passed:
 The floorplan checks (45 and 24 items), the scan flush of all 40 chains, the
 four-state reset check of both levels, the SLVT share (0%) and the IR sum
 (VDD 2.48% and VSS 2.43% at 1.25 times the virus power) passed in the run itself.
+
+A second ``make signoff`` (without ``--record``) on a clean clone of 975a6d4, with an
+empty build folder, ended with exit code 0. Both levels gave SIGNOFF PASS, their
+``record`` checks passed 23 and 25 items against the recorded figures, and every
+project script passed with the figures above.

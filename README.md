@@ -26,7 +26,10 @@ folder, recorded in [runs/signoff.csv](runs/signoff.csv), with excerpts in
 [runs/signoff-ldpc_slice.txt](runs/signoff-ldpc_slice.txt). In that run the flat timing and
 hierarchy skew scripts failed on four unloaded full-adder carry nets that have no
 parasitics. The count now leaves unloaded nets out (6ef9fd3), and both scripts then passed
-on the same run's files, from a checkout of 6ef9fd3.
+on the same run's files, from a checkout of 6ef9fd3. A second `make signoff` on a clean clone
+of 975a6d4 with an empty build folder then repeated the whole result in one run with exit code
+0: SIGNOFF PASS at both levels, each `record` check passing (23 and 25 items against
+runs/signoff.csv), and every project script passing with the same figures.
 
 * `ldpc_window`: SIGNOFF PASS, 28 checks, `die_area_um2` 16,843 against 16,850 um².
 * `ldpc_slice`: SIGNOFF PASS, 29 checks, with `levels` reading the partition's passing run on
