@@ -291,7 +291,10 @@ slvt-share:
 ir-maps:
 	scripts/ir_maps --build $(BUILD) --out $(BUILD)/ir_maps
 
-.PHONY: flat-timing hierarchy-skew slvt-share ir-maps
+virus-duty:
+	scripts/virus_duty --build $(BUILD) --out $(BUILD)/virus_duty/virus-duty.rst
+
+.PHONY: flat-timing hierarchy-skew slvt-share ir-maps virus-duty
 # Project's own sign-off scripts (end)
 
 # Every level from the checkout to GDS, then sign-off and the project's own checks
