@@ -55,6 +55,9 @@ endef
 
 # Partition
 WINDOW = $(BUILD)/ldpc_window
+
+# The partition's final layout is its last ECO's (flow/eco.mk)
+WINDOW_FINAL = $(WINDOW)/eco_clock_hold
 WINDOW_SDC = constraints/ldpc_window.func.sdc
 WINDOW_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
     flow/ldpc_window/settings.tcl flow/ldpc_window/setup.tcl $(WINDOW_SDC)
@@ -173,8 +176,8 @@ $(WINDOW)/final.gds: $(WINDOW)/gds.stamp
 	    $(foreach file,$(filter %.gds,$(WINDOW_GDS_INPUTS)),--gds $(file)) \
 	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
 
-# Picture of the final layout
-$(WINDOW)/final.png: $(WINDOW)/final.def scripts/window_picture.tcl
+# Pictures of the frozen layout and of the one after the ECOs
+$(WINDOW)/final.png $(WINDOW_FINAL)/final.png: %/final.png: %/final.def scripts/window_picture.tcl
 	LEF_FILES="$(filter %.lef,$(WINDOW_GDS_INPUTS))" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/window_picture.tcl
 
@@ -182,25 +185,26 @@ clock-window: $(WINDOW)/clock.odb
 route-window: $(WINDOW)/routed.odb
 finish-window: $(WINDOW)/final.def
 gds-window: $(WINDOW)/final.gds
-picture-window: $(WINDOW)/final.png
+picture-window: $(WINDOW)/final.png $(WINDOW_FINAL)/final.png
 .PHONY: clock-window route-window finish-window gds-window picture-window
 
-# Views for the top, one session a corner
+# Views of the final layout for the top, one session a corner
 # The timing views come from a copy of the functional constraints without set_driving_cell,
 # whose cell the timing model would count into every arc.
-WINDOW_VIEWS = $(WINDOW)/views
+WINDOW_VIEWS = $(WINDOW_FINAL)/views
 WINDOW_VIEW_SDC = $(WINDOW_VIEWS)/ldpc_window.views.sdc
 
 $(WINDOW_VIEW_SDC): $(WINDOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(WINDOW_VIEWS)/views.stamp: $(WINDOW)/final.odb $(WINDOW_VIEW_SDC) FORCE
+$(WINDOW_VIEWS)/views.stamp: $(WINDOW_FINAL)/final.odb $(WINDOW_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
 	    flow/common/views.tcl flow/ldpc_window/views.tcl $(MACRO_LIBERTY) $(LAYOUT_WORDS)
 
 $(WINDOW_VIEWS)/ldpc_window_%.lib $(WINDOW_VIEWS)/ldpc_window_%.spef: $(WINDOW_VIEWS)/views.stamp
-	CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) $(LAYOUT) -log $(WINDOW_VIEWS)/views_$*.log flow/ldpc_window/views.tcl
+	CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) BUILD_DIR=$(WINDOW_FINAL) $(LAYOUT) -log $(WINDOW_VIEWS)/views_$*.log \
+	    flow/ldpc_window/views.tcl
 
 $(WINDOW_VIEWS)/ldpc_window.lef: $(WINDOW_VIEWS)/ldpc_window_slow.lib
 
@@ -219,8 +223,8 @@ define copy_handoff
 	ls -l $(2)/handoff
 endef
 
-handoff-window: views-window $(WINDOW)/final.gds $(WINDOW)/final.v
-	$(call copy_handoff,ldpc_window,$(WINDOW),$(WINDOW_CORNERS))
+handoff-window: views-window $(WINDOW_FINAL)/final.gds $(WINDOW_FINAL)/final.v
+	$(call copy_handoff,ldpc_window,$(WINDOW_FINAL),$(WINDOW_CORNERS))
 
 .PHONY: handoff-window
 
@@ -242,7 +246,7 @@ clean-window:
 	rm -rf $(WINDOW)/stages $(WINDOW)/equivalence_synth $(WINDOW)/equivalence_placed
 	rm -f $(WINDOW)/*.stamp $(WINDOW)/*.odb $(WINDOW)/*.def $(WINDOW)/*.v $(WINDOW)/*.log $(WINDOW)/chains.txt
 	rm -f $(WINDOW)/synth_*.txt $(WINDOW)/reference.*
-	rm -rf $(WINDOW)/views $(WINDOW)/handoff
+	rm -rf $(WINDOW)/views $(WINDOW)/handoff $(WINDOW)/eco_*
 	rm -f $(WINDOW)/final.gds $(WINDOW)/final.png $(WINDOW)/*.rpt
 
 .PHONY: clean-window
@@ -297,21 +301,32 @@ virus-duty:
 .PHONY: flat-timing hierarchy-skew slvt-share ir-maps virus-duty
 # Project's own sign-off scripts (end)
 
-# Every level from the checkout to GDS, then sign-off and the project's own checks
-# The partition's whole sign-off run comes first, since the top's levels check
-# and its power read the partition's own run. One whole run at a time fits memory.
+# Every level from the checkout to GDS, the partition's ECOs, then sign-off and the project's own checks
+# The partition's three runs (the frozen layout and each ECO) go side by side, each on its
+# own cores, and start 30 s apart so that they never write runs/signoff.csv at once. The
+# top's run comes after them, since its levels check and its power read the partition's
+# final run.
 SIGNOFF_CORES ?= 8
+WINDOW_SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
+WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_clock_spread
 
 signoff:
-	$(MAKE) gds-window picture-window handoff-window
+	$(MAKE) gds-window picture-window eco-window handoff-window
 	$(MAKE) gds-slice picture-slice handoff-slice
-	failed=0; \
-	signoff run signoff/ldpc_window.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	mkdir -p $(BUILD)/signoff_logs
+	failed=0; pids=; \
+	for config in $(WINDOW_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(WINDOW_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	        > $(BUILD)/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	    sleep 30; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(WINDOW_CONFIGS); do cat $(BUILD)/signoff_logs/$$config.log; done; \
 	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
 	    scan-flush-slice xcheck-slice \
-	    flat-timing hierarchy-skew slvt-share ir-maps; do \
+	    flat-timing hierarchy-skew slvt-share ir-maps virus-duty; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -37,11 +37,14 @@ $(WINDOW)/eco_clock_spread/final.odb $(WINDOW)/eco_clock_spread/final.def $(WIND
 	$(call window_eco,clock_spread,$(WINDOW_CLOCK_START))
 
 # Partition: hold repaired on sign-off's parasitics of the spread layout
-# The spread layout's own sign-off run gives the parasitics, so this round follows
-# 'signoff run signoff/ldpc_window.eco_clock_spread.toml -D round=clock_spread' with --out
-# build/signoff/ldpc_window.eco_clock_spread-clock_spread, or WINDOW_CLOCK_SPEF names the
-# parasitics folder of another run.
-WINDOW_CLOCK_SPEF ?= $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_spread/parasitics
+# The flow's own extraction misreads hold between the check-state banks by up to 10 ps, so
+# this round reads sign-off's parasitics of the spread layout from a partial run.
+WINDOW_CLOCK_SPEF = $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_spread/parasitics
+
+$(WINDOW_CLOCK_SPEF)/SS.spef $(WINDOW_CLOCK_SPEF)/FF.spef &: $(WINDOW)/eco_clock_spread/final.def \
+    $(WINDOW)/eco_clock_spread/final.gds
+	signoff run signoff/ldpc_window.eco_clock_spread.toml -D round=clock_spread --only parasitics \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_spread
 
 $(WINDOW)/eco_clock_hold/eco.stamp: $(WINDOW)/eco_clock_spread/final.odb $(WINDOW_CLOCK_SPEF)/SS.spef \
     $(WINDOW_CLOCK_SPEF)/FF.spef FORCE
@@ -62,34 +65,8 @@ $(WINDOW)/eco_%/final.gds: $(WINDOW)/eco_%/final.def scripts/window_gds.py
 eco-window-straps: $(WINDOW)/eco_straps/final.gds
 eco-window-clock-spread: $(WINDOW)/eco_clock_spread/final.gds
 eco-window-clock-hold: $(WINDOW)/eco_clock_hold/final.gds
-eco-window: eco-window-straps eco-window-clock-spread
+eco-window: eco-window-straps eco-window-clock-spread eco-window-clock-hold
 .PHONY: eco-window-straps eco-window-clock-spread eco-window-clock-hold eco-window
-
-# Top: straps carried across the register files' halos
-SLICE_FROZEN ?= $(SLICE)/final.odb
-SLICE_ECO_FLOW = $(SLICE_CORNERS) eco/common/supply.tcl
-
-$(SLICE)/eco_straps/eco.stamp: $(SLICE_FROZEN) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_ECO_FLOW) eco/ldpc_slice/straps.tcl $(LAYOUT_WORDS)
-
-$(SLICE)/eco_straps/final.odb $(SLICE)/eco_straps/final.def $(SLICE)/eco_straps/final.v &: $(SLICE)/eco_straps/eco.stamp
-	mkdir -p $(SLICE)/eco_straps
-	cp $(SLICE_FROZEN) $(SLICE)/eco_straps/start.odb
-	$(SLICE_BACKEND_STAGE) BUILD_DIR=$(SLICE)/eco_straps ECO_START=$(SLICE)/eco_straps/start.odb \
-	    $(LAYOUT) -log $(SLICE)/eco_straps/eco.log eco/ldpc_slice/straps.tcl
-	scripts/check_log $(SLICE)/eco_straps/eco.log
-
-$(SLICE)/eco_straps/final.gds: $(SLICE)/eco_straps/final.def $(WINDOW_GDS) scripts/slice_backend_gds.py
-	$(PYTHON_EXE) scripts/slice_backend_gds.py --def $< --top ldpc_slice \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(foreach file,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEF),--lef $(file)) \
-	    $(foreach file,$(SLICE_GDS_CELLS),--cells $(file)) \
-	    --block ldpc_window=$(WINDOW_GDS) --allow-empty 'fakeregfile_.*' \
-	    --out $@ 2>&1 | tee $(SLICE)/eco_straps/gds.log
-
-eco-slice-straps: $(SLICE)/eco_straps/final.gds
-.PHONY: eco-slice-straps
 
 # Top: static drop with each partition's current spread over its supply pins
 # This is an estimate of the project's own. Sign-off's IR check takes a partition's current
@@ -97,10 +74,10 @@ eco-slice-straps: $(SLICE)/eco_straps/final.gds
 SLICE_SPREAD = $(SLICE)/spread_ir
 
 $(SLICE_SPREAD)/spread.log: $(SLICE)/final.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc eco/ldpc_slice/spread_ir.tcl \
-    $(BUILD)/signoff/ldpc_slice/power/instances.tsv $(BUILD)/signoff/ldpc_window/report.json
+    $(BUILD)/signoff/ldpc_slice/power/instances.tsv $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json
 	mkdir -p $(@D)
 	WINDOW_MW=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	    $(BUILD)/signoff/ldpc_window/report.json) \
+	    $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json) \
 	WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB) SPREAD_DB=$(SLICE)/final.odb SPREAD_OUT=$(@D) \
 	TOP_POWER=$(BUILD)/signoff/ldpc_slice/power/instances.tsv SOURCES=$(SLICE) \
 	    $(LAYOUT) -log $@ eco/ldpc_slice/spread_ir.tcl

@@ -1,7 +1,7 @@
 # ldpc_slice layout stages
 
-WINDOW_LEF ?= $(WINDOW)/views/ldpc_window.lef
-WINDOW_LIB ?= $(WINDOW)/views/ldpc_window_slow.lib
+WINDOW_LEF ?= $(WINDOW_VIEWS)/ldpc_window.lef
+WINDOW_LIB ?= $(WINDOW_VIEWS)/ldpc_window_slow.lib
 SLICE_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
     flow/ldpc_slice/settings.tcl flow/ldpc_slice/setup.tcl $(SLICE_SDC) $(MACRO_LIBERTY) $(WINDOW_LEF) $(WINDOW_LIB)
 SLICE_STAGE = BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) DONT_USE="$(BARRED)" WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB)

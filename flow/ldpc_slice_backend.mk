@@ -1,7 +1,7 @@
 # ldpc_slice clock tree, routing and streaming
 
-WINDOW_FAST_LIB ?= $(WINDOW)/views/ldpc_window_fast.lib
-WINDOW_GDS ?= $(WINDOW)/final.gds
+WINDOW_FAST_LIB ?= $(WINDOW_VIEWS)/ldpc_window_fast.lib
+WINDOW_GDS ?= $(WINDOW_FINAL)/final.gds
 SLICE_CORNERS = $(SLICE_FLOW) $(WINDOW_FAST_LIB) flow/ldpc_slice/corners.tcl
 SLICE_BACKEND_STAGE = $(SLICE_STAGE) WINDOW_FAST_LIB=$(WINDOW_FAST_LIB)
 
@@ -63,7 +63,7 @@ $(SLICE_VIEWS)/views.stamp: $(SLICE)/final.odb $(SLICE_VIEW_SDC) FORCE
 
 $(SLICE_VIEWS)/ldpc_slice_%.lib $(SLICE_VIEWS)/ldpc_slice_%.spef: $(SLICE_VIEWS)/views.stamp
 	CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) BUILD_DIR=$(SLICE) WINDOW_LEF=$(WINDOW_LEF) \
-	    WINDOW_VIEWS=$(WINDOW)/views $(LAYOUT) -log $(SLICE_VIEWS)/views_$*.log flow/ldpc_slice/views.tcl
+	    WINDOW_VIEWS=$(WINDOW_VIEWS) $(LAYOUT) -log $(SLICE_VIEWS)/views_$*.log flow/ldpc_slice/views.tcl
 
 $(SLICE_VIEWS)/ldpc_slice.lef: $(SLICE_VIEWS)/ldpc_slice_slow.lib
 

@@ -12,6 +12,16 @@ import time
 LEVELS = ("ldpc_slice", "ldpc_window")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
+# Final layout and sign-off run of each level
+# The partition's final layout is its last ECO's, and the top has none.
+FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window/eco_clock_hold"}
+FINAL_RUN = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window.eco_clock_spread-clock_hold"}
+
+
+def final_file(build, level, name):
+    """A file of a level's final layout in the build."""
+    return os.path.join(build, FINAL_LAYOUT[level], name)
+
 
 class Missing(Exception):
     pass
@@ -37,7 +47,7 @@ def digest(path):
 
 def signoff_run(build, level, folder=None):
     """Describe a level's sign-off run folder, finished or not."""
-    folder = folder or os.path.join(build, "signoff", level)
+    folder = folder or os.path.join(build, "signoff", FINAL_RUN[level])
     run = {"folder": folder, "finished": False, "verdict": None, "whole": False, "current": None, "date": None}
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
@@ -51,9 +61,9 @@ def signoff_run(build, level, folder=None):
     run["date"] = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(report)))
 
     # Compare the layout that the run read with the level's layout now
-    layout = os.path.join(build, level, "final.def")
+    layout = final_file(build, level, "final.def")
     for name, sha in data.get("inputs", {}).items():
-        if name.endswith(f"{level}/final.def") and os.path.isfile(layout):
+        if name.endswith(f"{FINAL_LAYOUT[level]}/final.def") and os.path.isfile(layout):
             run["current"] = digest(layout) == sha
     return run
 
@@ -81,7 +91,7 @@ def level_netlist(build, level, tool):
         say(tool, f"{level}: netlist {netlist} of {describe(run)}")
         return netlist, run
     say(tool, f"{level}: no finished sign-off run with a netlist ({describe(run)}), so the flow's is read")
-    return need(os.path.join(build, level, "final.v"), "netlist"), None
+    return need(final_file(build, level, "final.v"), "netlist"), None
 
 
 def level_inputs(build, level, corners, work, layout, platform, tool, netlist=None, spef=None):
@@ -114,7 +124,7 @@ def level_inputs(build, level, corners, work, layout, platform, tool, netlist=No
         return copies
 
     say(tool, f"{level}: no finished sign-off run with netlist and parasitics ({describe(run)}), so the flow's files are read")
-    netlist = need(os.path.join(build, level, "final.v"), "netlist")
+    netlist = need(final_file(build, level, "final.v"), "netlist")
 
     # Extract the database that the netlist was written from
     # The views' parasitics can lag behind a rebuilt final.odb, so they are not read.
@@ -126,7 +136,7 @@ def level_inputs(build, level, corners, work, layout, platform, tool, netlist=No
 
 def extract(build, level, work, layout, platform, tool):
     """Extract a level's final database, once for every corner, since the kit has one set of rules."""
-    database = need(os.path.join(build, level, "final.odb"), "database")
+    database = need(final_file(build, level, "final.odb"), "database")
     folder = os.path.join(work, f"extract_{level}")
     spef = os.path.join(folder, f"{level}.spef")
     say(tool, f"{level}: extracting {database}")

@@ -25,11 +25,13 @@ name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.sv"]
 lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
 
+# The partition's final layout is the one after its ECOs, with that run's power and verdict
 [[macro]]
 name = "ldpc_window"
-lef = "build/ldpc_window/views/ldpc_window.lef"
-gds = "build/ldpc_window/final.gds"
-lib = { slow = "build/ldpc_window/views/ldpc_window_slow.lib", typical = "build/ldpc_window/views/ldpc_window_typical.lib", fast = "build/ldpc_window/views/ldpc_window_fast.lib" }
+lef = "build/ldpc_window/eco_clock_hold/views/ldpc_window.lef"
+gds = "build/ldpc_window/eco_clock_hold/final.gds"
+lib = { slow = "build/ldpc_window/eco_clock_hold/views/ldpc_window_slow.lib", typical = "build/ldpc_window/eco_clock_hold/views/ldpc_window_typical.lib", fast = "build/ldpc_window/eco_clock_hold/views/ldpc_window_fast.lib" }
+report = "build/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json"
 
 [power]
 workload = "test=virus"

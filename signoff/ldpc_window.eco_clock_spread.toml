@@ -15,20 +15,20 @@ def = "build/ldpc_window/eco_$round/final.def"
 gds = "build/ldpc_window/eco_$round/final.gds"
 
 # Clock buffers of the gated trees' root cluster moved apart on the strap ECO's layout, the
-# moved buffers' nets routed again, and hold repaired by buffering and sizing only. Every
-# layer above M6 is held.
+# moved buffers' nets routed again, and hold repaired by buffers at the failing ends on
+# sign-off's parasitics of the spread layout. Every layer above M6 is held.
 [frozen]
 start = "build/ldpc_window/final.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "the clock buffers move and the repair may add buffers and size cells; the logic, pins and outline stay"
+reason = "the clock buffers move and hold buffers are added at failing ends; the logic, pins and outline stay"
 
-# Target of this ECO: the gated trees' root cluster, at 0.41% on VDD and 0.42% on VSS
-# before, comes below the lane array's own spot (0.43% on VSS), so that with the strap
-# ECO's rows the worst drop of either rail is under 0.44%.
+# Target of this ECO: the cluster's VSS spot, still the worst of its rail after the strap ECO,
+# comes below the lane array's other spots, so that the worst drop of either rail is under
+# 0.43%.
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.44
+max = 0.43
 
 [[mode]]
 name = "func"

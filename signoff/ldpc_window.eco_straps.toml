@@ -7,19 +7,21 @@ synth = "build/ldpc_window/synth.v"
 def = "build/ldpc_window/eco_straps/final.def"
 gds = "build/ldpc_window/eco_straps/final.gds"
 
-# Metal-only change: M5 straps and via stacks above the macro halos, and the signal nets
-# that crossed them routed again. Every layer above M6 is held.
+# Metal-only change: M5 straps and via stacks above the macro halos and beside the gated
+# clock trees' root buffers, and the signal nets that crossed them routed again. Every layer
+# above M6 is held.
 [frozen]
 start = "build/ldpc_window/final.def"
 keep = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "supply straps and vias on M2 to M6 only, and the signal nets that crossed them routed again on M1 to M6"
 
-# Target of this ECO: the rows above the macro halos, at 0.51% on VDD before, come below the
-# next hot spots (the clock-gate cluster and the lane array, 0.41% to 0.43%)
+# Target of this ECO: the worst drop of the frozen layout, 0.485% on VSS and 0.440% on VDD at
+# the root buffers, comes below 0.44%. The project's own estimate put both rails' spots there
+# below the next one, 0.42% on VDD at (101, 15) um, which the ECO leaves as it is.
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.45
+max = 0.44
 
 [[mode]]
 name = "func"

@@ -17,49 +17,59 @@ read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 read_constraints 1
 report_corner_slack "eco hold start"
 
-# Mend each failing hold end with one buffer in front of it
-# Every failing end is a scan input between check-state banks, short of hold by at most
-# 6 ps at the fast corner. The timer's own repair took 748 buffers for these 52 ends, even
-# with no margin, so each end gets one BUFx2 (about 10 ps at the fast corner) instead.
-set hold_margin 1.0
+# Mend each failing hold end with buffers in front of it
+# Moving the cluster shifts the arrival of the trunk and the gated trees it holds, and about
+# 500 ends between lanes and between check-state banks then miss hold at the fast corner, by
+# up to 14 ps. Each end gets one BUFx2 a round, placed at its pin, until every end at either
+# corner has the margin. The timer's own repair took 748 buffers for 52 such ends on an
+# earlier layout, since it buffers the drivers and their other loads with them.
+set hold_margin 2.0
 set hold_buffer BUFx2_ASAP7_75t_R
+set rounds 3
 remove_fillers
 global_route -start_incremental
-with_output_to_variable ends {report_checks -path_delay min -scenes fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $hold_margin -format end}
-set failing {}
-foreach line [split $ends \n] {
-    if {[regexp {^(\S+/SI)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} { lappend failing $pin }
+proc failing_ends {margin} {
+    set failing {}
+    foreach corner {fast slow} {
+        with_output_to_variable ends {report_checks -path_delay min -scenes $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin -format end}
+        foreach line [split $ends \n] {
+            if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} { dict set failing $pin 1 }
+        }
+    }
+    return [dict keys $failing]
 }
-set violated [regexp -all {VIOLATED} $ends]
-set scan_violated 0
-foreach line [split $ends \n] {
-    if {[regexp {^\S+/SI\s.*VIOLATED} $line]} { incr scan_violated }
-}
-puts "eco: [llength $failing] scan inputs under $hold_margin ps of hold at the fast corner"
-if {$violated != $scan_violated} { error "eco: [expr {$violated - $scan_violated}] failing hold ends are not scan inputs" }
 set changed {}
 set nets {}
 set index 0
-foreach pin $failing {
-    set term [$block findITerm [string map {\\ {}} $pin]]
-    if {$term eq "NULL"} { set term [$block findITerm $pin] }
-    if {$term eq "NULL"} { error "eco: no pin $pin in the database" }
-    dict set nets [$term getNet] 1
-    lassign [$term getAvgXY] found x y
-    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_buffer \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name hold_eco_$index -net_name hold_eco_net_$index]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend changed $inst
-    foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+for {set round 1} {$round <= $rounds} {incr round} {
+    set failing [failing_ends $hold_margin]
+    puts "eco: round $round, [llength $failing] ends under $hold_margin ps of hold"
+    if {![llength $failing]} break
+    foreach pin $failing {
+        set term [$block findITerm [string map {\\ {}} $pin]]
+        if {$term eq "NULL"} { set term [$block findITerm $pin] }
+        if {$term eq "NULL"} { error "eco: no pin $pin in the database" }
+        dict set nets [$term getNet] 1
+        lassign [$term getAvgXY] found x y
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_eco_$index -net_name hold_eco_net_$index]
+        set inst [$block findInst [get_full_name $buffer]]
+        lappend changed $inst
+        foreach other [$inst getITerms] {
+            set net [$other getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+        }
+        incr index
     }
-    incr index
 }
+set left [failing_ends $hold_margin]
+if {[llength $left]} { error "eco: [llength $left] ends still under $hold_margin ps of hold after $rounds rounds" }
 set added [llength $changed]
 puts "eco: $added hold buffers added"
+report_corner_slack "eco hold buffered"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} { error "eco: the hold buffers broke setup at the slow corner" }
 
 # Legalise the new cells alone
 set statuses {}

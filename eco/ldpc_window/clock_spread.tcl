@@ -85,11 +85,11 @@ foreach row [$block getRows] {
     dict lappend rows [$box yMin] $box
 }
 
-# Give each buffer its own stack, at least one M6 pitch from the others along a strap
+# Give each buffer its own stack, at least half an M6 pitch from the others along a strap
 # The strongest buffers choose first, each the nearest free stack within the search radius.
-set radius [expr {round(20.0 * $dbu)}]
+set radius [expr {round(11.0 * $dbu)}]
 set apart_x [expr {round(5.0 * $dbu)}]
-set apart_y [expr {round($m6_pitch * $dbu)}]
+set apart_y [expr {round($m6_pitch / 2 * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chosen {}
@@ -176,43 +176,7 @@ foreach inst $cluster {
 }
 puts "eco: $cells_moved clock buffers moved"
 
-# Repair setup and hold by ECO only, with both corners loaded
-# As in the flow's routing stage, a hold margin just under zero mends the ends that miss
-# without padding those that meet narrowly. A margin of 0 ps took 543 buffers for five ends.
-# Only the repair's new and resized cells are legalised, and every other cell stays put.
-set setup_margin 5
-set hold_margin -0.1
-set port_hold_margin 10
-estimate_parasitics -placement
-report_corner_slack "eco moved"
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-tighten_port_hold $port_hold_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend changed $inst }
-}
-set added 0
-set resized 0
-foreach inst $changed {
-    if {[dict exists $masters [$inst getName]]} { incr resized } else { incr added }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set moved_nets $net 1 }
-    }
-}
-puts "eco: repair added $added cells and resized $resized"
-lock_all_but $block $changed
-detailed_placement
-unlock $block $statuses
-check_placement -verbose
-
-# Route the nets of every moved, added or resized cell again
+# Route the nets of every moved cell again
 foreach net [dict keys $moved_nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -133,6 +133,50 @@ foreach name {VDD VSS} {
 puts "eco: $extended straps carried down, $added straps added, $stacks rail via stacks"
 if {$extended + $added == 0} { error "eco: no strap stops above the macro halos" }
 
+# Add straps beside the pair under the gated trees' root buffers
+# The root buffers of the gated clock trees stand over the via stacks of the M5 pair at
+# 92.6 um, between 58 and 69 um, and the worst drop of both rails lies there (0.44% on VDD,
+# 0.49% on VSS in the frozen layout's sign-off run). Each rail gets a strap half a pitch to
+# either side of that pair, from the M6 strap below the box to the one above it, with a stack
+# on each of its rails, so that the rows there and the clock-spread ECO have more stacks.
+set hot_box [lmap value {86.0 58.0 100.0 69.0} { expr {round($value * $dbu)} }]
+lassign $hot_box hot_x0 hot_y0 hot_x1 hot_y1
+set hot_added 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set wire [lindex [$net getSWires] 0]
+    set rails [supply_boxes $net M2 FOLLOWPIN]
+    set m6 [supply_boxes $net M6 *]
+    foreach strap [supply_boxes $net M5 STRIPE] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 < $hot_x0 || $x1 > $hot_x1 || $y0 > $hot_y0 || $y1 < $hot_y1} continue
+        set below [m6_near $m6 $x0 $x1 $hot_y0 below]
+        set above [m6_near $m6 $x0 $x1 $hot_y1 above]
+        if {$below eq {} || $above eq {}} { error "eco: no $name M6 strap around the root buffers" }
+        set b [lindex $below 1]
+        set d [lindex $above 3]
+        set crossed {}
+        foreach box $m6 {
+            if {[lindex $box 1] >= $b && [lindex $box 3] <= $d} { lappend crossed $box }
+        }
+        foreach offset [list $shift [expr {-$shift}]] {
+            set a [expr {$x0 + $offset}]
+            set c [expr {$x1 + $offset}]
+            if {![clear $name $a $b $c $d]} {
+                puts "eco: $name strap at [format %.3f [expr {$a / double($dbu)}]] um beside the root buffers is not clear"
+                continue
+            }
+            add_box $wire $m5 $a $b $c $d STRIPE
+            dict lappend taken added [list $a $b $c $d]
+            incr stacks [join_strap $net $wire $rails $a $c [lindex $below 3] [lindex $above 1] $crossed]
+            incr hot_added
+            puts "eco: $name strap added beside the root buffers at [format %.3f [expr {$a / double($dbu)}]] um from [format %.3f [expr {$b / double($dbu)}]] to [format %.3f [expr {$d / double($dbu)}]] um"
+        }
+    }
+}
+puts "eco: $hot_added straps added beside the root buffers, $stacks rail via stacks in all"
+if {$hot_added == 0} { error "eco: no strap added beside the root buffers" }
+
 # Route again every net that the new metal touches
 set touched [touched_nets $block [expr {round(0.1 * $dbu)}]]
 puts "eco: [llength $touched] signal nets touch the new supply metal"

@@ -123,7 +123,8 @@ sign-off's early check of both levels.
 | `make views-window`, `make views-slice` | a level's LEF, and its Liberty and SPEF one corner a session |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS and hand-off, then `signoff run` and the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make eco-window`, `make eco-window-clock-hold`, `make eco-slice-straps` | the IR-drop ECOs on copies of the frozen databases, each under `build/LEVEL/eco_NAME/`; trials only, not part of `make signoff` |
+| `make eco-window` | the partition's IR-drop ECOs in order (straps, clock spread, hold repair) on a copy of its frozen database, each under `build/ldpc_window/eco_NAME/`; part of `make signoff` |
+| `make virus-duty` | the duty of each unit and register file under the power virus, from the final sign-off runs |
 | `make ir-spread-slice` | the project's own estimate of the top's drop with the partitions' current spread over their area |
 | `python3 -m model cases --out tests/cases` | the testbench cases, generated again |
 | `tb/run.sh` | the testbench in Verilator and the four-state simulator |
