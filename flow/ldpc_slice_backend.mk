@@ -59,7 +59,7 @@ $(SLICE_VIEW_SDC): $(SLICE_SDC)
 $(SLICE_VIEWS)/views.stamp: $(SLICE)/final.odb $(SLICE_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
 	    flow/common/views.tcl flow/ldpc_slice/views.tcl $(MACRO_LIBERTY) $(WINDOW_LEF) \
-	    $(foreach corner,$(SLICE_VIEW_CORNERS),$(WINDOW)/views/ldpc_window_$(corner).lib) $(LAYOUT_WORDS)
+	    $(foreach corner,$(SLICE_VIEW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).lib) $(LAYOUT_WORDS)
 
 $(SLICE_VIEWS)/ldpc_slice_%.lib $(SLICE_VIEWS)/ldpc_slice_%.spef: $(SLICE_VIEWS)/views.stamp
 	CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) BUILD_DIR=$(SLICE) WINDOW_LEF=$(WINDOW_LEF) \
