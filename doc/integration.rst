@@ -96,9 +96,9 @@ Power and IR drop
 The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
 2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
 and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. At
-the virus power (193.1 mW at the slow corner), sign-off gives the top 1.54% on VDD
-and 1.46% on VSS, and each partition 0.44% and 0.49%, so the two levels together
-drop at most 1.98%, or 2.48% at 1.25 times the virus power.
+the virus power (193.3 mW at the slow corner), sign-off gives the top 1.54% on VDD
+and 1.46% on VSS, and each partition, after its IR-drop ECOs, 0.42% and 0.39%, so
+the two levels together drop at most 1.97%, or 2.46% at 1.25 times the virus power.
 
 The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
 outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over
@@ -117,8 +117,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and copies them to
-``build/ldpc_window/handoff`` and ``build/ldpc_slice/handoff``. Each timing view
-and its parasitics come from a session of their own corner.
+``build/ldpc_window/eco_clock_hold/handoff`` (the partition after its ECOs) and
+``build/ldpc_slice/handoff``. Each timing view and its parasitics come from a session of
+their own corner.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +142,12 @@ and its parasitics come from a session of their own corner.
    * - SDC
      - constraints of both levels in ``func`` and ``shift``
 
-The partition's timing views carry its own clock tree, from its ``clk_core`` pin
-to the SRAM clocks and the flip-flops. The top's tree is balanced against these
-latencies, so a top built on other views must read the same.
+The partition's timing views are written from its final layout, after its IR-drop ECOs,
+and carry its own clock tree, from its ``clk_core`` pin to the SRAM clocks and the
+flip-flops. The clock-spread ECO moved trunk buffers of the tree, and the latest
+flip-flop's latency rose by 36 ps at the slow corner from the frozen layout's 293.0 ps.
+The top's tree is balanced against the latencies below, so a top built on other views must
+read the same.
 
 .. list-table:: Clock latency inside ``ldpc_window``, from its timing views (ps)
    :header-rows: 1
@@ -152,14 +156,14 @@ latencies, so a top built on other views must read the same.
      - earliest (SRAM clock)
      - latest (flip-flop)
    * - slow
-     - 206.6
-     - 293.0
+     - 208.1
+     - 329.0
    * - typical
-     - 137.9
-     - 205.2
+     - 146.1
+     - 237.8
    * - fast
-     - 112.6
-     - 171.3
+     - 112.2
+     - 191.9
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
 models and are estimates.

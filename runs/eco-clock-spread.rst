@@ -1,165 +1,151 @@
-Partition ECO: clock buffers of the gated trees spread apart
-============================================================
+Partition ECO: clock buffers spread apart
+=========================================
 
-These are trial runs on the pre-change layout. The ECO starts from the strap ECO's layout
-(``runs/eco-straps.rst``), which started from the partition's ``final.odb`` of 14:07
-before the code-rate change, so the figures below show both ECOs together. The released
-ECOs will run on the new frozen layout.
+This ECO is the second of the partition's two and starts from the strap ECO's layout
+(``runs/eco-straps.rst``). Its figures come from the release run named in the README, and
+the same figures came from a whole run on the development build with the scripts of
+fd66891 (SIGNOFF FAIL there on ``record`` alone, since ``runs/signoff.csv`` had
+no row for the configuration yet).
+
+Cause
+-----
 
 Every gated bank holds a row of check states across all 64 lanes, so the root buffers of
 the ten gated trees all want the same point, and the clock stage stood each of them over a
-strap's via stack. They ended one above the other on two straps near (97, 61) um, 13 clock
-buffers within 7 um, with 0.41% of drop on VDD and 0.42% on VSS (``runs/ir-hotspots.rst``).
+strap's via stack. In the frozen layout 15 clock buffers of total drive 218 stand within
+7 um of (92.7, 63.6) um, on the M5 pair at 92.6 um, and they set the worst drop of both
+rails (0.440% on VDD, 0.485% on VSS). The strap ECO added straps beside them, which took
+the spot to 0.340% and 0.387%, but it stayed the worst VSS spot of the partition.
+
+Change
+------
 
 The ECO runs in two rounds, each a make stage on a copy of the last database:
 
 #. ``eco/ldpc_window/clock_spread.tcl`` (``make eco-window-clock-spread``) finds the root
-   buffers by query (the clock buffers driven by a clock gate), takes every clock buffer
-   within 7 um of their middle, and gives each one, strongest first, the nearest strap via
-   stack within 20 um that no other buffer of the cluster holds within 5 um across or one
-   M6 pitch along the strap. The buffers are legalised with every other cell locked, their
-   nets are routed again, and setup and hold are repaired on estimated wires.
+   buffers by query (the clock buffers driven by a clock gate) and takes every clock buffer
+   within 7 um of their middle. Strongest first, each gets the nearest rail-to-M5 via stack
+   within 11 um that no other buffer of the cluster holds within 5 um across or half an M6
+   pitch along the strap. The buffers are legalised with every other cell locked and their
+   25 nets are routed again. There is no repair in this round, since the flow's own
+   extraction misreads hold between the check-state banks by up to 10 ps.
 #. ``eco/ldpc_window/clock_hold.tcl`` (``make eco-window-clock-hold``) reads sign-off's
-   parasitics of the first round's layout and puts one BUFx2 in front of every scan input
-   with less than 1 ps of hold at the fast corner. The new buffers are legalised with every
-   other cell locked and their nets routed again.
+   parasitics of the first round's layout, which ``make`` takes from a run of
+   ``signoff/ldpc_window.eco_clock_spread.toml -D round=clock_spread --only parasitics``.
+   Each end with less than 2 ps of hold at either corner gets one BUFx2 at its pin, and the
+   timing is updated and the ends searched again, for up to three rounds. The script fails
+   if an end is still short or setup at the slow corner goes negative. The new buffers are
+   legalised with every other cell locked and their nets routed again.
 
-Sign-off's configuration is ``signoff/ldpc_window.eco_clock_spread.toml``, with
-``-D round=clock_spread`` for the first round and the default ``clock_hold`` for the
-second. It starts from the frozen ``final.def``, keeps the logic, pins, pin order and
-outline, and holds every layer above M6. Its target is a goal of 0.44% on ``ir_drop_pct``:
-with the cluster spread, the worst drop of either rail should be the lane array's own spot
-(0.43% on VSS), with the strap ECO's rows in place.
-
-First round
------------
-
-The first round moved the 13 buffers by 0 to 15 um (``clkbuf_0__10231_`` from (92.8, 63.6)
-to (92.8, 72.5), for example), and the repair on estimated wires found nothing to mend. It
-routed 26 nets again. ``signoff run signoff/ldpc_window.eco_clock_spread.toml --only
-power,ir,grid,frozen,routing,slack,drc,placement,goals --out
-build/ir_eco/window_clock_spread -j 4``, run while the configuration's files still named the
-first round's layout (what ``-D round=clock_spread`` selects now), gave SIGNOFF FAIL on hold:
+The first round moved the 15 buffers by up to 9 um, onto the stacks of the pair at
+92.6 um, of the strap ECO's straps at 87.2 and 98.0 um, and rows up to 10 um away:
 
 .. code-block:: text
 
-   FAIL  slack        34 of 36 items passed, 746 s
-         fail hold/func/FF: -0.006062 ns (at least 0),
-           u_check_states.complete_row[1].u_bank.q[536]$_DFFE_PP_/QN to
-           u_check_states.complete_row[2].u_bank.q[536]$_DFFE_PP_/SI;
-           52 of 20288 endpoints miss, by 0.0771 ns in all
-   PASS  ir           2 of 2 items passed, 1644 s
-   PASS  goals        2 of 2 items passed, 0 s
-   ir_drop_pct   0.42794 (at most 0.44)
+   eco: 15 clock buffers of total drive 218 within 7.0 um of 92.69 63.64 um
+   eco:   clkbuf_0__10227_ now at 97.956 62.775 um
+   eco:   clkbuf_0__10226_ now at 87.318 63.585 um
+   eco:   clkbuf_leaf_2_clk_core now at 92.178 54.675 um
+   eco: 15 clock buffers moved
+   eco: 25 nets routed again
 
-The moved roots shifted the gated banks against each other, and the scan paths from one
-bank into the next, which met hold with a few ps, lost up to 7 ps at the fast corner. The
-flow's own extraction read them 7 ps better than sign-off (+0.7 ps), so the first round's
-repair saw nothing. In trials of the second round, the timer's repair on sign-off's
-parasitics added 771 buffers and sized 113 cells with a margin of 1 ps, and 748 buffers
-with none, for these 52 ends. The second round therefore inserts one buffer at each end.
-
-Second round
-------------
-
-The second round (``make eco-window-clock-hold
-WINDOW_CLOCK_SPEF=build/ir_eco/window_clock_spread/parasitics``) found 82 scan inputs under
-1 ps of hold on sign-off's parasitics (all 52 failing ends among them), added 82 BUFx2 and routed 164 nets again with no router marker.
-Its sign-off run is recorded below.
-
-``signoff run signoff/ldpc_window.eco_clock_spread.toml --only
-power,ir,grid,frozen,routing,slack,drc,placement,goals --out build/ir_eco/window_clock_hold
--j 4`` gave SIGNOFF PARTIAL, with every check that it ran passed:
+On sign-off's parasitics of that layout, 495 ends missed hold at the fast corner, by up to
+13.5 ps, between lanes and between check-state banks, because the trunk buffers of the
+cluster moved with the roots:
 
 .. code-block:: text
 
-   PASS  frozen       10 of 10 items passed, 306 s
-   PASS  slack        36 of 36 items passed, 635 s
-   PASS  ir           2 of 2 items passed, 1541 s
-   PASS  drc          3 of 3 items passed, 1708 s
-   PASS  goals        2 of 2 items passed, 0 s
-   hold/func/FF   0.001039 ns (at least 0), u_check_states.complete_row[4].u_bank.q[517]$_DFFE_PP_/QN
-                  to u_check_states.accumulating[425]$_DFF_P_/SI
-   ir_drop_pct    0.42794 (at most 0.44)
+   fail hold/func/FF: -0.01349 ns (at least 0), lane[18].u_lane.own_sign$_DFF_P_/QN to
+     lane[46].u_lane.c2v[1][2]$_DFF_P_/SI; 495 of 20290 endpoints miss, by 1.565 ns in all
 
-Before and after
-----------------
+The hold round found 808 ends under its 2 ps margin in the first pass and 10 in the
+second, added 818 BUFx2 and routed 1,629 nets again with no router marker:
 
-"Before" is the partition's whole sign-off run in ``build/signoff/ldpc_window`` on the
-frozen ``final.def``.
+.. code-block:: text
 
-.. list-table::
+   eco hold start: fast setup WNS 295.3 TNS 0.0, hold WNS -13.6 TNS -1575.4 ps
+   eco: round 1, 808 ends under 2.0 ps of hold
+   eco: round 2, 10 ends under 2.0 ps of hold
+   eco: round 3, 0 ends under 2.0 ps of hold
+   eco: 818 hold buffers added
+
+Sign-off's configuration ``signoff/ldpc_window.eco_clock_spread.toml`` starts from the
+frozen ``final.def``, keeps the logic, pins, pin order and outline, and holds M7 to M9 and
+V6 to V8. Its target is a goal of 0.43% on ``ir_drop_pct``: with the cluster spread, the
+worst spot of either rail lies elsewhere in the lane array or at (101, 15) um.
+
+Result
+------
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   drop/VDD  0.4219 % (at most 0.6), 2.66 mV at rebuffer1919 (100.872, 15.39)
+   drop/VSS  0.38556 % (at most 0.6), 2.43 mV at u_control.inverse_select[11]$_SDFF_PP0_ (41.769, 68.04)
+   ir_drop_pct 0.4219 (at most 0.43)
+
+.. list-table:: Partition before and after the clock-spread ECO
    :header-rows: 1
 
    * - figure
-     - before
-     - strap ECO and first round
-     - second round
-   * - worst drop VDD
-     - 0.508% at (23.76, 39.15)
-     - 0.402% at (44.31, 66.15)
-     - 0.402% at (44.31, 66.15)
-   * - worst drop VSS
-     - 0.457% at (23.87, 39.42)
-     - 0.428% at (45.25, 60.48)
-     - 0.428% at (45.25, 60.48)
-   * - gated trees' root cluster, VDD and VSS
-     - 0.408%, 0.422%
-     - 0.322%, 0.307%
-     - 0.322%, 0.307%
-   * - rows above the message macros, VDD and VSS
-     - 0.508%, 0.457%
-     - 0.333%, 0.223%
-     - 0.333%, 0.223%
-   * - rows above the channel macros, VDD and VSS
-     - 0.482%, 0.409%
-     - 0.382%, 0.311%
-     - 0.382%, 0.311%
-   * - setup, func, SS
-     - +50.8 ps
-     - +39.5 ps
-     - +39.5 ps
+     - frozen layout
+     - after the strap ECO
+     - after both ECOs
+   * - worst drop, VDD
+     - 0.440% at (89.7, 64.0)
+     - 0.422% at (100.9, 15.4)
+     - 0.422% at (100.9, 15.4)
+   * - worst drop, VSS
+     - 0.485% at (92.8, 64.3)
+     - 0.387% at (92.8, 64.3)
+     - 0.386% at (41.7, 68.0)
+   * - at the root buffers, VDD and VSS
+     - 0.440%, 0.485%
+     - 0.340%, 0.387%
+     - 0.243%, 0.258%
+   * - setup, func and shift, SS
+     - +62.0 ps
+     - +51.1 ps
+     - +51.1 ps
    * - hold, func and shift, FF
-     - +1.47 ps
-     - -6.06 ps (52 ends)
+     - +1.52 ps
      - +1.04 ps
-   * - setup, shift, SS
-     - +5,563 ps
-     - +5,556 ps
-     - +5,556 ps
-   * - cells added, moved, resized (against the frozen layout)
-     - 
-     - 0, 14, 0
-     - 82, 14, 0
-   * - nets routed again (against the frozen layout)
-     - 
-     - 1,228
-     - 1,393
-   * - DRC (sign-off deck, sample windows), router markers
-     - 0, 0
-     - 0, 0
-     - 0, 0
+     - +1.86 ps
+   * - cells moved and added
+     - -
+     - 0 and 0
+     - 15 and 818
+   * - power at the virus run
+     - 41.8 mW
+     - 41.8 mW
+     - 41.9 mW
+   * - DRC, LVS, router markers
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
 
-Sign-off counts 14 cells moved in the first round: the 13 buffers and one cell that the
-repair step moved although it found no path to mend.
+.. image:: ../doc/images/ir/eco/ldpc_window_straps_VSS.png
+   :width: 420
 
-.. image:: ../doc/images/ir/ldpc_window_eco_VDD.png
-   :width: 550
+.. image:: ../doc/images/ir/eco/ldpc_window_final_VSS.png
+   :width: 420
 
-.. image:: ../doc/images/ir/ldpc_window_eco_VSS.png
-   :width: 550
+The pictures are drawn by ``scripts/ir_maps`` from the strap ECO's and this ECO's runs of
+the release run. The VDD maps are beside them in ``doc/images/ir/eco``.
 
-The maps are those of the first round's run, drawn by ``scripts/ir_maps --run
-ldpc_window=build/ir_eco/window_clock_spread``. The second round's drop is the same to the
-microvolt at both worst spots.
+The 818 hold buffers cost 0.04 mW. Their count is large for 495 failing ends because the
+first pass buffers every end within 2 ps of hold, and the margin covers the change that
+the new buffers' own wires make. The spot at (101, 15) um, between the channel macros, is
+now the partition's worst on VDD, and neither ECO reaches it.
 
-The worst drop of both rails now lies in the lane array, at cells that no ECO here moves
-(``rebuffer485`` and ``rebuffer3822``). Setup at the slow corner lost 11.3 ps, from the
-rerouted nets of the strap ECO (5.9 ps in its first version alone) and the moved roots.
+Earlier trials
+--------------
 
-Not checked
------------
-
-LVS, antennas, clock slew and the electrical checks were not run, nor the partition's
-views or the top's flat timing with the moved clock buffers. The skew across the
-hierarchy was not measured again. DRC ran on sign-off's sample of the die's windows only.
+The first versions of this ECO moved the buffers by up to 15 um and repaired timing on the
+flow's own extraction in the first round. On the frozen layout that repair added 1,397 hold
+buffers, and sign-off still found 1,092 ends short of hold by up to 16.7 ps
+(``runs/eco-new-layout.rst``). The hold round then mended scan inputs only, and stopped on
+its guard. The released version drops the first round's repair and mends every end on
+sign-off's parasitics.

@@ -1,11 +1,11 @@
 Partition ECOs on the layout of the code-rate change
 ====================================================
 
-The strap and clock-spread ECOs of ``eco-straps.rst`` and ``eco-clock-spread.rst``
-were written on the layout before the code-rate change. They were run once on the
-partition's new frozen layout (``make eco-window-straps eco-window-clock-spread
-eco-window-clock-hold``, main at 589410d, 8 threads), as a trial, while the
-clean ``make signoff`` run went on. None of them is released.
+The strap and clock-spread ECOs of ``eco-trials.rst`` were written on the layout before
+the code-rate change. They were run once on the partition's new frozen layout (``make
+eco-window-straps eco-window-clock-spread eco-window-clock-hold``, main at 589410d, 8
+threads), as a trial, while the clean ``make signoff`` run went on. The released versions,
+which this trial led to, are recorded in ``eco-straps.rst`` and ``eco-clock-spread.rst``.
 
 Hot spots of the new layout
 ---------------------------

@@ -2,7 +2,11 @@ Top ECO: straps across the register file halos
 ==============================================
 
 This is a trial run on the pre-change layout, the top's ``final.odb`` of 14:10 before the
-code-rate change. The released ECO will run on the new frozen layout.
+code-rate change. The ECO is not released, and its script and sign-off configuration were
+removed at fd66891 (they stand in the history before it). The top's worst drop lies where
+sign-off takes each partition's current into the middle of its supply pins, fed through M8
+and M9 from bumps that the notch keeps away, and straps on M2 to M7 did not move it. The
+top keeps 0.25 points of its 1.8% share without an ECO.
 
 The ECO ``eco/ldpc_slice/straps.tcl`` (``make eco-slice-straps``) copies the top's final
 database to ``build/ldpc_slice/eco_straps/``, finds the macros whose own metal stays below

@@ -1,22 +1,117 @@
 IR hot spots at the virus power
 ===============================
 
-This record lists where the static drop of each rail peaks at each level, and why. It
-reads the voltage files of the whole sign-off runs under ``build/signoff`` (the partition's
-run of 2026-12-20 11:18 UTC and the top's of 13:53 UTC, both SIGNOFF PASS), the solver's
-current files beside them, the instance power of the same runs (``power/instances.tsv``) and
-the routed databases. The partition's run read the same ``final.def`` as the build holds
-now. The top's run read the DEF from before the top was finished again at 14:10, so its
-figures are those of that DEF. Drops are in percent of the 0.63 V supply, against the
-top's 1.8% and the partition's 0.6% at the virus power (see the specification, Power grid
-and IR drop).
+This record lists where the static drop of each rail peaks at each level, and why. Drops
+are in percent of the 0.63 V supply, against the top's 1.8% and the partition's 0.6% at the
+virus power (see the specification, Power grid and IR drop). The first section holds the
+layouts of release 1.0. The later sections hold the layouts before the code-rate change,
+where the hot spots were first studied.
 
-You can draw the maps again with ``make ir-maps``. The full pictures of the sign-off runs
-are in ``doc/images/ir``, and the smaller ones below come from them or from the estimate
-at the end, reduced with ImageMagick.
+Release 1.0
+-----------
 
-Partition
----------
+The figures come from the voltage files of the whole sign-off runs of the ``make signoff``
+run of c9873a8 (``build/signoff/NAME/ir``). The spots are the worst pin of each 10 um
+square, read with a short script of the project's own, and the causes come from the
+routed databases.
+
+.. list-table:: Hot spots of the frozen ``ldpc_window`` and what the ECOs did to them
+   :header-rows: 1
+
+   * - rail
+     - place (um)
+     - cause
+     - frozen
+     - after both ECOs
+   * - VSS
+     - (92.8, 64.3), ``clkbuf_0__10231_``
+     - 15 clock buffers, the roots of the ten gated trees among them, over the via stacks
+       of one M5 pair
+     - 0.485%
+     - 0.258%
+   * - VDD
+     - (89.7, 64.0), ``lane[21]``
+     - the same cluster, on the VDD rails beside it
+     - 0.440%
+     - 0.243%
+   * - VDD
+     - (100.9, 15.4), ``rebuffer1919``
+     - rows east of the flag register file at the south edge, 5 um from the nearest M5
+       pair
+     - 0.422%
+     - 0.422%
+   * - VSS
+     - (60, 30), above the channel macros
+     - rows above the macros' halos, fed from the M6 pair above only
+     - 0.417%
+     - 0.214%
+   * - VSS
+     - (41.7, 68.0), ``u_control.inverse_select[11]``
+     - lane array, away from clock buffers
+     - 0.365%
+     - 0.386%
+
+The worst drop of the partition after its ECOs is 0.422% on VDD and 0.386% on VSS
+(``runs/eco-straps.rst``, ``runs/eco-clock-spread.rst``). The spot at (100.9, 15.4) um,
+east of the macro row, is left, because it is 0.18 points under the partition's share. The
+spot at (41.7, 68.0) um rose by 0.02 points after the ECOs and became the worst of VSS,
+and its cause was not traced.
+
+.. list-table:: Hot spots of ``ldpc_slice``, on the partitions' final views
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - place (um)
+     - cause
+   * - VDD
+     - 1.544%
+     - (260.4, 53.8), middle of ``u_window_xq``'s pins
+     - each partition's current taken into the middle of each of its M6 pins
+   * - VDD
+     - 1.538%
+     - (260.4, 168.3), middle of ``u_window_yq``'s pins
+     - as above, for the partition at the notch's inner corner
+   * - VSS
+     - 1.464%
+     - (260.4, 167.9), ``u_window_yq``
+     - as above, fed sideways because the notch has no bumps
+   * - VSS
+     - 1.115%
+     - (6, 350), ``lane[3].u_deskew`` register file
+     - top of the west arm, with no bump row above y = 325 um
+   * - VDD
+     - 1.07%
+     - (250 to 260, 220), strip between ``u_window_yq`` and the notch
+     - channel cells fed through the mesh from bumps south of the notch
+
+The top has no ECO. Its worst spots are where sign-off's solver injects the partitions'
+current, and that current comes down M8 and M9 from bumps that the notch keeps away, which
+straps on M2 to M7 do not change (``runs/eco-slice-straps.rst``). The top keeps 0.26 points
+of its 1.8% share.
+
+``make ir-spread-slice``, the project's own estimate with each partition's current spread
+over its supply pins (``analyze_power_grid`` on the top's database, marked as an estimate
+and not a sign-off figure), gives 0.87% on VDD at ``u_window_yq`` (260.4, 168.3) and 1.20% on
+VSS at the ``lane[3].u_deskew`` register file (6.3, 359.7) on the release layout, so the top
+grid holds its 1.8% share under that model as well.
+
+.. image:: ../doc/images/ir/ldpc_slice_spread_VSS.png
+   :width: 550
+
+Layouts before the code-rate change
+-----------------------------------
+
+The figures below read the voltage files of the whole sign-off runs under ``build/signoff``
+of that time (the partition's run of 2026-12-20 11:18 UTC and the top's of 13:53 UTC, both
+SIGNOFF PASS), the solver's current files beside them, the instance power of the same runs
+(``power/instances.tsv``) and the routed databases. The top's run read the DEF from before
+the top was finished again at 14:10, so its figures are those of that DEF. You can draw the
+maps again with ``make ir-maps``. The pictures of these runs were replaced by those of
+release 1.0 and stand in the history before c9873a8.
+
+Partition, before the code-rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Hot spots of ``ldpc_window``
    :header-rows: 1
@@ -76,11 +171,8 @@ that those buses keep about 97% of the M5 tracks over the lanes. Added M5 straps
 therefore go only where the maps call for them, on a track half a pitch from a grid strap,
 and every signal net that they cross must be routed again.
 
-.. image:: ../doc/images/ir/ldpc_window_VDD.png
-   :width: 550
-
-Top
----
+Top, before the code-rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Hot spots of ``ldpc_slice`` in the sign-off run
    :header-rows: 1
@@ -128,8 +220,8 @@ carry only channel cells and buffers, and their drop (about 1.07%) is the mesh's
 spreading drop between distant bumps. The top's grid was shaped under this model, as
 ``runs/slice-ir-grid.rst`` records, and passes it with 0.25 points of the top's 1.8%.
 
-Estimate with the partitions' current spread
---------------------------------------------
+Estimate with the partitions' current spread, before the code-rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This is an estimate of the project's own, not a sign-off figure. ``make ir-spread-slice``
 solves the top's grid of the current ``build/ldpc_slice/final.odb`` with the analysis of
@@ -175,14 +267,8 @@ where the bump array ends. The drop at ``u_window_yq``, the partition at the not
 corner, stays nearly twice that of the other partitions (0.87% on VDD), which is the
 sideways feed that the notch causes.
 
-.. image:: ../doc/images/ir/ldpc_slice_spread_VDD.png
-   :width: 550
-
-.. image:: ../doc/images/ir/ldpc_slice_spread_VSS.png
-   :width: 550
-
 Not checked here
-----------------
+~~~~~~~~~~~~~~~~
 
 The estimate uses the bump landings as whole squares, where sign-off feeds the strap
 points under each landing, and it was not compared with sign-off's solver on a grid where
