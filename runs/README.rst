@@ -148,7 +148,7 @@ the last column names one.
      - 0
      - DRC pass (sampled windows)
      - 16,843 (die)
-     - ``eco-straps.rst``
+     - ``eco-trials.rst``
    * - partition clock-spread ECO, round 1, same layout
      - ldpc_window
      - sign-off ``--only`` 9 checks
@@ -158,7 +158,7 @@ the last column names one.
      - 0
      - DRC pass (sampled windows)
      - 16,843 (die)
-     - ``eco-clock-spread.rst``
+     - ``eco-trials.rst``
    * - partition clock-spread ECO, round 2 (one buffer a scan input), same layout
      - ldpc_window
      - sign-off ``--only`` 9 checks
@@ -168,7 +168,7 @@ the last column names one.
      - 0
      - DRC pass (sampled windows)
      - 16,843 (die)
-     - ``eco-clock-spread.rst``
+     - ``eco-trials.rst``
    * - top straps ECO, same layouts
      - ldpc_slice
      - sign-off ``--only`` power, IR, timing
@@ -239,17 +239,59 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
+   * - release 1.0: ``make signoff`` with ``--record`` on a clean clone of c9873a8, frozen layout
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - DRC and LVS pass; IR 0.44% and 0.49%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.txt``
+   * - release 1.0, strap ECO
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +1.04
+     - 0
+     - DRC and LVS pass; IR 0.42% and 0.39%
+     - 16,843 (die)
+     - ``eco-straps.rst``
+   * - release 1.0, clock-spread ECO and hold round (final partition)
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +1.86
+     - 0
+     - DRC and LVS pass; IR 0.42% and 0.39%
+     - 16,843 (die)
+     - ``eco-clock-spread.rst``
+   * - release 1.0, top on the final partition's views
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +61.5
+     - 0
+     - +13.1
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
 
-The last whole pass was ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean
-clone of 589410d with an empty build folder: both levels rebuilt to GDS and hand-off,
-SIGNOFF PASS at both, the figures written to ``signoff.csv``, and the project's scripts
-passed, flat timing and hierarchy skew after the fix of 6ef9fd3
-(``code-rate-closure.rst``). ``make signoff`` on a clean clone of 975a6d4 with an empty
-build folder then repeated it in one run with exit code 0: SIGNOFF PASS at both levels, the
-``record`` check passing 23 and 25 items against ``signoff.csv``, and every project script
-passing with the same figures.
+The last whole pass is that of release 1.0: ``make signoff`` with ``SIGNOFF_FLAGS=--record``
+on a clean clone of c9873a8 with an empty build folder. Its first call had both ``--record``
+and ``--release``, which sign-off refuses together, so it built every layout, the ECOs and
+the views and then stopped at the first ``signoff run``. The second call, with ``--record``
+alone, found every layout up to date, ran the four whole sign-off runs (SIGNOFF PASS at
+each) and the project's scripts (all passed). ``signoff run --release`` of
+``ldpc_window``, ``ldpc_window.eco_clock_spread`` and ``ldpc_slice`` on that build, each
+with its own ``--out``, then gave SIGNOFF PASS. The console excerpts are in
+``signoff-*.txt``.
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the
-cases that mutants showed weak), ``ir-hotspots.rst`` (the IR hot spots of both levels and
+cases that mutants showed weak), ``virus-duty.rst`` (the duty of each unit and register file
+under the power virus), ``eco-trials.rst`` (the ECOs' first versions), ``ir-hotspots.rst`` (the IR hot spots of both levels and
 an estimate of the top's drop with the partitions' current spread over their area).
