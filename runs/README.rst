@@ -239,6 +239,36 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
+   * - released clock-spread ECO, first round alone (no repair), sign-off ``--only parasitics,slack``
+     - ldpc_window
+     - sign-off, SIGNOFF FAIL on hold
+     - +51.1
+     - 0
+     - -13.5, 495 ends
+     - 0
+     - not run
+     - 16,843 (die)
+     - ``eco-clock-spread.rst``
+   * - first clean ``make signoff`` of fd66891, ``--record --release``
+     - both
+     - layouts and ECOs; stopped at the top's views stamp
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this file
+   * - clean ``make signoff`` of c9873a8, first call with ``--record --release``
+     - both
+     - layouts, ECOs and views; every ``signoff run`` refused the flags together
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this file
    * - release 1.0: ``make signoff`` with ``--record`` on a clean clone of c9873a8, frozen layout
      - ldpc_window
      - sign-off, SIGNOFF PASS
@@ -280,7 +310,10 @@ the last column names one.
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
 
-The last whole pass is that of release 1.0: ``make signoff`` with ``SIGNOFF_FLAGS=--record``
+The first clean ``make signoff`` of the released ECOs, on fd66891, built both levels and the
+ECOs and then stopped, because the top's views stamp still named the partition's old views
+folder, which only an older build held. c9873a8 fixes the path. The last whole pass is that
+of release 1.0: ``make signoff`` with ``SIGNOFF_FLAGS=--record``
 on a clean clone of c9873a8 with an empty build folder. Its first call had both ``--record``
 and ``--release``, which sign-off refuses together, so it built every layout, the ECOs and
 the views and then stopped at the first ``signoff run``. The second call, with ``--record``
