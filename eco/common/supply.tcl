@@ -90,6 +90,62 @@ proc add_stack {net wire x y bottoms} {
 }
 set grid_patches {}
 
+# Collect the M5 that a new strap must keep clear of: both rails' metal and the obstructions
+proc m5_taken {block} {
+    set taken {}
+    foreach name {VDD VSS} {
+        dict set taken $name [supply_boxes [$block findNet $name] M5 metal]
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M5"} { dict lappend taken obstruction [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    return $taken
+}
+
+# Check a new strap against the collected M5
+# Metal of the same rail may overlap the new strap, but not stand closer than a spacing beside it.
+proc clear {name x0 y0 x1 y1} {
+    dict for {owner boxes} $::taken {
+        foreach box $boxes {
+            lassign $box a b c d
+            if {!($x0 < $c + $::spacing && $x1 > $a - $::spacing && $y0 < $d + $::spacing && $y1 > $b - $::spacing)} continue
+            if {$owner ne $name || ($x0 >= $c || $x1 <= $a)} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Find the same-net M6 strap next below or above a height
+proc m6_near {straps x0 x1 y side} {
+    set found {}
+    foreach box $straps {
+        lassign $box a b c d
+        if {$a > $x0 || $c < $x1} continue
+        if {$side eq "below" && $d < $y && ($found eq {} || $d > [lindex $found 3])} { set found $box }
+        if {$side eq "above" && $b > $y && ($found eq {} || $b < [lindex $found 1])} { set found $box }
+    }
+    return $found
+}
+
+# Join a new strap piece to every same-net rail it crosses and to the M6 straps at its ends
+proc join_strap {net wire rails x0 x1 low high m6_boxes} {
+    set x [expr {($x0 + $x1) / 2}]
+    set stacks 0
+    foreach rail $rails {
+        lassign $rail a b c d
+        set y [expr {($b + $d) / 2}]
+        if {$y <= $low || $y >= $high || $a > $x0 || $c < $x1} continue
+        add_stack $net $wire $x $y {M2 M3 M4}
+        incr stacks
+    }
+    foreach box $m6_boxes {
+        lassign $box a b c d
+        add_stack $net $wire $x [expr {($b + $d) / 2}] {M5}
+    }
+    return $stacks
+}
+
 # Find the signal nets whose wires come within a spacing of the new supply metal
 proc touched_nets {block spacing} {
     set left {}

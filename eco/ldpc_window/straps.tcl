@@ -31,55 +31,7 @@ set spacing [expr {round($m5_spacing * $dbu)}]
 set core [$block getCoreArea]
 
 # Keep the new M5 off the other rail's metal and off the macros' pin columns
-set taken {}
-foreach name {VDD VSS} {
-    dict set taken $name [supply_boxes [$block findNet $name] M5 metal]
-}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M5"} { dict lappend taken obstruction [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-}
-# Metal of the same rail may overlap the new strap, but not stand closer than a spacing beside it.
-proc clear {name x0 y0 x1 y1} {
-    dict for {owner boxes} $::taken {
-        foreach box $boxes {
-            lassign $box a b c d
-            if {!($x0 < $c + $::spacing && $x1 > $a - $::spacing && $y0 < $d + $::spacing && $y1 > $b - $::spacing)} continue
-            if {$owner ne $name || ($x0 >= $c || $x1 <= $a)} { return 0 }
-        }
-    }
-    return 1
-}
-
-# Find the same-net M6 strap next below or above a height
-proc m6_near {straps x0 x1 y side} {
-    set found {}
-    foreach box $straps {
-        lassign $box a b c d
-        if {$a > $x0 || $c < $x1} continue
-        if {$side eq "below" && $d < $y && ($found eq {} || $d > [lindex $found 3])} { set found $box }
-        if {$side eq "above" && $b > $y && ($found eq {} || $b < [lindex $found 1])} { set found $box }
-    }
-    return $found
-}
-
-# Join a new strap piece to every same-net rail it crosses and to the M6 straps at its ends
-proc join_strap {net wire rails x0 x1 low high m6_boxes} {
-    set x [expr {($x0 + $x1) / 2}]
-    set stacks 0
-    foreach rail $rails {
-        lassign $rail a b c d
-        set y [expr {($b + $d) / 2}]
-        if {$y <= $low || $y >= $high || $a > $x0 || $c < $x1} continue
-        add_stack $net $wire $x $y {M2 M3 M4}
-        incr stacks
-    }
-    foreach box $m6_boxes {
-        lassign $box a b c d
-        add_stack $net $wire $x [expr {($b + $d) / 2}] {M5}
-    }
-    return $stacks
-}
+set taken [m5_taken $block]
 
 # Carry the straps that stop above the halos down to the M6 strap below, and add one beside each
 # The core's M5 straps end on the first rail above the macros' halos, so the rows there
