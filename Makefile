@@ -57,7 +57,7 @@ endef
 WINDOW = $(BUILD)/ldpc_window
 
 # The partition's final layout is its last ECO's (flow/eco.mk)
-WINDOW_FINAL = $(WINDOW)/eco_clock_hold
+WINDOW_FINAL = $(WINDOW)/eco_root_hold
 WINDOW_SDC = constraints/ldpc_window.func.sdc
 WINDOW_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
     flow/ldpc_window/settings.tcl flow/ldpc_window/setup.tcl $(WINDOW_SDC)
@@ -285,9 +285,28 @@ flat-timing: $(MACRO_LIBERTY)
 	scripts/flat_timing --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/flat_timing \
 	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)'
 
+# Release 1.1 goals of the partition's ECOs, tighter than the specification's limits
+# The root cluster's box is the reach of the root spread ECO around the gated trees' roots.
+SKEW_GOAL_PS = 60
+HOLD_BUFFER_GOAL = 100
+IR_GOALS = --limit VDD=0.422 --limit VSS=0.386 --box root_cluster=85.7,56.6,99.7,70.6,0.26
+
 hierarchy-skew: $(MACRO_LIBERTY)
 	scripts/hierarchy_skew --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/hierarchy_skew \
-	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)'
+	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)' --goal $(SKEW_GOAL_PS)
+
+hold-buffers-window:
+	scripts/hold_buffers --frozen $(WINDOW)/final.v --final $(WINDOW_FINAL)/final.v --limit $(HOLD_BUFFER_GOAL)
+
+ir-spots-window:
+	scripts/ir_spots --run $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold $(IR_GOALS)
+
+clock-latency-window: $(MACRO_LIBERTY)
+	scripts/clock_latency --layout '$(LAYOUT)' --work $(OWN_CHECKS)/clock_latency --platform $(PLATFORM_DIR) \
+	    --macro-liberty '$(MACRO_LIBERTY)' --run frozen=$(BUILD)/signoff/ldpc_window \
+	    --run straps=$(BUILD)/signoff/ldpc_window.eco_straps \
+	    --run root_spread=$(BUILD)/signoff/ldpc_window.eco_root_spread-root_spread \
+	    --run root_hold=$(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold
 
 slvt-share:
 	scripts/slvt_share --build $(BUILD) --platform $(PLATFORM_DIR)
@@ -298,7 +317,7 @@ ir-maps:
 virus-duty:
 	scripts/virus_duty --build $(BUILD) --out $(BUILD)/virus_duty/virus-duty.rst
 
-.PHONY: flat-timing hierarchy-skew slvt-share ir-maps virus-duty
+.PHONY: flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window slvt-share ir-maps virus-duty
 # Project's own sign-off scripts (end)
 
 # Every level from the checkout to GDS, the partition's ECOs, then sign-off and the project's own checks
@@ -309,7 +328,7 @@ virus-duty:
 SIGNOFF_CORES ?= 8
 WINDOW_SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
-WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_clock_spread
+WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread
 
 signoff:
 	$(MAKE) gds-window picture-window eco-window handoff-window
@@ -326,7 +345,8 @@ signoff:
 	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
 	    scan-flush-slice xcheck-slice \
-	    flat-timing hierarchy-skew slvt-share ir-maps virus-duty; do \
+	    flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window \
+	    slvt-share ir-maps virus-duty; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -117,7 +117,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and copies them to
-``build/ldpc_window/eco_clock_hold/handoff`` (the partition after its ECOs) and
+``build/ldpc_window/eco_root_hold/handoff`` (the partition after its ECOs) and
 ``build/ldpc_slice/handoff``. Each timing view and its parasitics come from a session of
 their own corner.
 

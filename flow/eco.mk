@@ -25,35 +25,41 @@ $(WINDOW)/eco_straps/eco.stamp: $(WINDOW_FROZEN) FORCE
 $(WINDOW)/eco_straps/final.odb $(WINDOW)/eco_straps/final.def $(WINDOW)/eco_straps/final.v &: $(WINDOW)/eco_straps/eco.stamp
 	$(call window_eco,straps,$(WINDOW_FROZEN))
 
-# Partition: clock buffers of the packed cluster spread apart, on the strap ECO's layout
-WINDOW_CLOCK_START ?= $(WINDOW)/eco_straps/final.odb
-
-$(WINDOW)/eco_clock_spread/eco.stamp: $(WINDOW_CLOCK_START) FORCE
+# Partition: straps at the rail ends far from a stack and in the lane array, on the strap
+# ECO's layout, and the cells that scan stitching left without a load removed
+$(WINDOW)/eco_rail_feeds/eco.stamp: $(WINDOW)/eco_straps/final.odb FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/clock_spread.tcl $(LAYOUT_WORDS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/rail_feeds.tcl $(LAYOUT_WORDS)
 
-$(WINDOW)/eco_clock_spread/final.odb $(WINDOW)/eco_clock_spread/final.def $(WINDOW)/eco_clock_spread/final.v &: \
-    $(WINDOW)/eco_clock_spread/eco.stamp
-	$(call window_eco,clock_spread,$(WINDOW_CLOCK_START))
+$(WINDOW)/eco_rail_feeds/final.odb $(WINDOW)/eco_rail_feeds/final.def $(WINDOW)/eco_rail_feeds/final.v &: \
+    $(WINDOW)/eco_rail_feeds/eco.stamp
+	$(call window_eco,rail_feeds,$(WINDOW)/eco_straps/final.odb)
 
-# Partition: hold repaired on sign-off's parasitics of the spread layout
-# The flow's own extraction misreads hold between the check-state banks by up to 10 ps, so
-# this round reads sign-off's parasitics of the spread layout from a partial run.
-WINDOW_CLOCK_SPEF = $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_spread/parasitics
-
-$(WINDOW_CLOCK_SPEF)/SS.spef $(WINDOW_CLOCK_SPEF)/FF.spef &: $(WINDOW)/eco_clock_spread/final.def \
-    $(WINDOW)/eco_clock_spread/final.gds
-	signoff run signoff/ldpc_window.eco_clock_spread.toml -D round=clock_spread --only parasitics \
-	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_spread
-
-$(WINDOW)/eco_clock_hold/eco.stamp: $(WINDOW)/eco_clock_spread/final.odb $(WINDOW_CLOCK_SPEF)/SS.spef \
-    $(WINDOW_CLOCK_SPEF)/FF.spef FORCE
+# Partition: roots of the gated trees spread apart, each near its clock gate
+$(WINDOW)/eco_root_spread/eco.stamp: $(WINDOW)/eco_rail_feeds/final.odb FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/clock_hold.tcl $(LAYOUT_WORDS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/root_spread.tcl $(LAYOUT_WORDS)
 
-$(WINDOW)/eco_clock_hold/final.odb $(WINDOW)/eco_clock_hold/final.def $(WINDOW)/eco_clock_hold/final.v &: \
-    $(WINDOW)/eco_clock_hold/eco.stamp
-	$(call window_eco,clock_hold,$(WINDOW)/eco_clock_spread/final.odb,ECO_SPEF=$(WINDOW_CLOCK_SPEF))
+$(WINDOW)/eco_root_spread/final.odb $(WINDOW)/eco_root_spread/final.def $(WINDOW)/eco_root_spread/final.v &: \
+    $(WINDOW)/eco_root_spread/eco.stamp
+	$(call window_eco,root_spread,$(WINDOW)/eco_rail_feeds/final.odb)
+
+# Partition: hold repaired on sign-off's parasitics of the root spread layout
+WINDOW_ROOT_SPEF = $(BUILD)/signoff/ldpc_window.eco_root_spread-root_spread/parasitics
+
+$(WINDOW_ROOT_SPEF)/SS.spef $(WINDOW_ROOT_SPEF)/FF.spef &: $(WINDOW)/eco_root_spread/final.def \
+    $(WINDOW)/eco_root_spread/final.gds
+	signoff run signoff/ldpc_window.eco_root_spread.toml -D round=root_spread --only parasitics \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ldpc_window.eco_root_spread-root_spread
+
+$(WINDOW)/eco_root_hold/eco.stamp: $(WINDOW)/eco_root_spread/final.odb $(WINDOW_ROOT_SPEF)/SS.spef \
+    $(WINDOW_ROOT_SPEF)/FF.spef FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/root_hold.tcl $(LAYOUT_WORDS)
+
+$(WINDOW)/eco_root_hold/final.odb $(WINDOW)/eco_root_hold/final.def $(WINDOW)/eco_root_hold/final.v &: \
+    $(WINDOW)/eco_root_hold/eco.stamp
+	$(call window_eco,root_hold,$(WINDOW)/eco_root_spread/final.odb,ECO_SPEF=$(WINDOW_ROOT_SPEF))
 
 # Stream a partition ECO with the cells' layouts
 $(WINDOW)/eco_%/final.gds: $(WINDOW)/eco_%/final.def scripts/window_gds.py
@@ -63,10 +69,11 @@ $(WINDOW)/eco_%/final.gds: $(WINDOW)/eco_%/final.def scripts/window_gds.py
 	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
 
 eco-window-straps: $(WINDOW)/eco_straps/final.gds
-eco-window-clock-spread: $(WINDOW)/eco_clock_spread/final.gds
-eco-window-clock-hold: $(WINDOW)/eco_clock_hold/final.gds
-eco-window: eco-window-straps eco-window-clock-spread eco-window-clock-hold
-.PHONY: eco-window-straps eco-window-clock-spread eco-window-clock-hold eco-window
+eco-window-rail-feeds: $(WINDOW)/eco_rail_feeds/final.gds
+eco-window-root-spread: $(WINDOW)/eco_root_spread/final.gds
+eco-window-root-hold: $(WINDOW)/eco_root_hold/final.gds
+eco-window: eco-window-straps eco-window-rail-feeds eco-window-root-spread eco-window-root-hold
+.PHONY: eco-window-straps eco-window-rail-feeds eco-window-root-spread eco-window-root-hold eco-window
 
 # Top: static drop with each partition's current spread over its supply pins
 # This is an estimate of the project's own. Sign-off's IR check takes a partition's current
@@ -74,10 +81,10 @@ eco-window: eco-window-straps eco-window-clock-spread eco-window-clock-hold
 SLICE_SPREAD = $(SLICE)/spread_ir
 
 $(SLICE_SPREAD)/spread.log: $(SLICE)/final.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc eco/ldpc_slice/spread_ir.tcl \
-    $(BUILD)/signoff/ldpc_slice/power/instances.tsv $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json
+    $(BUILD)/signoff/ldpc_slice/power/instances.tsv $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold/report.json
 	mkdir -p $(@D)
 	WINDOW_MW=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	    $(BUILD)/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json) \
+	    $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold/report.json) \
 	WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB) SPREAD_DB=$(SLICE)/final.odb SPREAD_OUT=$(@D) \
 	TOP_POWER=$(BUILD)/signoff/ldpc_slice/power/instances.tsv SOURCES=$(SLICE) \
 	    $(LAYOUT) -log $@ eco/ldpc_slice/spread_ir.tcl

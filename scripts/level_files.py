@@ -14,8 +14,8 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 
 # Final layout and sign-off run of each level
 # The partition's final layout is its last ECO's, and the top has none.
-FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window/eco_clock_hold"}
-FINAL_RUN = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window.eco_clock_spread-clock_hold"}
+FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window/eco_root_hold"}
+FINAL_RUN = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window.eco_root_spread-root_hold"}
 
 
 def final_file(build, level, name):

@@ -28,10 +28,10 @@ lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfi
 # The partition's final layout is the one after its ECOs, with that run's power and verdict
 [[macro]]
 name = "ldpc_window"
-lef = "build/ldpc_window/eco_clock_hold/views/ldpc_window.lef"
-gds = "build/ldpc_window/eco_clock_hold/final.gds"
-lib = { slow = "build/ldpc_window/eco_clock_hold/views/ldpc_window_slow.lib", typical = "build/ldpc_window/eco_clock_hold/views/ldpc_window_typical.lib", fast = "build/ldpc_window/eco_clock_hold/views/ldpc_window_fast.lib" }
-report = "build/signoff/ldpc_window.eco_clock_spread-clock_hold/report.json"
+lef = "build/ldpc_window/eco_root_hold/views/ldpc_window.lef"
+gds = "build/ldpc_window/eco_root_hold/final.gds"
+lib = { slow = "build/ldpc_window/eco_root_hold/views/ldpc_window_slow.lib", typical = "build/ldpc_window/eco_root_hold/views/ldpc_window_typical.lib", fast = "build/ldpc_window/eco_root_hold/views/ldpc_window_fast.lib" }
+report = "build/signoff/ldpc_window.eco_root_spread-root_hold/report.json"
 
 [power]
 workload = "test=virus"

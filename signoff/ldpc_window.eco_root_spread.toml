@@ -2,33 +2,50 @@ include = "signoff/ldpc_window.limits.toml"
 design = "designs/ldpc_window.json"
 patience = 4
 
-name = "ldpc_window.eco_clock_spread-$round"
+name = "ldpc_window.eco_root_spread-$round"
 
-# The ECO has two rounds: clock_spread moves the buffers, and clock_hold repairs hold on the
-# parasitics of the first round's sign-off run (-D round=clock_spread).
+# The ECO has two rounds: root_spread moves the gated trees' roots, and root_hold repairs
+# hold on the parasitics of the first round's sign-off run (-D round=root_spread).
 [vars]
-round = "clock_hold"
+round = "root_hold"
 
 [files]
 synth = "build/ldpc_window/synth.v"
 def = "build/ldpc_window/eco_$round/final.def"
 gds = "build/ldpc_window/eco_$round/final.gds"
 
-# Clock buffers of the gated trees' root cluster moved apart on the strap ECO's layout, the
-# moved buffers' nets routed again, and hold repaired by buffers at the failing ends on
-# sign-off's parasitics of the spread layout. Every layer above M6 is held.
+# Roots of the gated clock trees moved apart on the strap ECO's layout, each near its clock
+# gate, with the trunk buffers left in place, the moved roots' nets routed again, and hold
+# repaired by buffers at the failing ends on sign-off's parasitics of the spread layout.
+# Every layer above M6 is held.
 [frozen]
 start = "build/ldpc_window/final.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "the clock buffers move and hold buffers are added at failing ends; the logic, pins and outline stay"
+reason = "the gated trees' roots move and hold buffers are added at failing ends; the logic, pins and outline stay"
 
-# Target of this ECO: the cluster's VSS spot, still the worst of its rail after the strap ECO,
-# comes below the lane array's other spots, so that the worst drop of either rail is under
-# 0.43%.
+# Targets of this ECO: the worst drop stays at or below the release's 0.422%, setup stays at
+# or above the strap ECO's 51.1 ps, hold closes at every corner, the virus power stays at or
+# below 41.9 mW, and the ECOs add at most 100 cells, all of them hold buffers.
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.43
+max = 0.422
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0511
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 41.9
+
+[[goal]]
+figure = "cells_added"
+max = 100
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# ldpc_window hold repair after clock spreading
+# ldpc_window hold repair after root spreading
 
 set stage_input $::env(ECO_START)
 source flow/ldpc_window/corners.tcl
@@ -9,21 +9,19 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_shapes {}
 
 # Read sign-off's parasitics of the spread layout
-# The flow's own extraction read the fast corner's hold 7 ps better than sign-off on the
-# paths between check-state banks, which the moved root buffers had shifted, so the ECO
-# works from sign-off's extraction.
+# Hold is mended on the figures that sign-off will judge, so the round reads sign-off's
+# extraction of the spread layout and not its own.
 read_spef -corner slow $::env(ECO_SPEF)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 read_constraints 1
 report_corner_slack "eco hold start"
 
-# Mend each failing hold end with buffers in front of it
-# Moving the cluster shifts the arrival of the trunk and the gated trees it holds, and about
-# 500 ends between lanes and between check-state banks then miss hold at the fast corner, by
-# up to 14 ps. Each end gets one BUFx2 a round, placed at its pin, until every end at either
-# corner has the margin. The timer's own repair took 748 buffers for 52 such ends on an
-# earlier layout, since it buffers the drivers and their other loads with them.
-set hold_margin 2.0
+# Mend each failing hold end with a buffer in front of it
+# Each end under the margin at either corner gets one BUFx2 a round, placed at its pin, until
+# every end has the margin. The margin covers the new buffers' own wires. The timer's own
+# repair buffers the drivers and their other loads too, and took 748 buffers for 52 such
+# ends on an earlier layout.
+set hold_margin 0.5
 set hold_buffer BUFx2_ASAP7_75t_R
 set rounds 3
 remove_fillers
@@ -42,6 +40,29 @@ proc failing_ends {margin} {
 set changed {}
 set nets {}
 set index 0
+
+# Recover the setup that the new wires took
+# The rerouted nets of the rail feeds and the roots took 1.3 ps from the slowest lane paths
+# at the slow corner in a trial. Cells on the paths under the margin get a larger size, and
+# no buffer is added, so that the ECOs add only hold buffers.
+set setup_margin 53.5
+set masters {}
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+repair_timing -setup -setup_margin $setup_margin -sequence size -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_remap
+set resized 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst] || [dict get $masters $inst] eq [[$inst getMaster] getName]} continue
+    puts "eco:   [$inst getName] [dict get $masters $inst] to [[$inst getMaster] getName]"
+    lappend changed $inst
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+    }
+    incr resized
+}
+puts "eco: $resized cells resized for setup"
+report_corner_slack "eco setup sized"
 for {set round 1} {$round <= $rounds} {incr round} {
     set failing [failing_ends $hold_margin]
     puts "eco: round $round, [llength $failing] ends under $hold_margin ps of hold"
@@ -66,7 +87,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 set left [failing_ends $hold_margin]
 if {[llength $left]} { error "eco: [llength $left] ends still under $hold_margin ps of hold after $rounds rounds" }
-set added [llength $changed]
+set added [expr {[llength $changed] - $resized}]
 puts "eco: $added hold buffers added"
 report_corner_slack "eco hold buffered"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} { error "eco: the hold buffers broke setup at the slow corner" }
@@ -108,15 +129,15 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Write the layout before extraction, which drops the router's patches
+# Write the layout
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints 1
-report_corner_slack "eco clock hold"
+report_corner_slack "eco root hold"
 
 # Fail on any marker that the ECO made
 set markers [router_markers $build/route_drc.rpt [dict keys $nets] [expr {round(0.1 * $dbu)}]]
