@@ -124,5 +124,16 @@ foreach name [dict keys $buffers] {
     if {$pin eq ""} { error "own: no input pin on $name" }
     row buffer $name [[$inst getMaster] getName] [centre $inst] [arrival $pin]
 }
+# Write the ends that miss hold, with the register that launches each path
+if {$corner_tag eq "FF"} {
+    set missed 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        row hold [get_full_name [$end instance]] [get_full_name $start] [format %.2f [get_property $path slack]]
+        incr missed
+    }
+    puts "own: $missed ends miss hold"
+}
 close $out
 puts "own: $registers clock pins and [dict size $buffers] clock buffers written to $result"
