@@ -239,3 +239,34 @@ proc router_markers {report nets spacing} {
     }
     return $counted
 }
+
+# Legalise some cells alone, with every other cell locked
+proc legalise_alone {block cells} {
+    set free {}
+    foreach inst $cells { dict set free $inst 1 }
+    set statuses {}
+    foreach inst [$block getInsts] {
+        dict set statuses $inst [$inst getPlacementStatus]
+        if {![$inst isFixed] && ![dict exists $free $inst]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED"} continue
+        $inst setPlacementStatus [dict get $statuses $inst]
+    }
+}
+
+# Fill the rows again, as the flow does, and write the layout
+proc write_eco_layout {build} {
+    set fillers {}
+    foreach vt $::env(VT) {
+        set flavour [string index $vt 0]
+        lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    write_db $build/final.odb
+    write_def $build/final.def
+    write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+}

@@ -227,20 +227,8 @@ reroute $block $touched $min_layer $max_layer $build/route_drc.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Fill the removed cells' sites, as the flow does
-set fillers {}
-foreach vt $::env(VT) {
-    set flavour [string index $vt 0]
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Write the layout
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+# Fill the removed cells' sites and write the layout
+write_eco_layout $build
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

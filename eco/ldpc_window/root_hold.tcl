@@ -92,19 +92,8 @@ puts "eco: $added hold buffers added"
 report_corner_slack "eco hold buffered"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} { error "eco: the hold buffers broke setup at the slow corner" }
 
-# Legalise the new cells alone
-set statuses {}
-set free {}
-foreach inst $changed { dict set free $inst 1 }
-foreach inst [$block getInsts] {
-    dict set statuses $inst [$inst getPlacementStatus]
-    if {![$inst isFixed] && ![dict exists $free $inst]} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    if {[dict exists $statuses $inst]} { $inst setPlacementStatus [dict get $statuses $inst] } else { $inst setPlacementStatus PLACED }
-}
+# Legalise the new and resized cells alone
+legalise_alone $block $changed
 check_placement -verbose
 
 # Route the nets of every added cell again
@@ -119,20 +108,8 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.20
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/route_drc.rpt -verbose 1
 
-# Fill the rows again, as the flow does
-set fillers {}
-foreach vt $::env(VT) {
-    set flavour [string index $vt 0]
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Write the layout
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+# Fill the rows and write the layout
+write_eco_layout $build
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

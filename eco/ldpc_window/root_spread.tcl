@@ -213,10 +213,6 @@ remove_fillers
 global_route -start_incremental
 
 # Move the roots and legalise them alone
-set statuses {}
-foreach inst [$block getInsts] {
-    dict set statuses $inst [$inst getPlacementStatus]
-}
 set moved_nets {}
 dict for {inst place} $targets {
     $inst setLocation {*}$place
@@ -226,15 +222,7 @@ dict for {inst place} $targets {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set moved_nets $net 1 }
     }
 }
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [dict exists $targets $inst]} continue
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    $inst setPlacementStatus [dict get $statuses $inst]
-}
+legalise_alone $block [dict keys $targets]
 dict for {inst place} $targets {
     lassign [centre $inst] x y
     puts "eco:   [$inst getName] now at [microns $x] [microns $y] um"
@@ -275,20 +263,8 @@ set fd [open $build/rerouted.txt w]
 foreach net [dict keys $moved_nets] { puts $fd [$net getName] }
 close $fd
 
-# Fill the rows again, as the flow does
-set fillers {}
-foreach vt $::env(VT) {
-    set flavour [string index $vt 0]
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Write the layout
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+# Fill the rows and write the layout
+write_eco_layout $build
 
 # Fail on any marker that the ECO made
 set markers [router_markers $build/route_drc.rpt [dict keys $moved_nets] [expr {round(0.1 * $dbu)}]]
