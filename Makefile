@@ -320,15 +320,17 @@ virus-duty:
 .PHONY: flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window slvt-share ir-maps virus-duty
 # Project's own sign-off scripts (end)
 
-# Every level from the checkout to GDS, the partition's ECOs, then sign-off and the project's own checks
+# Every level from the checkout to GDS, the ECOs, then sign-off and the project's own checks
 # The partition's three runs (the frozen layout and each ECO) go side by side, each on its
 # own cores, and start 30 s apart so that they never write runs/signoff.csv at once. The
-# top's run comes after them, since its levels check and its power read the partition's
-# final run.
+# top's two runs (the frozen layout and its ECO) come after them, since their levels check
+# and power read the partition's final run.
 SIGNOFF_CORES ?= 8
 WINDOW_SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
 WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread
+SLICE_SIGNOFF_CORES ?= 7
+SLICE_CONFIGS = ldpc_slice ldpc_slice.eco_clock_balance
 
 signoff:
 	$(MAKE) gds-window picture-window eco-window handoff-window
@@ -342,7 +344,14 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for config in $(WINDOW_CONFIGS); do cat $(BUILD)/signoff_logs/$$config.log; done; \
-	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	pids=; \
+	for config in $(SLICE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	        > $(BUILD)/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	    sleep 30; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(SLICE_CONFIGS); do cat $(BUILD)/signoff_logs/$$config.log; done; \
 	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
 	    scan-flush-slice xcheck-slice \
 	    flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window \

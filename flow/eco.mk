@@ -75,6 +75,22 @@ eco-window-root-hold: $(WINDOW)/eco_root_hold/final.gds
 eco-window: eco-window-straps eco-window-rail-feeds eco-window-root-spread eco-window-root-hold
 .PHONY: eco-window-straps eco-window-rail-feeds eco-window-root-spread eco-window-root-hold eco-window
 
+# Top: the partitions' clock chains shortened and the top's own tree root delayed
+SLICE_ECO_FLOW = $(SLICE_CORNERS) eco/common/supply.tcl
+
+$(SLICE_FINAL)/eco.stamp: $(SLICE)/final.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_ECO_FLOW) eco/ldpc_slice/clock_balance.tcl $(LAYOUT_WORDS)
+
+$(SLICE_FINAL)/final.odb $(SLICE_FINAL)/final.def $(SLICE_FINAL)/final.v &: $(SLICE_FINAL)/eco.stamp
+	cp $(SLICE)/final.odb $(SLICE_FINAL)/start.odb
+	$(SLICE_BACKEND_STAGE) BUILD_DIR=$(SLICE_FINAL) ECO_START=$(SLICE_FINAL)/start.odb \
+	    $(LAYOUT) -log $(SLICE_FINAL)/eco.log eco/ldpc_slice/clock_balance.tcl
+	scripts/check_log $(SLICE_FINAL)/eco.log
+
+eco-slice: $(SLICE_FINAL)/final.gds
+.PHONY: eco-slice
+
 # Top: static drop with each partition's current spread over its supply pins
 # This is an estimate of the project's own. Sign-off's IR check takes a partition's current
 # into the middle of each of its pins, and stays the judge.

@@ -27,28 +27,31 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.stamp
 # The register files have no layout in the kit, so their cells stay empty.
 SLICE_GDS_CELLS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-$(SLICE)/final.gds: $(SLICE)/final.def $(WINDOW_GDS) scripts/slice_backend_gds.py
-	$(PYTHON_EXE) scripts/slice_backend_gds.py --def $(SLICE)/final.def --top ldpc_slice \
+# The top's final layout is its clock ECO's (flow/eco.mk), streamed and drawn as the frozen one
+SLICE_FINAL = $(SLICE)/eco_clock_balance
+
+$(SLICE)/final.gds $(SLICE_FINAL)/final.gds: %/final.gds: %/final.def $(WINDOW_GDS) scripts/slice_backend_gds.py
+	$(PYTHON_EXE) scripts/slice_backend_gds.py --def $*/final.def --top ldpc_slice \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach file,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEF),--lef $(file)) \
 	    $(foreach file,$(SLICE_GDS_CELLS),--cells $(file)) \
 	    --block ldpc_window=$(WINDOW_GDS) --allow-empty 'fakeregfile_.*' \
-	    --out $@ 2>&1 | tee $(SLICE)/gds.log
+	    --out $@ 2>&1 | tee $*/gds.log
 
-# Picture of the routed top
-$(SLICE)/final.png: $(SLICE)/final.def scripts/slice_backend_image.tcl
-	BUILD_DIR=$(SLICE) WINDOW_LEF=$(WINDOW_LEF) QT_QPA_PLATFORM=offscreen \
+# Pictures of the routed top, frozen and final
+$(SLICE)/final.png $(SLICE_FINAL)/final.png: %/final.png: %/final.def scripts/slice_backend_image.tcl
+	BUILD_DIR=$* WINDOW_LEF=$(WINDOW_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/slice_backend_image.tcl 2>&1 | tail -n 3
 
 clock-slice: $(SLICE)/clock.odb
 route-slice: $(SLICE)/routed.odb
 finish-slice: $(SLICE)/final.odb
-gds-slice: $(SLICE)/final.gds
-picture-slice: $(SLICE)/final.png
+gds-slice: $(SLICE)/final.gds $(SLICE_FINAL)/final.gds
+picture-slice: $(SLICE)/final.png $(SLICE_FINAL)/final.png
 .PHONY: clock-slice route-slice finish-slice gds-slice picture-slice
 
-# Views for chip integration, one session a corner
-SLICE_VIEWS = $(SLICE)/views
+# Views of the final layout for chip integration, one session a corner
+SLICE_VIEWS = $(SLICE_FINAL)/views
 SLICE_VIEW_SDC = $(SLICE_VIEWS)/ldpc_slice.views.sdc
 SLICE_VIEW_CORNERS = slow typical fast
 
@@ -56,13 +59,13 @@ $(SLICE_VIEW_SDC): $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_VIEWS)/views.stamp: $(SLICE)/final.odb $(SLICE_VIEW_SDC) FORCE
+$(SLICE_VIEWS)/views.stamp: $(SLICE_FINAL)/final.odb $(SLICE_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
 	    flow/common/views.tcl flow/ldpc_slice/views.tcl $(MACRO_LIBERTY) $(WINDOW_LEF) \
 	    $(foreach corner,$(SLICE_VIEW_CORNERS),$(WINDOW_VIEWS)/ldpc_window_$(corner).lib) $(LAYOUT_WORDS)
 
 $(SLICE_VIEWS)/ldpc_slice_%.lib $(SLICE_VIEWS)/ldpc_slice_%.spef: $(SLICE_VIEWS)/views.stamp
-	CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) BUILD_DIR=$(SLICE) WINDOW_LEF=$(WINDOW_LEF) \
+	CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) BUILD_DIR=$(SLICE_FINAL) WINDOW_LEF=$(WINDOW_LEF) \
 	    WINDOW_VIEWS=$(WINDOW_VIEWS) $(LAYOUT) -log $(SLICE_VIEWS)/views_$*.log flow/ldpc_slice/views.tcl
 
 $(SLICE_VIEWS)/ldpc_slice.lef: $(SLICE_VIEWS)/ldpc_slice_slow.lib
@@ -70,8 +73,8 @@ $(SLICE_VIEWS)/ldpc_slice.lef: $(SLICE_VIEWS)/ldpc_slice_slow.lib
 views-slice: $(SLICE_VIEWS)/ldpc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/ldpc_slice_$(corner).lib)
 
 # Hand-off of the top
-handoff-slice: views-slice $(SLICE)/final.gds $(SLICE)/final.v
-	$(call copy_handoff,ldpc_slice,$(SLICE),$(SLICE_VIEW_CORNERS))
+handoff-slice: views-slice $(SLICE_FINAL)/final.gds $(SLICE_FINAL)/final.v
+	$(call copy_handoff,ldpc_slice,$(SLICE_FINAL),$(SLICE_VIEW_CORNERS))
 
 handoff: handoff-window handoff-slice
 

@@ -13,9 +13,9 @@ LEVELS = ("ldpc_slice", "ldpc_window")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 # Final layout and sign-off run of each level
-# The partition's final layout is its last ECO's, and the top has none.
-FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window/eco_root_hold"}
-FINAL_RUN = {"ldpc_slice": "ldpc_slice", "ldpc_window": "ldpc_window.eco_root_spread-root_hold"}
+# Each level's final layout is its last ECO's.
+FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice/eco_clock_balance", "ldpc_window": "ldpc_window/eco_root_hold"}
+FINAL_RUN = {"ldpc_slice": "ldpc_slice.eco_clock_balance", "ldpc_window": "ldpc_window.eco_root_spread-root_hold"}
 
 
 def final_file(build, level, name):
