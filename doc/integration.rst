@@ -96,9 +96,9 @@ Power and IR drop
 The IR limit is 3% static drop per rail at 1.25 times the virus power, that is
 2.4% at the virus power. The top takes 1.8% from the bump to the partition pins
 and each partition 0.6% from its pins to its cells. Every SRAM counts 3 mW. At
-the virus power (193.3 mW at the slow corner), sign-off gives the top 1.54% on VDD
-and 1.46% on VSS, and each partition, after its IR-drop ECOs, 0.42% and 0.39%, so
-the two levels together drop at most 1.97%, or 2.46% at 1.25 times the virus power.
+the virus power (193.0 mW at the slow corner), sign-off gives the top 1.54% on VDD
+and 1.46% on VSS, and each partition, after its ECOs, 0.35% and 0.38%, so the two
+levels together drop at most 1.89%, or 2.36% at 1.25 times the virus power.
 
 The block is an L whose notch at the north-east, 0.4 W by 0.4 H, belongs to the
 outer decoder. The block expects VDD and VSS bumps on a 50 um checkerboard over
@@ -118,7 +118,7 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and copies them to
 ``build/ldpc_window/eco_root_hold/handoff`` (the partition after its ECOs) and
-``build/ldpc_slice/handoff``. Each timing view and its parasitics come from a session of
+``build/ldpc_slice/eco_clock_balance/handoff`` (the top after its clock ECO). Each timing view and its parasitics come from a session of
 their own corner.
 
 .. list-table::
@@ -142,12 +142,12 @@ their own corner.
    * - SDC
      - constraints of both levels in ``func`` and ``shift``
 
-The partition's timing views are written from its final layout, after its IR-drop ECOs,
-and carry its own clock tree, from its ``clk_core`` pin to the SRAM clocks and the
-flip-flops. The clock-spread ECO moved trunk buffers of the tree, and the latest
-flip-flop's latency rose by 36 ps at the slow corner from the frozen layout's 293.0 ps.
-The top's tree is balanced against the latencies below, so a top built on other views must
-read the same.
+The partition's timing views are written from its final layout, after its ECOs, and carry
+its own clock tree, from its ``clk_core`` pin to the SRAM clocks and the flip-flops. The
+table gives the first entry of each view's clock tree latency tables, which is for a sharp
+clock edge at the pin. The earliest sink is an SRAM clock, which hangs ahead of the
+flip-flops, and the latest a flip-flop. Release 1.1 brought the latest back from release
+1.0's 313.3 ps to 283.6 ps at the slow corner.
 
 .. list-table:: Clock latency inside ``ldpc_window``, from its timing views (ps)
    :header-rows: 1
@@ -156,14 +156,18 @@ read the same.
      - earliest (SRAM clock)
      - latest (flip-flop)
    * - slow
-     - 208.1
-     - 329.0
+     - 216.95
+     - 283.58
    * - typical
-     - 146.1
-     - 237.8
+     - 152.93
+     - 210.39
    * - fast
-     - 112.2
-     - 191.9
+     - 118.07
+     - 168.82
+
+The top's tree is balanced against these latencies by the top's clock ECO, which delays the
+top's own tree root and shortens the partitions' clock chains. A top built on other views
+must read its skew across the hierarchy again.
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
 models and are estimates.

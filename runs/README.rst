@@ -309,6 +309,116 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
+   * - root spread, roots beside the trunk's ``clkbuf_1_0_0`` (development build), sign-off ``--only ir``
+     - ldpc_window
+     - sign-off, SIGNOFF PARTIAL
+     - -
+     - -
+     - -
+     - -
+     - IR 0.441% and 0.413% at the moved root
+     - 16,843 (die)
+     - ``eco-root-spread.rst``
+   * - root spread, cheapest pair of root and stack (development build), sign-off ``--only ir,slack``
+     - ldpc_window
+     - sign-off, SIGNOFF FAIL on hold
+     - +49.8
+     - 0
+     - -3.9, 25 ends
+     - 0
+     - IR 0.348% and 0.381%; root cluster 0.264% on VSS
+     - 16,843 (die)
+     - ``eco-root-spread.rst``
+   * - root spread with the rail rule and its hold round (development build), sign-off ``--only ir,slack``
+     - ldpc_window
+     - sign-off, SIGNOFF PARTIAL
+     - +57.2
+     - 0
+     - +0.53
+     - 0
+     - IR 0.348% and 0.381%; root cluster 0.249% and 0.232%
+     - 16,843 (die)
+     - ``eco-root-spread.rst``
+   * - ``make signoff`` with ``--record`` on a clean clone of 700783d, partition's final ECO
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +57.2
+     - 0
+     - +0.53
+     - 0
+     - DRC and LVS pass; IR 0.348% and 0.381%
+     - 16,843 (die)
+     - ``eco-root-spread.rst``
+   * - the same build, top rebuilt on the new views, before its clock ECO
+     - ldpc_slice
+     - sign-off stopped by hand, after ``slack`` had passed, once a later make call with another thread count had rebuilt the layouts under it; skew across the hierarchy 121.8 ps on the run's parasitics
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 132,693 (die)
+     - ``eco-slice-clock.rst``
+   * - top clock ECO, first versions on a copy of the rebuilt top (ECO session's own timing)
+     - ldpc_slice
+     - ECO stage
+     - +41.9
+     - 0
+     - +13.5
+     - -
+     - 0 router markers; spread with the partitions 96.4 and 83.6 ps
+     - 132,693 (die)
+     - ``eco-slice-clock.rst``
+   * - release 1.1: ``make signoff`` with ``--record`` on a clean clone of 42b814c, frozen partition
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - DRC and LVS pass; IR 0.44% and 0.49%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.txt``
+   * - release 1.1, strap ECO
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +1.04
+     - 0
+     - DRC and LVS pass; IR 0.42% and 0.39%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.eco_straps.txt``
+   * - release 1.1, rail feeds, root spread and root hold (final partition)
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +57.2
+     - 0
+     - +0.53
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38%
+     - 16,843 (die)
+     - ``eco-root-spread.rst``
+   * - release 1.1, top rebuilt on the final partition's views
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; skew across the hierarchy 121.8 ps
+     - +53.9
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
+   * - release 1.1, top clock ECO (final top)
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; skew 55.8 ps, flat timing +56.6 and +0.5 ps
+     - +65.5
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``eco-slice-clock.rst``
 
 The first clean ``make signoff`` of the released ECOs, on fd66891, built both levels and the
 ECOs and then stopped, because the top's views stamp still named the partition's old views
@@ -322,6 +432,16 @@ each) and the project's scripts (all passed). ``signoff run --release`` of
 ``ldpc_window``, ``ldpc_window.eco_clock_spread`` and ``ldpc_slice`` on that build, each
 with its own ``--out``, then gave SIGNOFF PASS. The console excerpts are in
 ``signoff-*.txt``.
+
+The last whole pass is that of release 1.1: ``make signoff`` with ``SIGNOFF_FLAGS=--record``
+on a clean clone of 42b814c with an empty build folder, which ran the five sign-off
+configurations (SIGNOFF PASS at each) and the project's scripts. Every script passed but
+``virus_duty``, which failed on the top ECO's delay buffers (``cannot be given a unit``);
+cf843af adds them to its clock tree row, and ``make virus-duty`` then passed on the same
+build. ``signoff run --release`` of the final configuration of each level followed on that
+build, each with its own ``--out`` (``signoff-release.txt``). An earlier clean clone of
+700783d, before the top's clock ECO existed, showed the top's skew of 121.8 ps, and its
+top run was stopped once a make call with another thread count had rebuilt its layouts.
 
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the

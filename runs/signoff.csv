@@ -8,20 +8,43 @@ ldpc_slice,bench_reduced_rate_latency_cycles,738
 ldpc_slice,bench_step_cycles,64
 ldpc_slice,bench_virus_end_ns,2760
 ldpc_slice,bench_virus_start_ns,991
-ldpc_slice,cell_area_um2,2379.14
+ldpc_slice,cell_area_um2,2355.21
 ldpc_slice,core_area_um2,129555
 ldpc_slice,die_area_um2,132693
 ldpc_slice,excepted_endpoints,476
 ldpc_slice,exceptions,20
-ldpc_slice,hold_slack_ns,0.013115
+ldpc_slice,hold_slack_ns,0.012865
 ldpc_slice,max_delays_ns,0.941
 ldpc_slice,period_ns,0.941
-ldpc_slice,power_mw,193.287
-ldpc_slice,setup_slack_ns,0.061544
+ldpc_slice,power_mw,193.006
+ldpc_slice,setup_slack_ns,0.053887
 ldpc_slice,step_lane_cycles,4096
 ldpc_slice,synth_cells,11922
 ldpc_slice,timed_endpoints,13016
-ldpc_slice,wire_length_um,195631
+ldpc_slice,wire_length_um,192479
+ldpc_slice.eco_clock_balance,bench_frame_end_latency_cycles,656
+ldpc_slice.eco_clock_balance,bench_freeze_latency_cycles,663
+ldpc_slice.eco_clock_balance,bench_lanes,64
+ldpc_slice.eco_clock_balance,bench_latency_cycles,668
+ldpc_slice.eco_clock_balance,bench_rates_latency_cycles,683
+ldpc_slice.eco_clock_balance,bench_reduced_rate_latency_cycles,738
+ldpc_slice.eco_clock_balance,bench_step_cycles,64
+ldpc_slice.eco_clock_balance,bench_virus_end_ns,2760
+ldpc_slice.eco_clock_balance,bench_virus_start_ns,991
+ldpc_slice.eco_clock_balance,cell_area_um2,2355.19
+ldpc_slice.eco_clock_balance,core_area_um2,129555
+ldpc_slice.eco_clock_balance,die_area_um2,132693
+ldpc_slice.eco_clock_balance,excepted_endpoints,476
+ldpc_slice.eco_clock_balance,exceptions,20
+ldpc_slice.eco_clock_balance,hold_slack_ns,0.012864
+ldpc_slice.eco_clock_balance,max_delays_ns,0.941
+ldpc_slice.eco_clock_balance,period_ns,0.941
+ldpc_slice.eco_clock_balance,power_mw,193.004
+ldpc_slice.eco_clock_balance,setup_slack_ns,0.065487
+ldpc_slice.eco_clock_balance,step_lane_cycles,4096
+ldpc_slice.eco_clock_balance,synth_cells,11922
+ldpc_slice.eco_clock_balance,timed_endpoints,13016
+ldpc_slice.eco_clock_balance,wire_length_um,192483
 ldpc_window,bench_frame_end_latency_cycles,656
 ldpc_window,bench_freeze_latency_cycles,663
 ldpc_window,bench_lanes,64
@@ -64,6 +87,27 @@ ldpc_window.eco_clock_spread-clock_hold,setup_slack_ns,0.051099
 ldpc_window.eco_clock_spread-clock_hold,synth_cells,40214
 ldpc_window.eco_clock_spread-clock_hold,timed_endpoints,40872
 ldpc_window.eco_clock_spread-clock_hold,wire_length_um,348608
+ldpc_window.eco_root_spread-root_hold,bench_frame_end_latency_cycles,656
+ldpc_window.eco_root_spread-root_hold,bench_freeze_latency_cycles,663
+ldpc_window.eco_root_spread-root_hold,bench_lanes,64
+ldpc_window.eco_root_spread-root_hold,bench_latency_cycles,668
+ldpc_window.eco_root_spread-root_hold,bench_rates_latency_cycles,683
+ldpc_window.eco_root_spread-root_hold,bench_reduced_rate_latency_cycles,738
+ldpc_window.eco_root_spread-root_hold,bench_step_cycles,64
+ldpc_window.eco_root_spread-root_hold,bench_virus_end_ns,2760
+ldpc_window.eco_root_spread-root_hold,bench_virus_start_ns,991
+ldpc_window.eco_root_spread-root_hold,cell_area_um2,7334.72
+ldpc_window.eco_root_spread-root_hold,core_area_um2,15454.3
+ldpc_window.eco_root_spread-root_hold,die_area_um2,16842.8
+ldpc_window.eco_root_spread-root_hold,excepted_endpoints,0
+ldpc_window.eco_root_spread-root_hold,exceptions,4
+ldpc_window.eco_root_spread-root_hold,hold_slack_ns,0.00053
+ldpc_window.eco_root_spread-root_hold,period_ns,0.941
+ldpc_window.eco_root_spread-root_hold,power_mw,41.8501
+ldpc_window.eco_root_spread-root_hold,setup_slack_ns,0.057239
+ldpc_window.eco_root_spread-root_hold,synth_cells,40214
+ldpc_window.eco_root_spread-root_hold,timed_endpoints,40872
+ldpc_window.eco_root_spread-root_hold,wire_length_um,348088
 ldpc_window.eco_straps,bench_frame_end_latency_cycles,656
 ldpc_window.eco_straps,bench_freeze_latency_cycles,663
 ldpc_window.eco_straps,bench_lanes,64

@@ -16,85 +16,118 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in
 [runs/](runs/).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 (tag `v1.0`) is signed off at both levels. Every figure below comes from one
-`make signoff` with `SIGNOFF_FLAGS=--record` on a clean clone of commit c9873a8 whose build
-folder was empty, and `signoff run --release` then gave SIGNOFF PASS for `ldpc_window`, for
-its final ECO configuration and for `ldpc_slice` on the same build. The records are in
-[runs/signoff.csv](runs/signoff.csv), and the console excerpts in `runs/signoff-*.txt`.
-Commits after c9873a8 hold only these records and documents.
+Release 1.1 is built from commit 42b814c. It keeps the RTL, the frozen layouts of both levels
+and the partition's strap ECO of release 1.0, and changes the ECOs after them. Every figure
+below comes from one `make signoff` with `SIGNOFF_FLAGS=--record` on a clean clone of
+42b814c whose build folder was empty. That run gave SIGNOFF PASS for all five configurations,
+and every project script passed but the virus duty summary, which did not know the top
+ECO's delay buffers. cf843af mends that script, and `make virus-duty` then passed on the same
+build. `signoff run --release` gave SIGNOFF PASS for the partition's final configuration
+@TOP_RELEASE@. The commits after 42b814c hold that fix of the summary script and the records
+and documents of the run. Release 1.0's figures stand beside them, from its own release run
+of c9873a8.
 
-| target | limit | result | source |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps | partition +51.1 ps, top +61.5 ps | whole sign-off runs |
-| hold at SS, TT and FF | 0 ps | partition +1.86 ps (FF), top +13.1 ps (FF) | whole sign-off runs |
-| modes | func and shift | both timed at every corner | whole sign-off runs |
-| flat timing across the hierarchy | met | setup +47.2 ps, hold +1.8 ps (FF), both modes | `make flat-timing` |
-| skew across the hierarchy | 100 ps | 93.8 ps (SS) | `make hierarchy-skew` |
-| SLVT share | at most 28% | 0.0% at each level and overall | `make slvt-share` |
-| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um, 54.13% at floorplan, 55.89% placed | `make check-floorplan-window` |
-| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | sign-off `goals` |
-| channels between partitions | at most 12 um | 11.98 um and 11.88 um | `make check-floorplan-slice` |
-| static IR drop, partition | 0.6% at virus power | VDD 0.422%, VSS 0.386% (0.440% and 0.485% frozen) | partition sign-off `ir` |
-| static IR drop, top | 1.8% at virus power | VDD 1.544%, VSS 1.464% | top sign-off `ir` |
-| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.46%, VSS 2.31% | `make ir-maps`, worst drops added |
-| power at the virus run (SS) | - | partition 41.9 mW, slice 193.3 mW | sign-off `power` |
-| message SRAM read to write-back | at most 7 cycles | 3 cycles from the read address, held by an assertion | RTL, every run |
-| position in to last information word out | at most 720 cycles | 668 cycles (worst lane, demapper bound, 64 cycles of skew) | `test=virus` |
-| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | `test=virus` |
-| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | sign-off `size` |
-| highest accepted pre-FEC error rate | - | 0.20% (0.35% before the code-rate change) | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
-| mutants caught | 85% of 30, 70% of 20 on control | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
-| coverage | 90% of lines and branches | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
-| scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | `make scan-flush-window scan-flush-slice` |
-| unknown control outputs after reset | none | none at either level | `make xcheck-window xcheck-slice` |
+| target | limit or goal | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 941 ps; partition goal +51.1 ps | partition +57.2 ps, top +65.5 ps | +51.1 ps, +61.5 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +0.53 ps (FF), top +12.9 ps (FF) | +1.86 ps, +13.1 ps | whole sign-off runs |
+| modes | func and shift | both timed at every corner | the same | whole sign-off runs |
+| flat timing across the hierarchy | met in both modes | setup +56.6 ps, hold +0.5 ps (FF), both modes | setup +47.2 ps, hold +1.8 ps | `make flat-timing` |
+| skew across the hierarchy | 100 ps; goal 60 ps | 55.8 ps (FF), 52.4 ps (SS) | 93.8 ps | `make hierarchy-skew` |
+| hold buffers added by the partition's ECOs | goal 100 | 36 | 818 | `make hold-buffers-window` |
+| static IR drop, partition | 0.6%; goals 0.422% VDD, 0.386% VSS | VDD 0.348%, VSS 0.381% | 0.422%, 0.386% | partition sign-off `ir`, `make ir-spots-window` |
+| static IR drop at the partition's root cluster | goal 0.26% | VDD 0.249%, VSS 0.232% | 0.243%, 0.258% | `make ir-spots-window` |
+| static IR drop, top | 1.8% at virus power | VDD 1.543%, VSS 1.463% | VDD 1.544%, VSS 1.464% | top sign-off `ir` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.36%, VSS 2.31% | VDD 2.46%, VSS 2.31% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | partition goal 41.9 mW | partition 41.85 mW, slice 193.0 mW | 41.9 mW, 193.3 mW | sign-off `power` |
+| SLVT share | at most 28% | 0.0% at each level and overall | 0.0% | `make slvt-share` |
+| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um, 54.13% at floorplan, 55.89% placed | the same | `make check-floorplan-window` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | sign-off `goals` |
+| channels between partitions | at most 12 um | 11.98 um and 11.88 um | the same | `make check-floorplan-slice` |
+| message SRAM read to write-back | at most 7 cycles | 3 cycles from the read address, held by an assertion | the same | RTL, every run |
+| position in to last information word out | at most 720 cycles | 668 cycles (worst lane, demapper bound, 64 cycles of skew) | the same | `test=virus` |
+| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | the same | `test=virus` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | the same | sign-off `size` |
+| highest accepted pre-FEC error rate | - | 0.20% | the same | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
+| mutants caught | 85% of 30, 70% of 20 on control | top 27 and 17, partition 29 and 19 | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 98.5% and 98.1%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
+| scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | the same | `make scan-flush-window scan-flush-slice` |
+| unknown control outputs after reset | none | none at either level | the same | `make xcheck-window xcheck-slice` |
 
-The static drop summed over both levels at 1.25 times the virus power is 2.46% on VDD
-(1.544% + 0.422%, times 1.25) and 2.31% on VSS (1.464% + 0.386%, times 1.25), against 3%.
+The static drop summed over both levels at 1.25 times the virus power is 2.36% on VDD
+(1.543% + 0.348%, times 1.25) and 2.31% on VSS (1.463% + 0.381%, times 1.25), against 3%.
+
+### What changed
+
+* The partition's clock-spread ECO and hold round of release 1.0 moved trunk buffers of its
+  clock tree, which made its latest register 27 ps later and cost 818 hold buffers
+  ([runs/eco-root-spread.rst](runs/eco-root-spread.rst) has the latency report). Three new
+  stages replace them on the strap ECO's layout: straps at rail ends far from a via stack and
+  in the lane array, with the scan tie's eight dangling buffers removed; the gated trees'
+  roots alone spread near their clock gates; and hold mended on sign-off's parasitics with
+  36 buffers, setup recovered by sizing five cells.
+* The top, rebuilt by the unchanged flow on the new partition views, clocked the partitions'
+  registers 122 ps after its own earliest, over the 100 ps limit. A clock ECO of the top
+  ([runs/eco-slice-clock.rst](runs/eco-slice-clock.rst)) skips one delay buffer on the three
+  late partitions' clock chains and puts three delay buffers in front of the top's own tree
+  root.
+* Each level's views and hand-off come from its last ECO's layout.
 
 ### Closed
 
-* Both levels give SIGNOFF PASS, and so does each ECO configuration of the partition:
-  `ldpc_window` on its frozen layout (28 checks), `ldpc_window.eco_straps` and
-  `ldpc_window.eco_clock_spread-clock_hold` (29 checks each), and `ldpc_slice` on the
-  partition's final layout and views (29 checks, `levels` reading the final partition run).
-* The partition's IR hot spots are cleared by two ECOs, each a make stage on a copy of the
-  frozen database with its own sign-off configuration, `[frozen]` table and `ir_drop_pct`
-  goal. The strap ECO ([runs/eco-straps.rst](runs/eco-straps.rst)) adds M5 straps and via
-  stacks above the macro halos and beside the gated trees' root buffers. The clock-spread
-  ECO ([runs/eco-clock-spread.rst](runs/eco-clock-spread.rst)) moves the 15 buffers of the
-  root cluster apart and mends hold on sign-off's parasitics with 818 buffers. The cluster
-  went from 0.485% to 0.258% on VSS and from 0.440% to 0.243% on VDD. The hot spots of both
-  levels are listed in [runs/ir-hotspots.rst](runs/ir-hotspots.rst).
-* The top needs no ECO. Its worst spots are where sign-off injects the partitions' current,
-  fed from bumps that the notch keeps away, with 0.26 points of its share to spare. The
-  project's own spread-current estimate gives at most 1.20%.
-* `make signoff` builds the frozen layouts, the ECOs, the views and hand-off of the final
-  layouts and the virus activity, runs every sign-off configuration and the project's
-  scripts. The duty of each unit and register file under the virus is in
-  [runs/virus-duty.rst](runs/virus-duty.rst).
+* Every configuration that `make signoff` builds gives SIGNOFF PASS: `ldpc_window` on its
+  frozen layout, `ldpc_window.eco_straps`, `ldpc_window.eco_root_spread-root_hold`,
+  `ldpc_slice` on the rebuilt top and `ldpc_slice.eco_clock_balance`, the final top, whose
+  `levels` check reads the final partition run. `signoff run --release` passed on the final
+  configuration of each level. The project's scripts all pass. The records are in
+  [runs/signoff.csv](runs/signoff.csv), and the console excerpts in `runs/signoff-*.txt`.
+* Every goal of the release is met: skew across the hierarchy 55.8 ps (goal 60 ps), 36
+  hold buffers (goal 100), partition setup +57.2 ps (goal +51.1 ps) and hold +0.53 ps, flat
+  timing closed in both modes, worst drop 0.348% on VDD and 0.381% on VSS (goals 0.422% and
+  0.386%), 0.249% and 0.232% at the root cluster (goal 0.26%), partition power 41.85 mW (goal
+  41.9 mW) and the summed drop under 3% on each rail.
+* The cause of release 1.0's latency rise is traced by `make clock-latency-window`: five
+  moved trunk buffers of the free tree made the latest registers 27 ps later, and the three
+  gated trees whose roots moved farthest took 409 of the 499 hold misses
+  ([runs/eco-root-spread.rst](runs/eco-root-spread.rst)).
+* The partition's worst VDD spot lay on 52 rail ends fed from one side, and a strap at the
+  rail ends cleared it. The release 1.0 VSS rise at (41.7, 68.0) um came from the IR
+  solver's nodes on a rail where the hold round had legalised buffers, not from current. The
+  TIELO with eight unloaded buffers was left by scan stitching, and the ECO removes it.
+* Hold is mended on sign-off's parasitics. The layout tool's own extraction reaches its timer
+  only with `-for_timing` ([tools/README.rst](tools/README.rst)).
 
 ### Open
 
-* [signoff/pending](signoff/pending) lists two properties of the punctured code that the
-  model's self-test finds and counts as listed misses: a distance of 3 in sent bits inside a
-  frame (`sent_distance`), and a weaker terminated frame end below T = 295
-  (`short_frame_end`). They are properties of the code, not sign-off items.
-* The skew across the hierarchy rose from 48.0 ps to 93.8 ps against 100 ps, because the
-  clock-spread ECO moved trunk buffers of the partition's tree and its latest flip-flop
-  now sees 36 ps more latency. The top was rebuilt on those views and meets timing, but the
-  margin is small.
-* Partition hold is +1.86 ps at FF, and flat timing reads +1.8 ps, so a change inside the
-  partition can break it.
-* The partition's VSS spot at (41.7, 68.0) um rose by 0.02 points after the ECOs for a
-  reason not traced.
-* Mutants that survive have no better test yet: 2, 14 and 19 at the top (94 and 103 of
+* [signoff/pending](signoff/pending) still lists the two properties of the punctured code
+  that the model's self-test finds and counts as listed misses, `sent_distance` and
+  `short_frame_end`. They are properties of the code, not sign-off items.
+* Hold margins are thin: +0.53 ps inside the partition and +0.5 ps flat, both at FF.
+* Four of the eight moved gated trees are 5.9 to 11.4 ps later than on the strap layout. Three
+  ways of restoring them were tried and each moved the other trees.
+* The top needs its clock ECO because the flow's tree, rebuilt on the new partition views,
+  clocked the partitions 122 ps after its earliest register. A top built on other views
+  must be measured again.
+* The VDD strap for 10 rail ends at 53.3 um found no clear track. The lane array straps
+  stand at a listed spot, since no query on clock-buffer power singled it out.
+* Mutants that survive have no better test yet: 2, 14 and 19 at the top (90, 94 and 103 of
   the control draw), and 22 and 102 in the partition, listed in
   [runs/mutants.rst](runs/mutants.rst). No case uses a freeze level with bit 2 set.
 * The model and the RTL differ when a lane stops after 1 to 3 words of an even position or
   1 word of an odd one. No case hits this. A FRAME.length change during traffic is not
   checked.
+
+## Release 1.0
+
+Release 1.0 is commit 3fe8e43, whose figures come from a `make signoff` with `--record` on a
+clean clone of c9873a8 and `signoff run --release` of `ldpc_window`, its final ECO
+configuration and `ldpc_slice` on that build. Its figures stand in the table above. It was
+signed off at both levels, with the partition's strap ECO
+([runs/eco-straps.rst](runs/eco-straps.rst)) and a clock-spread ECO with a hold round
+([runs/eco-clock-spread.rst](runs/eco-clock-spread.rst)), and no top ECO. Checking out
+3fe8e43 builds it as released.
 
 ## RTL freeze and outline
 
@@ -138,8 +171,10 @@ sign-off's early check of both levels.
 | `make place-window`, `make place-slice` | a level through placement |
 | `make views-window`, `make views-slice` | a level's LEF, and its Liberty and SPEF one corner a session |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, the partition's ECOs, the hand-off of the final layouts, then `signoff run` of every configuration and the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures; `--release` must run on its own) |
-| `make eco-window` | the partition's IR-drop ECOs in order (straps, clock spread, hold repair) on a copy of its frozen database, each under `build/ldpc_window/eco_NAME/`; part of `make signoff` |
+| `make signoff` | every level from a clean checkout to GDS, the ECOs of both levels, the hand-off of the final layouts, then `signoff run` of every configuration and the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures; `--release` must run on its own) |
+| `make eco-window` | the partition's ECOs in order (straps, rail feeds, root spread, root hold) on a copy of its frozen database, each under `build/ldpc_window/eco_NAME/`; part of `make signoff` |
+| `make eco-slice` | the top's clock ECO on a copy of its frozen database, under `build/ldpc_slice/eco_clock_balance/`; part of `make signoff` |
+| `make clock-latency-window` | the partition's clock latency by tree and bank over the sign-off runs of its layouts |
 | `make virus-duty` | the duty of each unit and register file under the power virus, from the final sign-off runs |
 | `make ir-spread-slice` | the project's own estimate of the top's drop with the partitions' current spread over their area |
 | `python3 -m model cases --out tests/cases` | the testbench cases, generated again |
