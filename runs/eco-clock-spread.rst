@@ -1,9 +1,9 @@
 Partition ECO: clock buffers spread apart
 =========================================
+
 Release 1.1 replaces this ECO and its hold round with the stages of
 ``runs/eco-root-spread.rst``. The scripts and make targets named here are those of release
 1.0, commit 3fe8e43.
-
 
 This ECO is the second of the partition's two and starts from the strap ECO's layout
 (``runs/eco-straps.rst``). Its figures come from the release run named in the README, and
