@@ -116,9 +116,9 @@ Three make stages follow the strap ECO, each on a copy of the last database:
    nets routed again.
 
 The hold round keeps reading sign-off's parasitics, as release 1.0 did, rather than fitting
-the flow's RC to them. The flow's own extraction never reached its timer in release 1.0,
-since the layout tool hands an extraction to the timer only with ``-for_timing``
-(``tools/README.rst``). With that option the strap layout's fast-corner hold read +1.0 ps
+the flow's RC to them. The partition's finish stage and release 1.0's ECOs extracted without
+``-for_timing``, and the layout tool hands an extraction to the timer only with it
+(``tools/README.rst``), so their slack never rested on their own extraction. With that option the strap layout's fast-corner hold read +1.0 ps
 in the ECO session against sign-off's +1.04 ps, and the root hold layout -0.3 ps against
 sign-off's +0.5 ps.
 
