@@ -439,7 +439,9 @@ configurations (SIGNOFF PASS at each) and the project's scripts. Every script pa
 ``virus_duty``, which failed on the top ECO's delay buffers (``cannot be given a unit``);
 cf843af adds them to its clock tree row, and ``make virus-duty`` then passed on the same
 build. ``signoff run --release`` of the final configuration of each level followed on that
-build, each with its own ``--out`` (``signoff-release.txt``). An earlier clean clone of
+build, each with its own ``--out`` (``signoff-release.txt``). The partition's passed. The
+top's had passed 27 checks, ``mutants`` included, when the release landed, and its ``drc``
+did not finish. An earlier clean clone of
 700783d, before the top's clock ECO existed, showed the top's skew of 121.8 ps, and its
 top run was stopped once a make call with another thread count had rebuilt its layouts.
 

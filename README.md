@@ -24,9 +24,12 @@ below comes from one `make signoff` with `SIGNOFF_FLAGS=--record` on a clean clo
 42b814c whose build folder was empty. That run gave SIGNOFF PASS for all five configurations,
 and every project script passed but the virus duty summary, which did not know the top
 ECO's delay buffers. cf843af mends that script, and `make virus-duty` then passed on the same
-build. `signoff run --release` gave SIGNOFF PASS for the partition's final configuration
-@TOP_RELEASE@. The commits after 42b814c hold that fix of the summary script and the records
-and documents of the run. Release 1.0's figures stand beside them, from its own release run
+build. `signoff run --release` gave SIGNOFF PASS for the partition's final configuration.
+The same call for `ldpc_slice.eco_clock_balance` had passed all 27 checks that it had reached,
+`mutants` included, when this release landed, and its `drc` did not finish. The whole run of
+the same inputs in `make signoff` had passed all 30 checks, `drc` included.
+The commits after 42b814c hold that fix of the summary script and the records and documents
+of the run. Release 1.0's figures stand beside them, from its own release run
 of c9873a8.
 
 | target | limit or goal | release 1.1 | release 1.0 | source |
@@ -80,22 +83,23 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
 * Every configuration that `make signoff` builds gives SIGNOFF PASS: `ldpc_window` on its
   frozen layout, `ldpc_window.eco_straps`, `ldpc_window.eco_root_spread-root_hold`,
   `ldpc_slice` on the rebuilt top and `ldpc_slice.eco_clock_balance`, the final top, whose
-  `levels` check reads the final partition run. `signoff run --release` passed on the final
-  configuration of each level. The project's scripts all pass. The records are in
+  `levels` check reads the final partition run. The project's scripts all pass, the virus
+  duty summary after cf843af as told above. The records are in
   [runs/signoff.csv](runs/signoff.csv), and the console excerpts in `runs/signoff-*.txt`.
 * Every goal of the release is met: skew across the hierarchy 55.8 ps (goal 60 ps), 36
   hold buffers (goal 100), partition setup +57.2 ps (goal +51.1 ps) and hold +0.53 ps, flat
   timing closed in both modes, worst drop 0.348% on VDD and 0.381% on VSS (goals 0.422% and
   0.386%), 0.249% and 0.232% at the root cluster (goal 0.26%), partition power 41.85 mW (goal
   41.9 mW) and the summed drop under 3% on each rail.
-* The cause of release 1.0's latency rise is traced by `make clock-latency-window`: five
-  moved trunk buffers of the free tree made the latest registers 27 ps later, and the three
-  gated trees whose roots moved farthest took 409 of the 499 hold misses
+* `make clock-latency-window` traces the cause of release 1.0's latency rise. Five moved
+  trunk buffers of the free tree made the latest registers 27 ps later, and the three gated
+  trees whose roots moved farthest took 409 of the 499 hold misses
   ([runs/eco-root-spread.rst](runs/eco-root-spread.rst)).
 * The partition's worst VDD spot lay on 52 rail ends fed from one side, and a strap at the
-  rail ends cleared it. The release 1.0 VSS rise at (41.7, 68.0) um came from the IR
-  solver's nodes on a rail where the hold round had legalised buffers, not from current. The
-  TIELO with eight unloaded buffers was left by scan stitching, and the ECO removes it.
+  rail ends cleared it. The release 1.0 VSS rise at (41.7, 68.0) um was traced to the IR
+  solver's nodes on a rail where the hold round had legalised buffers, and no added current
+  was found there. The TIELO with eight unloaded buffers was left by scan stitching, and the
+  ECO removes it.
 * Hold is mended on sign-off's parasitics. The layout tool's own extraction reaches its timer
   only with `-for_timing` ([tools/README.rst](tools/README.rst)).
 
@@ -143,9 +147,9 @@ is held as constants of the floorplan:
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
-CI (`.ci/run`) passed 11 of 11 steps on a clean clone of 37e8023 (the release
-records on c9873a8) with an empty HOME and an empty build folder of its own, in 16 minutes
-26 seconds, beside a sign-off run.
+CI (`.ci/run`) passed 11 of 11 steps on a clean clone of 42b814c with an empty HOME and an
+empty build folder of its own, in 16 minutes 44 seconds, beside a sign-off run. The commits
+after it change only the virus duty script, which CI does not run, and records and documents.
 
 ## Building and testing
 
