@@ -332,26 +332,26 @@ WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread
 SLICE_SIGNOFF_CORES ?= 7
 SLICE_CONFIGS = ldpc_slice ldpc_slice.eco_clock_balance
 
+# Run sign-off on a list of configurations side by side, and print their logs in order
+# $(1) is the list and $(2) the cores of each run.
+define signoff_batch
+	pids=; \
+	for config in $(1); do \
+	    signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_FLAGS) \
+	        > $(BUILD)/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	    sleep 30; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(1); do cat $(BUILD)/signoff_logs/$$config.log; done
+endef
+
 signoff:
 	$(MAKE) gds-window picture-window eco-window handoff-window
 	$(MAKE) gds-slice picture-slice handoff-slice
 	mkdir -p $(BUILD)/signoff_logs
-	failed=0; pids=; \
-	for config in $(WINDOW_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(WINDOW_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	        > $(BUILD)/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
-	    sleep 30; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for config in $(WINDOW_CONFIGS); do cat $(BUILD)/signoff_logs/$$config.log; done; \
-	pids=; \
-	for config in $(SLICE_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	        > $(BUILD)/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
-	    sleep 30; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for config in $(SLICE_CONFIGS); do cat $(BUILD)/signoff_logs/$$config.log; done; \
+	failed=0; \
+	$(call signoff_batch,$(WINDOW_CONFIGS),$(WINDOW_SIGNOFF_CORES)); \
+	$(call signoff_batch,$(SLICE_CONFIGS),$(SLICE_SIGNOFF_CORES)); \
 	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
 	    scan-flush-slice xcheck-slice \
 	    flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window \
