@@ -93,16 +93,19 @@ eco-slice: $(SLICE_FINAL)/final.gds
 
 # Top: static drop with each partition's current spread over its supply pins
 # This is an estimate of the project's own. Sign-off's IR check takes a partition's current
-# into the middle of each of its pins, and stays the judge.
-SLICE_SPREAD = $(SLICE)/spread_ir
+# into the middle of each of its pins, and stays the judge. The clock ECO moves no supply,
+# so the frozen top's voltage sources serve.
+SLICE_SPREAD = $(SLICE_FINAL)/spread_ir
+SLICE_FINAL_RUN = $(BUILD)/signoff/ldpc_slice.eco_clock_balance
+WINDOW_FINAL_RUN = $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold
 
-$(SLICE_SPREAD)/spread.log: $(SLICE)/final.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc eco/ldpc_slice/spread_ir.tcl \
-    $(BUILD)/signoff/ldpc_slice/power/instances.tsv $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold/report.json
+$(SLICE_SPREAD)/spread.log: $(SLICE_FINAL)/final.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc eco/ldpc_slice/spread_ir.tcl \
+    $(SLICE_FINAL_RUN)/power/instances.tsv $(WINDOW_FINAL_RUN)/report.json
 	mkdir -p $(@D)
 	WINDOW_MW=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	    $(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold/report.json) \
-	WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB) SPREAD_DB=$(SLICE)/final.odb SPREAD_OUT=$(@D) \
-	TOP_POWER=$(BUILD)/signoff/ldpc_slice/power/instances.tsv SOURCES=$(SLICE) \
+	    $(WINDOW_FINAL_RUN)/report.json) \
+	WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB) SPREAD_DB=$(SLICE_FINAL)/final.odb SPREAD_OUT=$(@D) \
+	TOP_POWER=$(SLICE_FINAL_RUN)/power/instances.tsv SOURCES=$(SLICE) \
 	    $(LAYOUT) -log $@ eco/ldpc_slice/spread_ir.tcl
 
 ir-spread-slice: $(SLICE_SPREAD)/spread.log
