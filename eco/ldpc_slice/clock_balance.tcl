@@ -43,11 +43,14 @@ proc top_registers {} {
     }
     list $low $high
 }
+proc partition_latest {name} {
+    expr {[slow_arrival [get_pins $name/clk_core]] + $::view_latest}
+}
 proc report_balance {stage} {
     lassign [top_registers] low high
     set latest $high
     foreach name $::windows {
-        set pin [expr {[slow_arrival [get_pins $name/clk_core]] + $::view_latest}]
+        set pin [partition_latest $name]
         set latest [expr {max($latest, $pin)}]
         puts [format "%s: %s latest register %.1f ps" $stage $name $pin]
     }
@@ -61,9 +64,6 @@ report_corner_slack "eco start"
 
 # Find each partition's last clock buffer and the top's own tree root
 # The top's registers and register files all hang below one buffer, and no partition does.
-proc partition_latest {name} {
-    expr {[slow_arrival [get_pins $name/clk_core]] + $::view_latest}
-}
 proc loads {net} {
     set count [llength [$net getBTerms]]
     foreach term [$net getITerms] {
