@@ -4,8 +4,47 @@ IR hot spots at the virus power
 This record lists where the static drop of each rail peaks at each level, and why. Drops
 are in percent of the 0.63 V supply, against the top's 1.8% and the partition's 0.6% at the
 virus power (see the specification, Power grid and IR drop). The first section holds the
-layouts of release 1.0. The later sections hold the layouts before the code-rate change,
-where the hot spots were first studied.
+top's spread-current estimate of release 1.1; the partition's spots of release 1.1 are in
+``runs/eco-root-spread.rst``. The next section holds the layouts of release 1.0, and the
+later sections the layouts before the code-rate change, where the hot spots were first
+studied.
+
+Release 1.1: the top's drop with the partitions' current spread
+---------------------------------------------------------------
+
+``make ir-spread-slice THREADS=8`` ran on the build of the release ``make signoff`` of
+c1b5abc. It solved the grid of the top's clock ECO layout
+(``build/ldpc_slice/eco_clock_balance/final.odb``) with the cell power of that layout's
+sign-off run and 41.85 mW for each partition, 193.00 mW in all, in 31 seconds. This is an
+estimate of the project's own, not a sign-off figure.
+
+.. list-table:: Worst drop of the top, spread estimate against sign-off
+   :header-rows: 1
+
+   * - rail
+     - estimate, worst pin
+     - sign-off ``ir``
+   * - VDD
+     - 1.30% (8.22 mV) at ``clkbuf_ram_4`` (195.5, 280.0)
+     - 1.543%, where ``u_window_xq``'s current enters
+   * - VSS
+     - 1.44% (9.09 mV) at ``clkbuf_ram_4`` (195.5, 279.7)
+     - 1.463%, where ``u_window_yq``'s current enters
+
+Both worst pins are the clock buffer of the gather's decision register files, in the rows
+at the notch's west-facing edge, where the bump array ends. The same call on the frozen top
+of the same build (the layout before the clock ECO, with its own run's cell power) gave the
+same pin and the same 1.30% and 1.44%, so the top's clock ECO, which adds three delay
+buffers at its tree root, leaves the estimate where it was. The spot is 0.50 points under
+the top's 1.8% share on VDD and 0.36 points under it on VSS. The release 1.0 section
+below quotes 0.87% and 1.20% for the release 1.0 top; that estimate was not run again on
+the release 1.0 build, and the difference was not traced.
+
+.. image:: ../doc/images/ir/eco/ldpc_slice_spread_VSS.png
+   :width: 550
+
+The VDD map is beside it in ``doc/images/ir/eco``; both are drawn by
+``eco/ldpc_slice/spread_map.py`` from the estimate's voltage files.
 
 Release 1.0
 -----------
