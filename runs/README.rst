@@ -369,7 +369,7 @@ the last column names one.
      - 0 router markers; spread with the partitions 96.4 and 83.6 ps
      - 132,693 (die)
      - ``eco-slice-clock.rst``
-   * - release 1.1: ``make signoff`` with ``--record`` on a clean clone of 42b814c, frozen partition
+   * - release 1.1, first pass: ``make signoff`` with ``--record`` on a clean clone of 42b814c, frozen partition
      - ldpc_window
      - sign-off, SIGNOFF PASS
      - +62.0
@@ -419,6 +419,56 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``eco-slice-clock.rst``
+   * - release 1.1: ``make signoff`` with ``--record`` on a clean clone of c1b5abc, frozen partition
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - DRC and LVS pass; IR 0.44% and 0.49%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.txt``
+   * - release 1.1 on c1b5abc, strap ECO
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +1.04
+     - 0
+     - DRC and LVS pass; IR 0.42% and 0.39%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.eco_straps.txt``
+   * - release 1.1 on c1b5abc, final partition
+     - ldpc_window
+     - sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +57.2
+     - 0
+     - +0.53
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.eco_root_spread.txt``
+   * - release 1.1 on c1b5abc, top on the final partition's views
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +53.9
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
+   * - release 1.1 on c1b5abc, top clock ECO (final top)
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; skew 55.8 ps, flat timing +56.6 and +0.5 ps; ``--release`` SIGNOFF PASS
+     - +65.5
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.eco_clock_balance.txt``
 
 The first clean ``make signoff`` of the released ECOs, on fd66891, built both levels and the
 ECOs and then stopped, because the top's views stamp still named the partition's old views
@@ -433,15 +483,26 @@ each) and the project's scripts (all passed). ``signoff run --release`` of
 with its own ``--out``, then gave SIGNOFF PASS. The console excerpts are in
 ``signoff-*.txt``.
 
-The last whole pass is that of release 1.1: ``make signoff`` with ``SIGNOFF_FLAGS=--record``
+The first whole pass of release 1.1 was ``make signoff`` with ``SIGNOFF_FLAGS=--record``
 on a clean clone of 42b814c with an empty build folder, which ran the five sign-off
 configurations (SIGNOFF PASS at each) and the project's scripts. Every script passed but
 ``virus_duty``, which failed on the top ECO's delay buffers (``cannot be given a unit``);
 cf843af adds them to its clock tree row, and ``make virus-duty`` then passed on the same
-build. ``signoff run --release`` of the final configuration of each level followed on that
-build, each with its own ``--out`` (``signoff-release.txt``). The partition's passed. The
-top's had passed 27 checks, ``mutants`` included, when the release landed, and its ``drc``
-did not finish. An earlier clean clone of
+build. ``signoff run --release`` of the partition's final configuration passed on that
+build. The top's had passed 27 checks, ``mutants`` included, and its ``drc`` had not
+finished when that session ended.
+
+The last whole pass is that of release 1.1 as released: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of c1b5abc with an empty build folder and HOME
+set to a new folder. It built every layout and ECO, ran the five sign-off configurations
+(SIGNOFF PASS at each, every figure the same as on 42b814c) and the project's scripts (all
+passed, ``virus_duty`` included), and ended with exit 0 after 7,869 s. ``signoff run
+--release`` of the final configuration of each level followed on that build, each with its
+own ``--out``: SIGNOFF PASS for ``ldpc_window.eco_root_spread-root_hold`` (30 checks,
+2,042 s at ``-j 5``, beside the top's whole runs) and for ``ldpc_slice.eco_clock_balance``
+(31 checks, ``drc`` included, 3,611 s at ``-j 9``), in ``signoff-release.txt``. ``make
+ir-spread-slice THREADS=8`` on the same build gave the top's spread estimate
+(``ir-hotspots.rst``). An earlier clean clone of
 700783d, before the top's clock ECO existed, showed the top's skew of 121.8 ps, and its
 top run was stopped once a make call with another thread count had rebuilt its layouts.
 
