@@ -18,19 +18,18 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 
 ## Release 1.1
 
-Release 1.1 is built from commit 42b814c. It keeps the RTL, the frozen layouts of both levels
+Release 1.1 is built from commit c1b5abc. It keeps the RTL, the frozen layouts of both levels
 and the partition's strap ECO of release 1.0, and changes the ECOs after them. Every figure
-below comes from one `make signoff` with `SIGNOFF_FLAGS=--record` on a clean clone of
-42b814c whose build folder was empty. That run gave SIGNOFF PASS for all five configurations,
-and every project script passed but the virus duty summary, which did not know the top
-ECO's delay buffers. cf843af mends that script, and `make virus-duty` then passed on the same
-build. `signoff run --release` gave SIGNOFF PASS for the partition's final configuration.
-The same call for `ldpc_slice.eco_clock_balance` had passed all 27 checks that it had reached,
-`mutants` included, when this release landed, and its `drc` did not finish. The whole run of
-the same inputs in `make signoff` had passed all 30 checks, `drc` included.
-The commits after 42b814c hold that fix of the summary script and the records and documents
-of the run. Release 1.0's figures stand beside them, from its own release run
-of c9873a8.
+below comes from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of
+c1b5abc whose build folder was empty. That run gave SIGNOFF PASS for all five
+configurations, every project script passed, and it ended with exit 0 after 7,869 s.
+`signoff run --release` then gave SIGNOFF PASS on the same build for the final
+configuration of each level, `ldpc_window.eco_root_spread-root_hold` (30 checks) and
+`ldpc_slice.eco_clock_balance` (31 checks, `drc` included), each with its own `--out`
+([runs/signoff-release.txt](runs/signoff-release.txt)). The commits after c1b5abc hold only
+the records and documents of these runs. A first pass on 42b814c gave the same figures
+([runs/README.rst](runs/README.rst)). Release 1.0's figures stand beside them, from its own
+release run of c9873a8.
 
 | target | limit or goal | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|
@@ -83,9 +82,10 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
 * Every configuration that `make signoff` builds gives SIGNOFF PASS: `ldpc_window` on its
   frozen layout, `ldpc_window.eco_straps`, `ldpc_window.eco_root_spread-root_hold`,
   `ldpc_slice` on the rebuilt top and `ldpc_slice.eco_clock_balance`, the final top, whose
-  `levels` check reads the final partition run. The project's scripts all pass, the virus
-  duty summary after cf843af as told above. The records are in
-  [runs/signoff.csv](runs/signoff.csv), and the console excerpts in `runs/signoff-*.txt`.
+  `levels` check reads the final partition run. The project's scripts all pass, and
+  `signoff run --release` of each level's final configuration gives SIGNOFF PASS. The records
+  are in [runs/signoff.csv](runs/signoff.csv), and the console excerpts in
+  `runs/signoff-*.txt`.
 * Every goal of the release is met: skew across the hierarchy 55.8 ps (goal 60 ps), 36
   hold buffers (goal 100), partition setup +57.2 ps (goal +51.1 ps) and hold +0.53 ps, flat
   timing closed in both modes, worst drop 0.348% on VDD and 0.381% on VSS (goals 0.422% and
@@ -119,6 +119,11 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
 * Mutants that survive have no better test yet: 2, 14 and 19 at the top (90, 94 and 103 of
   the control draw), and 22 and 102 in the partition, listed in
   [runs/mutants.rst](runs/mutants.rst). No case uses a freeze level with bit 2 set.
+* The project's spread-current estimate of the top (`make ir-spread-slice`, not a sign-off
+  figure) puts the top's worst pin at the gather's register-file clock buffer
+  `clkbuf_ram_4`, at 1.30% on VDD and 1.44% on VSS, inside the 1.8% share. That is above the
+  0.87% and 1.20% that release 1.0's record quotes for its own top, and the difference was
+  not traced ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
 * The model and the RTL differ when a lane stops after 1 to 3 words of an even position or
   1 word of an odd one. No case hits this. A FRAME.length change during traffic is not
   checked.
@@ -147,9 +152,9 @@ is held as constants of the floorplan:
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
-CI (`.ci/run`) passed 11 of 11 steps on a clean clone of 42b814c with an empty HOME and an
-empty build folder of its own, in 16 minutes 44 seconds, beside a sign-off run. The commits
-after it change only the virus duty script, which CI does not run, and records and documents.
+CI (`.ci/run`) passed 11 of 11 steps on a clean clone of c1b5abc with an empty HOME and an
+empty build folder of its own, in 20 minutes 42 seconds, beside the top's release run. The
+commits after it change only records and documents, which CI does not read.
 
 ## Building and testing
 
