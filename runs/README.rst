@@ -379,7 +379,7 @@ the last column names one.
      - DRC and LVS pass; IR 0.44% and 0.49%
      - 16,843 (die)
      - ``signoff-ldpc_window.txt``
-   * - release 1.1, strap ECO
+   * - release 1.1 first pass on 42b814c, strap ECO
      - ldpc_window
      - sign-off, SIGNOFF PASS
      - +51.1
@@ -389,7 +389,7 @@ the last column names one.
      - DRC and LVS pass; IR 0.42% and 0.39%
      - 16,843 (die)
      - ``signoff-ldpc_window.eco_straps.txt``
-   * - release 1.1, rail feeds, root spread and root hold (final partition)
+   * - release 1.1 first pass on 42b814c, rail feeds, root spread and root hold (final partition)
      - ldpc_window
      - sign-off, SIGNOFF PASS
      - +57.2
@@ -399,7 +399,7 @@ the last column names one.
      - DRC and LVS pass; IR 0.35% and 0.38%
      - 16,843 (die)
      - ``eco-root-spread.rst``
-   * - release 1.1, top rebuilt on the final partition's views
+   * - release 1.1 first pass on 42b814c, top rebuilt on the final partition's views
      - ldpc_slice
      - sign-off, SIGNOFF PASS; skew across the hierarchy 121.8 ps
      - +53.9
@@ -409,7 +409,7 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.txt``
-   * - release 1.1, top clock ECO (final top)
+   * - release 1.1 first pass on 42b814c, top clock ECO (final top)
      - ldpc_slice
      - sign-off, SIGNOFF PASS; skew 55.8 ps, flat timing +56.6 and +0.5 ps
      - +65.5
