@@ -31,10 +31,12 @@ estimate of the project's own, not a sign-off figure.
      - 1.44% (9.09 mV) at ``clkbuf_ram_4`` (195.5, 279.7)
      - 1.463%, where ``u_window_yq``'s current enters
 
-Both worst pins are the clock buffer of the gather's decision register files, in the rows
-at the notch's west-facing edge, where the bump array ends. The same call on the frozen top
-of the same build (the layout before the clock ECO, with its own run's cell power) gave the
-same pin and the same 1.30% and 1.44%, so the top's clock ECO, which adds three delay
+Both worst pins are ``clkbuf_ram_4``, which clocks the gather's decision register file
+(``u_gather.u_decisions.regfile.u_macro``), in the rows at the notch's west-facing edge,
+where the bump array ends. ``eco/ldpc_slice/spread_ir.tcl`` run by hand on the frozen top
+of the same build (``build/ldpc_slice/final.odb``, the layout before the clock ECO, with the
+cell power of its own sign-off run) gave the same pin and the same 1.30% and 1.44%, so the
+top's clock ECO, which adds three delay
 buffers at its tree root, leaves the estimate where it was. The spot is 0.50 points under
 the top's 1.8% share on VDD and 0.36 points under it on VSS. The release 1.0 section
 below quotes 0.87% and 1.20% for the release 1.0 top; that estimate was not run again on

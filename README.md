@@ -120,8 +120,8 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
   the control draw), and 22 and 102 in the partition, listed in
   [runs/mutants.rst](runs/mutants.rst). No case uses a freeze level with bit 2 set.
 * The project's spread-current estimate of the top (`make ir-spread-slice`, not a sign-off
-  figure) puts the top's worst pin at the gather's register-file clock buffer
-  `clkbuf_ram_4`, at 1.30% on VDD and 1.44% on VSS, inside the 1.8% share. That is above the
+  figure) puts the top's worst pin at `clkbuf_ram_4`, the clock buffer of the gather's
+  decision register file, at 1.30% on VDD and 1.44% on VSS, inside the 1.8% share. That is above the
   0.87% and 1.20% that release 1.0's record quotes for its own top, and the difference was
   not traced ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
 * The model and the RTL differ when a lane stops after 1 to 3 words of an even position or
