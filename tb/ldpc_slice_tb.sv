@@ -9,6 +9,7 @@ module ldpc_slice_tb;
   localparam int WORD_LIMIT = 1 << 17;
   localparam int UNIT_LIMIT = LINE_LIMIT / 64 + 64;
   localparam int SETUP_LIMIT = 64;
+  localparam int WRITE_LIMIT = 8;
   localparam int MISMATCH_PRINTS = 8;
   localparam int RULE_PRINTS = 4;
   localparam int ERROR_PRINTS = 400;
@@ -110,6 +111,7 @@ module ldpc_slice_tb;
   // case data
   logic [31:0] meta [0:15];
   logic [51:0] setup [0:SETUP_LIMIT-1];
+  logic [131:0] timed_write [0:WRITE_LIMIT-1];
   logic [71:0] stimulus [0:LINE_LIMIT-1];
   logic [23:0] expect_l0 [0:WORD_LIMIT-1];
   logic [23:0] expect_l1 [0:WORD_LIMIT-1];
@@ -118,6 +120,7 @@ module ldpc_slice_tb;
   int stimulus_lines = 0;
   int expected_count [4];
   int setup_count = 0;
+  int timed_write_count = 0;
   int event_line = 0;
   int event_length = 0;
   int latency_limit = 0;
@@ -199,6 +202,7 @@ module ldpc_slice_tb;
   bit register_lock = 1'b0;
   bit register_port_idle = 1'b1;
   int reg_reset_cycles = 0;
+  longint last_ack_cycle = 0;
 
   // errors and end of run
   int printed = 0;
@@ -287,6 +291,7 @@ module ldpc_slice_tb;
   always @(negedge clk_reg) begin
     if (rst_reg_n === 1'b0) reg_reset_cycles++;
     else reg_reset_cycles = 0;
+    if (reg_ack === 1'b1) last_ack_cycle = core_cycle;
     if (x_check_on && register_port_idle && reg_ack === 1'b1)
       report_error("reg_ack without a request");
     if (reg_reset_cycles > 3 && reg_ack !== 1'b0)
@@ -629,6 +634,7 @@ module ldpc_slice_tb;
     // fill sentinels to find the end of each file
     for (int line = 0; line < 16; line++) meta[line] = 32'hFFFF_FFFF;
     for (int line = 0; line < SETUP_LIMIT; line++) setup[line] = {4'hF, 48'h0};
+    for (int line = 0; line < WRITE_LIMIT; line++) timed_write[line] = {4'hF, 128'h0};
     for (int line = 0; line < LINE_LIMIT; line++) stimulus[line] = {4'hF, 68'h0};
     for (int line = 0; line < WORD_LIMIT; line++) begin
       expect_l0[line] = 24'hF0_0000;
@@ -658,9 +664,10 @@ module ldpc_slice_tb;
     sync_line = meta[12];
     sync_lanes = meta[13][3:0];
     latency_lanes = meta[14][3:0];
-    if (stimulus_lines > LINE_LIMIT || setup_count > SETUP_LIMIT) begin
-      report_error($sformatf("case %s too large for the bench: %0d stimulus lines, %0d setup writes",
-                             folder, stimulus_lines, setup_count));
+    timed_write_count = meta[15];
+    if (stimulus_lines > LINE_LIMIT || setup_count > SETUP_LIMIT || timed_write_count > WRITE_LIMIT) begin
+      report_error($sformatf("case %s too large for the bench: %0d stimulus lines, %0d setup writes, %0d timed writes",
+                             folder, stimulus_lines, setup_count, timed_write_count));
       return 1'b0;
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -679,6 +686,25 @@ module ldpc_slice_tb;
     for (int line = 0; line < setup_count; line++) begin
       if ($isunknown(setup[line]) || setup[line][51:48] != 4'h0) begin
         report_error($sformatf("%s line %0d missing or malformed", path, line));
+        complete = 1'b0;
+      end
+    end
+
+    // register writes during traffic: stimulus line, address, data, line of the load's grid
+    // cycle 0, and the first frame of each lane at the new FRAME value
+    if (timed_write_count > 0) begin
+      path = {folder, "/writes.hex"};
+      if (!file_present(path)) return 1'b0;
+      $readmemh(path, timed_write);
+      for (int line = 0; line < timed_write_count; line++) begin
+        if ($isunknown(timed_write[line]) || timed_write[line][131:128] != 4'h0 ||
+            timed_write[line][127:96] >= stimulus_lines || timed_write[line][47:16] >= stimulus_lines) begin
+          report_error($sformatf("%s line %0d missing or malformed", path, line));
+          complete = 1'b0;
+        end
+      end
+      if (timed_write_count < WRITE_LIMIT && timed_write[timed_write_count][131:128] != 4'hF) begin
+        report_error($sformatf("%s has more than the %0d lines that meta.hex gives", path, timed_write_count));
         complete = 1'b0;
       end
     end
@@ -807,11 +833,20 @@ module ldpc_slice_tb;
   // framing of the stimulus, as the slice must see it
   // A frame is a 64-word header, T positions of 62 words and 2T mod 64 fill words. Only the
   // positions up to T-3 leave the slice, so position_line lists those alone.
+  // A timed FRAME write gives the length of every frame from its first frame on.
+  function automatic int scan_length(int frame);
+    int length;
+    length = frame_length;
+    for (int line = 0; line < timed_write_count; line++)
+      if (timed_write[line][95:80] == ADDRESS_FRAME && frame >= timed_write[line][15:0])
+        length = readback_value(ADDRESS_FRAME, timed_write[line][79:48]);
+    return length;
+  endfunction
+
   function automatic void scan_stimulus(int start_line, string label);
     int frame_words;
     int data_words;
-    frame_words = HEADER_WORDS + POSITION_WORDS * frame_length + (2 * frame_length) % 64;
-    data_words = POSITION_WORDS * frame_length;
+    int length;
     for (int lane = 0; lane < 4; lane++) begin
       bit hunting;
       bit frame_open;
@@ -843,6 +878,9 @@ module ldpc_slice_tb;
       lost_checkable[lane] = 1'b1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
+      length = scan_length(0);
+      frame_words = HEADER_WORDS + POSITION_WORDS * length + (2 * length) % 64;
+      data_words = POSITION_WORDS * length;
 
       for (int line = start_line; line < stimulus_lines; line++) begin
         if (stimulus[line][64 + lane] !== 1'b1) continue;
@@ -872,6 +910,9 @@ module ldpc_slice_tb;
             unit_count[lane]++;
             last_frame_line[lane] = recent[hunt_words % 4];
             if (frame_count[lane] < FRAME_STARTS) frame_line[lane][frame_count[lane]] = last_frame_line[lane];
+            length = scan_length(frame_count[lane]);
+            frame_words = HEADER_WORDS + POSITION_WORDS * length + (2 * length) % 64;
+            data_words = POSITION_WORDS * length;
             frame_count[lane]++;
           end
           continue;
@@ -882,6 +923,9 @@ module ldpc_slice_tb;
             unit_count[lane]++;
             last_frame_line[lane] = line;
             if (frame_count[lane] < FRAME_STARTS) frame_line[lane][frame_count[lane]] = line;
+            length = scan_length(frame_count[lane]);
+            frame_words = HEADER_WORDS + POSITION_WORDS * length + (2 * length) % 64;
+            data_words = POSITION_WORDS * length;
             frame_count[lane]++;
           end
           if (count < 4) header = {header[23:0], decisions};
@@ -899,7 +943,7 @@ module ldpc_slice_tb;
           offset = count - HEADER_WORDS;
           if (offset % POSITION_WORDS == 0) begin
             unit_count[lane]++;
-            if (!dropping && offset / POSITION_WORDS <= frame_length - 3 && position_count[lane] < UNIT_LIMIT) begin
+            if (!dropping && offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
               position_count[lane]++;
@@ -986,7 +1030,7 @@ module ldpc_slice_tb;
     bit core_event;
     bit reg_event;
     core_event = (test_name == "core_reset");
-    reg_event = (test_name == "reg_reset");
+    reg_event = (case_name == "reg_reset" || case_name == "frame_length_reset");
     total = stimulus_lines;
     if ((core_event || reg_event) && event_line + event_length + 1 > total) total = event_line + event_length + 1;
     reset_end_line = event_line + event_length;
@@ -1328,6 +1372,39 @@ module ldpc_slice_tb;
       if (lanes[lane] && status[lane] !== 1'b1) report_error($sformatf("STATUS lane_sync %0d is 0 at stimulus cycle %0d", lane, line));
   endtask
 
+  // Register writes during traffic. Each request is raised at the first falling clk_reg edge
+  // after its stimulus line, so the launch of the load, 4 core cycles before the acknowledge is
+  // seen, must fall between 56 and 4 cycles before the load's grid cycle 0 for that cycle to be
+  // the only one that can take it. A write right after a register reset may take 6 cycles.
+  task automatic timed_writes();
+    logic [31:0] ignored;
+    int line;
+    int load_line;
+    int ack_line;
+    logic [15:0] address;
+    logic [31:0] data;
+    for (int entry = 0; entry < timed_write_count; entry++) begin
+      line = timed_write[entry][127:96];
+      address = timed_write[entry][95:80];
+      data = timed_write[entry][79:48];
+      load_line = timed_write[entry][47:16];
+      wait (stimulus_line >= line);
+      register_access(1'b1, address, data, ignored, 6);
+      ack_line = int'(last_ack_cycle - stimulus_base_cycle);
+      $display("write of %h to %h at stimulus cycle %0d acknowledged at %0d, load expected at grid cycle 0 of line %0d",
+               data, address, line, ack_line, load_line);
+      if (load_line % GRID != 0)
+        report_error($sformatf("writes.hex line %0d: load line %0d is not a grid cycle 0", entry, load_line));
+      if (ack_line < load_line - 60 || ack_line > load_line - 8)
+        report_error($sformatf("write of %h acknowledged at stimulus cycle %0d, the load may miss grid cycle 0 of line %0d",
+                               address, ack_line, load_line));
+      wait_load_done("write during traffic");
+      check_register(address, readback_value(address, data), "write during traffic");
+      if (case_name == "frame_length_reset")
+        check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset and the FRAME write");
+    end
+  endtask
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1371,13 +1448,14 @@ module ldpc_slice_tb;
       for (int lane = 0; lane < 4; lane++) if (lost_expected[lane] > 0) stopped++;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
-    if ((test_name == "core_reset" || test_name == "reg_reset") && (event_line == 0 || event_length == 0))
-      report_error($sformatf("%s case: no event in meta.hex", test_name));
-    if (test_name == "reg_reset" && !frame_in_setup)
+    if ((test_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
+        (event_line == 0 || event_length == 0))
+      report_error($sformatf("%s case: no event in meta.hex", case_name));
+    if (case_name == "reg_reset" && !frame_in_setup)
       $display("reg_reset case: no FRAME in the setup, so a lost pending load may not show in the outputs");
 
-    write_setup(test_name == "reg_reset");
-    if (test_name != "reg_reset") check_setup();
+    write_setup(case_name == "reg_reset");
+    if (case_name != "reg_reset") check_setup();
     else check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME after the register reset of the setup");
     if (test_name == "virus") begin
       register_read(ADDRESS_CONTROL, value);
@@ -1407,11 +1485,14 @@ module ldpc_slice_tb;
         end
       end
       begin
-        if (test_name == "reg_reset") reg_reset_accesses();
+        if (case_name == "reg_reset") reg_reset_accesses();
+      end
+      begin
+        if (timed_write_count > 0) timed_writes();
       end
       begin
         if (test_name == "skew" || test_name == "virus" || test_name == "rates" || test_name == "freeze" ||
-            test_name == "reduced_rate")
+            test_name == "reduced_rate" || case_name == "frame_length_skew")
           check_status_framing(all_at_bound);
       end
       begin
