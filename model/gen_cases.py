@@ -8,7 +8,7 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
+from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
                     register_write)
 from .window import Window
 
@@ -54,6 +54,20 @@ META_BOUND_LANES = 11
 META_SYNC_CYCLE = 12
 META_SYNC_LANES = 13
 META_LATENCY_LANES = 14
+META_WRITES = 15
+
+# FRAME.length change during traffic: the lengths, the first frame at the new one, and the
+# lines before the load's grid cycle 0 at which the bench raises the write, or releases
+# rst_reg_n for a write in the first clk_reg cycle after it
+LENGTH_OLD = 12
+LENGTH_NEW = 20
+LENGTH_OLD_FRAMES = 2
+LENGTH_NEW_FRAMES = 2
+LENGTH_WRITE_LEAD = 48
+LENGTH_RESET_LEAD = 56
+LENGTH_RESET_CYCLES = 200
+LENGTH_PAUSE = 1600
+LENGTH_HEADER_LEAD = 100
 
 # lanes whose freeze frame follows a frame beyond the bound
 FREEZE_CUT_LANES = (0, 2, 3)
@@ -142,7 +156,7 @@ def lane_mask(lanes):
 
 # case files
 
-def write_case(root, name, setup, valid, data, expected, meta_fields=None, model=None, payload=None):
+def write_case(root, name, setup, valid, data, expected, meta_fields=None, model=None, payload=None, writes=None):
     directory = os.path.join(root, name)
     if os.path.isdir(directory):
         shutil.rmtree(directory)
@@ -151,6 +165,11 @@ def write_case(root, name, setup, valid, data, expected, meta_fields=None, model
     meta += [0] * (META_WORDS - len(meta))
     for index, value in (meta_fields or {}).items():
         meta[index] = value
+    if writes:
+        meta[META_WRITES] = len(writes)
+        with open(os.path.join(directory, "writes.hex"), "w") as handle:
+            handle.writelines(f"0{line:08x}{address:04x}{value:08x}{load:08x}{frame:04x}\n"
+                              for line, address, value, load, frame in writes)
     with open(os.path.join(directory, "meta.hex"), "w") as handle:
         handle.writelines(f"{value:x}\n" for value in meta)
     with open(os.path.join(directory, "setup.hex"), "w") as handle:
@@ -183,9 +202,9 @@ def configure(setup):
     return cfg
 
 
-def run_slice(setup, valid, data, core_reset=None):
+def run_slice(setup, valid, data, core_reset=None, changes=()):
     model = Slice(configure(setup))
-    expected = model.run(valid, data, core_reset)
+    expected = model.run(valid, data, core_reset, changes)
     return model, expected
 
 
@@ -545,6 +564,134 @@ def case_reduced_rate(root, error_rate):
     write_case(root, "reduced_rate", setup, valid, data, expected, model=model)
 
 
+def length_frames(rng, error_rate):
+    """Return one lane's frames at the old length, then at the new one."""
+    return (lane_stream(rng, LENGTH_OLD, LENGTH_OLD_FRAMES, error_rate),
+            lane_stream(rng, LENGTH_NEW, LENGTH_NEW_FRAMES, error_rate))
+
+
+def first_new_step(model, lane):
+    """Return the step index and grid slot of the lane's first position at the new length."""
+    found = 0
+    for number, ((words, first), slot) in enumerate(zip(model.lanes[lane].steps, model.lanes[lane].steps.slots)):
+        if first:
+            found += 1
+            if found == LENGTH_OLD_FRAMES + 1:
+                return number, slot
+    raise AssertionError(f"lane {lane}: no frame at the new length")
+
+
+def length_case(root, name, setup, lanes, load, write_line, meta_fields=None, reset=None):
+    """Write a FRAME.length case whose load lands at grid cycle 0 `load`, and check the
+    frame counts that the interface gives for a load inside the hand-over."""
+    require_bound(lanes)
+    if load % GRID != 0:
+        raise AssertionError(f"load at cycle {load} is not a grid cycle 0")
+    valid, data = assemble(lanes)
+    after = register_write(SliceConfig() if reset else configure(setup), REGISTER_FRAME, LENGTH_NEW)
+    model, expected = run_slice(setup, valid, data, changes=[(load, after)])
+    full = LENGTH_OLD_FRAMES * (LENGTH_OLD - 2) + LENGTH_NEW_FRAMES * (LENGTH_NEW - 2)
+    assert positions_out(expected) == [full] * LANE_COUNT, positions_out(expected)
+    assert all(lane.lost == 0 for lane in model.lanes)
+    lengths = [LENGTH_OLD] * LENGTH_OLD_FRAMES + [LENGTH_NEW] * LENGTH_NEW_FRAMES
+    for lane in model.lanes:
+        assert lane.frame_lengths == lengths, lane.frame_lengths
+    writes = [(write_line, REGISTER_FRAME, LENGTH_NEW, load, LENGTH_OLD_FRAMES)]
+    write_case(root, name, setup, valid, data, expected, model=model, writes=writes, meta_fields=meta_fields)
+    return model
+
+
+def case_frame_length(root, error_rate):
+    """Back-to-back frames at the bound that change from T = 12 to 20 at a frame boundary,
+    with the load in the middle of the first frame at T = 20 on every lane."""
+    rng = np.random.default_rng(110)
+    setup = [(REGISTER_FRAME, LENGTH_OLD)]
+    lanes = []
+    for skew in (0, 8, 16, 24):
+        old, new = length_frames(rng, error_rate)
+        words = old + new
+        lanes.append((words, place(words, skew)))
+
+    # load in the step period of position 9 of lane 0's first new frame
+    position_nine = len(lanes[0][0]) - LENGTH_NEW_FRAMES * frame_size(LENGTH_NEW) + HEADER_WORDS + 9 * POSITION_WORDS
+    load = -(-(lanes[0][1][position_nine] + 16) // GRID) * GRID
+    model = length_case(root, "frame_length", setup, lanes, load, load - LENGTH_WRITE_LEAD)
+    for lane in range(LANE_COUNT):
+        step, slot = first_new_step(model, lane)
+        slots = model.lanes[lane].steps.slots
+        inside = sum(1 for number in range(step, len(slots)) if slots[number] <= load)
+        print(f"    lane {lane}: load after position {inside - 1} of the first frame at T = {LENGTH_NEW}")
+        assert 7 <= inside <= LENGTH_OLD - 1, inside
+
+
+def gapped_lanes(rng, error_rate, skews, load, shift=0):
+    """Old frames from cycle skew, then the new frames with their header LENGTH_HEADER_LEAD
+    cycles before grid cycle 0 `load`, plus the lane's skew and `shift`."""
+    lanes = []
+    for skew in skews:
+        old, new = length_frames(rng, error_rate)
+        old_cycles = place(old, skew)
+        new_cycles = place(new, load - LENGTH_HEADER_LEAD + skew + shift)
+        if old_cycles[-1] + LENGTH_PAUSE > new_cycles[0]:
+            raise AssertionError("the pause before the new frames is too short")
+        lanes.append((old + new, old_cycles + new_cycles))
+    return lanes
+
+
+def gapped_load(skews):
+    """Return the first grid cycle 0 that leaves a pause of LENGTH_PAUSE after the old frames."""
+    end = max(skews) + LENGTH_OLD_FRAMES * frame_size(LENGTH_OLD) + 512
+    return -(-(end + LENGTH_PAUSE + LENGTH_HEADER_LEAD) // GRID) * GRID
+
+
+def case_frame_length_start(root, error_rate):
+    """Old frames, a pause that flushes every window, then frames at T = 20 whose first
+    position lane 0 steps at the load's own grid cycle 0."""
+    rng = np.random.default_rng(111)
+    setup = [(REGISTER_FRAME, LENGTH_OLD)]
+    skews = (0, 8, 16, 24)
+    load = gapped_load(skews)
+    lanes = gapped_lanes(rng, error_rate, skews, load)
+    model = length_case(root, "frame_length_start", setup, lanes, load, load - LENGTH_WRITE_LEAD)
+    slots = [first_new_step(model, lane)[1] for lane in range(LANE_COUNT)]
+    print(f"    first steps at T = {LENGTH_NEW} at cycles {slots}, load at {load}")
+    assert slots[0] == load, slots
+
+
+def case_frame_length_skew(root, error_rate):
+    """As frame_length_start with lanes 2 and 3 late beyond the skew bound, and the load
+    between the frame starts of lanes 1 and 2."""
+    rng = np.random.default_rng(112)
+    setup = [(REGISTER_FRAME, LENGTH_OLD)]
+    skews = (0, 20, 220, 280)
+    load = gapped_load(skews) + 2 * GRID
+    lanes = gapped_lanes(rng, error_rate, skews, load, shift=-2 * GRID)
+    model = length_case(root, "frame_length_skew", setup, lanes, load, load - LENGTH_WRITE_LEAD,
+                        meta_fields={META_EVENT: SKEW_BOUND})
+    slots = [first_new_step(model, lane)[1] for lane in range(LANE_COUNT)]
+    print(f"    first steps at T = {LENGTH_NEW} at cycles {slots}, load at {load}")
+    assert slots[1] < load < slots[2], slots
+
+
+def case_frame_length_reset(root, error_rate):
+    """frame_length with LEVELS = 0x0608 and rst_reg_n low shortly before the load. The
+    FRAME write in the first clk_reg cycle after the reset loads the reset values of the
+    other fields with it, so mark_level falls back to 4."""
+    rng = np.random.default_rng(113)
+    setup = [(REGISTER_FRAME, LENGTH_OLD), (REGISTER_LEVELS, 0x0608)]
+    lanes = []
+    for skew in (0, 8, 16, 24):
+        old, new = length_frames(rng, error_rate)
+        words = old + new
+        lanes.append((words, place(words, skew)))
+    position_nine = len(lanes[0][0]) - LENGTH_NEW_FRAMES * frame_size(LENGTH_NEW) + HEADER_WORDS + 9 * POSITION_WORDS
+    load = -(-(lanes[0][1][position_nine] + 16) // GRID) * GRID
+    release = load - LENGTH_RESET_LEAD
+    length_case(root, "frame_length_reset", setup, lanes, load, release, reset=True,
+                meta_fields={META_EVENT: release - LENGTH_RESET_CYCLES, META_EVENT_LENGTH: LENGTH_RESET_CYCLES,
+                             META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -555,6 +702,10 @@ SCENARIOS = {
     "reg_reset": case_reg_reset,
     "freeze": case_freeze,
     "reduced_rate": case_reduced_rate,
+    "frame_length": case_frame_length,
+    "frame_length_start": case_frame_length_start,
+    "frame_length_skew": case_frame_length_skew,
+    "frame_length_reset": case_frame_length_reset,
 }
 
 

@@ -302,8 +302,9 @@ class Lane:
         return out
 
     def check_changes(self):
-        """Refuse a load that lands while the window holds a position whose rows or fill
-        depend on the length, from a frame of another length.
+        """Refuse a load that lands while the window holds a position whose rows, fill or
+        output depend on the length, from a frame of another length, or while the lane
+        steps such a position in.
 
         Such a position is swept against rows of the next frame or its termination is
         lost, and the interface leaves its decisions open. Every step within one grid
@@ -326,14 +327,20 @@ class Lane:
             if entry is not None:
                 lengths[entry[0]] = max(lengths.get(entry[0], 0), entry[1] + 1)
         for number, slot in enumerate(self.steps.slots):
-            window = [entry for entry in positions[max(0, number - SLOTS):number + 1] if entry is not None]
+            swept = [entry for entry in positions[max(0, number - SLOTS):number] if entry is not None]
+            incoming = positions[number]
             for cycle in (slot - GRID, slot, slot + GRID):
                 length = self.config_at(cycle).frame_len
-                for frame, index in window:
+                for frame, index in swept:
                     if lengths[frame] != length and index > min(lengths[frame], length) - 3:
                         raise UnspecifiedChange(
-                            f"lane {self.number}: step {number} at cycle {slot} holds position {index} of a frame "
+                            f"lane {self.number}: step {number} at cycle {slot} sweeps position {index} of a frame "
                             f"of {lengths[frame]} positions with the window at length {length}")
+                if incoming is not None and lengths[incoming[0]] != length and \
+                        incoming[1] > min(lengths[incoming[0]], length) - 2:
+                    raise UnspecifiedChange(
+                        f"lane {self.number}: step {number} at cycle {slot} takes in position {incoming[1]} of a "
+                        f"frame of {lengths[incoming[0]]} positions with the length at {length}")
 
 
 class Slice:
