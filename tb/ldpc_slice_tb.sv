@@ -100,6 +100,8 @@ module ldpc_slice_tb;
   string test_name;
   string case_name;
   string case_dir;
+  string case_list;
+  string case_queue [$];
   real watchdog_override_ns = 0.0;
   int errors = 0;
   longint core_cycle = 0;
@@ -985,8 +987,8 @@ module ldpc_slice_tb;
     int total;
     bit core_event;
     bit reg_event;
-    core_event = (test_name == "core_reset");
-    reg_event = (test_name == "reg_reset");
+    core_event = (case_name == "core_reset");
+    reg_event = (case_name == "reg_reset");
     total = stimulus_lines;
     if ((core_event || reg_event) && event_line + event_length + 1 > total) total = event_line + event_length + 1;
     reset_end_line = event_line + event_length;
@@ -1353,40 +1355,40 @@ module ldpc_slice_tb;
     // scenario preconditions in the case itself
     for (int lane = 0; lane < 4; lane++) begin
       if (bound_lanes[lane] && (bound_excess[lane] > 0 || bound_excess[lane] <= -64))
-        report_error($sformatf("%s case: lane %0d not at the demapper bound (%0d/64 words over it)", test_name, lane,
+        report_error($sformatf("%s case: lane %0d not at the demapper bound (%0d/64 words over it)", case_name, lane,
                                bound_excess[lane]));
       if (cut_lanes[lane] && bound_excess[lane] <= 0)
-        report_error($sformatf("%s case: lane %0d should go beyond the demapper bound", test_name, lane));
+        report_error($sformatf("%s case: lane %0d should go beyond the demapper bound", case_name, lane));
       if (cut_lanes[lane] && (frame_count[lane] < 2 || second_frame_excess[lane] > 0 || second_frame_excess[lane] <= -64))
-        report_error($sformatf("%s case: lane %0d needs a next frame at the bound (%0d/64 words over it)", test_name, lane,
+        report_error($sformatf("%s case: lane %0d needs a next frame at the bound (%0d/64 words over it)", case_name, lane,
                                second_frame_excess[lane]));
     end
-    if (test_name == "virus") begin
+    if (case_name == "virus") begin
       if (bound_lanes != 4'hF) report_error("virus case: a lane is not at the demapper bound");
       if (max_skew != SKEW_BOUND) report_error($sformatf("virus case: largest lane skew %0d, %0d expected", max_skew, SKEW_BOUND));
     end
-    if (test_name == "lane_stop") begin
+    if (case_name == "lane_stop") begin
       int stopped;
       stopped = 0;
       for (int lane = 0; lane < 4; lane++) if (lost_expected[lane] > 0) stopped++;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
-    if ((test_name == "core_reset" || test_name == "reg_reset") && (event_line == 0 || event_length == 0))
-      report_error($sformatf("%s case: no event in meta.hex", test_name));
-    if (test_name == "reg_reset" && !frame_in_setup)
+    if ((case_name == "core_reset" || case_name == "reg_reset") && (event_line == 0 || event_length == 0))
+      report_error($sformatf("%s case: no event in meta.hex", case_name));
+    if (case_name == "reg_reset" && !frame_in_setup)
       $display("reg_reset case: no FRAME in the setup, so a lost pending load may not show in the outputs");
 
-    write_setup(test_name == "reg_reset");
-    if (test_name != "reg_reset") check_setup();
+    write_setup(case_name == "reg_reset");
+    if (case_name != "reg_reset") check_setup();
     else check_register(ADDRESS_FRAME, FRAME_RESET, "FRAME after the register reset of the setup");
-    if (test_name == "virus") begin
+    if (case_name == "virus") begin
       register_read(ADDRESS_CONTROL, value);
       if (value[5:0] !== 6'h2F)
         report_error($sformatf("virus setup: CONTROL %h, lanes enabled with freezing off and clock gates forced expected", value));
     end
 
     // core reset: compare only what leaves after it
-    if (test_name == "core_reset") begin
+    if (case_name == "core_reset") begin
       outputs_compared = 1'b0;
       scan_stimulus(event_line + event_length, "after the core reset, ");
     end
@@ -1395,47 +1397,47 @@ module ldpc_slice_tb;
     fork
       drive_stimulus();
       begin
-        if (test_name == "core_reset") begin
+        if (case_name == "core_reset") begin
           core_reset_accesses();
         end
       end
       begin
-        if (test_name == "core_reset") begin
+        if (case_name == "core_reset") begin
           wait (core_reset_active);
           wait (!core_reset_active);
           outputs_compared = 1'b1;
         end
       end
       begin
-        if (test_name == "reg_reset") reg_reset_accesses();
+        if (case_name == "reg_reset") reg_reset_accesses();
       end
       begin
-        if (test_name == "skew" || test_name == "virus" || test_name == "rates" || test_name == "freeze" ||
-            test_name == "reduced_rate")
+        if (case_name == "skew" || case_name == "virus" || case_name == "rates" || case_name == "freeze" ||
+            case_name == "reduced_rate")
           check_status_framing(all_at_bound);
       end
       begin
         if (sync_line != 0) check_sync_at(sync_line, sync_lanes);
       end
     join
-    if (test_name == "skew" && max_skew <= SKEW_BOUND)
+    if (case_name == "skew" && max_skew <= SKEW_BOUND)
       report_error($sformatf("skew case: largest lane skew %0d, beyond %0d expected", max_skew, SKEW_BOUND));
 
     drain_outputs();
     check_lost();
-    if (test_name == "core_reset") begin
+    if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
     end
 
     // latency and throughput
-    if (test_name == "virus") begin
+    if (case_name == "virus") begin
       report_latency(1'b1, 1'b0);
       report_virus_window();
-    end else if (test_name == "reduced_rate") begin
+    end else if (case_name == "reduced_rate") begin
       report_latency(1'b0, 1'b1);
     end else if (latency_limit != 0) begin
-      report_latency(1'b0, 1'b0, {test_name, "_latency_cycles"});
+      report_latency(1'b0, 1'b0, {case_name, "_latency_cycles"});
     end
   endtask
 
@@ -1660,11 +1662,33 @@ module ldpc_slice_tb;
     check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL after a core reset during the run");
   endtask
 
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
-    $display("run %s", test_name);
+  // bench state of one case folder
+  function automatic void clear_case_state();
+    stimulus_lines = 0;
+    setup_count = 0;
+    event_line = 0;
+    event_length = 0;
+    latency_limit = 0;
+    cut_lanes = '0;
+    payload_lanes = '0;
+    bound_lanes = '0;
+    sync_line = 0;
+    sync_lanes = '0;
+    latency_lanes = '0;
+    frame_length = 295;
+    timeout_cycles = 512;
+    control_value = CONTROL_RESET;
+    levels_value = LEVELS_RESET;
+    frame_in_setup = 1'b0;
+    frame_setup_data = '0;
+    stimulus_line = -1;
+    stimulus_base_cycle = 0;
+    stimulus_end_cycle = 0;
+    core_reset_active = 1'b0;
+    reg_reset_active = 1'b0;
+    reset_end_line = 0;
+    outputs_compared = 1'b1;
+    x_reports = 0;
     for (int lane = 0; lane < 4; lane++) begin
       received[lane] = 0;
       extra_words[lane] = 0;
@@ -1688,19 +1712,69 @@ module ldpc_slice_tb;
       payload_errors[lane] = 0;
       fill_checked[lane] = 0;
     end
+  endfunction
+
+  // split the +case list at its commas
+  function automatic void parse_case_list(string text);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > first) case_queue.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  // Reset both domains between case folders of one run, with the output checks off, so that
+  // every folder starts from the state that its expectations assume.
+  task automatic next_case(input string folder, input bit reset_first);
+    if (reset_first) begin
+      monitor_on = 1'b0;
+      x_check_on = 1'b0;
+      @(negedge clk_core);
+      apply_resets();
+    end
+    case_name = folder;
+    clear_case_state();
+    $display("case %s of run %s", case_name, test_name);
+    run_case();
+  endtask
+
+  initial begin : main
+    bit reset_first;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("case=%s", case_list)) case_list = "";
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    parse_case_list(case_list);
+    $display("run %s", test_name);
+    clear_case_state();
     apply_resets();
+
+    // the run's own part, then each case folder after a reset of both domains
+    reset_first = 1'b0;
     case (test_name)
       "virus", "rates", "frame_end", "skew", "lane_stop", "core_reset", "reg_reset", "freeze", "reduced_rate":
-        run_case();
-      "registers":
+        if (case_queue.size() == 0) case_queue.push_back(test_name);
+      "registers": begin
         run_registers();
-      "bist":
+        reset_first = 1'b1;
+      end
+      "bist": begin
         run_bist(1'b0);
-      "bist_fault":
+        reset_first = 1'b1;
+      end
+      "bist_fault": begin
         run_bist(1'b1);
+        reset_first = 1'b1;
+      end
       default:
         report_error($sformatf("unknown run '%s'", test_name));
     endcase
+    foreach (case_queue[index]) begin
+      next_case(case_queue[index], reset_first);
+      reset_first = 1'b1;
+    end
     finish_run();
   end
 
