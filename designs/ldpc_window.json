@@ -55,7 +55,7 @@
       "+test=skew",
       "+test=lane_stop",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset +case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset",
       "+test=registers",
       "+test=bist",
       "+test=freeze +verilator+rand+reset+2 +verilator+seed+7",
