@@ -307,7 +307,8 @@ Register map
    * - FRAME.length
      - T, positions per frame (4 to 511). A frame has ``2T mod 64`` fill words
        after its last position, and the information bits with payload index
-       130,560 or more are fill.
+       130,560 or more are fill. A write during traffic must follow the
+       hand-over rule in Configuration load.
    * - TIMEOUT.cycles
      - core cycles without input after which a stalled frame is ended (128 to
        4,095)
@@ -373,6 +374,87 @@ BIST_FAIL) are a copy of the core's state, refreshed continuously. A read
 returns one consistent copy that is 30 to 54 ns old (4 to 7 ``clk_reg``
 cycles). STATUS.core_ready follows the core's reset 2 to 3 ``clk_reg`` cycles
 later.
+
+Frame length during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four lanes share the live copy, so a new T reaches every lane at the same
+grid cycle 0, called L here. Lane ``l`` starts its steps at grid cycle ``8l``,
+and every step that starts after L uses the new T. Lane 0 starts a step at L
+itself, and that step still uses the old T in the distributor and the window,
+while its retire burst at L + 6 is already gathered with the new T. Each block
+reads T at its own points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - block
+     - reads T
+     - decides
+   * - framer
+     - at the end of every position, and at the end of the fill
+     - whether the position is the frame's last, and the ``2T mod 64`` fill
+       words after it
+   * - distributor
+     - when it steps a position into the window
+     - whether that position ends the frame, followed by the header slot
+   * - window
+     - at the start of every step
+     - the rows beyond the frame's end and the known-zero information bits of
+       positions T-2 and T-1, for every position swept in the step
+   * - gather
+     - at every retire burst
+     - whether the retired position is T-2 or T-1, which do not leave the slice
+   * - skew monitor
+     - every cycle
+     - the frame time ``(T+1) x 64`` against which frame starts are compared
+
+The demapper changes every lane to the new length at a frame boundary. Call H
+a lane's first frame at the new length, ``Tnew`` its length and ``Tmin`` the
+smaller of the old and the new T. Every frame of the lane is decoded as at a
+fixed length, and LOST and STATUS.lane_sync do not change, when L meets the
+hand-over rule:
+
+* after the retire burst of the last position of the frame before H, and
+* before the start of the lane's step that takes in position ``Tmin - 1`` of H.
+
+With frames back to back at the demapper bound, the last position of the frame
+before H retires in the step that takes in position 6 of H. The first step
+after L must then take in one of positions 7 to ``Tmin - 1`` of H, and lane 0
+must not take in position 6 at L itself. That leaves ``Tmin - 7`` steps of 64
+cycles, five at T = 12 and 20, and none below T = 8. When the demapper pauses
+at least TIMEOUT.cycles + 576 cycles between the last fill word before H and
+L, the lane has flushed its window by then, and L may fall at any time before
+the step of position ``Tmin - 1`` of H, the frame start of H included.
+
+The rule holds for each lane on its own steps, so with lanes skewed the load
+can fall between the frame starts of two lanes. STATUS.skew compares the
+frame starts against the new frame time from L on.
+
+A load outside the rule is not supported, and the output of the frames around
+it is not specified. For example, when L falls while the window still holds the
+last positions of the frame before H, those positions and the first positions
+of H are swept across the frame boundary, and the gather sends that frame's
+positions up to index ``Tnew - 3``. When L falls while the framer is still in
+the frame before H, or after the step of position ``Tmin - 1`` of H, the
+framer or the distributor ends a frame at the wrong position, and frames can
+be lost until the framer has found the alignment again.
+
+To change T, use one of these procedures:
+
+#. Pause: end the old traffic at a frame end, wait TIMEOUT.cycles + 576
+   cycles from the last fill word, write FRAME and poll STATUS.load_pending until it reads 0, then
+   start the frames at the new length. No frame is lost.
+#. Timed hand-over: write FRAME while every lane sends H, such that the load
+   lands within the window above on every lane. The load lands 3 to 67 cycles
+   after the acknowledge when no other load is in flight, and the lane skew
+   narrows the window further, so this needs a host timed with the demapper.
+
+The load carries the whole programmed copy. After a register reset the
+programmed copy holds the reset values, so a FRAME write that follows the reset
+also loads the reset values of CONTROL, LEVELS and TIMEOUT. Write those
+registers again first, and change T only after their loads have completed.
 
 BIST procedure
 --------------
@@ -702,10 +784,11 @@ Colliding requests
        header, so every position of a frame found after the release is decoded
        with the loaded values.
    * - FRAME written while a lane is in frame
-     - The new T applies from the next grid cycle 0, the frames in flight get a
-       mixed length and their output is not specified, and the framer
-       resynchronises after 3 missed headers. Write FRAME only while the lanes are
-       disabled.
+     - The new T applies from the next grid cycle 0. Frames are decoded as at a
+       fixed length only under the hand-over rule in Frame length during
+       traffic. Outside it the frames in flight get a mixed length, their output
+       is not specified, and the framer can lose alignment and resynchronise
+       after 3 missed headers.
    * - LEVELS, freeze_en or cg_force written during traffic
      - Every lane uses the new values from its first step after the next grid
        cycle 0, and each step uses one set of values.
