@@ -124,6 +124,9 @@ was merged, the others on the merged branch.
    * - ``tb/run.sh``, all twelve runs, Verilator only
      - 12 pass
      - 20.6 together
+   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``
+     - design and bench pass (bench 16 of 16 items), lock not applicable
+     - 82.7 for the bench check, build included
 
 The cases add about 4.6 s of Verilator time to the run list. A few lines of the
 hosting run:
