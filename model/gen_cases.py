@@ -597,7 +597,11 @@ def length_case(root, name, setup, lanes, load, write_line, meta_fields=None, re
     for lane in model.lanes:
         assert lane.frame_lengths == lengths, lane.frame_lengths
     writes = [(write_line, REGISTER_FRAME, LENGTH_NEW, load, LENGTH_OLD_FRAMES)]
-    write_case(root, name, setup, valid, data, expected, model=model, writes=writes, meta_fields=meta_fields)
+
+    # read STATUS four steps after the load: every lane still in frame sync
+    fields = {META_SYNC_CYCLE: load + 4 * GRID, META_SYNC_LANES: lane_mask(range(LANE_COUNT))}
+    fields.update(meta_fields or {})
+    write_case(root, name, setup, valid, data, expected, model=model, writes=writes, meta_fields=fields)
     return model
 
 

@@ -78,20 +78,20 @@ from T = 12 to T = 20 with two frames at each length, at the pre-FEC rate p.
    * - ``frame_length``
      - back to back at the bound, lanes at positions 8 and 9 of the first frame
        at T = 20 (mid-frame on all four)
-     - every od word, LOST, FRAME read back
+     - every od word, LOST, STATUS sync, FRAME read back
    * - ``frame_length_start``
      - after a pause, at the grid cycle 0 where lane 0 takes in position 0 of
        the first frame at T = 20
-     - every od word, LOST, FRAME read back
+     - every od word, LOST, STATUS sync, FRAME read back
    * - ``frame_length_skew``
      - after a pause, lane skews 0, 20, 220 and 280, between the first steps
        of lanes 1 and 2 at T = 20
-     - every od word, LOST, STATUS sync and skew after the change
+     - every od word, LOST, STATUS sync, and skew after the last frame start
    * - ``frame_length_reset``
      - FRAME written in the first ``clk_reg`` cycle after ``rst_reg_n``, back
        to back at the bound, LEVELS = 0x0608 in the setup
-     - every od word with mark_level 4 after the load, LOST, FRAME and LEVELS
-       read back
+     - every od word with mark_level 4 after the load, LOST, STATUS sync,
+       FRAME and LEVELS read back
 
 The four folders run in the ``reg_reset`` run after its own case
 (``+case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset``).
@@ -121,6 +121,9 @@ was merged, the others on the merged branch.
    * - the same in the four-state simulator, ``--threads 4``
      - pass
      - 12.57
+   * - both again after adding the STATUS read 256 cycles after the load
+     - pass, sync 1111 in all four folders
+     - 5.77 and 15.50
    * - ``tb/run.sh``, all twelve runs, Verilator only
      - 12 pass
      - 20.6 together
@@ -136,6 +139,7 @@ hosting run:
    write of 00000014 to 000c at stimulus cycle 2320 acknowledged at 2332, load expected at grid cycle 0 of line 2368
    lane 0: 3136 words compared, 0 mismatches, 0 beyond the expectation, 0 frames cut short
    LOST 00000000 (XI 0 XQ 0 YI 0 YQ 0)
+   STATUS 0000010f at stimulus cycle 2624: sync 1111, lanes 1111 must be in sync
    STATUS 000001cf at stimulus cycle 6111: sync 1111, skew 1100; the stimulus gives sync 1111, skew 0 20 220 280 cycles
    register reset released at stimulus cycle 2312 (2467.302 ns)
    write of 00000014 to 000c at stimulus cycle 2312 acknowledged at 2336, load expected at grid cycle 0 of line 2368
@@ -189,8 +193,9 @@ Not checked
 * Only a longer T was run (12 to 20). A shorter one and the shortest pause of
   TIMEOUT + 576 cycles were not; the cases pause 1,600 cycles or more at a
   TIMEOUT of 512.
-* STATUS was read once, after the change, in ``frame_length_skew`` alone. No
-  read falls within a frame of the load.
+* STATUS is read once in each folder, 256 cycles after the load, and the skew
+  bits are compared only in ``frame_length_skew``, after its last frame start.
+  No read falls between the write and the load.
 * The read-back of FRAME and of LEVELS after the write were not seen to fail on
   a bad input.
 * The model's step slots are estimates. They were not compared with the RTL's
