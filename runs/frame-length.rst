@@ -182,20 +182,39 @@ Expectations made with the load one grid period early are identical to the
 committed ones, because the load stays inside the hand-over. Only the timing
 check above can see that shift.
 
+Probe outside the rule
+----------------------
+
+One probe, not kept as a case, moved the write and the load of ``frame_length``
+seven grid periods earlier, to cycle 1,920, while the window still held the last
+positions of the second frame at T = 12. Every lane then sent 58 positions
+instead of 56. Positions 10 and 11 of that frame left as positions 20 and 21
+with data 0 and no od_start, and the decisions of its earlier positions and of
+the next frame differed from the fixed-length model in about 2,000 words a
+lane. LOST stayed 0 and STATUS read sync 1111 at cycle 2,624. This agrees with
+what the interface says of such a load.
+
+.. code-block:: text
+
+   ERROR at 2230.170 ns: lane 0 word 1120 (position 20 word 0): expected start 1 data ff6e, got start 0 data 0000
+   lane 0: 3136 words compared, 2007 mismatches, 112 beyond the expectation, 0 frames cut short
+   LOST 00000000 (XI 0 XQ 0 YI 0 YQ 0)
+
 Not checked
 -----------
 
-* Loads outside the hand-over rule were not simulated. What the interface says
-  about them comes from reading the RTL.
+* Loads outside the hand-over rule ran only in the probe above, one load with T
+  growing. What the interface says about a load during the framer's last old
+  frame, or after position ``Tmin - 1`` of H, comes from reading the RTL.
 * The split of lane 0's step at L (old length in the distributor and window,
   new length in the gather) does not show in any case, since the cases keep the
   load inside the rule.
 * Only a longer T was run (12 to 20). A shorter one and the shortest pause of
   TIMEOUT + 576 cycles were not; the cases pause 1,600 cycles or more at a
   TIMEOUT of 512.
-* STATUS is read once in each folder, 256 cycles after the load, and the skew
-  bits are compared only in ``frame_length_skew``, after its last frame start.
-  No read falls between the write and the load.
+* STATUS.lane_sync is read once in each folder, 256 cycles after the load, and
+  the skew bits are compared only in ``frame_length_skew``, after its last
+  frame start.
 * The read-back of FRAME and of LEVELS after the write were not seen to fail on
   a bad input.
 * The model's step slots are estimates. They were not compared with the RTL's
