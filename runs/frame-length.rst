@@ -189,9 +189,9 @@ One probe, not kept as a case, moved the write and the load of ``frame_length``
 seven grid periods earlier, to cycle 1,920, while the window still held the last
 positions of the second frame at T = 12. Every lane then sent 58 positions
 instead of 56. Positions 10 and 11 of that frame left as positions 20 and 21
-with data 0 and no od_start, and the decisions of its earlier positions and of
-the next frame differed from the fixed-length model in about 2,000 words a
-lane. LOST stayed 0 and STATUS read sync 1111 at cycle 2,624. This agrees with
+with data 0 and no od_start, so every later word was compared two positions
+out of step and about 2,000 words a lane mismatched. Before the extra
+positions, position 19 of lane 1 already differed in a mark. LOST stayed 0 and STATUS read sync 1111 at cycle 2,624. This agrees with
 what the interface says of such a load.
 
 .. code-block:: text
