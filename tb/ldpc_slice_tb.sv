@@ -1375,9 +1375,10 @@ module ldpc_slice_tb;
   endtask
 
   // Register writes during traffic. Each request is raised at the first falling clk_reg edge
-  // after its stimulus line, so the launch of the load, 4 core cycles before the acknowledge is
-  // seen, must fall between 56 and 4 cycles before the load's grid cycle 0 for that cycle to be
-  // the only one that can take it. A write right after a register reset may take 6 cycles.
+  // after its stimulus line. The load is launched about 4 core cycles before the acknowledge is
+  // seen and crosses in 2 to 3, so an acknowledge seen 60 to 10 cycles before the load's grid
+  // cycle 0 leaves that cycle as the only one that can take it. A write in the first clk_reg
+  // cycle after a register reset may take 6 cycles to its acknowledge.
   task automatic timed_writes();
     logic [31:0] ignored;
     int line;
@@ -1391,13 +1392,13 @@ module ldpc_slice_tb;
       data = timed_write[entry][79:48];
       load_line = timed_write[entry][47:16];
       wait (stimulus_line >= line);
-      register_access(1'b1, address, data, ignored, 6);
+      register_access(1'b1, address, data, ignored, (event_length > 0 && line == reset_end_line) ? 6 : 3);
       ack_line = int'(last_ack_cycle - stimulus_base_cycle);
       $display("write of %h to %h at stimulus cycle %0d acknowledged at %0d, load expected at grid cycle 0 of line %0d",
                data, address, line, ack_line, load_line);
       if (load_line % GRID != 0)
         report_error($sformatf("writes.hex line %0d: load line %0d is not a grid cycle 0", entry, load_line));
-      if (ack_line < load_line - 60 || ack_line > load_line - 8)
+      if (ack_line < load_line - 60 || ack_line > load_line - 10)
         report_error($sformatf("write of %h acknowledged at stimulus cycle %0d, the load may miss grid cycle 0 of line %0d",
                                address, ack_line, load_line));
       wait_load_done("write during traffic");
