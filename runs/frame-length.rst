@@ -124,9 +124,13 @@ was merged, the others on the merged branch.
    * - both again after adding the STATUS read 256 cycles after the load
      - pass, sync 1111 in all four folders
      - 5.77 and 15.50
-   * - ``tb/run.sh``, all twelve runs, Verilator only
-     - 12 pass
-     - 20.6 together
+   * - both again after narrowing the acknowledge window to 60 to 10 cycles
+       before the load and keeping 3 cycles to the acknowledge outside a reset
+     - pass
+     - 6.27 and 16.22
+   * - ``tb/run.sh``, all twelve runs, Verilator only, with the last testbench
+     - 12 pass (the four-state runs not made)
+     - 20.9 together
    * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``
      - design and bench pass (bench 16 of 16 items), lock not applicable
      - 82.7 for the bench check, build included
