@@ -131,9 +131,10 @@ was merged, the others on the merged branch.
    * - ``tb/run.sh``, all twelve runs, Verilator only, with the last testbench
      - 12 pass (the four-state runs not made)
      - 20.9 together
-   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``
+   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, with
+       the last testbench
      - design and bench pass (bench 16 of 16 items), lock not applicable
-     - 82.7 for the bench check, build included
+     - 89.8 for the bench check, build included
 
 The cases add about 4.6 s of Verilator time to the run list. A few lines of the
 hosting run:
