@@ -564,10 +564,10 @@ def case_reduced_rate(root, error_rate):
     write_case(root, "reduced_rate", setup, valid, data, expected, model=model)
 
 
-def length_frames(rng, error_rate):
+def length_frames(rng, error_rate, lengths=(LENGTH_OLD, LENGTH_NEW)):
     """Return one lane's frames at the old length, then at the new one."""
-    return (lane_stream(rng, LENGTH_OLD, LENGTH_OLD_FRAMES, error_rate),
-            lane_stream(rng, LENGTH_NEW, LENGTH_NEW_FRAMES, error_rate))
+    return (lane_stream(rng, lengths[0], LENGTH_OLD_FRAMES, error_rate),
+            lane_stream(rng, lengths[1], LENGTH_NEW_FRAMES, error_rate))
 
 
 def first_new_step(model, lane):
@@ -581,22 +581,24 @@ def first_new_step(model, lane):
     raise AssertionError(f"lane {lane}: no frame at the new length")
 
 
-def length_case(root, name, setup, lanes, load, write_line, meta_fields=None, reset=None):
+def length_case(root, name, setup, lanes, load, write_line, meta_fields=None, reset=None,
+                lengths=(LENGTH_OLD, LENGTH_NEW)):
     """Write a FRAME.length case whose load lands at grid cycle 0 `load`, and check the
     frame counts that the interface gives for a load inside the hand-over."""
     require_bound(lanes)
     if load % GRID != 0:
         raise AssertionError(f"load at cycle {load} is not a grid cycle 0")
     valid, data = assemble(lanes)
-    after = register_write(SliceConfig() if reset else configure(setup), REGISTER_FRAME, LENGTH_NEW)
+    old, new = lengths
+    after = register_write(SliceConfig() if reset else configure(setup), REGISTER_FRAME, new)
     model, expected = run_slice(setup, valid, data, changes=[(load, after)])
-    full = LENGTH_OLD_FRAMES * (LENGTH_OLD - 2) + LENGTH_NEW_FRAMES * (LENGTH_NEW - 2)
+    full = LENGTH_OLD_FRAMES * (old - 2) + LENGTH_NEW_FRAMES * (new - 2)
     assert positions_out(expected) == [full] * LANE_COUNT, positions_out(expected)
     assert all(lane.lost == 0 for lane in model.lanes)
-    lengths = [LENGTH_OLD] * LENGTH_OLD_FRAMES + [LENGTH_NEW] * LENGTH_NEW_FRAMES
+    framed = [old] * LENGTH_OLD_FRAMES + [new] * LENGTH_NEW_FRAMES
     for lane in model.lanes:
-        assert lane.frame_lengths == lengths, lane.frame_lengths
-    writes = [(write_line, REGISTER_FRAME, LENGTH_NEW, load, LENGTH_OLD_FRAMES)]
+        assert lane.frame_lengths == framed, lane.frame_lengths
+    writes = [(write_line, REGISTER_FRAME, new, load, LENGTH_OLD_FRAMES)]
 
     # read STATUS four steps after the load: every lane still in frame sync
     fields = {META_SYNC_CYCLE: load + 4 * GRID, META_SYNC_LANES: lane_mask(range(LANE_COUNT))}
@@ -678,20 +680,21 @@ def case_frame_length_skew(root, error_rate):
 
 
 def case_frame_length_reset(root, error_rate):
-    """frame_length with LEVELS = 0x0608 and rst_reg_n low shortly before the load. The
-    FRAME write in the first clk_reg cycle after the reset loads the reset values of the
-    other fields with it, so mark_level falls back to 4."""
+    """frame_length from T = 20 to 12, with LEVELS = 0x0608 and rst_reg_n low shortly
+    before the load. The FRAME write in the first clk_reg cycle after the reset loads the
+    reset values of the other fields with it, so mark_level falls back to 4."""
     rng = np.random.default_rng(113)
-    setup = [(REGISTER_FRAME, LENGTH_OLD), (REGISTER_LEVELS, 0x0608)]
+    lengths = (LENGTH_NEW, LENGTH_OLD)
+    setup = [(REGISTER_FRAME, lengths[0]), (REGISTER_LEVELS, 0x0608)]
     lanes = []
     for skew in (0, 8, 16, 24):
-        old, new = length_frames(rng, error_rate)
+        old, new = length_frames(rng, error_rate, lengths)
         words = old + new
         lanes.append((words, place(words, skew)))
-    position_nine = len(lanes[0][0]) - LENGTH_NEW_FRAMES * frame_size(LENGTH_NEW) + HEADER_WORDS + 9 * POSITION_WORDS
+    position_nine = len(lanes[0][0]) - LENGTH_NEW_FRAMES * frame_size(lengths[1]) + HEADER_WORDS + 9 * POSITION_WORDS
     load = -(-(lanes[0][1][position_nine] + 16) // GRID) * GRID
     release = load - LENGTH_RESET_LEAD
-    length_case(root, "frame_length_reset", setup, lanes, load, release, reset=True,
+    length_case(root, "frame_length_reset", setup, lanes, load, release, reset=True, lengths=lengths,
                 meta_fields={META_EVENT: release - LENGTH_RESET_CYCLES, META_EVENT_LENGTH: LENGTH_RESET_CYCLES,
                              META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 

@@ -66,8 +66,9 @@ decisions, and the window and the gather take the length of each step. It
 estimates each step's grid slot and refuses a case whose load lies within one
 grid period of a step that would break the rule (``UnspecifiedChange``). The
 testbench reads timed writes from ``writes.hex`` and fails the run unless the
-acknowledge leaves exactly one grid cycle 0 for the load. All four cases change
-from T = 12 to T = 20 with two frames at each length, at the pre-FEC rate p.
+acknowledge leaves exactly one grid cycle 0 for the load. Three cases change
+from T = 12 to T = 20 and one from 20 to 12, with two frames at each length,
+at the pre-FEC rate p.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,7 @@ from T = 12 to T = 20 with two frames at each length, at the pre-FEC rate p.
      - every od word, LOST, STATUS sync, and skew after the last frame start
    * - ``frame_length_reset``
      - FRAME written in the first ``clk_reg`` cycle after ``rst_reg_n``, back
-       to back at the bound, LEVELS = 0x0608 in the setup
+       to back at the bound, T = 20 to 12, LEVELS = 0x0608 in the setup
      - every od word with mark_level 4 after the load, LOST, STATUS sync,
        FRAME and LEVELS read back
 
@@ -128,15 +129,22 @@ was merged, the others on the merged branch.
        before the load and keeping 3 cycles to the acknowledge outside a reset
      - pass
      - 6.27 and 16.22
+   * - ``frame_length_reset`` changed to T = 20 to 12, alone
+     - fail, 8 errors: every lane's two frames at T = 12 judged cut short
+       against the setup's T = 20 by the output frame rule; 0 mismatches
+     - about 1
+   * - the reg_reset run after the frame rule took each frame's own length
+     - pass, in Verilator and in the four-state simulator
+     - 6.22 and 15.71
    * - ``tb/run.sh``, all twelve runs, Verilator only, with the last testbench
      - 12 pass (the four-state runs not made)
-     - 20.9 together
+     - 21.4 together
    * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, with
        the last testbench
      - design and bench pass (bench 16 of 16 items), lock not applicable
      - 89.8 for the bench check, build included
 
-The cases add about 4.6 s of Verilator time to the run list. A few lines of the
+The cases add about 5 s of Verilator time to the run list. A few lines of the
 hosting run:
 
 .. code-block:: text
@@ -146,8 +154,8 @@ hosting run:
    LOST 00000000 (XI 0 XQ 0 YI 0 YQ 0)
    STATUS 0000010f at stimulus cycle 2624: sync 1111, lanes 1111 must be in sync
    STATUS 000001cf at stimulus cycle 6111: sync 1111, skew 1100; the stimulus gives sync 1111, skew 0 20 220 280 cycles
-   register reset released at stimulus cycle 2312 (2467.302 ns)
-   write of 00000014 to 000c at stimulus cycle 2312 acknowledged at 2336, load expected at grid cycle 0 of line 2368
+   register reset released at stimulus cycle 3400 (43835.544 ns)
+   write of 0000000c to 000c at stimulus cycle 3400 acknowledged at 3424, load expected at grid cycle 0 of line 3456
 
 Bad inputs
 ----------
@@ -171,12 +179,15 @@ testbench binary. Every run ended with BENCH FAIL.
      - 1 error each: file cannot be opened, line 0 missing or malformed, more
        lines than meta.hex gives
    * - writes.hex naming frame 1 as the first at T = 20
-     - 4 errors: the scan parses the frames wrongly and expects LOST 1 on every
-       lane, the slice reports 0
+     - 4 errors before the frame rule took each frame's length: the scan
+       parses the frames wrongly and expects LOST 1 on every lane, the slice
+       reports 0. 8 errors after it: the same, and every lane's second frame
+       judged cut after 10 positions with marks in its last two
    * - ``frame_length_reset`` expectations that keep LEVELS = 0x0608 after the
        load
-     - 262 errors from od word 1,239 of lane 0 on (marks ``ff5b`` for
-       ``bf5b``)
+     - 262 errors at T = 12 to 20, from od word 1,239 of lane 0 on (marks
+       ``ff5b`` for ``bf5b``); 101 errors at T = 20 to 12, the first at od word
+       2,224 of lane 2 (``ff72`` for ``7f72``)
    * - the ``frame_length`` generator with the load three grid periods early
        or late
      - refused with ``UnspecifiedChange``. Early: step 32 sweeps position 11
@@ -214,9 +225,9 @@ Not checked
 * The split of lane 0's step at L (old length in the distributor and window,
   new length in the gather) does not show in any case, since the cases keep the
   load inside the rule.
-* Only a longer T was run (12 to 20). A shorter one and the shortest pause of
-  TIMEOUT + 576 cycles were not; the cases pause 1,600 cycles or more at a
-  TIMEOUT of 512.
+* A shorter T (20 to 12) ran only back to back, in ``frame_length_reset``, and
+  the shortest pause of TIMEOUT + 576 cycles was not run; the cases pause 1,600
+  cycles or more at a TIMEOUT of 512.
 * STATUS.lane_sync is read once in each folder, 256 cycles after the load, and
   the skew bits are compared only in ``frame_length_skew``, after its last
   frame start.

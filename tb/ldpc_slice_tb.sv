@@ -312,9 +312,10 @@ module ldpc_slice_tb;
 
   // Frame rules on the output itself: information bits at or above bit 130,560 of a frame are
   // known-zero fill and leave with decision 0 and, unless the whole position is unmarked, mark 1.
-  // The last two positions of a frame cut short leave with every mark 0.
+  // The last two positions of a frame cut short leave with every mark 0. Each frame is held to
+  // its own length, which a timed FRAME write changes from a given frame on.
   function automatic void close_frame(int lane);
-    if (frame_position[lane] < 0 || frame_position[lane] + 1 >= frame_length - 2) return;
+    if (frame_position[lane] < 0 || frame_position[lane] + 1 >= scan_length(output_frames[lane] - 1) - 2) return;
     short_frames[lane]++;
     if (last_marked[lane] || (frame_position[lane] > 0 && previous_marked[lane]))
       report_lane_error(lane, $sformatf("lane %0d: frame cut after %0d positions, its last two positions carry marks",
