@@ -142,7 +142,7 @@ was merged, the others on the merged branch.
    * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, with
        the last testbench
      - design and bench pass (bench 16 of 16 items), lock not applicable
-     - 89.8 for the bench check, build included
+     - 101.3 for the bench check, build included
 
 The cases add about 5 s of Verilator time to the run list. A few lines of the
 hosting run:
