@@ -149,7 +149,7 @@ hosting run:
 
 .. code-block:: text
 
-   write of 00000014 to 000c at stimulus cycle 2320 acknowledged at 2332, load expected at grid cycle 0 of line 2368
+   write of 00000014 to 000c at stimulus cycle 2320 acknowledged at 2331, load expected at grid cycle 0 of line 2368
    lane 0: 3136 words compared, 0 mismatches, 0 beyond the expectation, 0 frames cut short
    LOST 00000000 (XI 0 XQ 0 YI 0 YQ 0)
    STATUS 0000010f at stimulus cycle 2624: sync 1111, lanes 1111 must be in sync
@@ -160,8 +160,8 @@ hosting run:
 Bad inputs
 ----------
 
-Each new check was run once on a case changed to break it, in the same
-testbench binary. Every run ended with BENCH FAIL.
+Each new check was run once on a case changed to break it, with the testbench
+of that time. Every run ended with BENCH FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +207,9 @@ positions of the second frame at T = 12. Every lane then sent 58 positions
 instead of 56. Positions 10 and 11 of that frame left as positions 20 and 21
 with data 0 and no od_start, so every later word was compared two positions
 out of step and about 2,000 words a lane mismatched. Before the extra
-positions, position 19 of lane 1 already differed in a mark. LOST stayed 0 and STATUS read sync 1111 at cycle 2,624. This agrees with
-what the interface says of such a load.
+positions, position 19 of lane 1 already differed in a mark. LOST stayed 0,
+and STATUS read sync 1111 at cycle 2,624. This agrees with what the interface
+says of such a load.
 
 .. code-block:: text
 
