@@ -9,6 +9,7 @@ from .window import SLOTS, Window, WindowConfig
 LANE_COUNT = 4
 FAW_TOLERANCE = 3
 MISSES_TO_LOSE = 3
+LINE_WORDS = 4
 
 REGISTER_CONTROL = 0x0004
 REGISTER_LEVELS = 0x0008
@@ -130,8 +131,12 @@ class Lane:
         last_cycle = None
         open_frame = None
 
+        # A position starts only once the deskew line that holds its word 0 is complete, and an
+        # odd position's word 0 sits at word 2 of a line. A timeout drops the words of a
+        # position that never started.
         def time_out():
-            if pending:
+            first_line = LINE_WORDS - (POSITION_WORDS * expected_position) % LINE_WORDS
+            if len(pending) >= first_line:
                 filler = pending + [0] * (POSITION_WORDS - len(pending))
                 steps.append((filler, expected_position == 0))
             steps.extend([(None, False)] * SLOTS)
