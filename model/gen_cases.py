@@ -8,7 +8,7 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
+from .slice import (LANE_COUNT, LINE_WORDS, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
                     register_write)
 from .window import Window
 
@@ -443,6 +443,62 @@ def case_lane_stop(root, error_rate):
                             META_BOUND_LANES: lane_mask((0, 2, 3))})
 
 
+def lane_stop_corner(root, name, seed, stops, error_rate):
+    """Stop each lane once inside its second frame. stops maps a lane to the position whose
+    word is the last one before the stop, the words of that position sent, and the stop
+    length in TIMEOUT units. The lanes' stops overlap, and STATUS is read inside all of them
+    once every timeout has fired."""
+    rng = np.random.default_rng(seed)
+    length = 12
+    setup = [(REGISTER_FRAME, length)]
+    lanes = []
+    spans = []
+    for lane in range(LANE_COUNT):
+        position, sent, timeouts = stops[lane]
+        number = frame_size(length) + HEADER_WORDS + position * POSITION_WORDS + sent
+        words = lane_stream(rng, length, 3, error_rate)
+        cycles = place(words, stop=(number, timeouts * TIMEOUT))
+        lanes.append((words, cycles))
+        spans.append((cycles[number - 1] + 1, cycles[number]))
+    require_bound(lanes)
+
+    # read STATUS once the last lane to stop has timed out and well before the first resumes
+    sync_cycle = max(start for start, _ in spans) + TIMEOUT + 256
+    if sync_cycle + 400 > min(end for _, end in spans):
+        raise AssertionError(f"{name}: the lane stops leave no common span for the STATUS read")
+
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+
+    # Only positions whose first deskew line was complete are decoded, and of those only
+    # positions 0 to T-3 leave the slice.
+    full = length - 2
+    stepped = []
+    for lane in range(LANE_COUNT):
+        position, sent, _ = stops[lane]
+        first_line = LINE_WORDS - (POSITION_WORDS * position) % LINE_WORDS
+        stepped.append(position + 1 if sent >= first_line else position)
+    assert positions_out(expected) == [2 * full + min(count, full) for count in stepped], positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
+    write_case(root, name, setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT)), META_SYNC_CYCLE: sync_cycle,
+                            META_SYNC_LANES: lane_mask(range(LANE_COUNT))})
+
+
+def case_stop_even(root, error_rate):
+
+    # after 1, 2 and 3 words of even positions 4, 6 and 8, and after the last word of position 2
+    stops = {0: (4, 1, 4), 1: (6, 2, 4), 2: (8, 3, 3), 3: (2, POSITION_WORDS, 5)}
+    lane_stop_corner(root, "stop_even", 110, stops, error_rate)
+
+
+def case_stop_odd(root, error_rate):
+
+    # after 1, 2 and 3 words of odd positions 5, 3 and 7, and after the last word of position 1
+    stops = {0: (5, 1, 4), 1: (3, 2, 4), 2: (7, 3, 3), 3: (1, POSITION_WORDS, 5)}
+    lane_stop_corner(root, "stop_odd", 111, stops, error_rate)
+
+
 def case_core_reset(root, error_rate):
     rng = np.random.default_rng(106)
     length = 12
@@ -551,6 +607,8 @@ SCENARIOS = {
     "frame_end": case_frame_end,
     "skew": case_skew,
     "lane_stop": case_lane_stop,
+    "stop_even": case_stop_even,
+    "stop_odd": case_stop_odd,
     "core_reset": case_core_reset,
     "reg_reset": case_reg_reset,
     "freeze": case_freeze,
