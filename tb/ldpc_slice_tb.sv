@@ -146,6 +146,7 @@ module ldpc_slice_tb;
   int last_frame_line [4];
   int lost_expected [4];
   bit lost_checkable [4];
+  int stop_words [4];
   bit lane_synced [4];
   int first_valid_line [4];
   int last_valid_line [4];
@@ -841,6 +842,7 @@ module ldpc_slice_tb;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
       lost_checkable[lane] = 1'b1;
+      stop_words[lane] = -1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
 
@@ -853,6 +855,7 @@ module ldpc_slice_tb;
         if (frame_open && last_valid >= 0) begin
           if (line - last_valid - 1 >= timeout_cycles) begin
             lost_expected[lane]++;
+            stop_words[lane] = count - HEADER_WORDS;
             frame_open = 1'b0;
             dropping = 1'b1;
           end
@@ -1328,6 +1331,26 @@ module ldpc_slice_tb;
       if (lanes[lane] && status[lane] !== 1'b1) report_error($sformatf("STATUS lane_sync %0d is 0 at stimulus cycle %0d", lane, line));
   endtask
 
+  // Lanes 0 to 3 of the lane-stop corner cases stop once, after 1, 2 and 3 words of a position
+  // past position 0 and after the last word of one, all even or all odd.
+  function automatic void check_stop_points(input bit odd);
+    int sent [4] = '{1, 2, 3, POSITION_WORDS};
+    int position;
+    int words;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1 || !lost_checkable[lane]) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame, clear of TIMEOUT", case_name, lane));
+        continue;
+      end
+      position = (stop_words[lane] - 1) / POSITION_WORDS;
+      words = (stop_words[lane] - 1) % POSITION_WORDS + 1;
+      $display("%s case: lane %0d stops after %0d words of position %0d", case_name, lane, words, position);
+      if (position == 0 || position % 2 != int'(odd) || words != sent[lane])
+        report_error($sformatf("%s case: lane %0d stops after %0d words of position %0d, %0d words of an %s position expected",
+                               case_name, lane, words, position, sent[lane], odd ? "odd" : "even"));
+    end
+  endfunction
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1371,6 +1394,7 @@ module ldpc_slice_tb;
       for (int lane = 0; lane < 4; lane++) if (lost_expected[lane] > 0) stopped++;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
+    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
     if ((test_name == "core_reset" || test_name == "reg_reset") && (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", test_name));
     if (test_name == "reg_reset" && !frame_in_setup)
