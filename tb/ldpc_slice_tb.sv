@@ -907,10 +907,16 @@ module ldpc_slice_tb;
             if (!dropping && offset / POSITION_WORDS <= frame_length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
-              position_count[lane]++;
             end
             if (offset == 0 && !dropping) frame_open = 1'b1;
           end
+
+          // count the position once the deskew line with its word 0 is complete, at word 3 of
+          // an even position and word 1 of an odd one
+          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) && !dropping &&
+              offset / POSITION_WORDS <= frame_length - 3 && position_count[lane] < UNIT_LIMIT)
+            position_count[lane]++;
+
           if (offset == data_words - 1) frame_open = 1'b0;
         end
         count++;
@@ -1353,6 +1359,14 @@ module ldpc_slice_tb;
     end
   endfunction
 
+  // positions out against the stimulus scan, which counts only positions that started
+  function automatic void check_stop_outputs();
+    for (int lane = 0; lane < 4; lane++)
+      if (received[lane] + extra_words[lane] != OUT_WORDS * position_count[lane])
+        report_error($sformatf("%s case: lane %0d sent %0d od words, %0d positions of %0d words expected from the stimulus",
+                               case_name, lane, received[lane] + extra_words[lane], position_count[lane], OUT_WORDS));
+  endfunction
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1449,6 +1463,7 @@ module ldpc_slice_tb;
 
     drain_outputs();
     check_lost();
+    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_outputs();
     if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
