@@ -143,6 +143,15 @@ a frame then takes at least 18,944 cycles (296 steps). Input beyond the bound
 fills the deskew buffer, and a full buffer cuts the frame, which counts in
 LOST.
 
+A lane that sends no word for more than TIMEOUT.cycles cycles inside a frame,
+after the first 4 words of position 0, ends that frame, which counts in LOST,
+and the rest of the frame is dropped. A position of the frame is decoded if at
+least its first 4 words (even position) or first 2 words (odd position) arrived
+before the stop, because the slice starts a position only with the whole
+4-word deskew line that holds its word 0, and an odd position's word 0 is word
+2 of a line. A decoded position that has not all its words is completed with
+filler words. The words of a position that did not start are dropped.
+
 The specified skew is 64 cycles between the frame starts of any lane and lane 0.
 Skew beyond it sets STATUS.skew and changes nothing else.
 

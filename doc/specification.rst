@@ -799,6 +799,42 @@ no new frame start arrives for TIMEOUT.cycles cycles, the distributor sends 8
 empty steps so that the frame's last positions retire, and this is not a lost
 frame.
 
+The timeout completes only a position that has started, and a position starts
+only with the complete line that holds its word 0. The line of the stop point
+therefore decides which position the frame ends with. The last line of an even
+position holds the first two words of the odd one after it, so that position
+is completed with its own last two words if its last line is still incomplete.
+
+.. list-table:: End of a frame at a timeout, for a stop after position 0 and before the frame's last word
+   :header-rows: 1
+
+   * - lane stops after
+     - last position of the frame
+     - completed at the timeout with
+     - words dropped
+   * - 1 to 3 words of even position k
+     - k-1
+     - nothing
+     - the words of k
+   * - the last word of even position k, or 1 word of odd position k+1
+     - k
+     - its words 60 and 61, no filler
+     - word 0 of k+1
+   * - 2 or more words of odd position k, or 4 to 61 of even position k
+     - k
+     - the words that arrived and filler
+     - none
+   * - the last word of odd position k
+     - k
+     - nothing
+     - none
+
+Starting a position on a partial line would need a partial read at its first
+step, and the distributor reads a partial line only to complete a started
+position at a timeout. In every row the window is flushed, the rest of the frame
+is dropped and LOST counts one frame, and by the whole-position rule the last
+two positions of the frame leave with all marks 0.
+
 If the next frame start reaches the distributor while a frame is still open (the
 framer lost the frame and found the next one before the timeout), the open frame
 is cut. It counts as lost, and the window is flushed with 8 empty steps before
