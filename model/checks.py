@@ -607,6 +607,18 @@ def selftest():
                 len(out) == 3 * 10 * OUTPUT_WORDS and lane.lost == 0 and
                 [value & 0xFF for value in out] == [value & 0xFF for value in expected])
 
+    # slice: lane stops near a position start, where a position starts with the deskew line of its word 0
+    word = encode(random_information(rng, length))
+    words = frame_words(word, np.ones_like(word))
+    steps = []
+    for sent in (3 * 62, 4 * 62, 4 * 62 + 1, 4 * 62 + 3, 4 * 62 + 4, 5 * 62 + 1, 5 * 62 + 2):
+        stream = words[:WORDS + sent]
+        _, lane = lane_run([(stream, list(range(len(stream))))], length)
+        steps.append((sum(step is not None for step, _ in lane.steps), lane.lost))
+    tally.check("lane stop after 186, 248, 249, 251, 252, 311 and 312 position words: 3, 4, 4, 4, 5, 5 and 6 "
+                "position steps, one lost frame each",
+                steps == [(3, 1), (4, 1), (4, 1), (4, 1), (5, 1), (5, 1), (6, 1)], f"steps and LOST {steps}")
+
     # demapper bound
     cycles = bound_schedule(2000)
     tally.check("bound stream: 512 words back to back, then 62 in every 64 cycles",
