@@ -147,6 +147,14 @@ It failed in 1.8 s on exactly the four corner lanes::
 The same copy gave the same position counts and FIGURE lines as the changed
 testbench for every other case folder.
 
+The model's self-test gained a check that stops one lane of a T = 12 frame after
+186, 248, 249, 251, 252, 311 and 312 position words and counts its position
+steps. ``python3 -m model selftest`` passes it (41 passed, 0 failed, 2 listed
+misses, 18 s). With the old slice model it fails, with 3, 4, 5, 5, 5, 6 and 6
+steps instead of 3, 4, 4, 4, 5, 5 and 6::
+
+   FAIL  lane stop after 186, 248, 249, 251, 252, 311 and 312 position words: ... steps and LOST [(3, 1), (4, 1), (5, 1), (5, 1), (5, 1), (6, 1), (6, 1)]
+
 Open
 ----
 
