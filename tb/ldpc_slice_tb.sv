@@ -1345,6 +1345,9 @@ module ldpc_slice_tb;
     int sent [4] = '{1, 2, 3, POSITION_WORDS};
     int position;
     int words;
+    string parity;
+    if (odd) parity = "odd";
+    else parity = "even";
     for (int lane = 0; lane < 4; lane++) begin
       if (stop_words[lane] <= 0 || lost_expected[lane] != 1 || !lost_checkable[lane]) begin
         report_error($sformatf("%s case: lane %0d does not stop once inside a frame, clear of TIMEOUT", case_name, lane));
@@ -1352,10 +1355,10 @@ module ldpc_slice_tb;
       end
       position = (stop_words[lane] - 1) / POSITION_WORDS;
       words = (stop_words[lane] - 1) % POSITION_WORDS + 1;
-      $display("%s case: lane %0d stops after %0d words of position %0d", case_name, lane, words, position);
+      $display("%s case: lane %0d stops after word %0d of position %0d", case_name, lane, words - 1, position);
       if (position == 0 || position % 2 != int'(odd) || words != sent[lane])
-        report_error($sformatf("%s case: lane %0d stops after %0d words of position %0d, %0d words of an %s position expected",
-                               case_name, lane, words, position, sent[lane], odd ? "odd" : "even"));
+        report_error($sformatf("%s case: lane %0d stops after word %0d of position %0d, after word %0d of an %s position expected",
+                               case_name, lane, words - 1, position, sent[lane] - 1, parity));
     end
   endfunction
 
