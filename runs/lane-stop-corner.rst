@@ -88,28 +88,28 @@ Runs
    * - run
      - result
      - seconds
-   * - ``tb/run.sh``, ``TB_ONLY=lane_stop``, ``lane_stop`` folder alone, before the change
+   * - ``tb/run.sh``, ``TB_ONLY=lane_stop``, ``lane_stop`` folder alone, testbench of 14272ba (main)
      - BENCH PASS
      - 1.04
-   * - ``+test=lane_stop +case=lane_stop``, three repeats
+   * - ``+test=lane_stop +case=lane_stop``, three repeats, testbench of 81d7fda
      - BENCH PASS
      - 1.06 to 1.13
-   * - ``+test=lane_stop +case=lane_stop,stop_even,stop_odd``, three repeats
+   * - ``+test=lane_stop +case=lane_stop,stop_even,stop_odd``, three repeats, 81d7fda
      - BENCH PASS
      - 3.20 to 3.57
-   * - ``tb/run.sh``, all twelve runs in Verilator
+   * - ``tb/run.sh``, all twelve runs in Verilator, 3db1402
      - 12 passed
-     - 19.6 together
-   * - ``tb/run.sh``, ``TB_ONLY=lane_stop``, the four-state simulator
+     - 18.6 together, 3.13 of it ``lane_stop``
+   * - ``tb/run.sh``, ``TB_ONLY=lane_stop``, the four-state simulator, 3db1402
      - BENCH PASS
-     - 11.51
-   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, on 4 cores
+     - 10.26
+   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, on 4 cores, 3db1402
      - design and bench PASS (16 of 16 bench items), lock not applicable
-     - 24.5 of simulation (``rtl_simulation_s``), 4.46 of it the ``lane_stop`` run
+     - 22.9 of simulation (``rtl_simulation_s``), 3.77 of it ``lane_stop``
 
-The Verilator times are walltime figures from runs on a shared machine with a
-load average of about 6, so the three folders add about 2.1 to 2.4 s to the
-``lane_stop`` run.
+The Verilator times are walltime figures on a shared machine with a load
+average of 6 to 9, so the two new folders add about 2.1 to 2.4 s to the
+``lane_stop`` run. The four-state runs of the other eleven runs were not made.
 
 Bad inputs
 ----------
@@ -119,8 +119,8 @@ main branch's slice file) into a folder outside the repository. The generator's 
 count assertion already refused them (``AssertionError: [25, 27, 29, 23]``
 against 24, 26, 28 and 23 positions on ``stop_even``), so they were written with
 assertions off. Only the expectations of the four corner lanes differed. The
-bench run with ``+case=stop_even,stop_odd +case_dir=`` on that folder failed in
-2.7 s::
+bench run of 81d7fda with ``+case=stop_even,stop_odd +case_dir=`` on that
+folder failed in 2.7 s::
 
    ERROR at 11230.835 ns: lane 0: 1344 of 1400 expected words arrived within 4024 cycles after the stimulus
    lane 0: 1344 words compared, 636 mismatches, 0 beyond the expectation, 1 frames cut short
@@ -134,7 +134,7 @@ three positions before the filler step, where the old expectation clears marks
 that the RTL sets. Lane 3 of ``stop_even`` and lanes 1 to 3 of ``stop_odd`` matched,
 as their stop points decode alike in both models.
 
-The new output count check was run once on a testbench copy whose scan counted a
+The new output count check was run once on a copy of the 81d7fda testbench whose scan counted a
 position at its word 0, as before the change, with the committed expectations.
 It failed in 1.8 s on exactly the four corner lanes::
 
@@ -146,6 +146,16 @@ It failed in 1.8 s on exactly the four corner lanes::
 
 The same copy gave the same position counts and FIGURE lines as the changed
 testbench for every other case folder.
+
+The stop-point precondition of 3db1402 was run with the two folders swapped (the
+``stop_odd`` files under the name ``stop_even`` and the reverse, through
+``+case_dir=``). It failed on all eight lanes in 2.0 s::
+
+   ERROR at 89.700 ns: stop_even case: lane 0 stops after word 0 of position 5, after word 0 of an even position expected
+   ...
+   ERROR at 9457.700 ns: stop_odd case: lane 3 stops after word 61 of position 2, after word 61 of an odd position expected
+   lane_stop: 8 errors
+   BENCH FAIL
 
 The model's self-test gained a check that stops one lane of a T = 12 frame after
 186, 248, 249, 251, 252, 311 and 312 position words and counts its position
@@ -162,6 +172,6 @@ A stop inside a frame's header or within the first line of its position 0 is
 neither specified nor covered. Read from the RTL, the frame is not yet open
 there, so the timeout would act as the flush after a frame and not count LOST,
 and the frame would be decoded whole once its first line completes. The model
-and the stimulus scan count such a stop as a lost frame. No run has shown
-either behaviour. The mutant run of the sign-off was not repeated with these
+and the stimulus scan count a stop within position 0's first line as a lost
+frame. No run has shown either behaviour. The mutant run of the sign-off was not repeated with these
 cases.
