@@ -53,7 +53,7 @@
       "+test=rates",
       "+test=frame_end",
       "+test=skew",
-      "+test=lane_stop",
+      "+test=lane_stop +case=lane_stop,stop_even,stop_odd",
       "+test=core_reset",
       "+test=reg_reset +case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset",
       "+test=registers",

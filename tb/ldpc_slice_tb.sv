@@ -151,6 +151,7 @@ module ldpc_slice_tb;
   int last_frame_line [4];
   int lost_expected [4];
   bit lost_checkable [4];
+  int stop_words [4];
   bit lane_synced [4];
   int first_valid_line [4];
   int last_valid_line [4];
@@ -879,6 +880,7 @@ module ldpc_slice_tb;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
       lost_checkable[lane] = 1'b1;
+      stop_words[lane] = -1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
       length = scan_length(0);
@@ -894,6 +896,7 @@ module ldpc_slice_tb;
         if (frame_open && last_valid >= 0) begin
           if (line - last_valid - 1 >= timeout_cycles) begin
             lost_expected[lane]++;
+            stop_words[lane] = count - HEADER_WORDS;
             frame_open = 1'b0;
             dropping = 1'b1;
           end
@@ -949,10 +952,16 @@ module ldpc_slice_tb;
             if (!dropping && offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
-              position_count[lane]++;
             end
             if (offset == 0 && !dropping) frame_open = 1'b1;
           end
+
+          // count the position once the deskew line with its word 0 is complete, at word 3 of
+          // an even position and word 1 of an odd one
+          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) && !dropping &&
+              offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT)
+            position_count[lane]++;
+
           if (offset == data_words - 1) frame_open = 1'b0;
         end
         count++;
@@ -1409,6 +1418,37 @@ module ldpc_slice_tb;
     end
   endtask
 
+  // Lanes 0 to 3 of the lane-stop corner cases stop once, after 1, 2 and 3 words of a position
+  // past position 0 and after the last word of one, all even or all odd.
+  function automatic void check_stop_points(input bit odd);
+    int sent [4] = '{1, 2, 3, POSITION_WORDS};
+    int position;
+    int words;
+    string parity;
+    if (odd) parity = "odd";
+    else parity = "even";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1 || !lost_checkable[lane]) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame, clear of TIMEOUT", case_name, lane));
+        continue;
+      end
+      position = (stop_words[lane] - 1) / POSITION_WORDS;
+      words = (stop_words[lane] - 1) % POSITION_WORDS + 1;
+      $display("%s case: lane %0d stops after word %0d of position %0d", case_name, lane, words - 1, position);
+      if (position == 0 || position % 2 != int'(odd) || words != sent[lane])
+        report_error($sformatf("%s case: lane %0d stops after word %0d of position %0d, after word %0d of an %s position expected",
+                               case_name, lane, words - 1, position, sent[lane] - 1, parity));
+    end
+  endfunction
+
+  // positions out against the stimulus scan, which counts only positions that started
+  function automatic void check_stop_outputs();
+    for (int lane = 0; lane < 4; lane++)
+      if (received[lane] + extra_words[lane] != OUT_WORDS * position_count[lane])
+        report_error($sformatf("%s case: lane %0d sent %0d od words, %0d positions of %0d words expected from the stimulus",
+                               case_name, lane, received[lane] + extra_words[lane], position_count[lane], OUT_WORDS));
+  endfunction
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1452,6 +1492,7 @@ module ldpc_slice_tb;
       for (int lane = 0; lane < 4; lane++) if (lost_expected[lane] > 0) stopped++;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
+    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
     if ((case_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
         (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", case_name));
@@ -1508,6 +1549,7 @@ module ldpc_slice_tb;
 
     drain_outputs();
     check_lost();
+    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_outputs();
     if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
