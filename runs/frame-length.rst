@@ -136,13 +136,21 @@ was merged, the others on the merged branch.
    * - the reg_reset run after the frame rule took each frame's own length
      - pass, in Verilator and in the four-state simulator
      - 6.22 and 15.71
-   * - ``tb/run.sh``, all twelve runs, Verilator only, with the last testbench
+   * - ``tb/run.sh``, all twelve runs, Verilator only, before the merge of
+       main's lane-stop cases
      - 12 pass (the four-state runs not made)
      - 21.4 together
-   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench``, with
-       the last testbench
+   * - the same after that merge, which adds two folders to the lane_stop run
+     - 12 pass
+     - 27.1 together
+   * - ``TB_ONLY=reg_reset`` and ``TB_ONLY=lane_stop`` after the merge, with
+       the four-state simulator
+     - pass in both simulators
+     - reg_reset 6.23 and 25.01, lane_stop 3.71 and 15.65
+   * - ``signoff run signoff/ldpc_slice.toml --only lock,design,bench`` after
+       the merge
      - design and bench pass (bench 16 of 16 items), lock not applicable
-     - 101.3 for the bench check, build included
+     - 108.5 for the bench check, build included
 
 The cases add about 5 s of Verilator time to the run list. A few lines of the
 hosting run:
