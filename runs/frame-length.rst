@@ -119,7 +119,7 @@ was merged, the others on the merged branch.
    * - ``TB_ONLY=reg_reset tb/run.sh`` with the five folders
      - pass
      - 5.75 (Verilator)
-   * - the same in the four-state simulator, ``--threads 4``
+   * - the same in the four-state simulator, held to 4 threads
      - pass
      - 12.57
    * - both again after adding the STATUS read 256 cycles after the load
