@@ -533,7 +533,9 @@ def case_freeze(root, error_rate):
 def case_reduced_rate(root, error_rate):
     rng = np.random.default_rng(109)
     length = 12
-    setup = [(REGISTER_FRAME, length)]
+
+    # freeze at level 12, so that the outputs change when bit 2 of the level is lost
+    setup = [(REGISTER_FRAME, length), (REGISTER_LEVELS, 0x0A0C)]
     lanes = []
     for lane in range(LANE_COUNT):
         words = lane_stream(rng, length, 3, error_rate)

@@ -1385,6 +1385,16 @@ module ldpc_slice_tb;
         report_error($sformatf("virus setup: CONTROL %h, lanes enabled with freezing off and clock gates forced expected", value));
     end
 
+    // check that freezing is on at a level with bit 2 set
+    if (case_name == "reduced_rate") begin
+      logic [31:0] levels;
+      register_read(ADDRESS_CONTROL, value);
+      register_read(ADDRESS_LEVELS, levels);
+      if (value[4] !== 1'b1 || levels[2] !== 1'b1)
+        report_error($sformatf("reduced_rate setup: CONTROL %h, LEVELS %h, freezing on at a freeze level with bit 2 set expected",
+                               value, levels));
+    end
+
     // core reset: compare only what leaves after it
     if (test_name == "core_reset") begin
       outputs_compared = 1'b0;
