@@ -204,3 +204,184 @@ to show the reason, so they stand as listed weaknesses of the testbench:
      - likely equivalent while a reset lasts more than one cycle: the stage before the write
        stage is cleared by the reset, so the write stage empties one cycle later anyway, and
        every reset in the cases lasts at least 4 cycles
+
+Partition survivors of release 1.1
+----------------------------------
+
+The partition's sign-off mutant run of release 1.1 (``signoff/ldpc_window.toml``, the slice
+testbench with the partition under test at ``dut.u_window_yq``) left mutants 22 and 102.
+Mutant 22 is now caught by ``test=reduced_rate``. Mutant 102 is proved below to change no
+output at the slice's ports. At the partition's own ports it is not equivalent, because
+``out_dec`` and ``out_mark`` can differ in cycles with ``out_valid`` low.
+
+Each broken copy below was made by hand under the build folder. ``ldpc_window_control`` and
+``ldpc_window`` were copied under new module names with the one change in the controller, and
+a copy of ``ldpc_slice`` uses them for ``u_window_yq`` only, so the other three windows are
+the real RTL. The bench was built by Verilator from a copy of the testbench's file list
+that points at these copies, and each run is the run list's own plusargs with
+``+period_ns=0.941``.
+
+Mutant 22: freeze level bit 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller takes the step's freeze level when the step's first column enters the lanes
+and holds it for the step. The mutant holds bit 2 at 0, so a step freezes at the programmed
+level in column 0 of the retiring position only and at the level without bit 2 everywhere
+else. No case programmed a level with bit 2 set.
+
+``test=reduced_rate`` now writes LEVELS = 0x0A0C (freeze_level 12, mark_level 10) with
+freezing on (CONTROL keeps its reset value 0x1F). The case's purpose, traffic at one word a
+cycle with one idle cycle in every 8, is unchanged, and its stimulus is the same. The
+testbench now reads CONTROL and LEVELS back in this case and fails unless freezing is on at
+a freeze level with bit 2 set. That check was seen to fail on a copy of the case folder with
+LEVELS 0x0A08 in its setup.
+
+Before the case was written, the model was run on its stimulus three ways by a probe script
+that is not committed: at LEVELS 0x0A0C, at 0x0A08, and with the mutant's levels (12 in
+column 0 of the retiring position, 8 elsewhere). Lane 3 gave 460 and 459 of its 1,680 words
+unlike those at 0x0A0C (other lanes 421 to 624). Among the other levels tried, 0x040C gave
+no lane 3 difference, 0x0404 gave 9 and 0x080C gave 71.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - run
+     - result
+     - seconds
+   * - copy, YQ ``freeze_level[2]`` set to 0 whenever the level is not taken
+     - ``test=reduced_rate``
+     - BENCH FAIL, 459 mismatches on lane 3 and none on lanes 0 to 2. First line:
+       ``ERROR at 990.873 ns: lane 3 word 0 (position 0 word 0): expected start 1 data fbdb,
+       got start 1 data ffdb``
+     - 0.7
+   * - real
+     - ``test=reduced_rate``
+     - BENCH PASS
+     - 0.9
+   * - real, case copy with LEVELS 0x0A08
+     - ``test=reduced_rate +case_dir=...``
+     - BENCH FAIL: ``reduced_rate setup: CONTROL 0000001f, LEVELS 00000a08, freezing on at a
+       freeze level with bit 2 set expected``
+     - 0.9
+
+Mutant 102: write enable not reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops the reset of ``write_enable`` alone. It is then the lane stage's
+``l_present`` delayed by one cycle at every edge, also while ``reset_n`` is low. The proof
+below holds for any reset length and timing. It uses one property of the inputs, which the
+slice gives, and every step is read from the RTL.
+
+Input property (P). After a core reset, the partition's ``in_start`` pulses are a whole
+number of 64-cycle periods apart. The distributor of the same lane decides a step only when
+``at_slot`` is high, that is in the cycle after the 6-bit grid counter equals
+``SLOT_BEFORE``. The decision passes ``request_start``, ``fetch_start`` and ``line_start``,
+and ``in_start`` is registered from ``line_start & line_op_valid``. The grid, the
+distributor and the partition take the same synchronised reset ``core_rst_n``. A decision
+registered at or before the reset's last edge reaches ``line_start`` while ``line_op_valid``
+is still 0, because ``request_valid``, ``fetch_valid`` and ``line_op_valid`` are cleared by
+the reset, so it never gives a pulse. Each step therefore sweeps all 64 cycles before the next
+``start_q``.
+
+1. Where the forms differ. The real ``write_enable`` takes ``l_present`` when ``reset_n`` is
+   high and 0 when it is low. They differ only at an edge where ``reset_n`` is low and
+   ``l_present`` is high. Every such edge clears ``l_present``, so it can only be the first
+   edge of a reset. At most one cycle per reset has ``write_enable`` high in the mutant
+   alone, and the edge after it makes one write that the real RTL does not make: the write
+   in flight, at ``{w_bank, w_slot, merge_column}`` in the three message macros and
+   ``{w_slot, merge_column}`` in the flag macro. ``read_enable`` (``a_present``) was cleared
+   by the same reset, so no read meets this write. If the BIST bus holds the macros at that
+   edge, the write does not reach them at all. The channel macros do not use
+   ``write_enable``. No register reads ``write_enable``, so the mutant acts on the rest of the
+   partition only through the contents of the macros.
+
+2. What the extra write can change. It can change only those four words (stale words below)
+   until the next write to each of them, and a macro's read-data register after a read of
+   a stale word, until that macro's next read. The read-data register keeps its value while
+   ``ren`` is low.
+
+3. The memory test never reads a stale word. A reset stops any march in progress. Every
+   march then starts at element 0, which writes every word of each macro before element 1
+   reads any, and a march leaves the same contents in both forms.
+
+4. After a reset a functional read of a stale word is always a first sweep. A reset clears
+   ``present``, ``ring`` and ``bank``. ``read_enable`` is ``running & present[row_slot[0]]``,
+   and position ``p`` of step ``m`` sweeps slot ``oldest + p``. ``present[s]`` is written
+   only at ``slot_update`` of a step in which ``s`` is the oldest slot (position 0), after
+   that position has been swept, and then holds for 8 steps. So a present slot ``s`` read at
+   position ``p`` of 6 or less in step ``m`` was at position ``p + 1`` in step ``m - 1`` and
+   present there, and step ``m - 1`` came after the reset. Step ``m - 1`` read all eight
+   columns of ``s`` and wrote each of them three cycles later to ``{bank, s, column}`` and
+   ``{s, column}``, with the bank of step ``m - 1``. ``bank`` toggles at each start, so these
+   are exactly the words that step ``m`` reads at position ``p``
+   (``{~bank, s, column}`` and ``{s, column}``). By (P) those writes land at least 53 cycles
+   before the reads. The words were therefore written after the extra write, by writes that
+   step 6 shows to be equal in both forms. Only a read at position 7, whose data reach the
+   lanes with ``first_sweep`` high, can return a stale word.
+
+5. The data of a first sweep do not reach the lane's results. At position 7 no row is
+   present (``position + e <= 6`` fails for every edge), so ``forward_select`` is 0 and
+   ``c2v_in`` is 0. The lane then forms ``c2v`` = 0 whatever ``stored_signs`` holds, and
+   ``flag_q = stored_flag & ~first_sweep`` is 0. ``own_sign`` is used only when
+   ``frozen_before = flag_q | known_zero`` is high, that is for a known zero, and then the
+   decision is ``own_sign & ~known_zero`` = 0. The lane's ``v2c``, flag, decision and mark
+   are thus the same in both forms.
+
+6. Stale data left in a read-data register reach no state and no valid output. The lane
+   registers its read stage every cycle and has no other state. A stale word can stay in a
+   read-data register after its read only while no read follows, and the lane-stage cycle
+   that uses it then has ``l_present`` low. At the edge that registers that cycle's
+   results, ``write_enable``, ``inverse_select`` and ``out_valid`` are all taken as 0. The
+   results therefore reach no macro write, no check state (the inverse shifter passes
+   only selected columns and gives 0 elsewhere), and the partition's ``out_dec`` and
+   ``out_mark`` only in cycles with ``out_valid`` low. By induction over the cycles after
+   the reset with steps 4 and 5, every write, every check state and every result of a
+   present column is equal in both forms.
+
+7. The partition's ports. ``out_valid``, ``out_start``, ``out_frame``, ``bist_busy``,
+   ``bist_fail`` and ``scan_out`` are equal in every cycle. ``out_dec`` and ``out_mark`` are
+   equal in every cycle with ``out_valid`` high and may differ when it is low.
+
+8. The slice's ports. The gather uses lane ``l``'s ``out_dec`` and ``out_mark`` only through
+   ``{64{out_valid[l]}} & ...``, and nothing else in the slice reads them. Every output of
+   the slice is therefore the same in both forms for every input sequence.
+
+A probe backed the proof and is no part of it. In a copy of the mutant slice, an unmutated
+shadow of ``u_window_yq`` ran beside it on the same inputs and counted the cycles in which
+their outputs differed. In ``test=core_reset`` the mutant made its one extra write (message
+and flag address 0x26, during the reset) and no output differed. The same case was then
+run with the reset moved 0 to 63 cycles later, by copies of its folder with ``meta[6]``
+from 0x6F9 to 0x738. Every run made one extra write and ended in BENCH PASS, and no
+``out_dec`` or ``out_mark`` differed in a cycle with ``out_valid`` high. In 5 of the 64 runs
+(the extra write at column 7 of slots 2 to 5) ``out_dec`` or ``out_mark`` differed in 1 to 25 cycles with
+``out_valid`` low, as step 7 allows. The probe's ``test=freeze`` run is left out, because
+its random start differs between the two windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs
+     - result
+     - seconds
+   * - copy, YQ ``write_enable`` registered without reset
+     - all 12 runs of the list, Verilator
+     - 12 of 12 BENCH PASS
+     - 18.1 together
+   * - copy as above with the shadow window
+     - ``test=core_reset`` with the reset at 64 successive cycles
+     - 64 of 64 BENCH PASS, differences as above
+     - 86.6 together
+
+No formal check was run on this mutant. The partition is not equivalent at its own ports,
+so such a check would have to be limited to the cycles with ``out_valid`` high.
+
+On the real RTL with these changes, ``tb/run.sh`` (4 jobs) passed 24 of 24 runs in Verilator
+and the four-state simulator. The Verilator runs took 17.7 s together, against 18.4 s for
+the same script before the change, and ``test=reduced_rate`` 0.90 s against 0.81 s, so the
+change adds no measurable time. The run list, ``design.json``, ``designs/ldpc_window.json``
+and ``tb/run.sh`` are unchanged. ``signoff run signoff/ldpc_window.toml --only
+lock,design,bench,coverage`` gave SIGNOFF PARTIAL with design, bench and coverage passed
+(lock not applicable), and the partition's coverage stays at 100% of lines (349 of 349) and
+branches (111 of 111). The mutant stage was not run again.
