@@ -347,16 +347,17 @@ the reset, so it never gives a pulse. Each step therefore sweeps all 64 cycles b
    ``{64{out_valid[l]}} & ...``, and nothing else in the slice reads them. Every output of
    the slice is therefore the same in both forms for every input sequence.
 
-A probe backed the proof and is no part of it. In a copy of the mutant slice, an unmutated
-shadow of ``u_window_yq`` ran beside it on the same inputs and counted the cycles in which
-their outputs differed. In ``test=core_reset`` the mutant made its one extra write (message
-and flag address 0x26, during the reset) and no output differed. The same case was then
-run with the reset moved 0 to 63 cycles later, by copies of its folder with ``meta[6]``
-from 0x6F9 to 0x738. Every run made one extra write and ended in BENCH PASS, and no
-``out_dec`` or ``out_mark`` differed in a cycle with ``out_valid`` high. In 5 of the 64 runs
-(the extra write at column 7 of slots 2 to 5) ``out_dec`` or ``out_mark`` differed in 1 to 25 cycles with
-``out_valid`` low, as step 7 allows. The probe's ``test=freeze`` run is left out, because
-its random start differs between the two windows.
+A probe backed the proof and is no part of it. In a copy of the mutant slice, built with the
+testbench of 09b82d7, an unmutated shadow of ``u_window_yq`` ran beside it on the same
+inputs and counted the cycles in which their outputs differed. In ``test=core_reset`` the
+mutant made its one extra write (message and flag address 0x26, during the reset) and no
+output differed. The same case was then run with the reset moved 0 to 63 cycles later, by
+copies of its folder with ``meta[6]`` from 0x6F9 to 0x738. Every run made one extra write
+and ended in BENCH PASS, and no ``out_dec`` or ``out_mark`` differed in a cycle with
+``out_valid`` high. In 5 of the 64 runs (the extra write at column 7 of slots 2 to 5)
+``out_dec`` or ``out_mark`` differed in 1 to 25 cycles with ``out_valid`` low, as step 7
+allows. The probe's ``test=freeze`` run is left out, because its random start differs
+between the two windows.
 
 .. list-table::
    :header-rows: 1
@@ -377,11 +378,14 @@ its random start differs between the two windows.
 No formal check was run on this mutant. The partition is not equivalent at its own ports,
 so such a check would have to be limited to the cycles with ``out_valid`` high.
 
-On the real RTL with these changes, ``tb/run.sh`` (4 jobs) passed 24 of 24 runs in Verilator
-and the four-state simulator. The Verilator runs took 17.7 s together, against 18.4 s for
-the same script before the change, and ``test=reduced_rate`` 0.90 s against 0.81 s, so the
-change adds no measurable time. The run list, ``design.json``, ``designs/ldpc_window.json``
-and ``tb/run.sh`` are unchanged. ``signoff run signoff/ldpc_window.toml --only
-lock,design,bench,coverage`` gave SIGNOFF PARTIAL with design, bench and coverage passed
-(lock not applicable), and the partition's coverage stays at 100% of lines (349 of 349) and
-branches (111 of 111). The mutant stage was not run again.
+The broken copies and the real RTL's runs in the tables used the testbench of 6fc75b2. On
+the real RTL, ``tb/run.sh`` (4 jobs) passed 24 of 24 runs in Verilator and the four-state
+simulator both at 6fc75b2 and after the later merge of main at 2bd68eb, whose
+``test=lane_stop`` runs three case folders. ``test=reduced_rate`` took 0.90 s and 0.87 s in
+Verilator, against 0.81 s before the change at 14272ba, so the change adds no measurable
+time. The Verilator runs took 17.7 s together at 6fc75b2 (18.4 s at 14272ba) and 22.5 s at
+2bd68eb on a loaded machine. This work changes no run list, ``design.json``,
+``designs/ldpc_window.json`` or ``tb/run.sh``. At d5b42ae, ``signoff run
+signoff/ldpc_window.toml --only lock,design,bench,coverage`` gave SIGNOFF PARTIAL with
+design, bench and coverage passed (lock not applicable), and the partition's coverage stays
+at 100% of lines (349 of 349) and branches (111 of 111). The mutant stage was not run again.
