@@ -143,6 +143,10 @@ was merged, the others on the merged branch.
    * - the same after that merge, which adds two folders to the lane_stop run
      - 12 pass
      - 27.1 together
+   * - the same after merging main's reduced_rate change, the testbench
+       unchanged
+     - 12 pass
+     - 24.1 together
    * - ``TB_ONLY=reg_reset`` and ``TB_ONLY=lane_stop`` after the merge, with
        the four-state simulator
      - pass in both simulators
