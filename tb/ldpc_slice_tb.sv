@@ -1083,6 +1083,31 @@ module ldpc_slice_tb;
     end
   endtask
 
+  // STATUS.skew of a lane at a stimulus cycle by the specification's rule: at the latest frame start of
+  // the lane or of XI, the other one's count since its own start, modulo (T + 1) x 64, is more than
+  // SKEW_BOUND cycles from 0. clear is 0 when that distance is within 4 cycles of the bound, where the
+  // framers' latencies can decide it.
+  function automatic bit skew_by_rule(int lane, int line, output bit clear);
+    int frame_cycles;
+    int own;
+    int first;
+    int count;
+    int distance;
+    frame_cycles = (frame_length + 1) * GRID;
+    own = -1;
+    first = -1;
+    for (int frame = 0; frame < frame_count[lane] && frame < FRAME_STARTS; frame++)
+      if (frame_line[lane][frame] <= line) own = frame_line[lane][frame];
+    for (int frame = 0; frame < frame_count[0] && frame < FRAME_STARTS; frame++)
+      if (frame_line[0][frame] <= line) first = frame_line[0][frame];
+    clear = 1'b0;
+    if (own < 0 || first < 0) return 1'b0;
+    count = ((own >= first) ? own - first : first - own) % frame_cycles;
+    distance = (count < frame_cycles - count) ? count : frame_cycles - count;
+    clear = (distance > SKEW_BOUND + 3) || (distance < SKEW_BOUND - 3);
+    return distance > SKEW_BOUND;
+  endfunction
+
   // STATUS lane sync and SKEW against the stimulus framing
   // The read waits 400 cycles after the last frame start of every lane, because the status copy can
   // be 16 clk_reg cycles old, and must come before the first lane runs out of input.
@@ -1099,6 +1124,38 @@ module ldpc_slice_tb;
       if (last_frame_line[lane] > latest_start) latest_start = last_frame_line[lane];
       if (last_valid_line[lane] >= 0 && last_valid_line[lane] < earliest_end) earliest_end = last_valid_line[lane];
     end
+    // Read once more 150 cycles after XI's last frame start, before the latest lane starts again.
+    // The monitor also compares at XI's start, so a lane whose count is then far from 0 stays skewed.
+    if (case_name == "skew") begin
+      logic [3:0] compared;
+      bit early_skew;
+      bit late_skew;
+      bit early_clear;
+      bit late_clear;
+      read_line = last_frame_line[0] + 150;
+      compared = '0;
+      for (int lane = 1; lane < 4; lane++) begin
+        early_skew = skew_by_rule(lane, read_line - 140, early_clear);
+        late_skew = skew_by_rule(lane, read_line, late_clear);
+        skewed[lane] = late_skew;
+        compared[lane] = early_clear && late_clear && early_skew == late_skew;
+      end
+      skewed[0] = 1'b0;
+      compared[0] = 1'b1;
+      if (!compared[3] || !skewed[3] || latest_start < read_line + 60) begin
+        report_error($sformatf("skew case: YQ must stay skewed from XI's last frame start at %0d to its own at %0d",
+                               last_frame_line[0], latest_start));
+      end else begin
+        wait (stimulus_line >= read_line);
+        register_read(ADDRESS_STATUS, status);
+        $display("STATUS %h at stimulus cycle %0d, after XI's last frame start: skew %b, expected %b on lanes %b",
+                 status, read_line, status[7:4], skewed, compared);
+        if ((status[7:4] & compared) !== (skewed & compared))
+          report_error($sformatf("STATUS skew %b after XI's last frame start, expected %b on lanes %b", status[7:4],
+                                 skewed, compared));
+      end
+    end
+
     read_line = latest_start + 400;
     if (read_line + 80 > earliest_end) begin
       report_error($sformatf("case leaves no time to read STATUS between the last frame start (%0d) and the end of input (%0d)",
