@@ -63,7 +63,7 @@
       "+test=virus",
       "+test=rates",
       "+test=frame_end",
-      "+test=skew",
+      "+test=skew +case=skew,skew_gap",
       "+test=lane_stop",
       "+test=core_reset",
       "+test=reg_reset",

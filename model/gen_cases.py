@@ -408,6 +408,31 @@ def case_skew(root, error_rate):
                meta_fields={META_EVENT: SKEW_BOUND, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# Lane starts against XI's one frame start in skew_gap, as whole frame times and a remainder of
+# cycles. XI stays silent after its frame, so its count wraps at every frame time; at XQ's start the
+# count is 60, within the bound, at YI's it is 68 short of a whole frame time, beyond it, and YQ is
+# far out.
+GAP_FRAMES = 6
+GAP_STARTS = ((0, 0), (GAP_FRAMES, 60), (GAP_FRAMES + 1, -68), (GAP_FRAMES, 200))
+
+
+def case_skew_gap(root, error_rate):
+    rng = np.random.default_rng(114)
+    length = 12
+    frame_time = (length + 1) * 64
+    setup = [(REGISTER_FRAME, length)]
+    lanes = []
+    for frames, cycles in GAP_STARTS:
+        words = lane_stream(rng, length, 1, error_rate)
+        lanes.append((words, place(words, frames * frame_time + cycles)))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+    assert positions_out(expected) == [length - 2] * LANE_COUNT, positions_out(expected)
+    write_case(root, "skew_gap", setup, valid, data, expected, model=model,
+               meta_fields={META_EVENT: SKEW_BOUND, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 def case_lane_stop(root, error_rate):
     rng = np.random.default_rng(105)
     length = 12
@@ -550,6 +575,7 @@ SCENARIOS = {
     "rates": case_rates,
     "frame_end": case_frame_end,
     "skew": case_skew,
+    "skew_gap": case_skew_gap,
     "lane_stop": case_lane_stop,
     "core_reset": case_core_reset,
     "reg_reset": case_reg_reset,

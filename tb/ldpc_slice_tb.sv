@@ -1177,6 +1177,34 @@ module ldpc_slice_tb;
     if (status[8] !== 1'b1) report_error("STATUS core_ready is 0 in traffic");
   endtask
 
+  // STATUS in skew_gap, where XI's count has wrapped several times by the other lanes' starts
+  task automatic check_status_gap();
+    logic [31:0] status;
+    logic [3:0] synced;
+    logic [3:0] skewed;
+    bit clear;
+    int read_line;
+    read_line = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (last_frame_line[lane] + 400 > read_line) read_line = last_frame_line[lane] + 400;
+    skewed[0] = 1'b0;
+    for (int lane = 1; lane < 4; lane++) begin
+      skewed[lane] = skew_by_rule(lane, read_line, clear);
+      if (!clear) report_error($sformatf("skew_gap case: the count at lane %0d's start lies within 3 cycles of the bound", lane));
+    end
+    if (read_line >= stimulus_lines) begin
+      report_error("skew_gap case: no time to read STATUS after the last frame start");
+      return;
+    end
+    wait (stimulus_line >= read_line);
+    register_read(ADDRESS_STATUS, status);
+    for (int lane = 0; lane < 4; lane++) synced[lane] = lane_synced[lane];
+    $display("STATUS %h at stimulus cycle %0d: sync %b, skew %b; by XI's wrapped count sync %b, skew %b",
+             status, read_line, status[3:0], status[7:4], synced, skewed);
+    if (status[3:0] !== synced) report_error($sformatf("STATUS lane_sync %b, expected %b", status[3:0], synced));
+    if (status[7:4] !== skewed) report_error($sformatf("STATUS skew %b, expected %b", status[7:4], skewed));
+  endtask
+
   task automatic check_lost();
     logic [31:0] lost;
     register_read(ADDRESS_LOST, lost);
@@ -1475,6 +1503,9 @@ module ldpc_slice_tb;
       end
       begin
         if (sync_line != 0) check_sync_at(sync_line, sync_lanes);
+      end
+      begin
+        if (case_name == "skew_gap") check_status_gap();
       end
     join
     if (case_name == "skew" && max_skew <= SKEW_BOUND)

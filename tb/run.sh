@@ -18,7 +18,7 @@ mkdir -p "$build/logs"
 runs="+test=virus
 +test=rates
 +test=frame_end
-+test=skew
++test=skew +case=skew,skew_gap
 +test=lane_stop
 +test=core_reset
 +test=reg_reset
