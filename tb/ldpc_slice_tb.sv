@@ -1617,6 +1617,19 @@ module ldpc_slice_tb;
     if (value !== 32'h306) report_error($sformatf("LEVELS %h after writes one idle cycle apart, 306 expected", value));
     wait_load_done("protocol");
 
+    // Time a write so that its load request reaches the core a few cycles after grid cycle 0. The
+    // core must hold it to the next grid cycle 0, so a STATUS read right after the write still
+    // shows the load pending.
+    $display("registers: load at grid cycle 0");
+    do @(negedge clk_reg); while ((core_cycle - release_cycle) % GRID < 60 && (core_cycle - release_cycle) % GRID > 2);
+    $display("registers: LEVELS write at grid cycle %0d", (core_cycle - release_cycle) % GRID);
+    register_access(1'b1, ADDRESS_LEVELS, 32'h0000_0A05, ignored, 3, 1'b1);
+    register_read(ADDRESS_STATUS, value);
+    $display("registers: STATUS %h read at grid cycle %0d", value, (core_cycle - release_cycle) % GRID);
+    if (value[9] !== 1'b1)
+      report_error($sformatf("STATUS %h: load done before grid cycle 0, load_pending 1 expected", value));
+    wait_load_done("load at grid cycle 0");
+
     // register reset: requests ignored, programmed copy back to reset values
     $display("registers: register reset");
     @(negedge clk_reg);
