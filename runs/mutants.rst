@@ -204,3 +204,270 @@ to show the reason, so they stand as listed weaknesses of the testbench:
      - likely equivalent while a reset lasts more than one cycle: the stage before the write
        stage is cleared by the reset, so the write stage empties one cycle later anyway, and
        every reset in the cases lasts at least 4 cycles
+
+Top survivors of release 1.1
+----------------------------
+
+The top's sign-off mutant run of release 1.1 left six survivors, numbered below as in
+its ``mutants.csv``. Only the testbench, the generated cases and the run lists were
+changed to answer them. Three are now caught by a run, two are proved equivalent, and
+one (2) is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+     - shown by
+   * - 2: ``a_base`` forced to 1 in ``u_window_xi.u_control``
+     - open, not caught
+     - no case; the four FRAME.length cases of commit 6872ee8 pass on the copy
+   * - 14: ``u_skew.frame_last[0]`` stuck at 0
+     - caught
+     - ``test=skew``, new case ``skew_gap``
+   * - 19: ``u_grid.grid_start`` stuck at 1
+     - caught
+     - ``test=registers``, new load timing check
+   * - 90: ``since[l] == frame_last`` stuck at 1, lane 3
+     - caught
+     - ``test=skew``, new STATUS read in case ``skew``
+   * - 94: ``empty_run`` bit 0 stuck at 1, lane 2
+     - equivalent
+     - proof below, with a formal check
+   * - 103: ``~bist_raddr[6]`` stuck at 1 in ``u_window_yi.u_channel_rel``
+     - equivalent
+     - proof below
+
+Each broken copy is the whole ``rtl/`` tree copied under the build folder with the one
+expression changed, built in Verilator from a copy of ``tb/files.f`` that points at it.
+Where the mutant sits in one instance only, the copy changes that instance alone: lane 3
+through a condition on the generate index (90), XI through a parameter added to the copy
+of the partition and its controller (2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - run
+     - result on the copy
+     - result on the real RTL
+   * - 90: ``(since[l] == frame_last) || (l == 3)``
+     - ``+test=skew``
+     - fails: ``STATUS skew 0000 after XI's last frame start, expected 1100 on lanes 1001``
+     - pass
+   * - 14: ``since[l] == {frame_last[14:1], 1'b0}``
+     - ``+test=skew +case=skew,skew_gap``
+     - fails in ``skew_gap``: ``STATUS skew 1010, expected 1100``
+     - pass
+   * - 19: ``assign grid_start = 1'b1``
+     - ``+test=registers``
+     - fails: ``STATUS 00000100: load done before grid cycle 0, load_pending 1 expected``
+     - pass
+   * - 2: ``a_base <= BASE_STUCK | (...)``, XI only
+     - ``reg_reset`` run of commit 6872ee8 (not on main yet) with its four FRAME.length
+       folders, on that commit's testbench
+     - passes, not caught
+     - pass
+   * - 19: the same change
+     - the same run
+     - passes, not caught
+     - pass
+
+Skew monitor (14, 90)
+~~~~~~~~~~~~~~~~~~~~~
+
+The monitor compares lanes at every frame start of either lane, but the only STATUS read
+of case ``skew`` came 400 cycles after the latest lane's last start, where every lane had
+just been compared against XI's count. Mutant 90 holds lane 3's count at 0 or 1, so YQ
+looks near XI whenever XI starts. Case ``skew`` now reads STATUS a second time, 150 cycles
+after XI's last frame start and 86 cycles before YQ's, when XI's start has last compared
+YQ. The testbench judges each lane by the interface's rule on the counts at the latest
+start of either lane, and compares only lanes whose count lies more than 3 cycles from the
+bound at both ends of the status copy's age (140 cycles), because the framers' latencies
+differ by a cycle or so between lanes. In this read only YQ (distance 209) qualifies.
+
+A lane at the demapper bound repeats its frame every 858.8 cycles at T = 12, while the
+count runs modulo (T+1) x 64 = 832 cycles. At XI's start YI's count is therefore 780, 52
+from a whole frame time, and STATUS.skew[2] reads 0 from XI's start to YI's, although YI
+is 65 cycles late by the stimulus. This follows the interface's rule and is not counted as
+a failure, but it means that the bit of a lane late by 65 to about 92 cycles toggles
+within every frame at this frame length.
+
+Mutant 14 makes the count wrap one cycle early. That changes nothing while XI keeps
+starting frames, because a lane's count only passes the frame time in the 27 cycles
+before its next start, where it is near 0 either way. The new case ``skew_gap`` lets XI
+send one frame and fall silent, so its count wraps six or seven times before the other
+lanes start, each from a full bucket as XI did, so the framers' latencies match. XQ starts
+at a count of 60 and YI at 68 before a whole frame time, and the early wrap moves both
+across the bound. The run ``test=skew`` now carries both folders.
+
+Configuration load (19)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``grid_start`` stuck at 1 the core takes a written configuration as soon as the
+request crosses, up to 63 cycles before the grid cycle 0 that the specification names.
+The FRAME.length cases of commit 6872ee8 time their writes so that a load
+lands at a frame boundary, where the earlier load changes no decision, and the copy passes
+them. ``test=registers`` now times a LEVELS write so that its request reaches the core
+about 6 cycles after grid cycle 0 and reads STATUS at once. The real RTL still shows
+``load_pending`` there (``STATUS 00000300 read at grid cycle 43``).
+
+Distributor ``empty_run`` (94), proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant forces bit 0 of ``empty_run``'s next value to 1 in every cycle out of reset.
+Counting the empty steps since the last position step as k, the real RTL holds
+``empty_run`` = min(k, 8) and the mutant min(2k + 1, 9), so ``flushed`` (bit 3) is set
+from k = 8 in the real RTL and from k = 4 in the mutant. After reset both hold 8 (the
+reset value is outside the mutated multiplexer, and a value of 9 would read the same).
+``empty_run`` is read nowhere but through ``flushed``, and ``flushed`` is read in three
+places, each only together with ``flush_count == 0``: ``end_mode``, ``idle``, and the flush
+reload of a disabled lane. Both designs therefore behave alike in every cycle in which
+``flush_count`` is 0 and k is not 4 to 7.
+
+That case cannot occur. Empty steps between two position steps come as follows.
+
+#. A step with ``flush_count`` 0 is empty only for ``header_due`` or for a cut. Both need a
+   position step first (which sets either ``header_due`` or ``frame_open``), both are
+   cleared by that empty step, and a cut loads ``flush_count`` with 7 at once. So at most
+   one such step comes, and it comes first.
+#. Every other empty step decrements a ``flush_count`` loaded with 8 (timeout or disabled
+   lane) or 7 (after a cut). No position step, timeout or new reload can come while
+   ``flush_count`` is not 0: a position step needs ``flush_count`` 0, and so does the
+   reload. The timeout timer runs only with ``frame_open``, with ``active`` and no
+   ``fill``, or in ``end_mode``. During a flush ``frame_open`` is 0, a position left open
+   by a timeout or a disable is completed with ``fill`` set, and ``end_mode`` needs
+   ``flush_count`` 0.
+#. Once a flush has run out, k is at least 8, ``flushed`` is set in both designs, and no
+   further timeout (``end_mode`` needs ``~flushed``) or reload can start one.
+
+Hence with ``flush_count`` 0, k is 0, 1 or at least 8, and by induction over the cycles
+the two designs hold the same state apart from ``empty_run`` and drive the same outputs in
+every cycle. The argument uses no rule on the distributor's inputs.
+
+Two formal checks with SymbiYosys (``abc pdr``) back it, on the distributor alone with
+every input free, LANE = 2 and the reset held for the first 4 cycles (the specification
+asks for at least 4 ``clk_reg`` cycles, which is more than 30 core cycles). The
+``assert`` checker block at the end of the module was removed from the copies. Both
+checks finished with a definite answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - invariant: ``flush_count == 0`` implies ``empty_run`` not in 4 to 7
+     - PASS
+     - 1 s
+   * - the same with 2 to 7
+     - PASS
+     - 1 s
+   * - the same with 1 to 7, which a header step breaks
+     - FAIL at step 134, as it must
+     - 4 s
+   * - miter of the real distributor and the mutant, every output equal in every cycle
+     - PASS
+     - 357 s
+   * - the same miter against ``empty_run[3]`` forced to 1
+     - FAIL at step 69, as it must
+     - 58 s
+
+Partition BIST read guard (103), proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier reading was wrong in one point: ``bist_raddr[6]`` is 1 in every BIST read
+from address 64 on. The partition's engine runs all six macros through one 128-address
+sequence (``LAST`` = 127), and the 64-word macros skip those addresses only through this
+guard, as the specification says. The mutant lets YI's ``u_channel_rel`` read there, at
+the address modulo 64. It is still equivalent, for these reasons.
+
+#. Only ``bist_ren_q`` of that one wrapper changes, and it reaches nothing but
+   ``macro_ren``. Writes, addresses and data to the macro are unchanged, and a read has no
+   effect on the contents, so the memory holds the same words in both designs at all
+   times. The only difference is ``rdata`` (``read_data[4]`` of YI) after a read at
+   address 64 or above, until the next read that both designs make.
+#. ``read_data[4]`` goes to the engine's compare and to the lanes' ``channel_rel`` input,
+   nowhere else. The engine compares macro 4 two cycles after each read and only for
+   ``check_address`` below its depth of 64, and such a compare always follows a read that
+   both designs make at that address. ``fail`` and every BIST register field therefore
+   agree.
+#. A lane registers ``channel_rel`` as ``rel_q`` and uses it in its lane stage. The
+   lane's results leave the partition only with a lane-stage ``l_present``: ``out_dec``
+   and ``out_mark`` are taken by the gather only under ``out_valid``, the inverse shifter
+   passes a v2c message only under ``inverse_select`` and an unselected message leaves
+   the check state as it is, and the sign and flag words are written only under
+   ``write_enable``, each of which is ``l_present`` registered. ``l_present`` in a cycle
+   is ``read_enable`` two cycles earlier, and ``rel_q`` in that cycle holds the word of
+   the functional read made then.
+#. That functional read goes to the macro itself only if ``bist_selected`` (``bist_active``
+   of the cycle before) is 0. ``read_enable`` needs a present slot, and a slot becomes
+   present only through a position step, because empty steps carry no ``in_valid``. A
+   BIST start is accepted only when every distributor is idle, which needs at least 8
+   empty steps since the last position step (or a core reset, which clears every slot)
+   and 26 cycles without a step. The eighth empty step retires the last present slot in
+   the first 9 cycles of its sweep, so the last functional read and its lane stage are
+   over before the start. ``lane_enable`` stays 0 while the top's or any partition's
+   engine is busy, and a position step needs it, so the next functional read comes at
+   least 6 cycles after the top's busy falls, when ``bist_selected`` has long been 0. A
+   core reset stops the engine. So every read whose word a lane uses is made with
+   ``bist_selected`` 0, in both designs at the same address, and returns the same word.
+
+No output of the top, in any cycle, depends on the words that differ. No formal check was
+run on this one, because the partition with its six macros is too large for the open
+tools in the time available; the proof rests on the reading above.
+
+XI base rows (2), open
+~~~~~~~~~~~~~~~~~~~~~~
+
+At a step's first column the two oldest accumulating rows start from the base rows, or
+empty when the retiring slot is absent or holds a frame's first position. Row 0 of that
+sweep belongs to members that have all retired and is dropped from the chain, so only
+row 1 matters, and it differs only if ``base[1]`` is not empty. ``base[1]`` holds edge 2
+of the previous retiring position, so the mutant needs a retiring position A with edge 2
+not absent, then a slot that is absent or a frame's first position, then a present slot.
+The window's frame order rule forbids that while one frame length is in force: before a
+frame's first position, the slot two back must be absent or within 2 of the frame end.
+
+A FRAME.length increase taken by XI while the last positions of a frame are still in its
+window breaks the rule: position T_old - 1 then has its edge 2 present under the new
+length, and the mutant adds it to row 1 of the next frame one step after the real RTL has
+dropped it. A case needs a write timed to land inside the 7 steps between XI's next frame
+start and the retirement of the old frame's last position, at a mark level that shows the
+changed posterior, and the expectations of the model for a load during traffic. The
+timed writes and the model's loads exist only from commit 6872ee8 on, whose four
+cases do not land in that window, so this survivor stays open.
+
+Runs
+~~~~
+
+The full bench was run on these changes with ``tb/run.sh`` (4 build jobs, the four-state
+simulator enabled) after the last bench change: 24 of 24 passed. The run lists in
+``tb/run.sh``, ``design.json`` and ``designs/ldpc_window.json`` differ from main only in
+``+test=skew +case=skew,skew_gap``, and the three stay identical. Verilator times, each
+from one run of all twelve on the shared machine, so a few tenths of a second are noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - main (655fe72)
+     - with these changes
+   * - ``test=skew`` (now ``skew`` and ``skew_gap``)
+     - 0.87 s
+     - 1.82 s (1.47 s when run alone)
+   * - ``test=registers``
+     - 0.43 s
+     - 0.34 s
+   * - all twelve runs
+     - 17.1 s
+     - 17.1 s
+
+The four-state runs of ``test=skew`` and ``test=registers`` took 7.98 s and 0.62 s.
+``signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage -j 4`` on these
+changes passed design, bench and coverage (SIGNOFF PARTIAL, the other checks not run), in
+11 s, 179 s and 224 s. Coverage is 98.5% of lines and 98.06% of branches, the same as at
+release 1.1 (98.5% and 98.1%), and the bench stage measured 23.9 s of RTL simulation.
+
+Not run: the sign-off mutant stage on these changes, the broken copies of 94 and 103 (both
+are argued above instead), and a check of mutant 2 beyond the cases named.
