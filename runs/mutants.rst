@@ -210,8 +210,9 @@ Top survivors of release 1.1
 
 The top's sign-off mutant run of release 1.1 left six survivors, numbered below as in
 its ``mutants.csv``. Only the testbench, the generated cases and the run lists were
-changed to answer them. Three are now caught by a run, two are proved equivalent, and
-one (2) is still open.
+changed to answer them. Three are now caught by a run and two are proved equivalent. The
+last (2) is proved equivalent only under the interface's rule on mixed frame lengths, and
+it still survives.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +221,8 @@ one (2) is still open.
      - outcome
      - shown by
    * - 2: ``a_base`` forced to 1 in ``u_window_xi.u_control``
-     - open, not caught
-     - no case; the four FRAME.length cases of commit 6872ee8 pass on the copy
+     - equivalent under the FRAME rule, survives
+     - proof below; the four FRAME.length cases of commit 6872ee8 pass on the copy
    * - 14: ``u_skew.frame_last[0]`` stuck at 0
      - caught
      - ``test=skew``, new case ``skew_gap``
@@ -417,26 +418,61 @@ No output of the top, in any cycle, depends on the words that differ. No formal 
 run on this one, because the partition with its six macros is too large for the open
 tools in the time available; the proof rests on the reading above.
 
-XI base rows (2), open
-~~~~~~~~~~~~~~~~~~~~~~
+XI base rows (2), proof under the FRAME rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At a step's first column the two oldest accumulating rows start from the base rows, or
-empty when the retiring slot is absent or holds a frame's first position. Row 0 of that
-sweep belongs to members that have all retired and is dropped from the chain, so only
-row 1 matters, and it differs only if ``base[1]`` is not empty. ``base[1]`` holds edge 2
-of the previous retiring position, so the mutant needs a retiring position A with edge 2
-not absent, then a slot that is absent or a frame's first position, then a present slot.
-The window's frame order rule forbids that while one frame length is in force: before a
-frame's first position, the slot two back must be absent or within 2 of the frame end.
+This proof assumes the interface's rule on FRAME loads: the output of a frame in flight
+is not specified when a load gives it a mixed length. Read as the model of commit 6872ee8
+applies it, no step of a lane may sweep or take in a position of a frame with another
+length than the step's T whose index exceeds the smaller of the two lengths minus 3 (minus
+2 for the incoming one). Without the assumption the mutant is very likely visible (see the
+end of this section), so it stays a survivor of the sign-off count.
 
-A FRAME.length increase taken by XI while the last positions of a frame are still in its
-window breaks the rule: position T_old - 1 then has its edge 2 present under the new
-length, and the mutant adds it to row 1 of the next frame one step after the real RTL has
-dropped it. A case needs a write timed to land inside the 7 steps between XI's next frame
-start and the retirement of the old frame's last position, at a mark level that shows the
-changed posterior, and the expectations of the model for a load during traffic. The
-timed writes and the model's loads exist only from commit 6872ee8 on, whose four
-cases do not land in that window, so this survivor stays open.
+#. ``a_base`` reaches nothing but ``use_base``, three stages later, and ``use_base`` is
+   read only with ``step_first``, at the first merge column of a step. There the two
+   lowest accumulating rows start from ``base[0]`` and ``base[1]`` instead of the empty
+   state. The mutant changes that choice only when the retiring slot (position 0) is
+   absent or holds a frame's first position.
+#. Accumulating row 0 of a sweep is the row of the retiring position, whose members (the
+   retiring position and the two before it) have all left the window. No position still
+   in the window reads it, since position p reads only the rows that the previous sweep
+   completed at positions p + 1 to p + 3, and position 7 reads none (``row_present`` is
+   0 for it). A change in ``base[0]`` is therefore never read.
+#. ``base[1]`` is accumulating row 2 at the end of the previous step's position 0, which
+   starts empty at every ``step_first`` (``source`` is EMPTY for edge 2) and then merges
+   only edge 2 of that step's retiring position A. It is not empty only if A is present
+   and its edge 2 is not absent, that is, A's index is at most T - 3 for the step's T.
+   A merge without a select leaves a row unchanged, so an absent A leaves it empty.
+#. Row 1 of the sweep with retiring slot B becomes the row of the next slot C. If C is
+   absent, every member of that row is absent or retired, and it is read by no present
+   position. So the mutant needs, in three consecutive slots, A present with index at
+   most T - 3, B absent or index 0, and C present.
+#. Under the assumption, a present position whose index is at most the smaller length
+   minus 3 has all three edges present under both lengths, and any other present position
+   is swept only with its own frame's length L. So every absent flag in XI's window is
+   the one its own frame's length gives, and A needs an index of at most L - 3.
+#. That sequence cannot occur. Inside a frame the distributor sends position steps back
+   to back (empty steps come only after ``header_due``, a cut, a timeout or a disabled
+   lane, all of which close the frame). After a gap only a new frame's position 0 can
+   follow, and a frame ends either at its last position L - 1, followed by exactly one
+   header step, or by a cut, a timeout or a disable, followed by 8 empty steps. So B
+   index 0 has an empty slot before it, and B absent followed by a present C means C is
+   index 0, whose slot two back is index L - 1 (edge 2 absent) or empty.
+
+Hence, for every port sequence that keeps the assumption, both designs drive the same
+outputs in every cycle. A FRAME.length increase taken by XI while the last positions of a
+frame are still in its window breaks point 5: position T_old - 1 then has its edge 2
+present under the new length, and the mutant adds it to row 1 of the next frame one step
+after the real RTL has dropped it. That is the mixed-length case whose output the
+interface leaves open (the model of commit 6872ee8 refuses such loads), so no bench check
+can judge it. The four FRAME.length cases of that commit keep to the specified loads and
+pass on the broken copy, as the table above shows. No formal check backs this proof.
+
+Note that the integration guide's order (disable the lanes, wait for load_pending, write
+FRAME) does not keep the assumption by itself: the flush of a disabled lane takes 8 steps,
+and load_pending clears long before, so the FRAME load can reach a window that still
+holds the last positions of the cut frame. This was read from the RTL and not shown by a
+run, and is listed as a weakness of the guide.
 
 Runs
 ~~~~
@@ -470,4 +506,4 @@ changes passed design, bench and coverage (SIGNOFF PARTIAL, the other checks not
 release 1.1 (98.5% and 98.1%), and the bench stage measured 23.9 s of RTL simulation.
 
 Not run: the sign-off mutant stage on these changes, the broken copies of 94 and 103 (both
-are argued above instead), and a check of mutant 2 beyond the cases named.
+are argued above instead), and any formal check of 2 or 103.
