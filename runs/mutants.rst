@@ -477,36 +477,61 @@ run, and is listed as a weakness of the guide.
 Runs
 ~~~~
 
-The full bench was run on these changes with ``tb/run.sh`` (4 build jobs, the four-state
-simulator enabled) after the last bench change: 24 of 24 passed. The run lists in
-``tb/run.sh``, ``design.json`` and ``designs/ldpc_window.json`` differ from main only in
-``+test=skew +case=skew,skew_gap``, and the three stay identical. Verilator times, each
-from one run of all twelve on the shared machine, so a few tenths of a second are noise:
+The sign-off view after merging main 1d9c144 (``signoff run signoff/ldpc_slice.toml
+--only lock,design,bench,coverage,mutants -j 4``, default draw) passed its four stages in
+12 s, 189 s, 223 s and 809 s, with SIGNOFF PARTIAL because the other checks were not run.
+It confirms the broken copies: 14 and 90 are caught by ``test=skew,case=skew,skew_gap`` and
+19 by ``test=registers``, and 2, 94 and 103 survive.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 809 s
+   all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - after these changes and main 1d9c144
+   * - mutants caught, all modules
+     - 27 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 18 of 20
+   * - line coverage
+     - 98.5%
+     - 98.7%
+   * - branch coverage
+     - 98.1%
+     - 98.3%
+   * - RTL simulation of all runs, sign-off bench stage
+     - not recorded here
+     - 23.9 s
+
+The full bench (``tb/run.sh``, 4 build jobs, the four-state simulator enabled) passed 24
+of 24 runs after the merge, with the Verilator runs at 20.8 s together on a loaded machine.
+The run lists in ``tb/run.sh``, ``design.json`` and ``designs/ldpc_window.json`` stay
+identical. Before the merge, the same Verilator runs took 17.1 s together on main 655fe72
+and 17.1 s with these changes, and the runs changed here took:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - main (655fe72)
+     - main 655fe72
      - with these changes
    * - ``test=skew`` (now ``skew`` and ``skew_gap``)
      - 0.87 s
-     - 1.82 s (1.47 s when run alone)
+     - 1.82 s (1.47 s when run alone), four-state 7.98 s
    * - ``test=registers``
      - 0.43 s
-     - 0.34 s
-   * - all twelve runs
-     - 17.1 s
-     - 17.1 s
+     - 0.34 s, four-state 0.62 s
 
-The four-state runs of ``test=skew`` and ``test=registers`` took 7.98 s and 0.62 s.
-``signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage -j 4`` on these
-changes passed design, bench and coverage (SIGNOFF PARTIAL, the other checks not run), in
-11 s, 179 s and 224 s. Coverage is 98.5% of lines and 98.06% of branches, the same as at
-release 1.1 (98.5% and 98.1%), and the bench stage measured 23.9 s of RTL simulation.
-
-Not run: the sign-off mutant stage on these changes, the broken copies of 94 and 103 (both
-are argued above instead), and any formal check of 2 or 103.
+Not run: the broken copies of 94 and 103 (both are argued above instead), and any formal
+check of 2 or 103.
 
 Partition survivors of release 1.1
 ----------------------------------
