@@ -52,7 +52,7 @@
       "+test=virus",
       "+test=rates",
       "+test=frame_end",
-      "+test=skew",
+      "+test=skew +case=skew,skew_gap",
       "+test=lane_stop +case=lane_stop,stop_even,stop_odd",
       "+test=core_reset",
       "+test=reg_reset +case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset",

@@ -205,6 +205,334 @@ to show the reason, so they stand as listed weaknesses of the testbench:
        stage is cleared by the reset, so the write stage empties one cycle later anyway, and
        every reset in the cases lasts at least 4 cycles
 
+Top survivors of release 1.1
+----------------------------
+
+The top's sign-off mutant run of release 1.1 left six survivors, numbered below as in
+its ``mutants.csv``. Only the testbench, the generated cases and the run lists were
+changed to answer them. Three are now caught by a run and two are proved equivalent. The
+last (2) is proved equivalent only under the interface's rule on mixed frame lengths, and
+it still survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+     - shown by
+   * - 2: ``a_base`` forced to 1 in ``u_window_xi.u_control``
+     - equivalent under the FRAME rule, survives
+     - proof below; the four FRAME.length cases of commit 6872ee8 pass on the copy
+   * - 14: ``u_skew.frame_last[0]`` stuck at 0
+     - caught
+     - ``test=skew``, new case ``skew_gap``
+   * - 19: ``u_grid.grid_start`` stuck at 1
+     - caught
+     - ``test=registers``, new load timing check
+   * - 90: ``since[l] == frame_last`` stuck at 1, lane 3
+     - caught
+     - ``test=skew``, new STATUS read in case ``skew``
+   * - 94: ``empty_run`` bit 0 stuck at 1, lane 2
+     - equivalent
+     - proof below, with a formal check
+   * - 103: ``~bist_raddr[6]`` stuck at 1 in ``u_window_yi.u_channel_rel``
+     - equivalent
+     - proof below
+
+Each broken copy is the whole ``rtl/`` tree copied under the build folder with the one
+expression changed, built in Verilator from a copy of ``tb/files.f`` that points at it.
+Where the mutant sits in one instance only, the copy changes that instance alone: lane 3
+through a condition on the generate index (90), XI through a parameter added to the copy
+of the partition and its controller (2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - run
+     - result on the copy
+     - result on the real RTL
+   * - 90: ``(since[l] == frame_last) || (l == 3)``
+     - ``+test=skew``
+     - fails: ``STATUS skew 0000 after XI's last frame start, expected 1100 on lanes 1001``
+     - pass
+   * - 14: ``since[l] == {frame_last[14:1], 1'b0}``
+     - ``+test=skew +case=skew,skew_gap``
+     - fails in ``skew_gap``: ``STATUS skew 1010, expected 1100``
+     - pass
+   * - 19: ``assign grid_start = 1'b1``
+     - ``+test=registers``
+     - fails: ``STATUS 00000100: load done before grid cycle 0, load_pending 1 expected``
+     - pass
+   * - 2: ``a_base <= BASE_STUCK | (...)``, XI only
+     - ``reg_reset`` run of commit 6872ee8 (not on main yet) with its four FRAME.length
+       folders, on that commit's testbench
+     - passes, not caught
+     - pass
+   * - 19: the same change
+     - the same run
+     - passes, not caught
+     - pass
+
+Skew monitor (14, 90)
+~~~~~~~~~~~~~~~~~~~~~
+
+The monitor compares lanes at every frame start of either lane, but the only STATUS read
+of case ``skew`` came 400 cycles after the latest lane's last start, where every lane had
+just been compared against XI's count. Mutant 90 holds lane 3's count at 0 or 1, so YQ
+looks near XI whenever XI starts. Case ``skew`` now reads STATUS a second time, 150 cycles
+after XI's last frame start and 86 cycles before YQ's, when XI's start has last compared
+YQ. The testbench judges each lane by the interface's rule on the counts at the latest
+start of either lane, and compares only lanes whose count lies more than 3 cycles from the
+bound at both ends of the status copy's age (140 cycles), because the framers' latencies
+differ by a cycle or so between lanes. In this read only YQ (distance 209) qualifies.
+
+A lane at the demapper bound repeats its frame every 858.8 cycles at T = 12, while the
+count runs modulo (T+1) x 64 = 832 cycles. At XI's start YI's count is therefore 780, 52
+from a whole frame time, and STATUS.skew[2] reads 0 from XI's start to YI's, although YI
+is 65 cycles late by the stimulus. This follows the interface's rule and is not counted as
+a failure, but it means that the bit of a lane late by 65 to about 92 cycles toggles
+within every frame at this frame length.
+
+Mutant 14 makes the count wrap one cycle early. That changes nothing while XI keeps
+starting frames, because a lane's count only passes the frame time in the 27 cycles
+before its next start, where it is near 0 either way. The new case ``skew_gap`` lets XI
+send one frame and fall silent, so its count wraps six or seven times before the other
+lanes start, each from a full bucket as XI did, so the framers' latencies match. XQ starts
+at a count of 60 and YI at 68 before a whole frame time, and the early wrap moves both
+across the bound. The run ``test=skew`` now carries both folders.
+
+Configuration load (19)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``grid_start`` stuck at 1 the core takes a written configuration as soon as the
+request crosses, up to 63 cycles before the grid cycle 0 that the specification names.
+The FRAME.length cases of commit 6872ee8 time their writes so that a load
+lands at a frame boundary, where the earlier load changes no decision, and the copy passes
+them. ``test=registers`` now times a LEVELS write so that its request reaches the core
+about 6 cycles after grid cycle 0 and reads STATUS at once. The real RTL still shows
+``load_pending`` there (``STATUS 00000300 read at grid cycle 43``).
+
+Distributor ``empty_run`` (94), proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant forces bit 0 of ``empty_run``'s next value to 1 in every cycle out of reset.
+Counting the empty steps since the last position step as k, the real RTL holds
+``empty_run`` = min(k, 8) and the mutant min(2k + 1, 9), so ``flushed`` (bit 3) is set
+from k = 8 in the real RTL and from k = 4 in the mutant. After reset both hold 8 (the
+reset value is outside the mutated multiplexer, and a value of 9 would read the same).
+``empty_run`` is read nowhere but through ``flushed``, and ``flushed`` is read in three
+places, each only together with ``flush_count == 0``: ``end_mode``, ``idle``, and the flush
+reload of a disabled lane. Both designs therefore behave alike in every cycle in which
+``flush_count`` is 0 and k is not 4 to 7.
+
+That case cannot occur. Empty steps between two position steps come as follows.
+
+#. A step with ``flush_count`` 0 is empty only for ``header_due`` or for a cut. Both need a
+   position step first (which sets either ``header_due`` or ``frame_open``), both are
+   cleared by that empty step, and a cut loads ``flush_count`` with 7 at once. So at most
+   one such step comes, and it comes first.
+#. Every other empty step decrements a ``flush_count`` loaded with 8 (timeout or disabled
+   lane) or 7 (after a cut). No position step, timeout or new reload can come while
+   ``flush_count`` is not 0: a position step needs ``flush_count`` 0, and so does the
+   reload. The timeout timer runs only with ``frame_open``, with ``active`` and no
+   ``fill``, or in ``end_mode``. During a flush ``frame_open`` is 0, a position left open
+   by a timeout or a disable is completed with ``fill`` set, and ``end_mode`` needs
+   ``flush_count`` 0.
+#. Once a flush has run out, k is at least 8, ``flushed`` is set in both designs, and no
+   further timeout (``end_mode`` needs ``~flushed``) or reload can start one.
+
+Hence with ``flush_count`` 0, k is 0, 1 or at least 8, and by induction over the cycles
+the two designs hold the same state apart from ``empty_run`` and drive the same outputs in
+every cycle. The argument uses no rule on the distributor's inputs.
+
+Two formal checks with SymbiYosys (``abc pdr``) back it, on the distributor alone with
+every input free, LANE = 2 and the reset held for the first 4 cycles (the specification
+asks for at least 4 ``clk_reg`` cycles, which is more than 30 core cycles). The
+``assert`` checker block at the end of the module was removed from the copies. Both
+checks finished with a definite answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - invariant: ``flush_count == 0`` implies ``empty_run`` not in 4 to 7
+     - PASS
+     - 1 s
+   * - the same with 2 to 7
+     - PASS
+     - 1 s
+   * - the same with 1 to 7, which a header step breaks
+     - FAIL at step 134, as it must
+     - 4 s
+   * - miter of the real distributor and the mutant, every output equal in every cycle
+     - PASS
+     - 357 s
+   * - the same miter against ``empty_run[3]`` forced to 1
+     - FAIL at step 69, as it must
+     - 58 s
+
+Partition BIST read guard (103), proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier reading was wrong in one point: ``bist_raddr[6]`` is 1 in every BIST read
+from address 64 on. The partition's engine runs all six macros through one 128-address
+sequence (``LAST`` = 127), and the 64-word macros skip those addresses only through this
+guard, as the specification says. The mutant lets YI's ``u_channel_rel`` read there, at
+the address modulo 64. It is still equivalent, for these reasons.
+
+#. Only ``bist_ren_q`` of that one wrapper changes, and it reaches nothing but
+   ``macro_ren``. Writes, addresses and data to the macro are unchanged, and a read has no
+   effect on the contents, so the memory holds the same words in both designs at all
+   times. The only difference is ``rdata`` (``read_data[4]`` of YI) after a read at
+   address 64 or above, until the next read that both designs make.
+#. ``read_data[4]`` goes to the engine's compare and to the lanes' ``channel_rel`` input,
+   nowhere else. The engine compares macro 4 two cycles after each read and only for
+   ``check_address`` below its depth of 64, and such a compare always follows a read that
+   both designs make at that address. ``fail`` and every BIST register field therefore
+   agree.
+#. A lane registers ``channel_rel`` as ``rel_q`` and uses it in its lane stage. The
+   lane's results leave the partition only with a lane-stage ``l_present``: ``out_dec``
+   and ``out_mark`` are taken by the gather only under ``out_valid``, the inverse shifter
+   passes a v2c message only under ``inverse_select`` and an unselected message leaves
+   the check state as it is, and the sign and flag words are written only under
+   ``write_enable``, each of which is ``l_present`` registered. ``l_present`` in a cycle
+   is ``read_enable`` two cycles earlier, and ``rel_q`` in that cycle holds the word of
+   the functional read made then.
+#. That functional read goes to the macro itself only if ``bist_selected`` (``bist_active``
+   of the cycle before) is 0. ``read_enable`` needs a present slot, and a slot becomes
+   present only through a position step, because empty steps carry no ``in_valid``. A
+   BIST start is accepted only when every distributor is idle, which needs at least 8
+   empty steps since the last position step (or a core reset, which clears every slot)
+   and 26 cycles without a step. The eighth empty step retires the last present slot in
+   the first 9 cycles of its sweep, so the last functional read and its lane stage are
+   over before the start. ``lane_enable`` stays 0 while the top's or any partition's
+   engine is busy, and a position step needs it, so the next functional read comes at
+   least 6 cycles after the top's busy falls, when ``bist_selected`` has long been 0. A
+   core reset stops the engine. So every read whose word a lane uses is made with
+   ``bist_selected`` 0, in both designs at the same address, and returns the same word.
+
+No output of the top, in any cycle, depends on the words that differ. No formal check was
+run on this one, because the partition with its six macros is too large for the open
+tools in the time available; the proof rests on the reading above.
+
+XI base rows (2), proof under the FRAME rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This proof assumes the interface's rule on FRAME loads: the output of a frame in flight
+is not specified when a load gives it a mixed length. Read as the model of commit 6872ee8
+applies it, no step of a lane may sweep or take in a position of a frame with another
+length than the step's T whose index exceeds the smaller of the two lengths minus 3 (minus
+2 for the incoming one). Without the assumption the mutant is very likely visible (see the
+end of this section), so it stays a survivor of the sign-off count.
+
+#. ``a_base`` reaches nothing but ``use_base``, three stages later, and ``use_base`` is
+   read only with ``step_first``, at the first merge column of a step. There the two
+   lowest accumulating rows start from ``base[0]`` and ``base[1]`` instead of the empty
+   state. The mutant changes that choice only when the retiring slot (position 0) is
+   absent or holds a frame's first position.
+#. Accumulating row 0 of a sweep is the row of the retiring position, whose members (the
+   retiring position and the two before it) have all left the window. No position still
+   in the window reads it, since position p reads only the rows that the previous sweep
+   completed at positions p + 1 to p + 3, and position 7 reads none (``row_present`` is
+   0 for it). A change in ``base[0]`` is therefore never read.
+#. ``base[1]`` is accumulating row 2 at the end of the previous step's position 0, which
+   starts empty at every ``step_first`` (``source`` is EMPTY for edge 2) and then merges
+   only edge 2 of that step's retiring position A. It is not empty only if A is present
+   and its edge 2 is not absent, that is, A's index is at most T - 3 for the step's T.
+   A merge without a select leaves a row unchanged, so an absent A leaves it empty.
+#. Row 1 of the sweep with retiring slot B becomes the row of the next slot C. If C is
+   absent, every member of that row is absent or retired, and it is read by no present
+   position. So the mutant needs, in three consecutive slots, A present with index at
+   most T - 3, B absent or index 0, and C present.
+#. Under the assumption, a present position whose index is at most the smaller length
+   minus 3 has all three edges present under both lengths, and any other present position
+   is swept only with its own frame's length L. So every absent flag in XI's window is
+   the one its own frame's length gives, and A needs an index of at most L - 3.
+#. That sequence cannot occur. Inside a frame the distributor sends position steps back
+   to back (empty steps come only after ``header_due``, a cut, a timeout or a disabled
+   lane, all of which close the frame). After a gap only a new frame's position 0 can
+   follow, and a frame ends either at its last position L - 1, followed by exactly one
+   header step, or by a cut, a timeout or a disable, followed by 8 empty steps. So B
+   index 0 has an empty slot before it, and B absent followed by a present C means C is
+   index 0, whose slot two back is index L - 1 (edge 2 absent) or empty.
+
+Hence, for every port sequence that keeps the assumption, both designs drive the same
+outputs in every cycle. A FRAME.length increase taken by XI while the last positions of a
+frame are still in its window breaks point 5: position T_old - 1 then has its edge 2
+present under the new length, and the mutant adds it to row 1 of the next frame one step
+after the real RTL has dropped it. That is the mixed-length case whose output the
+interface leaves open (the model of commit 6872ee8 refuses such loads), so no bench check
+can judge it. The four FRAME.length cases of that commit keep to the specified loads and
+pass on the broken copy, as the table above shows. No formal check backs this proof.
+
+Note that the integration guide's order (disable the lanes, wait for load_pending, write
+FRAME) does not keep the assumption by itself: the flush of a disabled lane takes 8 steps,
+and load_pending clears long before, so the FRAME load can reach a window that still
+holds the last positions of the cut frame. This was read from the RTL and not shown by a
+run, and is listed as a weakness of the guide.
+
+Runs
+~~~~
+
+The sign-off view after merging main 1d9c144 (``signoff run signoff/ldpc_slice.toml
+--only lock,design,bench,coverage,mutants -j 4``, default draw) passed its four stages in
+12 s, 189 s, 223 s and 809 s, with SIGNOFF PARTIAL because the other checks were not run.
+It confirms the broken copies: 14 and 90 are caught by ``test=skew,case=skew,skew_gap`` and
+19 by ``test=registers``, and 2, 94 and 103 survive.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 809 s
+   all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - after these changes and main 1d9c144
+   * - mutants caught, all modules
+     - 27 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 18 of 20
+   * - line coverage
+     - 98.5%
+     - 98.7%
+   * - branch coverage
+     - 98.1%
+     - 98.3%
+   * - RTL simulation of all runs, sign-off bench stage
+     - not recorded here
+     - 23.9 s
+
+The full bench (``tb/run.sh``, 4 build jobs, the four-state simulator enabled) passed 24
+of 24 runs after the merge, with the Verilator runs at 20.8 s together on a loaded machine.
+The run lists in ``tb/run.sh``, ``design.json`` and ``designs/ldpc_window.json`` stay
+identical. Before the merge, the same Verilator runs took 17.1 s together on main 655fe72
+and 17.1 s with these changes, and the runs changed here took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - main 655fe72
+     - with these changes
+   * - ``test=skew`` (now ``skew`` and ``skew_gap``)
+     - 0.87 s
+     - 1.82 s (1.47 s when run alone), four-state 7.98 s
+   * - ``test=registers``
+     - 0.43 s
+     - 0.34 s, four-state 0.62 s
+
+Not run: the broken copies of 94 and 103 (both are argued above instead), and any formal
+check of 2 or 103.
+
 Partition survivors of release 1.1
 ----------------------------------
 
