@@ -71,8 +71,10 @@ Programming
 After reset every lane is enabled with T = 295, freezing on at level 8, marks at
 level 4 and a timeout of 512 cycles. To change them:
 
-#. If FRAME is to change during traffic, first write CONTROL.lane_en = 0 and
-   poll STATUS.load_pending until it reads 0.
+#. If FRAME is to change during traffic, first write CONTROL.lane_en = 0,
+   poll STATUS.load_pending until it reads 0, and then wait at least 1 us, so
+   that every lane has finished its flush of 8 empty steps before the new T is
+   loaded.
 #. Write FRAME, TIMEOUT and LEVELS, and after each write poll
    STATUS.load_pending until it reads 0.
 #. Write CONTROL with the lanes to enable.
@@ -83,7 +85,9 @@ a load in flight is lost if ``rst_reg_n`` falls before it is launched. A load
 normally takes 3 to 67 core cycles.
 
 LEVELS and CONTROL.freeze_en can change during traffic and apply from the next
-step of each lane. FRAME should change only while the lanes are disabled.
+step of each lane. FRAME should change only while the lanes are disabled and
+flushed, or under the hand-over rule in the interface's section Frame length
+during traffic.
 
 To run BIST, disable every lane, wait for load_pending to read 0 and then at
 least 1 us, write BIST[0] = 1, and poll BIST until done. A run takes about 1.2
