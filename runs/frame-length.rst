@@ -210,6 +210,17 @@ Expectations made with the load one grid period early are identical to the
 committed ones, because the load stays inside the hand-over. Only the timing
 check above can see that shift.
 
+The read-back checks of FRAME and LEVELS after a write during traffic were
+seen to fail on a copy of the RTL under the build folder whose register block
+reads FRAME and LEVELS back with bit 0 of each field inverted, built from a copy
+of the testbench's file list, each folder run alone in ``test=reg_reset``
+(Verilator, testbench of f18473c):
+
+.. code-block:: text
+
+   frame_length:       ERROR at 2529.700 ns: write during traffic: register 000c reads 00000015, expected 00000014
+   frame_length_reset: ERROR at 3641.700 ns: LEVELS after the register reset and the FRAME write: register 0008 reads 00000508, expected 00000408
+
 Probe outside the rule
 ----------------------
 
@@ -244,7 +255,5 @@ Not checked
 * STATUS.lane_sync is read once in each folder, 256 cycles after the load, and
   the skew bits are compared only in ``frame_length_skew``, after its last
   frame start.
-* The read-back of FRAME and of LEVELS after the write were not seen to fail on
-  a bad input.
 * The model's step slots are estimates. They were not compared with the RTL's
   ``in_start`` cycles, since the testbench does not reach inside the design.
