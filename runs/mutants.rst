@@ -265,8 +265,8 @@ of the partition and its controller (2).
      - fails: ``STATUS 00000100: load done before grid cycle 0, load_pending 1 expected``
      - pass
    * - 2: ``a_base <= BASE_STUCK | (...)``, XI only
-     - ``reg_reset`` run of commit 6872ee8 (not on main yet) with its four FRAME.length
-       folders, on that commit's testbench
+     - ``reg_reset`` run of commit 6872ee8 with its four FRAME.length folders, on that
+       commit's testbench
      - passes, not caught
      - pass
    * - 19: the same change
@@ -472,7 +472,8 @@ Note that the integration guide's order (disable the lanes, wait for load_pendin
 FRAME) does not keep the assumption by itself: the flush of a disabled lane takes 8 steps,
 and load_pending clears long before, so the FRAME load can reach a window that still
 holds the last positions of the cut frame. This was read from the RTL and not shown by a
-run, and is listed as a weakness of the guide.
+run. The guide now also waits 1 us after load_pending reads 0, the time that the BIST
+procedure allows for the flush, before FRAME is written (commit f18473c).
 
 Runs
 ~~~~
