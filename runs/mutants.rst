@@ -718,3 +718,60 @@ time. The Verilator runs took 17.7 s together at 6fc75b2 (18.4 s at 14272ba) and
 signoff/ldpc_window.toml --only lock,design,bench,coverage`` gave SIGNOFF PARTIAL with
 design, bench and coverage passed (lock not applicable), and the partition's coverage stays
 at 100% of lines (349 of 349) and branches (111 of 111). The mutant stage was not run again.
+
+Release 1.2 sign-off run
+------------------------
+
+The release's ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of f18473c
+ran the mutant check in every configuration, with the default draw and the cases above.
+Its ``mutants.csv`` gives each former survivor's verdict and the run that caught it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - verdict in the release run
+     - answer
+   * - top
+     - 14, 90
+     - caught by ``test=skew,case=skew,skew_gap``
+     - the second STATUS read of ``skew`` and the case ``skew_gap``
+   * - top
+     - 19
+     - caught by ``test=registers``
+     - the load timed against grid cycle 0
+   * - top
+     - 94
+     - survived
+     - proof above, with formal checks of the distributor
+   * - top
+     - 103
+     - survived
+     - proof above, read from the RTL
+   * - top
+     - 2
+     - survived
+     - proof above, under the interface's hand-over rule for FRAME loads
+   * - partition
+     - 22
+     - caught by ``test=reduced_rate`` in all three partition configurations
+     - freeze level 12 in ``reduced_rate``
+   * - partition
+     - 102
+     - survived
+     - proof above, at the slice's ports; not equivalent at the partition's own ports
+
+.. code-block:: text
+
+   ldpc_slice.eco_clock_balance: all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+                                 control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   ldpc_window.eco_root_spread-root_hold: all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+                                 control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Coverage in the same run is 98.7% of lines and 98.3% of branches at the top (98.5% and 98.1%
+in release 1.1) and 100% of both in the partition. The mutant stage took 3,263 s at the top
+and 2,439 s in the final partition configuration, and the bench stage measured 31 to 36 s
+of RTL simulation for all runs together, against 21 to 22 s in release 1.1. Sign-off still
+counts 2, 94, 103 and 102 as survivors, because its own proof did not decide them and the
+proofs here rest on reading the RTL or on a rule of the interface.
