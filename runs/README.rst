@@ -469,6 +469,56 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.eco_clock_balance.txt``
+   * - release 1.2: ``make signoff`` with ``--record`` on a clean clone of f18473c, frozen partition
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +1.52
+     - 0
+     - DRC and LVS pass; IR 0.44% and 0.49%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.txt``
+   * - release 1.2 on f18473c, strap ECO
+     - ldpc_window
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +1.04
+     - 0
+     - DRC and LVS pass; IR 0.42% and 0.39%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.eco_straps.txt``
+   * - release 1.2 on f18473c, final partition
+     - ldpc_window
+     - sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +57.2
+     - 0
+     - +0.53
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38%
+     - 16,843 (die)
+     - ``signoff-ldpc_window.eco_root_spread.txt``
+   * - release 1.2 on f18473c, top on the final partition's views
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +53.9
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
+   * - release 1.2 on f18473c, top clock ECO (final top)
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; skew 55.8 ps, flat timing +56.6 and +0.5 ps; ``--release`` SIGNOFF PASS
+     - +65.5
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.eco_clock_balance.txt``
 
 The first clean ``make signoff`` of the released ECOs, on fd66891, built both levels and the
 ECOs and then stopped, because the top's views stamp still named the partition's old views
@@ -492,7 +542,7 @@ build. ``signoff run --release`` of the partition's final configuration passed o
 build. The top's had passed 27 checks, ``mutants`` included, and its ``drc`` had not
 finished when that session ended.
 
-The last whole pass is that of release 1.1 as released: ``make signoff THREADS=8
+The whole pass of release 1.1 as released was ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean clone of c1b5abc with an empty build folder and HOME
 set to a new folder. It built every layout and ECO, ran the five sign-off configurations
 (SIGNOFF PASS at each, every figure the same as on 42b814c) and the project's scripts (all
@@ -506,8 +556,25 @@ ir-spread-slice THREADS=8`` on the same build gave the top's spread estimate
 700783d, before the top's clock ECO existed, showed the top's skew of 121.8 ps, and its
 top run was stopped once a make call with another thread count had rebuilt its layouts.
 
+The last whole pass is that of release 1.2: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of f18473c with an empty build folder and HOME set
+to a new folder. It built every layout and ECO, ran the five sign-off configurations
+(SIGNOFF PASS at each) and the project's scripts (all passed), and ended with exit 0 after
+8,958 s. Release 1.2 changes only the testbench, the model, the cases and documents, and
+every figure of the five reports equals that of the release 1.1 run on c1b5abc except the
+bench's: mutants caught, coverage and RTL simulation time. ``runs/signoff.csv`` came out
+unchanged. ``signoff run --release`` of the final configuration of each level followed on
+that build, each with its own ``--out``: SIGNOFF PASS for
+``ldpc_window.eco_root_spread-root_hold`` (30 checks, 2,955 s at ``-j 5``, beside the top's
+whole runs) and for ``ldpc_slice.eco_clock_balance`` (31 checks, ``drc`` included, 3,683 s
+at ``-j 8``, started beside the top's ``drc`` of the whole runs), in
+``signoff-release.txt``. CI passed 11 of 11 steps on a clean clone of f18473c in 832 s,
+beside the layout stages of that run.
+
 Other runs that decided something: ``decoder-threshold.rst`` (the message rule and
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the
-cases that mutants showed weak), ``virus-duty.rst`` (the duty of each unit and register file
+cases that mutants showed weak, and the cases and proofs for the survivors of release 1.1),
+``lane-stop-corner.rst`` (the frame end of a lane that stops near a position start),
+``frame-length.rst`` (FRAME.length loads during traffic), ``virus-duty.rst`` (the duty of each unit and register file
 under the power virus), ``eco-trials.rst`` (the ECOs' first versions), ``ir-hotspots.rst`` (the IR hot spots of both levels and
 an estimate of the top's drop with the partitions' current spread over their area).

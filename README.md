@@ -16,6 +16,133 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in
 [runs/](runs/).
 
+## Release 1.2
+
+Release 1.2 is built from commit f18473c. It changes the testbench, the reference model,
+the generated cases and the documents, and keeps the RTL of 84305b5, the constraints, the
+flow and every ECO of release 1.1, so both levels' layouts are those of release 1.1. Every
+figure below comes from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean
+clone of f18473c whose build folder was empty. That run gave SIGNOFF PASS for all five
+configurations, every project script passed, and it ended with exit 0 after 8,958 s.
+`signoff run --release` then gave SIGNOFF PASS on the same build for the final
+configuration of each level, `ldpc_window.eco_root_spread-root_hold` (30 checks) and
+`ldpc_slice.eco_clock_balance` (31 checks, `drc` included), each with its own `--out`
+([runs/signoff-release.txt](runs/signoff-release.txt)). The commits after f18473c hold only
+records and documents. No new case failed on the frozen RTL, so there is no functional ECO.
+Releases 1.1 and 1.0 stand beside it, from their own release runs of c1b5abc and c9873a8.
+
+| target | limit or goal | release 1.2 | release 1.1 | release 1.0 | source |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 941 ps; partition goal +51.1 ps | partition +57.2 ps, top +65.5 ps | the same | +51.1 ps, +61.5 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +0.53 ps (FF), top +12.9 ps (FF) | the same | +1.86 ps, +13.1 ps | whole sign-off runs |
+| modes | func and shift | both timed at every corner | the same | the same | whole sign-off runs |
+| flat timing across the hierarchy | met in both modes | setup +56.6 ps, hold +0.5 ps (FF), both modes | the same | setup +47.2 ps, hold +1.8 ps | `make flat-timing` |
+| skew across the hierarchy | 100 ps; goal 60 ps | 55.8 ps (FF), 52.4 ps (SS) | the same | 93.8 ps | `make hierarchy-skew` |
+| hold buffers added by the partition's ECOs | goal 100 | 36 | the same | 818 | `make hold-buffers-window` |
+| static IR drop, partition | 0.6%; goals 0.422% VDD, 0.386% VSS | VDD 0.348%, VSS 0.381% | the same | 0.422%, 0.386% | partition sign-off `ir`, `make ir-spots-window` |
+| static IR drop at the partition's root cluster | goal 0.26% | VDD 0.249%, VSS 0.232% | the same | 0.243%, 0.258% | `make ir-spots-window` |
+| static IR drop, top | 1.8% at virus power | VDD 1.543%, VSS 1.463% | the same | VDD 1.544%, VSS 1.464% | top sign-off `ir` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.36%, VSS 2.31% | the same | VDD 2.46%, VSS 2.31% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | partition goal 41.9 mW | partition 41.85 mW, slice 193.0 mW | the same | 41.9 mW, 193.3 mW | sign-off `power` |
+| SLVT share | at most 28% | 0.0% at each level and overall | the same | 0.0% | `make slvt-share` |
+| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um, 54.13% at floorplan, 55.89% placed | the same | the same | `make check-floorplan-window` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | the same | sign-off `goals` |
+| channels between partitions | at most 12 um | 11.98 um and 11.88 um | the same | the same | `make check-floorplan-slice` |
+| message SRAM read to write-back | at most 7 cycles | 3 cycles from the read address, held by an assertion | the same | the same | RTL, every run |
+| position in to last information word out | at most 720 cycles | 668 cycles (worst lane, demapper bound, 64 cycles of skew) | the same | the same | `test=virus` |
+| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | the same | the same | `test=virus` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | the same | the same | sign-off `size` |
+| highest accepted pre-FEC error rate | - | 0.20% | the same | the same | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
+| mutants caught | 85% of 30, 70% of 20 on control | top 29 and 18, partition 30 and 19 | top 27 and 17, partition 29 and 19 | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
+| testbench runs | at most 12, under 40 s together | 12 runs, 31 to 36 s of RTL simulation | 12 runs, 21 to 22 s | 12 runs | sign-off `bench` |
+| coverage | 90% of lines and branches | top 98.7% and 98.3%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
+| scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | the same | the same | `make scan-flush-window scan-flush-slice` |
+| unknown control outputs after reset | none | none at either level | the same | the same | `make xcheck-window xcheck-slice` |
+
+The static drop summed over both levels at 1.25 times the virus power is 2.36% on VDD
+(1.543% + 0.348%, times 1.25) and 2.31% on VSS (1.463% + 0.381%, times 1.25), against 3%.
+
+### What changed
+
+* A lane that stops just after a position start now ends its frame in the model as in the
+  specification and the RTL. The distributor starts a position only with the complete
+  deskew line that holds its word 0, and the model had padded such a position with filler.
+  The specification's Distributor section now gives the frame end for every stop point,
+  and the cases `stop_even` and `stop_odd` stop the four lanes after 1, 2 and 3 words of a
+  position and after a position's last word
+  ([runs/lane-stop-corner.rst](runs/lane-stop-corner.rst)).
+* The interface's section Frame length during traffic states when a FRAME.length load
+  takes effect on each lane, what each block reads it for, and the hand-over rule under
+  which every frame is decoded as at a fixed length with LOST and lane sync unchanged. The
+  model loads the live configuration at a grid cycle 0, the testbench drives register
+  writes during traffic from a case's `writes.hex`, and four cases load the new length in
+  mid-frame on all lanes, at a lane's frame start, between two skewed lanes' frame starts
+  and in the first `clk_reg` cycle after a register reset
+  ([runs/frame-length.rst](runs/frame-length.rst)).
+* The mutant survivors of release 1.1 have cases or proofs
+  ([runs/mutants.rst](runs/mutants.rst)). `test=skew` reads STATUS after XI's last frame
+  start and runs the new case `skew_gap` (mutants 14 and 90), `test=registers` times a
+  load against grid cycle 0 (19), and `test=reduced_rate` freezes at level 12 (22). Mutants
+  94, 103 and 102 are proved to change no output at the slice's ports, and 2 is proved
+  equivalent under the hand-over rule.
+* A bench run can carry several case folders (`+case=A,B`), with both resets between
+  them, so the new cases fit in the twelve runs. `test=lane_stop`, `test=skew` and
+  `test=reg_reset` now run 3, 2 and 5 folders.
+* The integration guide waits 1 us after disabling the lanes before a FRAME write, since
+  STATUS.load_pending clears before a disabled lane's flush ends.
+
+### Closed
+
+* Every configuration that `make signoff` builds gives SIGNOFF PASS, the project's scripts
+  all pass, and `signoff run --release` of each level's final configuration gives SIGNOFF
+  PASS. Every layout figure of the five reports equals release 1.1's, and
+  [runs/signoff.csv](runs/signoff.csv) came out unchanged, so there is no difference to
+  trace. Only the bench's figures moved: mutants caught, coverage and simulation time.
+* The model and the RTL agree at every lane-stop point. `stop_even` and `stop_odd` pass on
+  the frozen RTL, and expectations made by the model before its change fail them.
+* A FRAME.length write during traffic is specified, and its four cases pass on the frozen
+  RTL. No new case failed, so release 1.2 has no functional ECO.
+* The release run catches mutants 14, 19 and 90 at the top and 22 in the partition.
+  Mutants 94 and 103 are proved to change no output of the top (94 also by formal checks
+  of the distributor), and 102 no output at the slice's ports
+  ([runs/mutants.rst](runs/mutants.rst)).
+* The integration guide's FRAME procedure waits for the disabled lanes' flush.
+
+### Open
+
+* Mutant 2 (`a_base` of XI's window control) still survives. Its proof holds only for
+  FRAME loads that keep the interface's hand-over rule. A load outside the rule leaves the
+  output unspecified, and there the mutant is likely to show.
+* Sign-off still counts 94, 103 and 102 as survivors, since its own proof did not decide
+  them. The proof of 103 rests on reading the RTL alone. Mutant 102 is not equivalent at
+  the partition's own ports, where `out_dec` and `out_mark` can differ while `out_valid` is
+  low, which the slice never reads.
+* FRAME loads outside the hand-over rule are not specified beyond what the interface
+  describes, and one probe ran outside it. The shortest pause of TIMEOUT + 576 cycles was
+  not run, and the split of lane 0's step at the load does not show in any case.
+* A lane that stops inside the header or within the first deskew line of position 0 is
+  neither specified nor covered by a case. The model and the bench's stimulus scan count it
+  as a lost frame, which no run has shown.
+* The bench's runs take 31 to 36 s of RTL simulation together in sign-off, close to the
+  40 s that sign-off allows.
+* [signoff/pending](signoff/pending) still lists the two properties of the punctured code
+  that the model's self-test finds and counts as listed misses, `sent_distance` and
+  `short_frame_end`. They are properties of the code, not sign-off items.
+* Hold margins are thin: +0.53 ps inside the partition and +0.5 ps flat, both at FF.
+* Four of the eight moved gated trees are 5.9 to 11.4 ps later than on the strap layout. Three
+  ways of restoring them were tried and each moved the other trees.
+* The top needs its clock ECO because the flow's tree, rebuilt on the new partition views,
+  clocked the partitions 122 ps after its earliest register. A top built on other views
+  must be measured again.
+* The VDD strap for 10 rail ends at 53.3 um found no clear track. The lane array straps
+  stand at a listed spot, since no query on clock-buffer power singled it out.
+* The project's spread-current estimate of the top (`make ir-spread-slice`, not a sign-off
+  figure) puts the top's worst pin at `clkbuf_ram_4`, the clock buffer of the gather's
+  decision register file, at 1.30% on VDD and 1.44% on VSS, inside the 1.8% share. That is
+  above the 0.87% and 1.20% that release 1.0's record quotes for its own top, and the
+  difference was not traced ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)). It was not run
+  again for release 1.2, whose layouts are those of release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is built from commit c1b5abc. It keeps the RTL, the frozen layouts of both levels
@@ -28,38 +155,7 @@ configuration of each level, `ldpc_window.eco_root_spread-root_hold` (30 checks)
 `ldpc_slice.eco_clock_balance` (31 checks, `drc` included), each with its own `--out`
 ([runs/signoff-release.txt](runs/signoff-release.txt)). The commits after c1b5abc hold only
 the records and documents of these runs. A first pass on 42b814c gave the same figures
-([runs/README.rst](runs/README.rst)). Release 1.0's figures stand beside them, from its own
-release run of c9873a8.
-
-| target | limit or goal | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps; partition goal +51.1 ps | partition +57.2 ps, top +65.5 ps | +51.1 ps, +61.5 ps | whole sign-off runs |
-| hold at SS, TT and FF | 0 ps | partition +0.53 ps (FF), top +12.9 ps (FF) | +1.86 ps, +13.1 ps | whole sign-off runs |
-| modes | func and shift | both timed at every corner | the same | whole sign-off runs |
-| flat timing across the hierarchy | met in both modes | setup +56.6 ps, hold +0.5 ps (FF), both modes | setup +47.2 ps, hold +1.8 ps | `make flat-timing` |
-| skew across the hierarchy | 100 ps; goal 60 ps | 55.8 ps (FF), 52.4 ps (SS) | 93.8 ps | `make hierarchy-skew` |
-| hold buffers added by the partition's ECOs | goal 100 | 36 | 818 | `make hold-buffers-window` |
-| static IR drop, partition | 0.6%; goals 0.422% VDD, 0.386% VSS | VDD 0.348%, VSS 0.381% | 0.422%, 0.386% | partition sign-off `ir`, `make ir-spots-window` |
-| static IR drop at the partition's root cluster | goal 0.26% | VDD 0.249%, VSS 0.232% | 0.243%, 0.258% | `make ir-spots-window` |
-| static IR drop, top | 1.8% at virus power | VDD 1.543%, VSS 1.463% | VDD 1.544%, VSS 1.464% | top sign-off `ir` |
-| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.36%, VSS 2.31% | VDD 2.46%, VSS 2.31% | `make ir-maps`, worst drops added |
-| power at the virus run (SS) | partition goal 41.9 mW | partition 41.85 mW, slice 193.0 mW | 41.9 mW, 193.3 mW | sign-off `power` |
-| SLVT share | at most 28% | 0.0% at each level and overall | 0.0% | `make slvt-share` |
-| partition shape and utilisation | 1.6:1, 54% | 164.16 x 102.60 um, 54.13% at floorplan, 55.89% placed | the same | `make check-floorplan-window` |
-| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | sign-off `goals` |
-| channels between partitions | at most 12 um | 11.98 um and 11.88 um | the same | `make check-floorplan-slice` |
-| message SRAM read to write-back | at most 7 cycles | 3 cycles from the read address, held by an assertion | the same | RTL, every run |
-| position in to last information word out | at most 720 cycles | 668 cycles (worst lane, demapper bound, 64 cycles of skew) | the same | `test=virus` |
-| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | the same | `test=virus` |
-| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | the same | sign-off `size` |
-| highest accepted pre-FEC error rate | - | 0.20% | the same | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
-| mutants caught | 85% of 30, 70% of 20 on control | top 27 and 17, partition 29 and 19 | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
-| coverage | 90% of lines and branches | top 98.5% and 98.1%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
-| scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | the same | `make scan-flush-window scan-flush-slice` |
-| unknown control outputs after reset | none | none at either level | the same | `make xcheck-window xcheck-slice` |
-
-The static drop summed over both levels at 1.25 times the virus power is 2.36% on VDD
-(1.543% + 0.348%, times 1.25) and 2.31% on VSS (1.463% + 0.381%, times 1.25), against 3%.
+([runs/README.rst](runs/README.rst)). Its figures stand in the release 1.1 column of the table above.
 
 ### What changed
 
@@ -103,31 +199,6 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
 * Hold is mended on sign-off's parasitics. The layout tool's own extraction reaches its timer
   only with `-for_timing` ([tools/README.rst](tools/README.rst)).
 
-### Open
-
-* [signoff/pending](signoff/pending) still lists the two properties of the punctured code
-  that the model's self-test finds and counts as listed misses, `sent_distance` and
-  `short_frame_end`. They are properties of the code, not sign-off items.
-* Hold margins are thin: +0.53 ps inside the partition and +0.5 ps flat, both at FF.
-* Four of the eight moved gated trees are 5.9 to 11.4 ps later than on the strap layout. Three
-  ways of restoring them were tried and each moved the other trees.
-* The top needs its clock ECO because the flow's tree, rebuilt on the new partition views,
-  clocked the partitions 122 ps after its earliest register. A top built on other views
-  must be measured again.
-* The VDD strap for 10 rail ends at 53.3 um found no clear track. The lane array straps
-  stand at a listed spot, since no query on clock-buffer power singled it out.
-* Mutants that survive have no better test yet: 2, 14 and 19 at the top (90, 94 and 103 of
-  the control draw), and 22 and 102 in the partition, listed in
-  [runs/mutants.rst](runs/mutants.rst). No case uses a freeze level with bit 2 set.
-* The project's spread-current estimate of the top (`make ir-spread-slice`, not a sign-off
-  figure) puts the top's worst pin at `clkbuf_ram_4`, the clock buffer of the gather's
-  decision register file, at 1.30% on VDD and 1.44% on VSS, inside the 1.8% share. That is above the
-  0.87% and 1.20% that release 1.0's record quotes for its own top, and the difference was
-  not traced ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
-* The model and the RTL differ when a lane stops after 1 to 3 words of an even position or
-  1 word of an odd one. No case hits this. A FRAME.length change during traffic is not
-  checked.
-
 ## Release 1.0
 
 Release 1.0 is commit 3fe8e43, whose figures come from a `make signoff` with `--record` on a
@@ -152,9 +223,9 @@ is held as constants of the floorplan:
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
-CI (`.ci/run`) passed 11 of 11 steps on a clean clone of c1b5abc with an empty HOME and an
-empty build folder of its own, in 20 minutes 42 seconds, beside the top's release run. The
-commits after it change only records and documents, which CI does not read.
+CI (`.ci/run`) passed 11 of 11 steps on a clean clone of f18473c with an empty HOME and an
+empty build folder of its own, in 13 minutes 52 seconds, beside the layout stages of the
+release run. The commits after it change only records and documents, which CI does not read.
 
 ## Building and testing
 
