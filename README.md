@@ -54,7 +54,7 @@ Releases 1.1 and 1.0 stand beside it, from their own release runs of c1b5abc and
 | cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,922 | the same | the same | sign-off `size` |
 | highest accepted pre-FEC error rate | - | 0.20% | the same | the same | [runs/decoder-threshold.rst](runs/decoder-threshold.rst), model |
 | mutants caught | 85% of 30, 70% of 20 on control | top 29 and 18, partition 30 and 19 | top 27 and 17, partition 29 and 19 | top 27 and 17, partition 29 and 19 | sign-off `mutants` |
-| testbench runs | at most 12, under 40 s together | 12 runs, 31 to 36 s of RTL simulation | 12 runs, 21 to 22 s | 12 runs | sign-off `bench` |
+| testbench runs | at most 12, under 40 s together | 12 runs, 31 to 36 s of RTL simulation | 12 runs, 21 to 22 s | - | sign-off `bench` |
 | coverage | 90% of lines and branches | top 98.7% and 98.3%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | top 98.5% and 98.1%, partition 100% and 100% | sign-off `coverage` |
 | scan chains | 8 a partition, 8 of the top's own | all 40 flushed on the placed netlists | the same | the same | `make scan-flush-window scan-flush-slice` |
 | unknown control outputs after reset | none | none at either level | the same | the same | `make xcheck-window xcheck-slice` |
@@ -147,15 +147,15 @@ The static drop summed over both levels at 1.25 times the virus power is 2.36% o
 
 Release 1.1 is built from commit c1b5abc. It keeps the RTL, the frozen layouts of both levels
 and the partition's strap ECO of release 1.0, and changes the ECOs after them. Every figure
-below comes from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of
+in its column of the table above comes from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of
 c1b5abc whose build folder was empty. That run gave SIGNOFF PASS for all five
 configurations, every project script passed, and it ended with exit 0 after 7,869 s.
 `signoff run --release` then gave SIGNOFF PASS on the same build for the final
 configuration of each level, `ldpc_window.eco_root_spread-root_hold` (30 checks) and
 `ldpc_slice.eco_clock_balance` (31 checks, `drc` included), each with its own `--out`
-([runs/signoff-release.txt](runs/signoff-release.txt)). The commits after c1b5abc hold only
+(`runs/signoff-release.txt` as of commit 14272ba). The commits after c1b5abc hold only
 the records and documents of these runs. A first pass on 42b814c gave the same figures
-([runs/README.rst](runs/README.rst)). Its figures stand in the release 1.1 column of the table above.
+([runs/README.rst](runs/README.rst)).
 
 ### What changed
 
