@@ -550,7 +550,7 @@ passed, ``virus_duty`` included), and ended with exit 0 after 7,869 s. ``signoff
 --release`` of the final configuration of each level followed on that build, each with its
 own ``--out``: SIGNOFF PASS for ``ldpc_window.eco_root_spread-root_hold`` (30 checks,
 2,042 s at ``-j 5``, beside the top's whole runs) and for ``ldpc_slice.eco_clock_balance``
-(31 checks, ``drc`` included, 3,611 s at ``-j 9``), in ``signoff-release.txt``. ``make
+(31 checks, ``drc`` included, 3,611 s at ``-j 9``), in ``signoff-release.txt`` as of commit 14272ba. ``make
 ir-spread-slice THREADS=8`` on the same build gave the top's spread estimate
 (``ir-hotspots.rst``). An earlier clean clone of
 700783d, before the top's clock ECO existed, showed the top's skew of 121.8 ps, and its
