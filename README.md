@@ -225,7 +225,8 @@ is held as constants of the floorplan:
 
 CI (`.ci/run`) passed 11 of 11 steps on a clean clone of f18473c with an empty HOME and an
 empty build folder of its own, in 13 minutes 52 seconds, beside the layout stages of the
-release run. The commits after it change only records and documents, which CI does not read.
+release run, and again on 694ff5c in 11 minutes 38 seconds, running alone. The commits after
+f18473c change only records and documents, which CI does not read.
 
 ## Building and testing
 
