@@ -8,8 +8,8 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (GRID, LANE_COUNT, LINE_WORDS, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice,
-                    SliceConfig, register_write)
+from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
+                    first_line_words, register_write)
 from .window import Window
 
 # Highest pre-FEC error rate the code accepts, from `python3 -m model threshold`.
@@ -520,8 +520,7 @@ def lane_stop_corner(root, name, seed, stops, error_rate):
     stepped = []
     for lane in range(LANE_COUNT):
         position, sent, _ = stops[lane]
-        first_line = LINE_WORDS - (POSITION_WORDS * position) % LINE_WORDS
-        stepped.append(position + 1 if sent >= first_line else position)
+        stepped.append(position + 1 if sent >= first_line_words(position) else position)
     assert positions_out(expected) == [2 * full + min(count, full) for count in stepped], positions_out(expected)
     assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
     write_case(root, name, setup, valid, data, expected, model=model,

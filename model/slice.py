@@ -55,6 +55,12 @@ def register_write(cfg, address, data):
     return cfg
 
 
+def first_line_words(position):
+    """Words of a position that complete the deskew line holding its word 0: 4 for an even
+    position, 2 for an odd one, whose word 0 is word 2 of a line."""
+    return LINE_WORDS - (POSITION_WORDS * position) % LINE_WORDS
+
+
 def faw_match(history):
     errors = sum(bin(word ^ expected).count("1") for word, expected in zip(history, FAW))
     return errors <= FAW_TOLERANCE
@@ -230,12 +236,10 @@ class Lane:
         last_cycle = None
         open_frame = None
 
-        # A position starts only once the deskew line that holds its word 0 is complete, and an
-        # odd position's word 0 sits at word 2 of a line. A timeout drops the words of a
-        # position that never started.
+        # A position starts only once the deskew line that holds its word 0 is complete. A
+        # timeout drops the words of a position that never started.
         def time_out():
-            first_line = LINE_WORDS - (POSITION_WORDS * expected_position) % LINE_WORDS
-            if len(pending) >= first_line:
+            if len(pending) >= first_line_words(expected_position):
                 filler = pending + [0] * (POSITION_WORDS - len(pending))
                 steps.append((filler, expected_position == 0))
             steps.extend([(None, False)] * SLOTS)
