@@ -1,0 +1,54 @@
+include = "signoff/ldpc_window_1200.limits.toml"
+design = "designs/ldpc_window_1200.json"
+patience = 4
+
+[files]
+synth = "build/ldpc_window_1200/synth.v"
+def = "build/ldpc_window_1200/final.def"
+gds = "build/ldpc_window_1200/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_window_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_window.shift.sdc"]
+
+# Partition port budgets, derived from the top's in constraints/ldpc_window_1200.func.sdc
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.sv"]
+lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
+
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and scan_mode low"
