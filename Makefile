@@ -13,11 +13,27 @@ export PLATFORM_DIR
 
 include tools/tools.mk
 
+# Speed grade
+# GRADE is empty for the base grade, with clk_core at 941 ps, and 1200 for the 1.2 GHz grade
+# at 833 ps. A grade builds the same RTL with its own constraints into folders of its own.
+GRADE ?=
+ifneq ($(filter-out 1200,$(GRADE)),)
+$(error GRADE must be empty or 1200, not $(GRADE))
+endif
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 # Cells and views
+# The 1.2 GHz grade adds SLVT for the logic of its setup-critical paths. Flops, clock gates and
+# buffers stay LVT or RVT, since they make up the clock trees, the scan shift paths and the
+# hold buffers, whose hold margins are the thinnest.
+ifeq ($(GRADE),1200)
+VT ?= LVT RVT SLVT
+GRADE_BARRED = DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+endif
 VT ?= LVT RVT
 MACROS = fakeregfile_128x64 fakeregfile_64x64
 MACRO_LIBERTY = $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro).lib)
-BARRED = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+BARRED = $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* $(GRADE_BARRED))
 export VT MACRO_LIBERTY
 
 # Sources
@@ -54,11 +70,14 @@ define synthesis
 endef
 
 # Partition
-WINDOW = $(BUILD)/ldpc_window
+WINDOW = $(BUILD)/ldpc_window$(GRADE_SUFFIX)
 
-# The partition's final layout is its last ECO's (flow/eco.mk)
-WINDOW_FINAL = $(WINDOW)/eco_root_hold
-WINDOW_SDC = constraints/ldpc_window.func.sdc
+# The base partition's final layout is its last ECO's (flow/eco.mk). The 1.2 GHz grade's is
+# its flow's own.
+WINDOW_FINAL = $(if $(GRADE),$(WINDOW),$(WINDOW)/eco_root_hold)
+WINDOW_SDC = constraints/ldpc_window$(GRADE_SUFFIX).func.sdc
+# The partition's shift constraints hold no figure of the core period, so both grades share them.
+WINDOW_SHIFT_SDC = constraints/ldpc_window.shift.sdc
 WINDOW_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
     flow/ldpc_window/settings.tcl flow/ldpc_window/setup.tcl $(WINDOW_SDC)
 WINDOW_STAGE = BUILD_DIR=$(WINDOW) SDC=$(WINDOW_SDC) DONT_USE="$(BARRED)"
@@ -177,7 +196,7 @@ $(WINDOW)/final.gds: $(WINDOW)/gds.stamp
 	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
 
 # Pictures of the frozen layout and of the one after the ECOs
-$(WINDOW)/final.png $(WINDOW_FINAL)/final.png: %/final.png: %/final.def scripts/window_picture.tcl
+$(sort $(WINDOW)/final.png $(WINDOW_FINAL)/final.png): %/final.png: %/final.def scripts/window_picture.tcl
 	LEF_FILES="$(filter %.lef,$(WINDOW_GDS_INPUTS))" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/window_picture.tcl
 
@@ -185,7 +204,7 @@ clock-window: $(WINDOW)/clock.odb
 route-window: $(WINDOW)/routed.odb
 finish-window: $(WINDOW)/final.def
 gds-window: $(WINDOW)/final.gds
-picture-window: $(WINDOW)/final.png $(WINDOW_FINAL)/final.png
+picture-window: $(sort $(WINDOW)/final.png $(WINDOW_FINAL)/final.png)
 .PHONY: clock-window route-window finish-window gds-window picture-window
 
 # Views of the final layout for the top, one session a corner
@@ -198,13 +217,19 @@ $(WINDOW_VIEW_SDC): $(WINDOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# The 1.2 GHz grade's views give the registers' latency in place of the earliest sink's, which
+# its top's tree balances to (flow/ldpc_window/view_latency.tcl).
+WINDOW_VIEW_LATENCY = $(if $(GRADE),flow/ldpc_window/view_latency.tcl)
+
 $(WINDOW_VIEWS)/views.stamp: $(WINDOW_FINAL)/final.odb $(WINDOW_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/common/platform.tcl flow/ldpc_window/libraries.tcl \
-	    flow/common/views.tcl flow/ldpc_window/views.tcl $(MACRO_LIBERTY) $(LAYOUT_WORDS)
+	    flow/common/views.tcl flow/ldpc_window/views.tcl $(WINDOW_VIEW_LATENCY) $(MACRO_LIBERTY) $(LAYOUT_WORDS)
 
 $(WINDOW_VIEWS)/ldpc_window_%.lib $(WINDOW_VIEWS)/ldpc_window_%.spef: $(WINDOW_VIEWS)/views.stamp
 	CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) BUILD_DIR=$(WINDOW_FINAL) $(LAYOUT) -log $(WINDOW_VIEWS)/views_$*.log \
 	    flow/ldpc_window/views.tcl
+	$(if $(WINDOW_VIEW_LATENCY),CORNER=$* VIEW_SDC=$(WINDOW_VIEW_SDC) $(WINDOW_STAGE) BUILD_DIR=$(WINDOW_FINAL) \
+	    $(LAYOUT) -log $(WINDOW_VIEWS)/view_latency_$*.log $(WINDOW_VIEW_LATENCY))
 
 $(WINDOW_VIEWS)/ldpc_window.lef: $(WINDOW_VIEWS)/ldpc_window_slow.lib
 
@@ -212,25 +237,27 @@ views-window: $(WINDOW_VIEWS)/ldpc_window.lef $(foreach corner,$(WINDOW_CORNERS)
 .PHONY: views-window
 
 # Copy a level's hand-off: GDS, LEF, Liberty, netlist, parasitics and constraints
-# $(1) is the design, $(2) its build folder and $(3) its corners.
+# $(1) is the design, $(2) its build folder, $(3) its corners and $(4) its functional and
+# shift constraints.
 define copy_handoff
 	mkdir -p $(2)/handoff
 	cp $(2)/final.gds $(2)/handoff/$(1).gds
 	cp $(2)/final.v $(2)/handoff/$(1).v
 	cp $(2)/views/$(1).lef $(2)/handoff/
 	$(foreach corner,$(3),cp $(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef $(2)/handoff/;)
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/handoff/
+	cp $(4) $(2)/handoff/
 	ls -l $(2)/handoff
 endef
 
 handoff-window: views-window $(WINDOW_FINAL)/final.gds $(WINDOW_FINAL)/final.v
-	$(call copy_handoff,ldpc_window,$(WINDOW_FINAL),$(WINDOW_CORNERS))
+	$(call copy_handoff,ldpc_window,$(WINDOW_FINAL),$(WINDOW_CORNERS),$(WINDOW_SDC) $(WINDOW_SHIFT_SDC))
 
 .PHONY: handoff-window
 
 # Top
-SLICE = $(BUILD)/ldpc_slice
-SLICE_SDC = constraints/ldpc_slice.func.sdc
+SLICE = $(BUILD)/ldpc_slice$(GRADE_SUFFIX)
+SLICE_SDC = constraints/ldpc_slice$(GRADE_SUFFIX).func.sdc
+SLICE_SHIFT_SDC = constraints/ldpc_slice$(GRADE_SUFFIX).shift.sdc
 
 $(SLICE)/synth.stamp: $(MACRO_LIBERTY) FORCE
 	@mkdir -p $(@D)
@@ -263,7 +290,7 @@ ci:
 -include flow/eco.mk
 
 # Scan shift and X checks of the placed partition
-WINDOW_CHECKS = $(BUILD)/scan/ldpc_window
+WINDOW_CHECKS = $(BUILD)/scan/ldpc_window$(GRADE_SUFFIX)
 
 scan-flush-window: $(WINDOW)/placed.v
 	scripts/scan_flush --top ldpc_window --work $(WINDOW_CHECKS)/flush --simulator '$(GATE_SIMULATION)' $<
@@ -279,11 +306,12 @@ xcheck-window: $(WINDOW)/placed.v
 # Project's own sign-off scripts (begin)
 # Each reads what the flow and sign-off left under $(BUILD) and builds nothing, so a
 # missing level or run shows as a failure and not as a rebuild.
-OWN_CHECKS = $(BUILD)/own_checks
+OWN_CHECKS = $(BUILD)/own_checks$(GRADE_SUFFIX)
+GRADE_OPTION = $(if $(GRADE),--grade $(GRADE))
 
 flat-timing: $(MACRO_LIBERTY)
 	scripts/flat_timing --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/flat_timing \
-	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)'
+	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)' $(GRADE_OPTION)
 
 # Release 1.1 goals of the partition's ECOs, tighter than the specification's limits
 # The root cluster's box is the reach of the root spread ECO around the gated trees' roots.
@@ -293,7 +321,7 @@ IR_GOALS = --limit VDD=0.422 --limit VSS=0.386 --box root_cluster=85.7,56.6,99.7
 
 hierarchy-skew: $(MACRO_LIBERTY)
 	scripts/hierarchy_skew --layout '$(LAYOUT)' --build $(BUILD) --work $(OWN_CHECKS)/hierarchy_skew \
-	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)' --goal $(SKEW_GOAL_PS)
+	    --platform $(PLATFORM_DIR) --macro-liberty '$(MACRO_LIBERTY)' --goal $(SKEW_GOAL_PS) $(GRADE_OPTION)
 
 hold-buffers-window:
 	scripts/hold_buffers --frozen $(WINDOW)/final.v --final $(WINDOW_FINAL)/final.v --limit $(HOLD_BUFFER_GOAL)
@@ -309,13 +337,13 @@ clock-latency-window: $(MACRO_LIBERTY)
 	    --run root_hold=$(BUILD)/signoff/ldpc_window.eco_root_spread-root_hold
 
 slvt-share:
-	scripts/slvt_share --build $(BUILD) --platform $(PLATFORM_DIR)
+	scripts/slvt_share --build $(BUILD) --platform $(PLATFORM_DIR) $(GRADE_OPTION)
 
 ir-maps:
-	scripts/ir_maps --build $(BUILD) --out $(BUILD)/ir_maps
+	scripts/ir_maps --build $(BUILD) --out $(BUILD)/ir_maps$(GRADE_SUFFIX) $(GRADE_OPTION)
 
 virus-duty:
-	scripts/virus_duty --build $(BUILD) --out $(BUILD)/virus_duty/virus-duty.rst
+	scripts/virus_duty --build $(BUILD) --out $(BUILD)/virus_duty/virus-duty$(GRADE_SUFFIX).rst $(GRADE_OPTION)
 
 .PHONY: flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window slvt-share ir-maps virus-duty
 # Project's own sign-off scripts (end)
@@ -326,11 +354,16 @@ virus-duty:
 # top's two runs (the frozen layout and its ECO) come after them, since their levels check
 # and power read the partition's final run.
 SIGNOFF_CORES ?= 8
-WINDOW_SIGNOFF_CORES ?= 5
+WINDOW_SIGNOFF_CORES ?= $(if $(GRADE),8,5)
 SIGNOFF_FLAGS ?=
-WINDOW_CONFIGS = ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread
+WINDOW_CONFIGS = $(if $(GRADE),ldpc_window_$(GRADE),ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread)
 SLICE_SIGNOFF_CORES ?= 7
-SLICE_CONFIGS = ldpc_slice ldpc_slice.eco_clock_balance
+SLICE_CONFIGS = $(if $(GRADE),ldpc_slice_$(GRADE),ldpc_slice ldpc_slice.eco_clock_balance)
+
+# The base grade's ECO goals have their own checks, which the 1.2 GHz grade has no ECO for.
+OWN_SIGNOFF_CHECKS = check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
+    scan-flush-slice xcheck-slice flat-timing hierarchy-skew \
+    $(if $(GRADE),,hold-buffers-window ir-spots-window clock-latency-window) slvt-share ir-maps virus-duty
 
 # Run sign-off on a list of configurations side by side, and print their logs in order
 # $(1) is the list and $(2) the cores of each run.
@@ -352,12 +385,18 @@ signoff:
 	failed=0; \
 	$(call signoff_batch,$(WINDOW_CONFIGS),$(WINDOW_SIGNOFF_CORES)); \
 	$(call signoff_batch,$(SLICE_CONFIGS),$(SLICE_SIGNOFF_CORES)); \
-	for check in check-floorplan-window check-floorplan-slice scan-flush-window xcheck-window \
-	    scan-flush-slice xcheck-slice \
-	    flat-timing hierarchy-skew hold-buffers-window ir-spots-window clock-latency-window \
-	    slvt-share ir-maps virus-duty; do \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
 
 .PHONY: signoff
+
+# Both grades, one after the other, from one checkout
+signoff-grades:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) GRADE=1200 signoff || status=1; \
+	exit $$status
+
+.PHONY: signoff-grades

@@ -1,4 +1,7 @@
 # ECOs on the frozen layouts
+# These ECOs carry the base grade's own spots and slack, so they serve the base grade alone.
+ifeq ($(GRADE),)
+
 # Each ECO starts from a copy of a level's final database and writes its own database, DEF,
 # netlist and GDS under build/LEVEL/eco_NAME/. The flow's stages, scripts and RTL stay as they
 # are, so make still rebuilds the frozen layout. ECO_START names the database that an ECO
@@ -110,3 +113,9 @@ $(SLICE_SPREAD)/spread.log: $(SLICE_FINAL)/final.odb $(SLICE)/VDD.vsrc $(SLICE)/
 
 ir-spread-slice: $(SLICE_SPREAD)/spread.log
 .PHONY: ir-spread-slice
+
+else
+eco-window:
+eco-slice:
+.PHONY: eco-window eco-slice
+endif

@@ -6,6 +6,7 @@ SLICE_FLOW = flow/common/platform.tcl flow/common/read.tcl flow/common/rc.tcl \
     flow/ldpc_slice/settings.tcl flow/ldpc_slice/setup.tcl $(SLICE_SDC) $(MACRO_LIBERTY) $(WINDOW_LEF) $(WINDOW_LIB)
 SLICE_STAGE = BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) DONT_USE="$(BARRED)" WINDOW_LEF=$(WINDOW_LEF) WINDOW_LIB=$(WINDOW_LIB)
 SLICE_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(if $(filter SLVT,$(VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(WINDOW_LEF)
 
 # The partition's views are prerequisites, so that a new partition layout renews them first
@@ -41,8 +42,11 @@ $(SLICE)/placed.odb $(SLICE)/placed.def $(SLICE)/placed.v $(SLICE)/chains.txt &:
 $(SLICE)/bumps.stamp: $(SLICE)/grid.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/ldpc_slice/settings.tcl scripts/slice_bumps.tcl $(LAYOUT_WORDS)
 
-$(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc signoff/ldpc_slice.sources.toml &: $(SLICE)/bumps.stamp
-	BUILD_DIR=$(SLICE) $(LAYOUT) -log $(SLICE)/bumps.log scripts/slice_bumps.tcl
+# Each grade has its own feed points, since its grid may differ.
+SLICE_SOURCES = signoff/ldpc_slice$(GRADE_SUFFIX).sources.toml
+
+$(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc $(SLICE_SOURCES) &: $(SLICE)/bumps.stamp
+	BUILD_DIR=$(SLICE) SOURCES_FILE=$(SLICE_SOURCES) $(LAYOUT) -log $(SLICE)/bumps.log scripts/slice_bumps.tcl
 
 # Early IR drop on the placed grid
 $(SLICE)/ir_early.stamp: $(SLICE)/placed.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc FORCE
@@ -55,20 +59,20 @@ floorplan-slice: $(SLICE)/floorplan.odb
 grid-slice: $(SLICE)/grid.odb
 scan-slice: $(SLICE)/scan.odb
 place-slice: $(SLICE)/placed.odb
-bumps-slice: signoff/ldpc_slice.sources.toml
+bumps-slice: $(SLICE_SOURCES)
 ir-early-slice: $(SLICE)/ir_early.log
 .PHONY: floorplan-slice grid-slice scan-slice place-slice bumps-slice ir-early-slice
 
 # Floorplan targets of the placed top
-check-floorplan-slice: $(SLICE)/placed.def signoff/ldpc_slice.sources.toml
+check-floorplan-slice: $(SLICE)/placed.def $(SLICE_SOURCES)
 	scripts/slice_check_channels $(SLICE)/placed.def --lef $(SLICE_LEF) \
-	    --sources signoff/ldpc_slice.sources.toml --flow flow/ldpc_slice
+	    --sources $(SLICE_SOURCES) --flow flow/ldpc_slice
 
 .PHONY: check-floorplan-slice
 
 # Scan shift and X checks of the placed top
 # The partitions run as the placed partition netlist.
-SLICE_CHECKS = $(BUILD)/scan/ldpc_slice
+SLICE_CHECKS = $(BUILD)/scan/ldpc_slice$(GRADE_SUFFIX)
 
 scan-flush-slice: $(SLICE)/placed.v $(WINDOW)/placed.v
 	scripts/scan_flush --top ldpc_slice --work $(SLICE_CHECKS)/flush --simulator '$(GATE_SIMULATION)' \

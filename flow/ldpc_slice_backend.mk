@@ -27,10 +27,11 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.stamp
 # The register files have no layout in the kit, so their cells stay empty.
 SLICE_GDS_CELLS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-# The top's final layout is its clock ECO's (flow/eco.mk), streamed and drawn as the frozen one
-SLICE_FINAL = $(SLICE)/eco_clock_balance
+# The base top's final layout is its clock ECO's (flow/eco.mk), streamed and drawn as the frozen
+# one. The 1.2 GHz grade's top meets skew with its own tree, so its final layout is the flow's.
+SLICE_FINAL = $(if $(GRADE),$(SLICE),$(SLICE)/eco_clock_balance)
 
-$(SLICE)/final.gds $(SLICE_FINAL)/final.gds: %/final.gds: %/final.def $(WINDOW_GDS) scripts/slice_backend_gds.py
+$(sort $(SLICE)/final.gds $(SLICE_FINAL)/final.gds): %/final.gds: %/final.def $(WINDOW_GDS) scripts/slice_backend_gds.py
 	$(PYTHON_EXE) scripts/slice_backend_gds.py --def $*/final.def --top ldpc_slice \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach file,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEF),--lef $(file)) \
@@ -39,15 +40,15 @@ $(SLICE)/final.gds $(SLICE_FINAL)/final.gds: %/final.gds: %/final.def $(WINDOW_G
 	    --out $@ 2>&1 | tee $*/gds.log
 
 # Pictures of the routed top, frozen and final
-$(SLICE)/final.png $(SLICE_FINAL)/final.png: %/final.png: %/final.def scripts/slice_backend_image.tcl
+$(sort $(SLICE)/final.png $(SLICE_FINAL)/final.png): %/final.png: %/final.def scripts/slice_backend_image.tcl
 	BUILD_DIR=$* WINDOW_LEF=$(WINDOW_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/slice_backend_image.tcl 2>&1 | tail -n 3
 
 clock-slice: $(SLICE)/clock.odb
 route-slice: $(SLICE)/routed.odb
 finish-slice: $(SLICE)/final.odb
-gds-slice: $(SLICE)/final.gds $(SLICE_FINAL)/final.gds
-picture-slice: $(SLICE)/final.png $(SLICE_FINAL)/final.png
+gds-slice: $(sort $(SLICE)/final.gds $(SLICE_FINAL)/final.gds)
+picture-slice: $(sort $(SLICE)/final.png $(SLICE_FINAL)/final.png)
 .PHONY: clock-slice route-slice finish-slice gds-slice picture-slice
 
 # Views of the final layout for chip integration, one session a corner
@@ -74,7 +75,7 @@ views-slice: $(SLICE_VIEWS)/ldpc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS
 
 # Hand-off of the top
 handoff-slice: views-slice $(SLICE_FINAL)/final.gds $(SLICE_FINAL)/final.v
-	$(call copy_handoff,ldpc_slice,$(SLICE_FINAL),$(SLICE_VIEW_CORNERS))
+	$(call copy_handoff,ldpc_slice,$(SLICE_FINAL),$(SLICE_VIEW_CORNERS),$(SLICE_SDC) $(SLICE_SHIFT_SDC))
 
 handoff: handoff-window handoff-slice
 
