@@ -60,7 +60,7 @@ check_antennas
 # would add leakage to the static drop and do nothing for it.
 set fillers {}
 foreach vt $::env(VT) {
-    set flavour [string index $vt 0]
+    set flavour [string map {VT ""} $vt]
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
