@@ -8,19 +8,74 @@ import shlex
 import shutil
 import subprocess
 import time
+import tomllib
 
 LEVELS = ("ldpc_slice", "ldpc_window")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
-# Final layout and sign-off run of each level
-# Each level's final layout is its last ECO's.
-FINAL_LAYOUT = {"ldpc_slice": "ldpc_slice/eco_clock_balance", "ldpc_window": "ldpc_window/eco_root_hold"}
-FINAL_RUN = {"ldpc_slice": "ldpc_slice.eco_clock_balance", "ldpc_window": "ldpc_window.eco_root_spread-root_hold"}
+# Final layout, sign-off run, constraints and limits of each level, by speed grade
+# Each level's final layout is its last ECO's, so a grade's ECO changes only its own entries.
+# The base grade has the empty name, as GRADE is empty in make.
+BASE = ""
+GRADES = {
+    BASE: {
+        "layout": {"ldpc_slice": "ldpc_slice/eco_clock_balance", "ldpc_window": "ldpc_window/eco_root_hold"},
+        "run": {"ldpc_slice": "ldpc_slice.eco_clock_balance", "ldpc_window": "ldpc_window.eco_root_spread-root_hold"},
+        "constraints": {"ldpc_slice": {"func": "ldpc_slice.func.sdc", "shift": "ldpc_slice.shift.sdc"},
+                        "ldpc_window": {"func": "ldpc_window.func.sdc", "shift": "ldpc_window.shift.sdc"}},
+        "limits": {"ldpc_slice": "ldpc_slice.limits.toml", "ldpc_window": "ldpc_window.limits.toml"},
+    },
+    "1200": {
+        "layout": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200"},
+        "run": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200"},
+        "constraints": {"ldpc_slice": {"func": "ldpc_slice_1200.func.sdc", "shift": "ldpc_slice_1200.shift.sdc"},
+                        "ldpc_window": {"func": "ldpc_window_1200.func.sdc", "shift": "ldpc_window.shift.sdc"}},
+        "limits": {"ldpc_slice": "ldpc_slice_1200.limits.toml", "ldpc_window": "ldpc_window_1200.limits.toml"},
+    },
+}
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def final_file(build, level, name):
+def add_grade_option(parser):
+    parser.add_argument("--grade", default=BASE, choices=list(GRADES),
+                        help="speed grade whose final layouts, runs, constraints and period are read; empty for the base")
+
+
+def grade_text(grade):
+    return f"the {grade} MHz grade" if grade else "the base grade"
+
+
+def grade_suffix(grade):
+    """What a grade adds to the names of its own outputs: nothing for the base."""
+    return f"_{grade}" if grade else ""
+
+
+def final_layout(level, grade=BASE):
+    return GRADES[grade]["layout"][level]
+
+
+def final_file(build, level, name, grade=BASE):
     """A file of a level's final layout in the build."""
-    return os.path.join(build, FINAL_LAYOUT[level], name)
+    return os.path.join(build, final_layout(level, grade), name)
+
+
+def constraints(level, mode, grade=BASE):
+    return need(os.path.join("constraints", GRADES[grade]["constraints"][level][mode]), "constraints")
+
+
+def clock_period(level, clock, mode, grade=BASE):
+    """A clock's period in ns from a level's locked limits, for one mode."""
+    path = need(os.path.join(ROOT, "signoff", GRADES[grade]["limits"][level]), "limits")
+    with open(path, "rb") as stream:
+        try:
+            limits = tomllib.load(stream)
+        except tomllib.TOMLDecodeError as error:
+            raise Missing(f"{path} cannot be read: {error}")
+    periods = [entry.get("period_ns") for entry in limits.get("timing", {}).get("clock", [])
+               if entry.get("name") == clock and entry.get("modes") == [mode]]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise Missing(f"{path} gives {len(periods)} periods of {clock} in the mode {mode}, not one: {periods}")
+    return float(periods[0])
 
 
 class Missing(Exception):
@@ -45,9 +100,9 @@ def digest(path):
     return sha.hexdigest()
 
 
-def signoff_run(build, level, folder=None):
+def signoff_run(build, level, folder=None, grade=BASE):
     """Describe a level's sign-off run folder, finished or not."""
-    folder = folder or os.path.join(build, "signoff", FINAL_RUN[level])
+    folder = folder or os.path.join(build, "signoff", GRADES[grade]["run"][level])
     run = {"folder": folder, "finished": False, "verdict": None, "whole": False, "current": None, "date": None}
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
@@ -61,9 +116,9 @@ def signoff_run(build, level, folder=None):
     run["date"] = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(report)))
 
     # Compare the layout that the run read with the level's layout now
-    layout = final_file(build, level, "final.def")
+    layout = final_file(build, level, "final.def", grade)
     for name, sha in data.get("inputs", {}).items():
-        if name.endswith(f"{FINAL_LAYOUT[level]}/final.def") and os.path.isfile(layout):
+        if name.endswith(f"{final_layout(level, grade)}/final.def") and os.path.isfile(layout):
             run["current"] = digest(layout) == sha
     return run
 
@@ -83,18 +138,18 @@ def describe(run):
     return text
 
 
-def level_netlist(build, level, tool):
+def level_netlist(build, level, tool, grade=BASE):
     """A level's final netlist and the run that it came from: sign-off's where its run has finished, else the flow's."""
-    run = signoff_run(build, level)
+    run = signoff_run(build, level, grade=grade)
     netlist = os.path.join(run["folder"], "layout", "final.v")
     if run["finished"] and os.path.isfile(netlist):
         say(tool, f"{level}: netlist {netlist} of {describe(run)}")
         return netlist, run
     say(tool, f"{level}: no finished sign-off run with a netlist ({describe(run)}), so the flow's is read")
-    return need(final_file(build, level, "final.v"), "netlist"), None
+    return need(final_file(build, level, "final.v", grade), "netlist"), None
 
 
-def level_inputs(build, level, corners, work, layout, platform, tool, netlist=None, spef=None):
+def level_inputs(build, level, corners, work, layout, platform, tool, netlist=None, spef=None, grade=BASE):
     """Pick one level's netlist and parasitics: as given, sign-off's where its run has them, else the flow's."""
     if netlist or spef:
         if not (netlist and spef):
@@ -102,14 +157,14 @@ def level_inputs(build, level, corners, work, layout, platform, tool, netlist=No
         say(tool, f"{level}: netlist {need(netlist, 'netlist')} and parasitics {need(spef, 'parasitics')}, as given")
         return {"netlist": netlist, "spef": {corner: spef for corner in corners}, "source": "command line"}
 
-    run = signoff_run(build, level)
+    run = signoff_run(build, level, grade=grade)
     netlist = os.path.join(run["folder"], "layout", "final.v")
     spefs = {corner: os.path.join(run["folder"], "parasitics", f"{tag}.spef") for corner, tag in CORNERS.items()}
     if run["finished"] and os.path.isfile(netlist) and all(os.path.isfile(spefs[corner]) for corner in corners):
         say(tool, f"{level}: sign-off files of {describe(run)}")
 
         # Copy the run's files, since a new run of the level empties its folder
-        folder = os.path.join(work, f"signoff_{level}")
+        folder = os.path.join(work, f"signoff_{level}{grade_suffix(grade)}")
         os.makedirs(folder, exist_ok=True)
         copies = {"netlist": os.path.join(folder, "final.v"), "spef": {}, "source": "sign-off"}
         try:
@@ -124,20 +179,20 @@ def level_inputs(build, level, corners, work, layout, platform, tool, netlist=No
         return copies
 
     say(tool, f"{level}: no finished sign-off run with netlist and parasitics ({describe(run)}), so the flow's files are read")
-    netlist = need(final_file(build, level, "final.v"), "netlist")
+    netlist = need(final_file(build, level, "final.v", grade), "netlist")
 
     # Extract the database that the netlist was written from
     # The views' parasitics can lag behind a rebuilt final.odb, so they are not read.
-    extracted = extract(build, level, work, layout, platform, tool)
+    extracted = extract(build, level, work, layout, platform, tool, grade)
     spef = {corner: extracted for corner in corners}
     say(tool, f"{level}: netlist {netlist}, parasitics {extracted} for {' and '.join(corners)}")
     return {"netlist": netlist, "spef": spef, "source": "flow"}
 
 
-def extract(build, level, work, layout, platform, tool):
+def extract(build, level, work, layout, platform, tool, grade=BASE):
     """Extract a level's final database, once for every corner, since the kit has one set of rules."""
-    database = need(final_file(build, level, "final.odb"), "database")
-    folder = os.path.join(work, f"extract_{level}")
+    database = need(final_file(build, level, "final.odb", grade), "database")
+    folder = os.path.join(work, f"extract_{level}{grade_suffix(grade)}")
     spef = os.path.join(folder, f"{level}.spef")
     say(tool, f"{level}: extracting {database}")
     if os.path.exists(spef):
