@@ -12,6 +12,7 @@ foreach file $macro_liberty {
     close $stream
 }
 puts "own: register files left out: $memories"
+result partitions {*}$partition_names
 
 # Write the early and late latency of the active edge at each register's clock pin
 foreach clock [all_clocks] {
