@@ -63,9 +63,13 @@ def constraints(level, mode, grade=BASE):
     return need(os.path.join("constraints", GRADES[grade]["constraints"][level][mode]), "constraints")
 
 
+def limits_file(level, grade=BASE):
+    return need(os.path.join(ROOT, "signoff", GRADES[grade]["limits"][level]), "limits")
+
+
 def clock_period(level, clock, mode, grade=BASE):
     """A clock's period in ns from a level's locked limits, for one mode."""
-    path = need(os.path.join(ROOT, "signoff", GRADES[grade]["limits"][level]), "limits")
+    path = limits_file(level, grade)
     with open(path, "rb") as stream:
         try:
             limits = tomllib.load(stream)
