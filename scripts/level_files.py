@@ -78,7 +78,7 @@ def clock_period(level, clock, mode, grade=BASE):
     periods = [entry.get("period_ns") for entry in limits.get("timing", {}).get("clock", [])
                if entry.get("name") == clock and entry.get("modes") == [mode]]
     if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
-        raise Missing(f"{path} gives {len(periods)} periods of {clock} in the mode {mode}, not one: {periods}")
+        raise Missing(f"{path} does not give exactly one period_ns of {clock} in the mode {mode}: {periods}")
     return float(periods[0])
 
 
