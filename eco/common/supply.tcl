@@ -260,7 +260,7 @@ proc legalise_alone {block cells} {
 proc write_eco_layout {build} {
     set fillers {}
     foreach vt $::env(VT) {
-        set flavour [string index $vt 0]
+        set flavour [string map {VT ""} $vt]
         lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
     }
     filler_placement $fillers
