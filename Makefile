@@ -72,9 +72,8 @@ endef
 # Partition
 WINDOW = $(BUILD)/ldpc_window$(GRADE_SUFFIX)
 
-# The base partition's final layout is its last ECO's (flow/eco.mk). The 1.2 GHz grade's is
-# its flow's own.
-WINDOW_FINAL = $(if $(GRADE),$(WINDOW),$(WINDOW)/eco_root_hold)
+# Each grade's partition layout is its last ECO's (flow/eco.mk).
+WINDOW_FINAL = $(WINDOW)/$(if $(GRADE),eco_spot_straps,eco_root_hold)
 WINDOW_SDC = constraints/ldpc_window$(GRADE_SUFFIX).func.sdc
 # The partition's shift constraints hold no figure of the core period, so both grades share them.
 WINDOW_SHIFT_SDC = constraints/ldpc_window.shift.sdc
@@ -356,7 +355,7 @@ virus-duty:
 SIGNOFF_CORES ?= 8
 WINDOW_SIGNOFF_CORES ?= $(if $(GRADE),8,5)
 SIGNOFF_FLAGS ?=
-WINDOW_CONFIGS = $(if $(GRADE),ldpc_window_$(GRADE),ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread)
+WINDOW_CONFIGS = $(if $(GRADE),ldpc_window_$(GRADE) ldpc_window_$(GRADE).eco_spot_straps,ldpc_window ldpc_window.eco_straps ldpc_window.eco_root_spread)
 SLICE_SIGNOFF_CORES ?= 7
 SLICE_CONFIGS = $(if $(GRADE),ldpc_slice_$(GRADE),ldpc_slice ldpc_slice.eco_clock_balance)
 

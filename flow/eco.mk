@@ -1,7 +1,4 @@
 # ECOs on the frozen layouts
-# These ECOs carry the base grade's own spots and slack, so they serve the base grade alone.
-ifeq ($(GRADE),)
-
 # Each ECO starts from a copy of a level's final database and writes its own database, DEF,
 # netlist and GDS under build/LEVEL/eco_NAME/. The flow's stages, scripts and RTL stay as they
 # are, so make still rebuilds the frozen layout. ECO_START names the database that an ECO
@@ -19,6 +16,16 @@ define window_eco
 	    $(LAYOUT) -log $(WINDOW)/eco_$(1)/eco.log eco/ldpc_window/$(1).tcl
 	scripts/check_log $(WINDOW)/eco_$(1)/eco.log
 endef
+
+# Stream a partition ECO with the cells' layouts
+$(WINDOW)/eco_%/final.gds: $(WINDOW)/eco_%/final.def scripts/window_gds.py
+	$(PYTHON_EXE) scripts/window_gds.py --def $< --tech $(word 1,$(WINDOW_GDS_INPUTS)) \
+	    $(foreach file,$(filter %.lef,$(WINDOW_GDS_INPUTS)),--lef $(file)) \
+	    $(foreach file,$(filter %.gds,$(WINDOW_GDS_INPUTS)),--gds $(file)) \
+	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
+
+# The base grade's ECOs carry its own spots and slack, so they serve the base grade alone.
+ifeq ($(GRADE),)
 
 # Partition: straps and vias over the first rows above the macro halos
 $(WINDOW)/eco_straps/eco.stamp: $(WINDOW_FROZEN) FORCE
@@ -64,13 +71,6 @@ $(WINDOW)/eco_root_hold/final.odb $(WINDOW)/eco_root_hold/final.def $(WINDOW)/ec
     $(WINDOW)/eco_root_hold/eco.stamp
 	$(call window_eco,root_hold,$(WINDOW)/eco_root_spread/final.odb,ECO_SPEF=$(WINDOW_ROOT_SPEF))
 
-# Stream a partition ECO with the cells' layouts
-$(WINDOW)/eco_%/final.gds: $(WINDOW)/eco_%/final.def scripts/window_gds.py
-	$(PYTHON_EXE) scripts/window_gds.py --def $< --tech $(word 1,$(WINDOW_GDS_INPUTS)) \
-	    $(foreach file,$(filter %.lef,$(WINDOW_GDS_INPUTS)),--lef $(file)) \
-	    $(foreach file,$(filter %.gds,$(WINDOW_GDS_INPUTS)),--gds $(file)) \
-	    --allow-empty 'fakeregfile_.*' --top ldpc_window -o $@
-
 eco-window-straps: $(WINDOW)/eco_straps/final.gds
 eco-window-rail-feeds: $(WINDOW)/eco_rail_feeds/final.gds
 eco-window-root-spread: $(WINDOW)/eco_root_spread/final.gds
@@ -115,7 +115,28 @@ ir-spread-slice: $(SLICE_SPREAD)/spread.log
 .PHONY: ir-spread-slice
 
 else
-eco-window:
+# Partition of the 1.2 GHz grade: straps at the spots of its own drop map, and the slew that
+# sign-off's extraction found, both read from a sign-off run of the frozen grade layout
+WINDOW_SPOT_RUN = $(BUILD)/signoff/ldpc_window_$(GRADE)-spots
+WINDOW_SPOT_FILES = $(WINDOW_SPOT_RUN)/ir/VDD.voltage.csv $(WINDOW_SPOT_RUN)/ir/VSS.voltage.csv \
+    $(WINDOW_SPOT_RUN)/parasitics/SS.spef $(WINDOW_SPOT_RUN)/parasitics/FF.spef
+
+# The run fails where the map has a spot over the limit, which is what the ECO mends, so its
+# verdict is printed and its files are required instead.
+$(WINDOW_SPOT_FILES) &: $(WINDOW)/final.def $(WINDOW)/final.gds
+	signoff run signoff/ldpc_window_$(GRADE).toml --only ir,parasitics -j $(SIGNOFF_CORES) --out $(WINDOW_SPOT_RUN) \
+	    || echo "eco: the frozen layout's sign-off run of ir and parasitics did not pass, and its map is read as it is"
+	for file in $(WINDOW_SPOT_FILES); do test -s $$file || { echo "eco: $$file is missing"; exit 1; }; done
+
+$(WINDOW)/eco_spot_straps/eco.stamp: $(WINDOW_FROZEN) $(WINDOW_SPOT_FILES) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(WINDOW_ECO_FLOW) eco/ldpc_window/spot_straps.tcl $(LAYOUT_WORDS)
+
+$(WINDOW)/eco_spot_straps/final.odb $(WINDOW)/eco_spot_straps/final.def $(WINDOW)/eco_spot_straps/final.v &: \
+    $(WINDOW)/eco_spot_straps/eco.stamp
+	$(call window_eco,spot_straps,$(WINDOW_FROZEN),ECO_RUN=$(WINDOW_SPOT_RUN))
+
+eco-window: $(WINDOW)/eco_spot_straps/final.gds
 eco-slice:
 .PHONY: eco-window eco-slice
 endif

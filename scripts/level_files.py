@@ -26,8 +26,8 @@ GRADES = {
         "limits": {"ldpc_slice": "ldpc_slice.limits.toml", "ldpc_window": "ldpc_window.limits.toml"},
     },
     "1200": {
-        "layout": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200"},
-        "run": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200"},
+        "layout": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200/eco_spot_straps"},
+        "run": {"ldpc_slice": "ldpc_slice_1200", "ldpc_window": "ldpc_window_1200.eco_spot_straps"},
         "constraints": {"ldpc_slice": {"func": "ldpc_slice_1200.func.sdc", "shift": "ldpc_slice_1200.shift.sdc"},
                         "ldpc_window": {"func": "ldpc_window_1200.func.sdc", "shift": "ldpc_window.shift.sdc"}},
         "limits": {"ldpc_slice": "ldpc_slice_1200.limits.toml", "ldpc_window": "ldpc_window_1200.limits.toml"},
@@ -42,7 +42,7 @@ def add_grade_option(parser):
 
 
 def grade_text(grade):
-    return f"the {grade} MHz grade" if grade else "the base grade"
+    return f"the {int(grade) / 1000:g} GHz grade" if grade else "the base grade"
 
 
 def grade_suffix(grade):

@@ -18,13 +18,13 @@ name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.sv"]
 lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
 
-# The grade's partition, with its final run's power and verdict
+# The grade's partition after its ECO, with that run's power and verdict
 [[macro]]
 name = "ldpc_window"
-lef = "build/ldpc_window_1200/views/ldpc_window.lef"
-gds = "build/ldpc_window_1200/final.gds"
-lib = { slow = "build/ldpc_window_1200/views/ldpc_window_slow.lib", typical = "build/ldpc_window_1200/views/ldpc_window_typical.lib", fast = "build/ldpc_window_1200/views/ldpc_window_fast.lib" }
-report = "build/signoff/ldpc_window_1200/report.json"
+lef = "build/ldpc_window_1200/eco_spot_straps/views/ldpc_window.lef"
+gds = "build/ldpc_window_1200/eco_spot_straps/final.gds"
+lib = { slow = "build/ldpc_window_1200/eco_spot_straps/views/ldpc_window_slow.lib", typical = "build/ldpc_window_1200/eco_spot_straps/views/ldpc_window_typical.lib", fast = "build/ldpc_window_1200/eco_spot_straps/views/ldpc_window_fast.lib" }
+report = "build/signoff/ldpc_window_1200.eco_spot_straps/report.json"
 
 [power]
 workload = "test=virus"
