@@ -1469,3 +1469,84 @@ After the freeze, an RTL change needs a reason from a sign-off report, a review
 or a failing test, and its commit message names that reason. A change asked for
 as an ECO leaves the frozen RTL and scripts as they are and is applied as a
 patch and a script on the frozen design's database.
+
+1.2 GHz speed grade
+===================
+
+A second speed grade of the same block runs ``clk_core`` at 833 ps (1.2 GHz),
+for a line card with a higher symbol rate. It is built from the frozen RTL with
+the same outlines, macro and pin placement, bump array and testbench, by
+physical means alone: synthesis and layout at the new clock, SLVT cells on the
+critical paths, sizing, and placement. The layered schedule fixes the
+read-to-write-back loop, so no pipeline stage is added. ``make GRADE=1200``
+builds it into ``build/ldpc_window_1200`` and ``build/ldpc_slice_1200``, and its
+sign-off configurations are ``ldpc_window_1200`` and ``ldpc_slice_1200`` with
+their ECOs.
+
+Each partition takes one position every 64 cycles, 53.3 ns, and the latency in
+cycles is that of the base grade.
+
+Constraints
+-----------
+
+Every figure that the base grade derives from the core period is 833 ps in the
+grade: the clock, and the bound of one core period on both asynchronous resets
+and on both clock crossings, in ``func`` and in ``shift``. The I/O budgets stay
+in absolute time (380 ps at the demapper, 420 ps at the outer decoder, 4 ns at the
+register port), because the neighbours' clock-to-output and wire delays do not
+shrink with this block's clock. The grade's ports are therefore harder than the
+base grade's. The partition's pins keep the top's 380 ps before an input and
+420 ps after an output, which leaves the partition 833 - 25 - 380 = 428 ps from
+a pin to its first register and 833 - 25 - 420 = 388 ps from its last register
+to a pin. The partition's shift constraints hold no figure of the core period and
+serve both grades.
+
+.. list-table:: Constraint files
+   :header-rows: 1
+
+   * - level
+     - ``func``
+     - ``shift``
+   * - ``ldpc_window``
+     - ``constraints/ldpc_window_1200.func.sdc``
+     - ``constraints/ldpc_window.shift.sdc``
+   * - ``ldpc_slice``
+     - ``constraints/ldpc_slice_1200.func.sdc``
+     - ``constraints/ldpc_slice_1200.shift.sdc``
+
+Threshold flavours
+------------------
+
+The grade adds SLVT to LVT and RVT, for logic cells only. Flip-flops, clock
+gates and buffers stay LVT or RVT, since they make up the clock trees, the scan
+shift paths and the hold buffers, whose hold margins are the thinnest. An SLVT
+NAND2x1 is about 15% faster than its LVT twin in the kit's slow tables and
+leaks about 6 times as much at SS and 100 C, so synthesis and the setup repair
+place SLVT by path and not by a blanket swap. The share must stay at or below
+28% at each level and over the whole slice.
+
+Power and IR drop
+-----------------
+
+Logic power scales with the clock, and each SRAM counts 3 mW scaled by 941/833,
+that is 3.39 mW. The IR split stays at 1.8% for the top and 0.6% for each
+partition at the virus power. The top's M8 and M9 straps are 2.0 um wide at a
+6.0 um pitch, the widest wire of those layers at its spacing, so their pitch
+cannot be closed further, and the grade keeps the base grade's top grid. The
+partition's grid is the base grade's, and its first sign-off map decides where
+straps are added (``eco/ldpc_window/spot_straps.tcl``): every supply pin over
+0.55% gets an M5 strap of its rail on the nearest clear track, from the rail's
+M6 strap below the spot to the one above it, with a via stack on each rail it
+crosses.
+
+Clock tree
+----------
+
+The partition's timing views give the clock pin's earliest and latest sink as
+its clock tree latency. The earliest sinks are the SRAM clocks, which hang about
+25 ps ahead of the flip-flops, so a top tree balanced to that figure clocks the
+partition's flip-flops late, as the base grade's was before its clock ECO. The
+grade's views therefore give, at each corner, the flip-flops' mean arrival as the
+earliest latency and the latest flip-flop as the latest
+(``flow/ldpc_window/view_latency.tcl``), and the top's tree builder balances the
+partitions' clock pins to that mean. The grade's top has no clock ECO.
