@@ -6,8 +6,11 @@ The plan was reviewed before design work from the requirements and the plan
 alone, in three parts (ordinary operation, limits and mode changes, budgets),
 and read a second time once the decoding rules were fixed. The code-rate change
 after the RTL freeze was read again from the requirements, the plan and the
-specification (rows C1 to C4), with no severity given. Each row gives the
-failing case, its severity, the fix or the reason for none, and what covers it.
+specification (rows C1 to C4), with no severity given. The 1.2 GHz speed grade
+was read from the requirements, the plan's section on the grade, its proposed
+limits and the release 1.2 records, with its budgets recomputed (rows G1 to G4).
+Each row gives the failing case, its severity, the fix or the reason for none, and
+what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +259,58 @@ failing case, its severity, the fix or the reason for none, and what covers it.
        (``+verilator+rand+reset+2``, seed 7), the four-state run from X, so
        both show a lane that reads those words. The four-state reset check
        (``scripts/xcheck``) covers the control outputs.
+   * - G1
+     - The top's clock script lines up the partition view's earliest sink, an SRAM
+       clock at 216.95 ps, with the top's register mean (433.2 ps), so XI's latest
+       flip-flop lands at 231.7 + 283.58 = 515.2 ps and the spread over 41,890
+       registers is 121.8 ps against 100 ps. The grade keeps the same early SRAM
+       branch, and editing the top's clock script changes an input of the base
+       grade's stages.
+     - high
+     - The grade's partition views give the flip-flops' mean and latest arrival as
+       their clock tree latency (``flow/ldpc_window/view_latency.tcl``, read by the
+       grade alone), and the top's own tree balances to them with the clock script
+       unchanged. The grade has no clock ECO. The configuration paths through
+       ``cfg_mark_level`` were timed again.
+     - ``make hierarchy-skew GRADE=1200`` with its latency report, and
+       ``make flat-timing GRADE=1200`` (``runs/grade-1200-top.rst``). The spread
+       meets 100 ps and misses the 60 ps goal, because XI and XQ arrive 38 to
+       55 ps after YI and YQ once routed.
+   * - G2
+     - Scaled with the clock the top is at 1.743% on VDD, and with 1.5 mW of SLVT
+       leakage a partition and 1.1 mW from sizing at 1.800% of its 1.8%. M8 and M9
+       are already at the widest straps, M7 is the only signal layer over the
+       partitions, and the base grade's grid script is an input of the base top.
+     - high
+     - The split stays at 1.8% and 0.6%. Sign-off's IR run of the grade's first
+       routed top, with its SLVT and sizing counted, came in under the limit, so
+       the grade keeps the base grade's top grid, which leaves the base's grid and
+       bump sources as they are. The early run of the placed top came after it.
+     - The grade's sign-off ``power`` and ``ir`` runs of the top: 1.768% on VDD and
+       1.676% on VSS at 221.2 mW, with 0.35 mW of SLVT leakage over the slice, and
+       ``make ir-early-slice GRADE=1200`` on its placed database (0.89% and 1.16%,
+       ``runs/grade-1200-top.rst``).
+   * - G3
+     - The partition's strap ECO places straps beside (86, 58) to (100, 69) um, the
+       base layout's root buffers, and the rail feed at (41.77, 68.04) um, and the
+       hold round sizes against a 53.5 ps setup margin from release 1.1. On a
+       partition placed again at 833 ps the straps miss the new spots and the hold
+       round sizes every near-critical path.
+     - medium
+     - The base grade's ECOs serve the base alone. The grade's partition ECO takes
+       its spots by query from its own frozen layout's sign-off map and repairs
+       slew on that run's parasitics (``eco/ldpc_window/spot_straps.tcl``). It has
+       no hold round, since the frozen layout meets hold.
+     - ``ldpc_window_1200`` and ``ldpc_window_1200.eco_spot_straps``: VDD 0.929% to
+       0.540%, VSS 0.630% to 0.547%, setup +30.7 ps before and after
+       (``runs/grade-1200-partition-ir.rst``).
+   * - G4
+     - The top's ``func`` and ``shift`` constraints bound ``rst_core_n``,
+       ``rst_reg_n`` and both clock crossings with ``set_max_delay 941``, one core
+       period, and the grade's limits set ``max_delay_ns = 0.833``.
+     - medium
+     - The grade has its own constraints, with every figure derived from the core
+       period at 833 ps in both modes at both levels. The base grade's files are
+       unchanged.
+     - The grade's sign-off ``sdc``, ``exceptions`` and ``slack`` checks in both modes
+       at both levels.
