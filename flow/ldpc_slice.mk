@@ -49,11 +49,15 @@ $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc $(SLICE_SOURCES) &: $(SLICE)/bumps.stamp
 	BUILD_DIR=$(SLICE) SOURCES_FILE=$(SLICE_SOURCES) $(LAYOUT) -log $(SLICE)/bumps.log scripts/slice_bumps.tcl
 
 # Early IR drop on the placed grid
+# The 1.2 GHz grade loads each partition with its whole sign-off run's virus power and each
+# register file with 3.39 mW.
+IR_EARLY_LOAD = $(if $(GRADE),WINDOW_MW=47.9 RAM_MW=3.39)
+
 $(SLICE)/ir_early.stamp: $(SLICE)/placed.odb $(SLICE)/VDD.vsrc $(SLICE)/VSS.vsrc FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/ir_early.tcl $(LAYOUT_WORDS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/ldpc_slice/ir_early.tcl $(LAYOUT_WORDS) $(IR_EARLY_LOAD)
 
 $(SLICE)/ir_early.log: $(SLICE)/ir_early.stamp
-	$(SLICE_STAGE) $(LAYOUT) -log $@ flow/ldpc_slice/ir_early.tcl
+	$(SLICE_STAGE) $(IR_EARLY_LOAD) $(LAYOUT) -log $@ flow/ldpc_slice/ir_early.tcl
 
 floorplan-slice: $(SLICE)/floorplan.odb
 grid-slice: $(SLICE)/grid.odb

@@ -11,9 +11,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Load the partitions and register files
 # A partition's 46 mW is its trial placement's power at the slow corner with a quarter of the
 # nets toggling each cycle (25.3 mW, ideal clocks), its six register files at 3 mW each, and
-# 3 mW for the clock tree that the trial placement does not have yet.
-set window_mw 46.0
-set ram_mw 3.0
+# 3 mW for the clock tree that the trial placement does not have yet. A speed grade gives its
+# own partition power and SRAM power in the environment.
+set window_mw [expr {[info exists ::env(WINDOW_MW)] ? $::env(WINDOW_MW) : 46.0}]
+set ram_mw [expr {[info exists ::env(RAM_MW)] ? $::env(RAM_MW) : 3.0}]
+puts "ir_early: partitions at $window_mw mW, register files at $ram_mw mW"
 foreach name {u_window_xi u_window_xq u_window_yi u_window_yq} {
     set_pdnsim_inst_power -inst $name -power [expr {$window_mw * 1e-3}]
 }
