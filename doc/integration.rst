@@ -173,5 +173,39 @@ The top's tree is balanced against these latencies by the top's clock ECO, which
 top's own tree root and shortens the partitions' clock chains. A top built on other views
 must read its skew across the hierarchy again.
 
+1.2 GHz grade
+-------------
+
+``make GRADE=1200 handoff`` builds the same views of the 1.2 GHz grade into
+``build/ldpc_window_1200/eco_spot_straps/handoff`` and ``build/ldpc_slice_1200/handoff``.
+The grade's constraints are ``ldpc_window_1200.func.sdc`` with the shared
+``ldpc_window.shift.sdc``, and ``ldpc_slice_1200.func.sdc`` and ``ldpc_slice_1200.shift.sdc``.
+The ports, the I/O budgets in absolute time, the bumps and the outline are those of
+the base grade, and each SRAM counts 3.39 mW.
+
+The grade's partition views carry a different latency. Their earliest clock tree
+latency is the flip-flops' mean arrival, and their latest the latest flip-flop, both
+measured on the view's own parasitics, because the grade's top tree balances to the
+flip-flops and not to the SRAM clocks. The SRAM clocks hang about 25 ps ahead of that
+mean, which the tables leave out.
+
+.. list-table:: Clock latency inside the grade's ``ldpc_window``, from its views (ps)
+   :header-rows: 1
+
+   * - corner
+     - flip-flops' mean
+     - latest flip-flop
+   * - slow
+     - 242.19
+     - 256.28
+   * - typical
+     - 174.75
+     - 188.65
+   * - fast
+     - 137.13
+     - 150.97
+
+The views' sessions print these figures in ``views/view_latency_CORNER.log``.
+
 Timing and power figures that involve the SRAMs rest on the kit's abstract SRAM
 models and are estimates.
