@@ -45,6 +45,30 @@ ldpc_slice.eco_clock_balance,step_lane_cycles,4096
 ldpc_slice.eco_clock_balance,synth_cells,11922
 ldpc_slice.eco_clock_balance,timed_endpoints,13016
 ldpc_slice.eco_clock_balance,wire_length_um,192483
+ldpc_slice_1200,bench_frame_end_latency_cycles,656
+ldpc_slice_1200,bench_freeze_latency_cycles,663
+ldpc_slice_1200,bench_lanes,64
+ldpc_slice_1200,bench_latency_cycles,668
+ldpc_slice_1200,bench_rates_latency_cycles,683
+ldpc_slice_1200,bench_reduced_rate_latency_cycles,738
+ldpc_slice_1200,bench_step_cycles,64
+ldpc_slice_1200,bench_virus_end_ns,2503
+ldpc_slice_1200,bench_virus_start_ns,937
+ldpc_slice_1200,cell_area_um2,2461.92
+ldpc_slice_1200,core_area_um2,129555
+ldpc_slice_1200,die_area_um2,132693
+ldpc_slice_1200,excepted_endpoints,476
+ldpc_slice_1200,exceptions,20
+ldpc_slice_1200,hold_slack_ns,0.008894
+ldpc_slice_1200,max_delays_ns,0.833
+ldpc_slice_1200,period_ns,0.833
+ldpc_slice_1200,position_step_ns,53.312
+ldpc_slice_1200,power_mw,221.208
+ldpc_slice_1200,setup_slack_ns,0.013646
+ldpc_slice_1200,step_lane_cycles,4096
+ldpc_slice_1200,synth_cells,12234
+ldpc_slice_1200,timed_endpoints,13016
+ldpc_slice_1200,wire_length_um,208955
 ldpc_window,bench_frame_end_latency_cycles,656
 ldpc_window,bench_freeze_latency_cycles,663
 ldpc_window,bench_lanes,64
@@ -129,3 +153,45 @@ ldpc_window.eco_straps,setup_slack_ns,0.051099
 ldpc_window.eco_straps,synth_cells,40214
 ldpc_window.eco_straps,timed_endpoints,40872
 ldpc_window.eco_straps,wire_length_um,347958
+ldpc_window_1200,bench_frame_end_latency_cycles,656
+ldpc_window_1200,bench_freeze_latency_cycles,663
+ldpc_window_1200,bench_lanes,64
+ldpc_window_1200,bench_latency_cycles,668
+ldpc_window_1200,bench_rates_latency_cycles,683
+ldpc_window_1200,bench_reduced_rate_latency_cycles,738
+ldpc_window_1200,bench_step_cycles,64
+ldpc_window_1200,bench_virus_end_ns,2503
+ldpc_window_1200,bench_virus_start_ns,937
+ldpc_window_1200,cell_area_um2,7432.5
+ldpc_window_1200,core_area_um2,15454.3
+ldpc_window_1200,die_area_um2,16842.8
+ldpc_window_1200,excepted_endpoints,0
+ldpc_window_1200,exceptions,4
+ldpc_window_1200,hold_slack_ns,0.003514
+ldpc_window_1200,period_ns,0.833
+ldpc_window_1200,power_mw,47.936
+ldpc_window_1200,setup_slack_ns,0.030664
+ldpc_window_1200,synth_cells,40283
+ldpc_window_1200,timed_endpoints,40872
+ldpc_window_1200,wire_length_um,351572
+ldpc_window_1200.eco_spot_straps,bench_frame_end_latency_cycles,656
+ldpc_window_1200.eco_spot_straps,bench_freeze_latency_cycles,663
+ldpc_window_1200.eco_spot_straps,bench_lanes,64
+ldpc_window_1200.eco_spot_straps,bench_latency_cycles,668
+ldpc_window_1200.eco_spot_straps,bench_rates_latency_cycles,683
+ldpc_window_1200.eco_spot_straps,bench_reduced_rate_latency_cycles,738
+ldpc_window_1200.eco_spot_straps,bench_step_cycles,64
+ldpc_window_1200.eco_spot_straps,bench_virus_end_ns,2503
+ldpc_window_1200.eco_spot_straps,bench_virus_start_ns,937
+ldpc_window_1200.eco_spot_straps,cell_area_um2,7432.69
+ldpc_window_1200.eco_spot_straps,core_area_um2,15454.3
+ldpc_window_1200.eco_spot_straps,die_area_um2,16842.8
+ldpc_window_1200.eco_spot_straps,excepted_endpoints,0
+ldpc_window_1200.eco_spot_straps,exceptions,4
+ldpc_window_1200.eco_spot_straps,hold_slack_ns,0.003515
+ldpc_window_1200.eco_spot_straps,period_ns,0.833
+ldpc_window_1200.eco_spot_straps,power_mw,47.935
+ldpc_window_1200.eco_spot_straps,setup_slack_ns,0.030679
+ldpc_window_1200.eco_spot_straps,synth_cells,40283
+ldpc_window_1200.eco_spot_straps,timed_endpoints,40872
+ldpc_window_1200.eco_spot_straps,wire_length_um,351621
