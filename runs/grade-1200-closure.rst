@@ -82,7 +82,9 @@ Sign-off's five worst setup paths of the partition's ECO layout are all lane pat
 The partition's worst output path (``bist_busy``) has +107.9 ps and its worst hold
 end (a scan path, QN into SI) +3.5 ps at FF. The top's worst setup path at sign-off
 is a partition output, ``u_window_xq/out_valid`` into ``u_gather.ready``, at +13.6 ps,
-and flat timing across the hierarchy gives +17.2 ps of setup and +3.5 ps of hold.
+and flat timing across the hierarchy gives +17.2 ps of setup and +3.5 ps of hold on the
+flow's extraction of the top, and +14.7 ps and +3.5 ps in the release run on sign-off's
+parasitics.
 
 Threshold mix
 -------------

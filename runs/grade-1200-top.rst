@@ -69,7 +69,10 @@ The top-to-partition configuration paths were timed again. The worst path throug
 +408.7 ps against the partition's slow view in the top's own extraction, and no
 configuration path is among the five worst boundary paths of flat timing, whose fifth
 has +25.9 ps. The worst boundary path is a partition output, ``u_window_xq/out_valid``
-into ``u_gather.ready``, at +22.5 ps flat.
+into ``u_gather.ready``, at +22.5 ps flat on the flow's extraction. The release run's
+flat timing, on sign-off's parasitics of both levels, gives +14.7 ps of setup and +3.5 ps
+of hold, and its latency report (``grade-1200-latency.rst``) gives the 81.4 ps spread on
+sign-off's parasitics.
 
 IR drop
 -------
