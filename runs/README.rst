@@ -519,6 +519,79 @@ the last column names one.
      - DRC and LVS pass; IR 1.54% and 1.46%
      - 132,693 (die)
      - ``signoff-ldpc_slice.eco_clock_balance.txt``
+   * - 1.2 GHz grade, development build: first partition layout at 833 ps
+     - ldpc_window_1200
+     - sign-off, SIGNOFF FAIL on ``ir`` and ``electrical``
+     - +30.7
+     - 0
+     - +3.5
+     - 0
+     - DRC and LVS pass; IR 0.93% and 0.63%; 33 slew misses
+     - 16,843 (die)
+     - ``grade-1200-closure.rst``, ``grade-1200-partition-ir.rst``
+   * - 1.2 GHz grade, development build: partition ECO, first version
+     - ldpc_window_1200
+     - ECO stopped by its own marker check
+     - -
+     - -
+     - -
+     - -
+     - 66 router markers of the ECO
+     - -
+     - ``grade-1200-partition-ir.rst``
+   * - 1.2 GHz grade, development build: top on the ECO's views, without ``drc`` and the bench
+     - ldpc_slice_1200
+     - sign-off of 22 groups, all passed but ``levels`` and ``goals``, which wanted the bench and the partition's record; skew 81.4 ps
+     - +13.6
+     - 0
+     - +8.9
+     - 0
+     - LVS pass; IR 1.77% and 1.68%
+     - 132,693 (die)
+     - ``grade-1200-top.rst``
+   * - release 1.3: ``make GRADE=1200 signoff`` with ``--record`` on a clean clone of 2be5ca7, frozen grade partition
+     - ldpc_window_1200
+     - sign-off, SIGNOFF FAIL on ``ir`` and ``electrical``, now listed open
+     - +30.7
+     - 0
+     - +3.5
+     - 0
+     - DRC and LVS pass; IR 0.93% and 0.63%
+     - 16,843 (die)
+     - ``signoff-ldpc_window_1200.txt``
+   * - release 1.3 on 2be5ca7, grade partition ECO (final partition)
+     - ldpc_window_1200
+     - sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +30.7
+     - 0
+     - +3.5
+     - 0
+     - DRC and LVS pass; IR 0.54% and 0.55%
+     - 16,843 (die)
+     - ``signoff-ldpc_window_1200.eco_spot_straps.txt``
+   * - release 1.3 on 2be5ca7, grade top (final top)
+     - ldpc_slice_1200
+     - sign-off, SIGNOFF PASS; skew 81.4 ps, flat timing +14.7 and +3.5 ps; ``--release`` SIGNOFF PASS
+     - +13.6
+     - 0
+     - +8.9
+     - 0
+     - DRC and LVS pass; IR 1.77% and 1.68%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice_1200.txt``
+
+The release run of the 1.2 GHz grade is ``make GRADE=1200 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of 2be5ca7 with an empty build folder and HOME set
+to a new folder. It built both levels of the grade, the partition's ECO (with its own
+sign-off run of ``ir`` and ``parasitics`` on the frozen layout) and the hand-off views, ran
+the grade's three configurations and the project's scripts, and ended with exit 2 after
+6,403 s: the frozen partition failed ``ir`` and ``electrical``, as its ECO expects, and
+``make hierarchy-skew`` failed on the 60 ps goal at 81.4 ps. Every other script passed. The
+``--release`` runs followed on that build, each with its own ``--out``: SIGNOFF PASS for
+``ldpc_window_1200.eco_spot_straps`` (30 checks, 2,169 s at ``-j 4``, beside the top's whole run) and
+SIGNOFF PASS for ``ldpc_slice_1200`` (30 checks, ``drc`` included, 3,400 s at ``-j 6``, started as the top's whole run ended), in ``signoff-release-1200.txt``. The base grade was
+not run again in release 1.3 (see the README). CI passed 15 of 15 steps on a clean clone of
+2be5ca7 in 1,190 s, beside that release run.
 
 The first clean ``make signoff`` of the released ECOs, on fd66891, built both levels and the
 ECOs and then stopped, because the top's views stamp still named the partition's old views
@@ -575,6 +648,7 @@ Other runs that decided something: ``decoder-threshold.rst`` (the message rule a
 the accepted error rate, before and after the code-rate change), ``mutants.rst`` (the
 cases that mutants showed weak, and the cases and proofs for the survivors of release 1.1),
 ``lane-stop-corner.rst`` (the frame end of a lane that stops near a position start),
-``frame-length.rst`` (FRAME.length loads during traffic), ``virus-duty.rst`` (the duty of each unit and register file
+``frame-length.rst`` (FRAME.length loads during traffic), ``grade-1200-closure.rst``,
+``grade-1200-partition-ir.rst`` and ``grade-1200-top.rst`` (the 1.2 GHz grade), ``virus-duty.rst`` (the duty of each unit and register file
 under the power virus), ``eco-trials.rst`` (the ECOs' first versions), ``ir-hotspots.rst`` (the IR hot spots of both levels and
 an estimate of the top's drop with the partitions' current spread over their area).

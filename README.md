@@ -6,7 +6,8 @@ decisions with reliability bits from the demapper, decodes each lane's frames in
 decoder, and passes decisions with reliability marks to the outer hard-decision decoder. The top,
 `ldpc_slice`, holds the framers, deskew buffers, distributor, gather and register block with six
 SRAMs, and four copies of the hardened partition `ldpc_window` (64 variable-node lanes, forward
-and inverse cyclic shifters, check-state banks, six SRAMs each).
+and inverse cyclic shifters, check-state banks, six SRAMs each). Release 1.3 adds a 1.2 GHz
+speed grade of the same block (833 ps), built from the same RTL with `make GRADE=1200`.
 
 ![Routed top ldpc_slice, with the notch at the north-east](doc/images/ldpc_slice.png)
 
@@ -15,6 +16,116 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in
 [runs/](runs/).
+
+## Release 1.3
+
+Release 1.3 adds a 1.2 GHz speed grade of the block, `ldpc_window_1200` and
+`ldpc_slice_1200`, with `clk_core` at 833 ps, for a line card with a higher symbol rate. It
+is built by `make GRADE=1200` from the frozen RTL of 84305b5 with the same outlines, macro
+and pin placement, bump array and testbench, by physical means alone: synthesis and layout
+at 833 ps, SLVT for logic on the setup-critical paths, and a partition ECO of its own. The
+grade is described in the specification's section 1.2 GHz speed grade. The release is built
+from commit 2be5ca7, and its figures come from one `make GRADE=1200 signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder and a new
+HOME, which took 6,403 s. That run gave SIGNOFF PASS for the partition after its ECO,
+`ldpc_window_1200.eco_spot_straps` (29 checks), and for the top, `ldpc_slice_1200` (29
+checks, `drc` included). The partition's frozen layout, `ldpc_window_1200`, failed `ir` and
+`electrical`, which its ECO mends and which now stand as its open rows in
+`signoff/pending`. Every project script passed but `make hierarchy-skew`, which met the
+100 ps limit at 81.4 ps and missed the 60 ps goal, so the run ended with exit 2.
+`signoff run --release` of the partition's ECO configuration then gave SIGNOFF PASS (30
+checks) on the same build, and that of the top gave SIGNOFF PASS (30 checks, `drc`
+included) ([runs/signoff-release-1200.txt](runs/signoff-release-1200.txt)). The commits
+after 2be5ca7 hold records, documents, the grade's early IR load and the open rows of its
+frozen partition, none of which `make GRADE=1200 signoff` reads except `signoff/pending`.
+The base grade's figures are release 1.2's, beside the grade's in the table.
+
+![Routed top ldpc_slice_1200, with the notch at the north-east](doc/images/ldpc_slice_1200.png)
+
+| target | limit or goal | 1.2 GHz grade, release 1.3 | base grade, release 1.2 | source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 833 ps (grade), 941 ps (base) | partition +30.7 ps, top +13.6 ps | partition +57.2 ps, top +65.5 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +3.5 ps (FF), top +8.9 ps | +0.53 ps, +12.9 ps | whole sign-off runs |
+| modes | func and shift | both timed at every corner | the same | whole sign-off runs |
+| flat timing across the hierarchy | met in both modes | setup +14.7 ps, hold +3.5 ps (FF), both modes | setup +56.6 ps, hold +0.5 ps | `make flat-timing` |
+| skew across the hierarchy | 100 ps; goal 60 ps | 81.4 ps (SS), 72.6 ps (FF), with the top's own tree; goal missed | 55.8 ps, after the top's clock ECO | `make hierarchy-skew` |
+| static IR drop, partition | 0.6%; ECO goal 0.55% | VDD 0.540%, VSS 0.547% (frozen layout 0.929% and 0.630%) | VDD 0.348%, VSS 0.381% | partition sign-off `ir` |
+| static IR drop, top | 1.8% at virus power | VDD 1.768%, VSS 1.676% | VDD 1.543%, VSS 1.463% | top sign-off `ir` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.88%, VSS 2.78% | VDD 2.36%, VSS 2.31% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | SRAMs at 3.39 mW (grade), 3 mW (base) | partition 47.94 mW, slice 221.2 mW | 41.85 mW, 193.0 mW | sign-off `power` |
+| SLVT share | at most 28% at each level and overall | partition 3.28%, top 4.39%, slice 3.38% | 0.0% | `make slvt-share` |
+| SLVT leakage in the virus power | - | 0.077 mW a partition, 0.048 mW in the top, 0.35 mW over the slice (0.16%) | - | `make slvt-share` |
+| position step | 53.4 ns (grade) | 64 cycles, 53.3 ns | 64 cycles, 60.2 ns | `test=virus` |
+| position in to last information word out | at most 720 cycles | 668 cycles | 668 cycles | `test=virus` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,283 and 12,234 | 40,214 and 11,922 | sign-off `size` |
+| cells added by the partition's ECOs | 100 (ECO goal) | 3 | 36 | sign-off `goals` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | sign-off `goals` |
+| mutants caught | 85% of 30, 70% of 20 on control | top 29 and 18, partition 30 and 19 | top 29 and 18, partition 30 and 19 | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 98.7% and 98.3%, partition 100% and 100% | top 98.7% and 98.3%, partition 100% and 100% | sign-off `coverage` |
+
+The static drop summed over both levels at 1.25 times the virus power is 2.88% on VDD
+((1.768% + 0.540%) x 1.25) and 2.78% on VSS ((1.676% + 0.547%) x 1.25), against 3%.
+
+The I/O budgets stay in absolute time (380 ps at the demapper, 420 ps at the outer decoder,
+4 ns at the register port), because the neighbours' clock-to-output and wire delays do not
+shrink with this block's clock, so the grade's ports are harder than the base grade's. Logic
+power scales with the clock, and the limits scale each SRAM's 3 mW by 941/833 to 3.39 mW,
+with the IR split kept at 1.8% for the top and 0.6% for each partition.
+
+### What changed
+
+* The grade has its own constraints, with the clock and the one-period bounds on both resets
+  and both clock crossings at 833 ps in `func` and `shift`, its own sign-off configurations on
+  its locked limits, and a design file per level at 0.833 ns, so the bench runs at the grade's
+  period. One make variable, `GRADE=1200`, builds it into folders of its own with the same
+  scripts.
+* Synthesis and layout may use SLVT for logic cells. Flip-flops, clock gates and buffers stay
+  LVT or RVT, since they make up the clock trees, the scan shift paths and the hold buffers.
+  Timing closed in the first attempt, at +30.7 ps in the partition and +13.6 ps in the top
+  ([runs/grade-1200-closure.rst](runs/grade-1200-closure.rst)).
+* The grade's partition views give the flip-flops' mean and latest latency, and the top's own
+  tree balances to them with no clock ECO ([runs/grade-1200-top.rst](runs/grade-1200-top.rst),
+  latency report [runs/grade-1200-latency.rst](runs/grade-1200-latency.rst)).
+* The grade's partition ECO adds M5 straps at the spots of its own frozen layout's sign-off
+  map, found by query, and repairs the scan-enable tree's slew on that run's parasitics
+  ([runs/grade-1200-partition-ir.rst](runs/grade-1200-partition-ir.rst)). The base grade's
+  ECOs serve the base alone.
+* CI adds the grade's partition through global placement, with sign-off's early check on it
+  and on the grade's synthesized top.
+* Two scripts that the base also reads took each filler's threshold tag from the flavour's
+  first letter, which has no SLVT filler: the partition's routing stage and the ECOs' common
+  procedures. Both now use the flavour name less "VT". The base's routing stage and its four
+  ECOs were run again on the development build and gave byte for byte the same databases,
+  DEFs and netlists as release 1.2's, so no later base stage was redone.
+
+### Closed
+
+* Both levels of the grade's final layouts give SIGNOFF PASS at 833 ps in one clean run, and
+  `signoff run --release` of each gives SIGNOFF PASS, with setup at SS, hold at SS, TT and FF,
+  both modes, the IR limit at each level and summed, and SLVT at or below 28% at each level
+  and overall.
+* The top's own tree meets the 100 ps limit across the hierarchy, and flat timing closes in
+  both modes. The configuration paths through `cfg_mark_level` are not among the five worst
+  boundary paths of flat timing.
+* Review findings G1 to G4 each have their run ([doc/design_review.rst](doc/design_review.rst)).
+* The base grade's inputs are unchanged but for the two filler lines above, whose stages
+  came out the same, so release 1.2's figures stand for the base.
+
+### Open
+
+* The grade's skew across the hierarchy is 81.4 ps, inside the 100 ps limit and over the
+  60 ps goal, so `make GRADE=1200 hierarchy-skew` fails on the goal. The top's tree meets the
+  partitions at placement to a few ps, and after routing the clock pins of XI and XQ arrive
+  38 to 55 ps after those of YI and YQ. No clock ECO was run on the grade.
+* The grade's frozen partition, `ldpc_window_1200`, fails `ir` (0.929% on VDD on the rail
+  above the channel SRAMs' halo) and `electrical` (33 scan-enable pins over the slew limit).
+  Its ECO mends both, and the rows stand in `signoff/pending`. The spots could go into the
+  grade's own grid instead, which would make its frozen layout pass.
+* The grade's top has 0.03% of IR margin on VDD (1.768% of 1.8%), and flat hold is +3.5 ps.
+* The base grade was not signed off again in release 1.3. Its figures are release 1.2's run
+  of f18473c, and the byte-for-byte rebuild above was run on the development build, not on a
+  clean clone.
+* Every open item of release 1.2 below stands for both grades.
 
 ## Release 1.2
 
@@ -244,7 +355,10 @@ named only in [tools/](tools/), whose README gives their versions and the step e
 The test command is `make ci`. It runs what continuous integration runs: the reference model's
 self-test, sign-off's lock, design, bench, coverage and mutant checks of the top, the partition
 through global placement with its equivalence, floorplan, scan-flush and reset checks, and
-sign-off's early check of both levels.
+sign-off's early check of both levels. For the 1.2 GHz grade it takes the partition through
+global placement and runs sign-off's early check on it and on the grade's synthesized top.
+The grade's bench, coverage, mutants, layouts and whole sign-off run only in
+`make GRADE=1200 signoff`.
 
 | command | what it does |
 |---|---|
@@ -255,6 +369,8 @@ sign-off's early check of both levels.
 | `make signoff` | every level from a clean checkout to GDS, the ECOs of both levels, the hand-off of the final layouts, then `signoff run` of every configuration and the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures; `--release` must run on its own) |
 | `make eco-window` | the partition's ECOs in order (straps, rail feeds, root spread, root hold) on a copy of its frozen database, each under `build/ldpc_window/eco_NAME/`; part of `make signoff` |
 | `make eco-slice` | the top's clock ECO on a copy of its frozen database, under `build/ldpc_slice/eco_clock_balance/`; part of `make signoff` |
+| `make GRADE=1200 TARGET` | any target above for the 1.2 GHz grade, in `build/ldpc_window_1200` and `build/ldpc_slice_1200`; `make GRADE=1200 eco-window` runs the grade's partition ECO, `eco/ldpc_window/spot_straps.tcl` |
+| `make signoff-grades` | `make signoff` of the base grade, then of the 1.2 GHz grade, on one checkout |
 | `make clock-latency-window` | the partition's clock latency by tree and bank over the sign-off runs of its layouts |
 | `make virus-duty` | the duty of each unit and register file under the power virus, from the final sign-off runs |
 | `make ir-spread-slice` | the project's own estimate of the top's drop with the partitions' current spread over their area |
@@ -274,6 +390,10 @@ runs of the release (generated pictures):
 [top VDD](doc/images/ir/ldpc_slice_VDD.png), [top VSS](doc/images/ir/ldpc_slice_VSS.png),
 [partition VDD](doc/images/ir/ldpc_window_VDD.png), [partition VSS](doc/images/ir/ldpc_window_VSS.png).
 The partition's maps before and after each ECO are in [doc/images/ir/eco](doc/images/ir/eco).
+The 1.2 GHz grade's maps, drawn by `make GRADE=1200 ir-maps` from its release run:
+[top VDD](doc/images/ir/ldpc_slice_1200_VDD.png), [top VSS](doc/images/ir/ldpc_slice_1200_VSS.png),
+[partition VDD](doc/images/ir/ldpc_window_1200_VDD.png), [partition VSS](doc/images/ir/ldpc_window_1200_VSS.png),
+and its partition's layout [doc/images/ldpc_window_1200.png](doc/images/ldpc_window_1200.png).
 The worst drops of the top sit at the partition instances, where sign-off's solver takes each
 partition's current into the top's grid. The layout pictures are drawn by
 `make picture-window picture-slice` and reduced to about 550 pixels wide with ImageMagick.
