@@ -334,10 +334,10 @@ is held as constants of the floorplan:
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
-CI (`.ci/run`) passed 11 of 11 steps on a clean clone of f18473c with an empty HOME and an
-empty build folder of its own, in 13 minutes 52 seconds, beside the layout stages of the
-release run, and again on 694ff5c in 11 minutes 38 seconds, running alone. The commits after
-f18473c change only records and documents, which CI does not read.
+CI (`.ci/run`) passed 15 of 15 steps, the grade's four included, on a clean clone of 2be5ca7
+with an empty HOME and an empty build folder of its own, in 19 minutes 50 seconds beside the
+grade's release run, and again on ac4866d in 16 minutes 7 seconds, running alone. Release
+1.2's CI passed 11 of 11 steps on f18473c in 13 minutes 52 seconds.
 
 ## Building and testing
 
