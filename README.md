@@ -108,8 +108,10 @@ with the IR split kept at 1.8% for the top and 0.6% for each partition.
   both modes. The configuration paths through `cfg_mark_level` are not among the five worst
   boundary paths of flat timing.
 * Review findings G1 to G4 each have their run ([doc/design_review.rst](doc/design_review.rst)).
-* The base grade's inputs are unchanged but for the two filler lines above, whose stages
-  came out the same, so release 1.2's figures stand for the base.
+* The base grade's stage inputs are unchanged but for the two filler lines above, whose
+  stages came out the same, and the early IR script, which now reads the grade's loads from
+  the environment and keeps the base's 46 and 3 mW. A make call of every base target on the
+  development build then rebuilt nothing, so release 1.2's figures stand for the base.
 
 ### Open
 
