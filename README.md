@@ -118,7 +118,8 @@ with the IR split kept at 1.8% for the top and 0.6% for each partition.
 * The grade's skew across the hierarchy is 81.4 ps, inside the 100 ps limit and over the
   60 ps goal, so `make GRADE=1200 hierarchy-skew` fails on the goal. The top's tree meets the
   partitions at placement to a few ps, and after routing the clock pins of XI and XQ arrive
-  38 to 55 ps after those of YI and YQ. No clock ECO was run on the grade.
+  38 to 55 ps after those of YI and YQ. No clock ECO was run on the grade. The miss stands
+  in `signoff/pending` as `hierarchy_skew_1200`.
 * The grade's frozen partition, `ldpc_window_1200`, fails `ir` (0.929% on VDD on the rail
   above the channel SRAMs' halo) and `electrical` (33 scan-enable pins over the slew limit).
   Its ECO mends both, and the rows stand in `signoff/pending`. The spots could go into the
