@@ -61,8 +61,6 @@ module ldpc_distributor #(
   logic        line_ready;
   logic        op_free;
   logic        step_ready;
-  logic        lost_mode;
-  logic        end_mode;
   logic        counting;
   logic        fire;
   logic [8:0]  next_position;
@@ -110,13 +108,11 @@ module ldpc_distributor #(
   assign line_ready = |word_count[9:2];
   assign op_free    = op_wait == 2'd0;
 
-  // Time out a stalled frame, or flush after the last frame. The timer runs
-  // from the last arriving word, but fires only once the buffer holds no
-  // complete line, so every word that arrived before the stop is sent first.
-  assign lost_mode = active | frame_open;
-  assign end_mode  = ~active & ~frame_open & (flush_count == 4'd0) & ~flushed;
-  assign counting  = (lost_mode | end_mode) & ~fill & enable;
-  assign fire      = counting & ~arrival & ~line_ready & expired;
+  // Time out a stalled frame. The timer runs from the last arriving word, but
+  // fires only once the buffer holds no complete line, so every word that
+  // arrived before the stop is sent first.
+  assign counting = (active | frame_open) & ~fill & enable;
+  assign fire     = counting & ~arrival & ~line_ready & expired;
 
   // choose the step at the lane's grid slot
   assign step_ready    = at_slot & op_free & ~active & ~fire;
@@ -143,6 +139,10 @@ module ldpc_distributor #(
   // An even position starts on its first line. An odd one starts on its
   // first two words, which the even position before it read with its last
   // line and which the deskew line register still holds.
+  //
+  // After a frame has ended, every slot at which no position can start sends
+  // an empty step until the window is flushed, so that the ended frame's
+  // positions retire on time and a new frame never waits for a flush.
   always_comb begin
     empty_step    = 1'b0;
     position_step = 1'b0;
@@ -159,13 +159,13 @@ module ldpc_distributor #(
         end else if (frame_open && !position[0]) begin
           position_step = 1'b1;
           odd_step      = 1'b1;
-        end else if (line_ready && head_frame_start) begin
-          if (!frame_open && !overflow) begin
-            position_step = 1'b1;
-            new_frame     = 1'b1;
-          end
+        end else if (line_ready && head_frame_start && !frame_open && !overflow) begin
+          position_step = 1'b1;
+          new_frame     = 1'b1;
         end else if (line_ready && frame_open && !head_end) begin
           position_step = 1'b1;
+        end else if (!frame_open && !flushed) begin
+          empty_step = 1'b1;
         end
       end
     end
@@ -223,8 +223,10 @@ module ldpc_distributor #(
         end
       end
 
+      // An op holds the send stage for one cycle per word, so a step can
+      // follow the 2-word last line of an even position 2 cycles after it.
       if (position_step) begin
-        op_wait    <= 2'd3;
+        op_wait    <= odd_step ? 2'd1 : 2'd3;
         empty_run  <= 4'd0;
         words_left <= odd_step ? 7'd60 : 7'd58;
         position   <= next_position;
@@ -233,12 +235,12 @@ module ldpc_distributor #(
       end
 
       if (line_op) begin
-        op_wait    <= 2'd3;
+        op_wait    <= 2'(line_count - 3'd1);
         words_left <= words_left - {4'd0, line_count};
       end
 
       if (partial_op) begin
-        op_wait      <= 2'd3;
+        op_wait      <= partial_left - 2'd1;
         words_left   <= words_left - {5'd0, partial_left};
         partial_left <= 2'd0;
         if (words_left == {5'd0, partial_left}) begin
@@ -247,7 +249,7 @@ module ldpc_distributor #(
       end
 
       if (filler_op) begin
-        op_wait    <= 2'd3;
+        op_wait    <= 2'(line_count - 3'd1);
         words_left <= words_left - {4'd0, line_count};
         if (words_left == {4'd0, line_count}) begin
           fill <= 1'b0;
@@ -280,7 +282,7 @@ module ldpc_distributor #(
       end
 
       // count frames that ended short or were dropped
-      if (((fire && lost_mode) || cut_frame || discard_frame) && lost != 8'hFF) begin
+      if ((fire || cut_frame || discard_frame) && lost != 8'hFF) begin
         lost <= lost + 8'd1;
       end
     end
@@ -401,12 +403,14 @@ module ldpc_distributor #(
   logic       position_open;
   logic       held_ready;
 
-  // track that the line register holds the last line of an even position
+  // Track that the last line read is the last line of an even position. It
+  // is taken at the request, because an odd step can follow that read so
+  // closely that the position has already moved on at its line stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_ready <= 1'b0;
-    end else if (line_op_valid && (line_ram || line_held)) begin
-      held_ready <= line_ram && !line_held && send_count == 3'd2 && position[0] == 1'b0;
+    end else if (request_valid && request_ram) begin
+      held_ready <= !request_partial && request_count == 3'd2 && position[0] == 1'b0;
     end
   end
 
@@ -457,7 +461,7 @@ module ldpc_distributor #(
         else $error("distributor %0d: more than 62 words in a position", LANE);
       assert (!line_op_valid || (line_ram == line_valid))
         else $error("distributor %0d: line read out of step", LANE);
-      assert (!(line_op_valid && line_held) || held_ready)
+      assert (!(request_valid && request_held) || held_ready)
         else $error("distributor %0d: odd position without the words of the even one before", LANE);
     end
   end
