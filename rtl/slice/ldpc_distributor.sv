@@ -61,7 +61,6 @@ module ldpc_distributor #(
   logic        line_ready;
   logic        op_free;
   logic        step_ready;
-  logic        counting;
   logic        fire;
   logic [8:0]  next_position;
   logic        next_last;
@@ -108,11 +107,11 @@ module ldpc_distributor #(
   assign line_ready = |word_count[9:2];
   assign op_free    = op_wait == 2'd0;
 
-  // Time out a stalled frame. The timer runs from the last arriving word, but
-  // fires only once the buffer holds no complete line, so every word that
-  // arrived before the stop is sent first.
-  assign counting = (active | frame_open) & ~fill & enable;
-  assign fire     = counting & ~arrival & ~line_ready & expired;
+  // Time out a stalled frame. The timer runs from the last arriving word, also
+  // while a frame start waits for its slot, but fires only once the buffer
+  // holds no complete line, so every word that arrived before the stop is sent
+  // first.
+  assign fire = (active | frame_open) & ~fill & enable & ~arrival & ~line_ready & expired;
 
   // choose the step at the lane's grid slot
   assign step_ready    = at_slot & op_free & ~active & ~fire;
@@ -288,10 +287,12 @@ module ldpc_distributor #(
     end
   end
 
-  // count cycles without an arriving word
+  // Count cycles since the last arriving word. The count starts at 1 in the
+  // word's cycle, so that the registered compare fires TIMEOUT + 1 cycles
+  // after it.
   always_ff @(posedge clk) begin
-    if (!rst_n || !counting || arrival) begin
-      timer   <= 12'd0;
+    if (!rst_n || !enable || arrival) begin
+      timer   <= 12'd1;
       expired <= 1'b0;
     end else begin
       if (timer != 12'hFFF) begin
