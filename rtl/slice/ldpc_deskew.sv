@@ -12,6 +12,7 @@ module ldpc_deskew (
   input  logic         read_partial,
   input  logic         drop,
   input  logic         discard_frame,
+  input  logic         frame_timeout,
   output logic         overflow,
   output logic [9:0]   word_count,
   output logic         head_frame_start,
@@ -34,8 +35,11 @@ module ldpc_deskew (
   logic [9:0]  read_pointer;
   logic [9:0]  write_pointer_next;
   logic [9:0]  target;
+  logic [9:0]  slot_next;
   logic [6:0]  pad;
+  logic        off_slot;
   logic        jump;
+  logic        realign;
   logic        room;
   logic        full_here;
   logic [7:0]  keep_line;
@@ -61,9 +65,23 @@ module ldpc_deskew (
   // A frame start after a take-back lands at the next slot boundary. The
   // pad words before it count as buffered and are skipped once the cut
   // frame has ended.
-  assign jump   = write_frame_start & (write_pointer[5:0] != 6'd0);
-  assign pad    = 7'd64 - {1'b0, write_pointer[5:0]};
-  assign target = jump ? {write_pointer[9:6] + 4'd1, 6'd0} : write_pointer;
+  assign off_slot  = write_pointer[5:0] != 6'd0;
+  assign slot_next = {write_pointer[9:6] + 4'd1, 6'd0};
+  assign jump      = write_frame_start & off_slot;
+  assign pad       = 7'd64 - {1'b0, write_pointer[5:0]};
+  assign target    = jump ? slot_next : write_pointer;
+
+  // A timeout ends the frame and sends the framer back to hunting, so the
+  // next frame start lands at the next slot boundary. Move the write pointer
+  // there in the cycle after, when the framer writes nothing, and count the
+  // pad as buffered so that it is skipped with the rest of the frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      realign <= 1'b0;
+    end else begin
+      realign <= frame_timeout;
+    end
+  end
 
   // Register the room for the pad to keep it off the count adder. A jump
   // comes only while a frame is discarded, when the write pointer stands
@@ -138,6 +156,9 @@ module ldpc_deskew (
     end else if (accept) begin
       write_pointer_next = target + 10'd1;
       count_change       = (jump ? {3'd0, pad} : 10'd0) + 10'd1 - removed;
+    end else if (realign && off_slot) begin
+      write_pointer_next = slot_next;
+      count_change       = {3'd0, pad} - removed;
     end
   end
 
@@ -264,6 +285,8 @@ module ldpc_deskew (
         else $error("deskew: frame start off a slot boundary outside a discard");
       assert (!(accept && jump) || ({1'b0, word_count} + {4'd0, pad}) < 11'd512)
         else $error("deskew: frame start jumps into a full buffer");
+      assert (!(realign && write_valid))
+        else $error("deskew: write in the cycle that moves the write pointer after a timeout");
     end
   end
 

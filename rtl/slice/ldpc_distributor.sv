@@ -26,6 +26,7 @@ module ldpc_distributor #(
   output logic        in_frame,
   output logic [15:0] in_data,
   output logic [7:0]  lost,
+  output logic        frame_timeout,
   output logic        idle
 );
 
@@ -111,7 +112,8 @@ module ldpc_distributor #(
   // while a frame start waits for its slot, but fires only once the buffer
   // holds no complete line, so every word that arrived before the stop is sent
   // first.
-  assign fire = (active | frame_open) & ~fill & enable & ~arrival & ~line_ready & expired;
+  assign fire          = (active | frame_open) & ~fill & enable & ~arrival & ~line_ready & expired;
+  assign frame_timeout = fire;
 
   // choose the step at the lane's grid slot
   assign step_ready    = at_slot & op_free & ~active & ~fire;

@@ -5,6 +5,7 @@ module ldpc_framer (
   input  logic        rst_n,
   input  logic        enable,
   input  logic [8:0]  frame_len,
+  input  logic        frame_timeout,
   input  logic        dm_valid,
   input  logic [15:0] dm_data,
   output logic        write_valid,
@@ -115,8 +116,8 @@ module ldpc_framer (
 
   assign word_last = header ? 6'd63 : (fill ? fill_last : 6'd61);
 
-  // hunt, then follow the frame
-
+  // Hunt, then follow the frame. A timeout has ended the frame, so the lane
+  // hunts again for whatever comes next.
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       in_sync  <= 1'b0;
@@ -125,6 +126,8 @@ module ldpc_framer (
       word     <= 6'd0;
       position <= 9'd0;
       misses   <= 2'd0;
+    end else if (frame_timeout) begin
+      in_sync <= 1'b0;
     end else if (word_valid) begin
       if (!in_sync) begin
         if (faw_match) begin
@@ -169,12 +172,13 @@ module ldpc_framer (
     end
   end
 
-  // write the position and fill words to the deskew buffer
+  // Write the position and fill words to the deskew buffer. The word behind
+  // a timeout belongs to the ended frame and is not written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= word_valid & in_sync & ~header & enable;
+      write_valid <= word_valid & in_sync & ~header & enable & ~frame_timeout;
     end
   end
 

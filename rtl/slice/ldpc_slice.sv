@@ -76,6 +76,7 @@ module ldpc_slice (
   logic [3:0]   drop;
   logic [3:0]   overflow;
   logic [3:0]   discard_frame;
+  logic [3:0]   frame_timeout;
   logic [9:0]   word_count [4];
   logic [3:0]   head_frame_start;
   logic [3:0]   head_end;
@@ -184,6 +185,7 @@ module ldpc_slice (
       .rst_n                (core_rst_n),
       .enable               (lane_enable[l]),
       .frame_len            (frame_len),
+      .frame_timeout        (frame_timeout[l]),
       .dm_valid             (dm_valid[l]),
       .dm_data              (dm_data[16*l +: 16]),
       .write_valid          (write_valid[l]),
@@ -205,6 +207,7 @@ module ldpc_slice (
       .read_partial         (read_partial[l]),
       .drop                 (drop[l]),
       .discard_frame        (discard_frame[l]),
+      .frame_timeout        (frame_timeout[l]),
       .overflow             (overflow[l]),
       .word_count           (word_count[l]),
       .head_frame_start     (head_frame_start[l]),
@@ -246,6 +249,7 @@ module ldpc_slice (
       .in_frame         (in_frame[l]),
       .in_data          (in_data[16*l +: 16]),
       .lost             (lost[8*l +: 8]),
+      .frame_timeout    (frame_timeout[l]),
       .idle             (distributor_idle[l])
     );
   end
