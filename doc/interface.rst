@@ -145,12 +145,15 @@ LOST.
 
 A lane that sends no word for more than TIMEOUT.cycles cycles inside a frame,
 after the first 4 words of position 0, ends that frame, which counts in LOST,
-and the rest of the frame is dropped. A position of the frame is decoded if at
-least its first 4 words (even position) or first 2 words (odd position) arrived
+unless the lane sends again before the slice has passed on every complete line
+that arrived before the stop. A position of the frame is decoded if at least
+its first 4 words (even position) or first 2 words (odd position) arrived
 before the stop, because the slice starts a position only with the whole
 4-word deskew line that holds its word 0, and an odd position's word 0 is word
 2 of a line. A decoded position that has not all its words is completed with
-filler words. The words of a position that did not start are dropped.
+filler words. The words of a position that did not start are dropped. After a
+stall that ended a frame the lane may send the rest of that frame, which is
+dropped, or a new frame, which is decoded.
 
 The specified skew is 64 cycles between the frame starts of any lane and lane 0.
 Skew beyond it sets STATUS.skew and changes nothing else.
@@ -201,7 +204,9 @@ which marks the positions next to the cut. The latency from the first word of a
 position on ``dm_data`` to its last information word (word 55) on ``od_data`` is
 at most 720 cycles at full rate, the demapper bound, and ``720 + 512 (1/ρ - 1)``
 cycles, rounded up, with input at a fraction ``ρ`` of the bound's rate of 62
-words in 64 cycles.
+words in 64 cycles. Positions of a frame that a timeout ends, and positions that
+wait behind the flush of a frame cut short, are outside these limits, for as
+long as the specification's section Latency derives.
 
 
 Register port
@@ -429,13 +434,14 @@ hand-over rule:
 * before the start of the lane's step that takes in position ``Tmin - 1`` of H.
 
 With frames back to back at the demapper bound, the last position of the frame
-before H retires in the step that takes in position 6 of H. The first step
-after L must then take in one of positions 7 to ``Tmin - 1`` of H, and lane 0
-must not take in position 6 at L itself. That leaves ``Tmin - 7`` steps of 64
-cycles, five at T = 12 and 20, and none below T = 8. When the demapper pauses
-at least TIMEOUT.cycles + 576 cycles between the last fill word before H and
-L, the lane has flushed its window by then, and L may fall at any time before
-the step of position ``Tmin - 1`` of H, the frame start of H included.
+before H retires at the latest in the step that takes in position 6 of H. The
+first step after L must then take in one of positions 7 to ``Tmin - 1`` of H,
+and lane 0 must not take in position 6 at L itself. That leaves ``Tmin - 7``
+steps of 64 cycles, five at T = 12 and 20, and none below T = 8. When the
+demapper pauses at least TIMEOUT.cycles + 576 cycles between the last fill word
+before H and L, the lane has flushed its window by then, and L may fall at any
+time before the step of position ``Tmin - 1`` of H, the frame start of H
+included.
 
 The rule holds for each lane on its own steps, so with lanes skewed the load
 can fall between the frame starts of two lanes. STATUS.skew compares the
@@ -669,8 +675,9 @@ these rules, and RTL assertions in the partition check them:
 * No step starts while BIST runs, and ``bist_start`` comes only while the
   partition is idle.
 
-The top goes further than these rules. It sends one empty step (the header
-slot) after index T-1 and 8 empty steps after a frame cut short, it starts the
+The top goes further than these rules. It sends at least one empty step after
+index T-1 (the header slot, then one at each slot until the next frame can start
+or 8 have been sent) and 8 empty steps after a frame cut short, it starts the
 steps of partition ``l`` only at grid cycle ``8l`` of its 64-cycle grid, and it
 holds ``in_data`` at 0 whenever ``in_valid`` is low. The partition itself needs
 no alignment. Inputs are ignored while ``rst_n`` is low, and the outputs are

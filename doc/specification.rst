@@ -390,9 +390,9 @@ members, and from the empty state otherwise. When position ``i`` retires,
 the retiring position's columns have merged, so they hold the final v2c of every
 member up to index ``i``. Two base rows exist at any time.
 
-Rows never mix frames. A header gives one empty step between frames, rows from T
-on are absent, and after a frame cut short the window is flushed with 8 empty
-steps before a new frame enters.
+Rows never mix frames. A header gives at least one empty step between frames,
+rows from T on are absent, and after a frame cut short the window is flushed
+with 8 empty steps before a new frame enters.
 
 Freezing and known zeros
 ------------------------
@@ -684,7 +684,9 @@ of 64-word slots, and every frame starts at a slot boundary of the ring. At
 every expected header it checks the FAW with the same tolerance. A miss
 increments a miss counter and a match clears it. After 3 consecutive misses the
 lane has lost the frame and returns to HUNT, and the data already written stays.
-After a single miss the frame keeps flowing (flywheel). A disabled lane
+After a single miss the frame keeps flowing (flywheel). A timeout that ends the
+frame (see Distributor) also returns the framer to HUNT, and the buffer's write
+pointer then moves on to the next slot boundary. A disabled lane
 (CONTROL.lane_en = 0) stays in HUNT and writes nothing.
 
 Deskew buffers and step grid
@@ -740,13 +742,15 @@ bit 0 is always 0. Skew beyond the bound changes nothing in the decoding.
      - four words
 
 The distributor never reads a line in the cycle one of its words is written (RTL
-assertion). The depth covers a flush without filler. At the bound the buffer
-holds at most the grid wait of 63 words and the 16 words of the bucket. While a
-flush of 8 empty steps (512 cycles) runs, a new frame can deliver at most
-496 + 16 = 512 words, 448 position words behind its header, and
-63 + 448 = 511 words fit in 512. Note that a flush which first completes a
-position with filler can last up to 63 + 63 + 512 = 638 cycles, and a new frame
-that starts at once can then bring up to 618 + 16 - 64 = 570 position words.
+assertion). At the bound the buffer holds at most the grid wait of 63 words and
+the 16 words of the bucket, because the end of a frame never holds the next
+frame back (see Distributor). Only a frame cut short is followed by a flush
+that a new frame must wait for. After a timeout the flush first completes the
+started position with filler, so the next position 0 can step up to
+63 + 63 + 512 = 638 cycles after the timer fires, which is TIMEOUT.cycles + 642
+cycles after the lane's last word. A new frame whose header starts at least
+TIMEOUT.cycles + 64 cycles after that word has by then brought at most
+512 + 60 words, 508 of them position words, and these fit in 512.
 
 The buffer can fill only at a line boundary, because it is read in whole lines.
 If it fills, the position being written is taken back to its first complete
@@ -767,8 +771,8 @@ Distributor
 At each of its lane's grid slots the distributor acts on the first rule that
 applies:
 
-#. If the previous position's 62 words have not all been delivered, wait for the
-   next slot.
+#. If the previous position's 62 words cannot all be sent before this slot's
+   ``in_start``, wait for the next slot.
 #. After position T-1 of a frame, send an empty step (the header slot), and
    drop the rest of the frame's data, the F fill words, up to the next frame
    start.
@@ -777,7 +781,12 @@ applies:
    next position, start a position step: ``in_start`` with word 0 (and
    ``in_frame`` for position 0), then words 1 to 61 one per cycle, line by line
    as complete lines arrive, with gaps where they do not.
+#. If a frame has ended and fewer than 8 empty steps have followed its last
+   position, send an empty step.
 #. Otherwise send nothing. The window holds still, with no sweep and no retire.
+
+Rule 5 retires the last positions of a frame on time and never holds the next
+frame back, so the end of a frame needs no flush of its own.
 
 Positions are 62 words, so an even position starts at a line boundary and an
 odd one at word 2 of a line (``62k mod 4 = 2 (k mod 2)``). A line can then hold
@@ -786,18 +795,17 @@ complete line costs up to 3 cycles of latency, and it keeps a line from being
 read while one of its words is written. ``in_data`` is 0 whenever
 ``in_valid`` is low.
 
-A timeout ends a stalled frame. The timer runs while a position is started or a
-frame is open and restarts with every word that arrives. It fires one cycle
-more than TIMEOUT.cycles after the last word, and only once the buffer holds no
-complete line, so every complete line that arrived before the stall is sent
-first. The
-distributor then completes the started position with the words left in the
-buffer and filler words (decisions 0, reliability bits 0), sends 8 empty steps
-to flush the window, drops the lane's data up to the next frame start and counts
-one lost frame in LOST (8 bits per lane, saturating). When a frame has ended and
-no new frame start arrives for TIMEOUT.cycles cycles, the distributor sends 8
-empty steps so that the frame's last positions retire, and this is not a lost
-frame.
+A timeout ends a stalled frame. The timer counts the cycles since the last word
+written to the buffer, also while a frame start waits for its slot. It fires one
+cycle more than TIMEOUT.cycles after that word if a position is started or a
+frame is open, and only once the buffer holds no complete line, so every
+complete line that arrived before the stall is sent first. The distributor then
+completes the started position with the words left in the buffer and filler
+words (decisions 0, reliability bits 0), sends 8 empty steps to flush the
+window, drops the lane's data up to the next frame start and counts one lost
+frame in LOST (8 bits per lane, saturating). The framer returns to HUNT, so the
+lane's next frame is found whether the lane goes on with the rest of the ended
+frame, which is dropped, or with a new frame.
 
 The timeout completes only a position that has started, and a position starts
 only with the complete line that holds its word 0. The line of the stop point
@@ -805,7 +813,7 @@ therefore decides which position the frame ends with. The last line of an even
 position holds the first two words of the odd one after it, so that position
 is completed with its own last two words if its last line is still incomplete.
 
-.. list-table:: End of a frame at a timeout, for a stop after position 0 and before the frame's last word
+.. list-table:: End of a frame at a timeout, for a stop after the first 4 words of position 0 and before the frame's last word
    :header-rows: 1
 
    * - lane stops after
@@ -828,6 +836,9 @@ is completed with its own last two words if its last line is still incomplete.
      - k
      - nothing
      - none
+
+A stop in the fill after the last line of position T-1 is complete ends nothing,
+and LOST does not count it.
 
 Starting a position on a partial line would need a partial read at its first
 step, and the distributor reads a partial line only to complete a started
@@ -940,8 +951,8 @@ words back to back and then 62 words in every 64 cycles.
      - 11
    * - grid wait
      - 0 to 63
-   * - queue behind the initial burst, which runs ahead of the steps by 2
-       words a position for 7 positions
+   * - queue behind the burst of a frame from an idle line, which runs ahead of
+       the steps by 2 words a position for 7 positions
      - 0 to 14
    * - 8 steps, from the position's ``in_start`` to that of its retire step
      - 512
@@ -953,12 +964,23 @@ words back to back and then 62 words in every 64 cycles.
      - 55
    * - total, ``589 + wait + queue + l``
      - at most 669, a margin of 51
-   * - measured on the frozen RTL, to word 63 at one word a cycle, worst lane,
-       ``test=virus`` (``FIGURE latency_cycles``)
-     - 650
+   * - measured in ``test=virus``, worst lane (``FIGURE latency_cycles``)
+     - 668
 
 The top's share is ``11 + 5 + l``, which is 16 to 19 cycles. Skew adds nothing
 beyond the grid wait, because each lane is decoded and sent on its own timing.
+
+The table holds across frame boundaries. After position T-1 the distributor
+sends an empty step at each slot until position 0 of the next frame can start,
+so the last positions of a frame retire 8 steps after their own step as inside
+the frame, and position 0 of the next frame waits only for the grid and a
+queue carried over. The header and fill of a frame take ``(2 + F) x 64/62``
+cycles more at the bound than the frame's extra step, so a queue carried over a
+frame boundary only shrinks. An odd position steps on the last line of the even
+position before it, which a step can follow 2 cycles after it is read. At the
+bound that line is complete at most 62 cycles after the even position's first
+line, so its read is at least 2 cycles ahead of the next decision and no slot
+is missed.
 
 With input at a fraction ``ρ`` of the bound's rate of 62 words in 64 cycles,
 the steps follow the input, so the 8 steps of a position stretch to about
@@ -966,10 +988,27 @@ the steps follow the input, so the 8 steps of a position stretch to about
 idle cycle in eight is ``ρ = (7/8) / (62/64) = 0.903`` and adds 55 cycles. The
 720-cycle limit applies at full rate, and at reduced rate the limit is
 ``720 + 512 (1/ρ - 1)`` cycles, rounded up, 775 cycles at one idle cycle in
-eight. The testbench checks this limit in ``test=reduced_rate``. On the frozen
-RTL, with ``ρ`` counted against one word a cycle, it measured 737 cycles
-against the limit of 794 that applied then. Positions at the end of a frame
-that retire through the timeout flush are outside both limits.
+eight. The testbench checks this limit in ``test=reduced_rate``, which measures
+738 cycles against 775.
+
+Positions of a frame that a timeout ends and that retire through its flush are
+outside both limits, since the stall holds them. So are the positions that wait
+behind the flush of a frame cut short. After a timeout, position 0 of the next
+frame can step TIMEOUT.cycles + 642 cycles after the last word before the stall
+(see Deskew buffers). A frame whose header starts TIMEOUT.cycles + 64 cycles
+after that word has its position 0 word 0 at TIMEOUT.cycles + 128, so that
+position reaches ``in_start`` up to 518 cycles after its word 0 and leaves up to
+518 + 578 + l cycles after it, 1,099 on lane 3. The burst of that frame adds up
+to 14 cycles for its later positions, and a frame that starts later waits one
+cycle less for each cycle. After a cut by a new frame start or a full deskew
+buffer, position 0 of the next frame can wait the whole flush, 512 cycles beyond
+the table. At the demapper bound every later position of the lane keeps the
+delay, less ``(2 + F) x 64/62`` cycles at each frame boundary. After a timeout
+the positions are back within 720 cycles after at most
+``393 / ((2 + F) x 64/62)`` frames, which is 24 frames at T = 295 and 191
+frames when T is a multiple of 32 (F = 0). After a cut by a new frame start or
+a full deskew buffer that takes at most ``461 / ((2 + F) x 64/62)`` frames, 28
+at T = 295 and 224 at F = 0.
 
 LANES
 -----
