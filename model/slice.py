@@ -103,8 +103,10 @@ class TimedSteps(list):
 class Lane:
     """Framer, distributor and window of one lane."""
 
-    def __init__(self, cfg, number=0, changes=()):
+    def __init__(self, cfg, number=0, changes=(), exact_timeout=False):
         self.cfg = cfg
+        self.exact_timeout = exact_timeout
+        self.open_word = None
         self.lost = 0
         self.frames_found = 0
         self.steps = TimedSteps(self)
@@ -170,6 +172,13 @@ class Lane:
         misses = 0
         frame = 0
         for cycle, value in words:
+
+            # return to HUNT when the distributor ends the open frame at a timeout
+            if in_sync and self.open_word is not None and self.check_gap(cycle - self.open_word - 1):
+                in_sync = False
+                history.extend([0] * 4)
+                self.open_word = None
+
             history.append(value & 0xFF)
             if not in_sync:
                 if faw_match(history):
@@ -223,6 +232,8 @@ class Lane:
 
     def check_gap(self, gap):
         timeout = self.cfg.timeout
+        if self.exact_timeout:
+            return gap > timeout
         if timeout // 2 <= gap <= 2 * timeout:
             raise AmbiguousTiming(f"gap of {gap} cycles against a timeout of {timeout}")
         return gap > timeout
@@ -251,6 +262,7 @@ class Lane:
                 time_out()
                 state = "drop"
                 pending = []
+                self.open_word = None
 
             # open a frame at its first position word
             if state != "open":
@@ -268,6 +280,7 @@ class Lane:
             # collect one position, then hand it to the window
             pending.append(item.value)
             last_cycle = item.cycle
+            self.open_word = last_cycle
             if item.word == POSITION_WORDS - 1:
                 steps.append((pending, expected_position == 0))
                 pending = []
@@ -276,6 +289,7 @@ class Lane:
                     steps.append((None, False))
                     state = "idle"
                     frame_end = item.cycle
+                    self.open_word = None
 
         # close the stream: a timeout inside a frame, or the flush after the last frame
         if state == "open" and self.check_gap(end_cycle - last_cycle - 1):
@@ -353,10 +367,14 @@ class Lane:
 
 
 class Slice:
-    """Four lanes, each with its own framer, distributor and window."""
+    """Four lanes, each with its own framer, distributor and window.
 
-    def __init__(self, cfg=None):
+    exact_timeout ends a frame at every gap of more than TIMEOUT cycles and refuses
+    none, as the specification states the timer."""
+
+    def __init__(self, cfg=None, exact_timeout=False):
         self.cfg = cfg or SliceConfig()
+        self.exact_timeout = exact_timeout
         self.lanes = []
 
     def run(self, valid, data, core_reset=None, changes=()):
@@ -373,7 +391,7 @@ class Slice:
         for lane_number in range(LANE_COUNT):
             lane_cfg = replace(self.cfg, lane_en=(self.cfg.lane_en >> lane_number) & 1)
             lane_changes = [(cycle, replace(cfg, lane_en=(cfg.lane_en >> lane_number) & 1)) for cycle, cfg in changes]
-            lane = Lane(lane_cfg, lane_number, lane_changes)
+            lane = Lane(lane_cfg, lane_number, lane_changes, self.exact_timeout)
             words = [(cycle, (data[cycle] >> (16 * lane_number)) & 0xFFFF)
                      for cycle in range(first_cycle, cycles) if valid[cycle][lane_number]]
             results.append(lane.decode(words, cycles))
