@@ -150,7 +150,6 @@ module ldpc_slice_tb;
   int frame_count [4];
   int last_frame_line [4];
   int lost_expected [4];
-  bit lost_checkable [4];
   int stop_words [4];
   bit lane_synced [4];
   int first_valid_line [4];
@@ -854,7 +853,6 @@ module ldpc_slice_tb;
     for (int lane = 0; lane < 4; lane++) begin
       bit hunting;
       bit frame_open;
-      bit dropping;
       logic [31:0] window;
       logic [31:0] header;
       int hunt_words;
@@ -867,7 +865,6 @@ module ldpc_slice_tb;
 
       hunting = 1'b1;
       frame_open = 1'b0;
-      dropping = 1'b0;
       window = '0;
       header = '0;
       hunt_words = 0;
@@ -879,7 +876,6 @@ module ldpc_slice_tb;
       frame_count[lane] = 0;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
-      lost_checkable[lane] = 1'b1;
       stop_words[lane] = -1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
@@ -892,16 +888,15 @@ module ldpc_slice_tb;
         decisions = stimulus[line][16*lane +: 8];
         if (first_valid_line[lane] < 0) first_valid_line[lane] = line;
 
-        // timeout of an open frame
-        if (frame_open && last_valid >= 0) begin
-          if (line - last_valid - 1 >= timeout_cycles) begin
-            lost_expected[lane]++;
-            stop_words[lane] = count - HEADER_WORDS;
-            frame_open = 1'b0;
-            dropping = 1'b1;
-          end
-          if (line - last_valid - 1 > timeout_cycles - GRID && line - last_valid - 1 < timeout_cycles + GRID)
-            lost_checkable[lane] = 1'b0;
+        // A stall of more than TIMEOUT idle cycles ends an open frame, and the framer hunts
+        // from the next word on, whether the lane sends the rest of the frame or a new one.
+        if (frame_open && last_valid >= 0 && line - last_valid - 1 > timeout_cycles) begin
+          lost_expected[lane]++;
+          stop_words[lane] = count - HEADER_WORDS;
+          frame_open = 1'b0;
+          hunting = 1'b1;
+          window = '0;
+          hunt_words = 0;
         end
         last_valid = line;
 
@@ -949,26 +944,23 @@ module ldpc_slice_tb;
           offset = count - HEADER_WORDS;
           if (offset % POSITION_WORDS == 0) begin
             unit_count[lane]++;
-            if (!dropping && offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
+            if (offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
             end
-            if (offset == 0 && !dropping) frame_open = 1'b1;
+            if (offset == 0) frame_open = 1'b1;
           end
 
           // count the position once the deskew line with its word 0 is complete, at word 3 of
           // an even position and word 1 of an odd one
-          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) && !dropping &&
+          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) &&
               offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT)
             position_count[lane]++;
 
           if (offset == data_words - 1) frame_open = 1'b0;
         end
         count++;
-        if (count == frame_words) begin
-          count = 0;
-          dropping = 1'b0;
-        end
+        if (count == frame_words) count = 0;
       end
 
       // a frame cut short at the end times out as well, and a full buffer cuts the first frame of a cut lane
@@ -980,8 +972,6 @@ module ldpc_slice_tb;
       second_frame_excess[lane] = (frame_count[lane] > 1) ? input_excess(lane, frame_line[lane][1]) : 0;
       $display("%slane %0d: %0d frames, %0d positions out expected, %0d lost expected, %s", label,
                lane, frame_count[lane], position_count[lane], lost_expected[lane], bound_text(bound_excess[lane]));
-      if (!lost_checkable[lane])
-        $display("lane %0d: LOST not checked, a gap ends within one grid slot of TIMEOUT", lane);
     end
   endfunction
 
@@ -1264,7 +1254,6 @@ module ldpc_slice_tb;
     register_read(ADDRESS_LOST, lost);
     $display("LOST %h (XI %0d XQ %0d YI %0d YQ %0d)", lost, lost[7:0], lost[15:8], lost[23:16], lost[31:24]);
     for (int lane = 0; lane < 4; lane++) begin
-      if (!lost_checkable[lane]) continue;
       if (lost[8*lane +: 8] !== ((lost_expected[lane] > 255) ? 8'd255 : 8'(lost_expected[lane])))
         report_error($sformatf("LOST lane %0d is %0d, expected %0d", lane, lost[8*lane +: 8], lost_expected[lane]));
     end
@@ -1513,8 +1502,8 @@ module ldpc_slice_tb;
     if (odd) parity = "odd";
     else parity = "even";
     for (int lane = 0; lane < 4; lane++) begin
-      if (stop_words[lane] <= 0 || lost_expected[lane] != 1 || !lost_checkable[lane]) begin
-        report_error($sformatf("%s case: lane %0d does not stop once inside a frame, clear of TIMEOUT", case_name, lane));
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame", case_name, lane));
         continue;
       end
       position = (stop_words[lane] - 1) / POSITION_WORDS;
