@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=rates",
+      "+test=rates +case=rates,back_to_back",
       "+test=frame_end",
       "+test=skew +case=skew,skew_gap",
       "+test=lane_stop +case=lane_stop,stop_even,stop_odd",
@@ -70,7 +70,7 @@
       "+test=registers",
       "+test=bist",
       "+test=freeze +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reduced_rate",
+      "+test=reduced_rate +case=reduced_rate,reduced_pair",
       "+test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
     ],
     "timescale": "1ns/1ps"

@@ -8,8 +8,8 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
-                    first_line_words, register_write)
+from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, REGISTER_TIMEOUT, Slice,
+                    SliceConfig, first_line_words, register_write)
 from .window import Window
 
 # Highest pre-FEC error rate the code accepts, from `python3 -m model threshold`.
@@ -781,6 +781,53 @@ def case_frame_length_reset(root, error_rate):
                              META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# Frame flow across frame boundaries and around the timeout. A lane's first cycle sets its
+# grid phase as in GRID_STARTS. A sweep of every phase on the RTL found the longest latency
+# across a boundary between frames at the bound at phase 63, then at 1 and 0.
+FLOW_TIMEOUT = 300
+FLOW_STARTS = {
+    "back_to_back": (63, 8, 79, 87),
+    "reduced_pair": (0, 16, 32, 48),
+}
+
+
+def flow_lanes(rng, length, frames, error_rate, starts, **placing):
+    lanes = []
+    for start in starts:
+        words = lane_stream(rng, length, frames, error_rate)
+        lanes.append((words, place(words, start, **placing)))
+    return lanes
+
+
+def case_back_to_back(root, error_rate):
+    """Three frames back to back at the bound at T = 31, whose 62 fill words and the next
+    header take two grid slots to arrive. The first frame starts with the bucket's burst,
+    so the boundary after the second frame is the one in steady flow."""
+    rng = np.random.default_rng(115)
+    length = 31
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, FLOW_TIMEOUT)]
+    lanes = flow_lanes(rng, length, 3, error_rate, FLOW_STARTS["back_to_back"])
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "back_to_back", setup, valid, data, expected, model=model,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
+def case_reduced_pair(root, error_rate):
+    """Two frames back to back at T = 24 with one idle cycle in every three."""
+    rng = np.random.default_rng(116)
+    length = 24
+    setup = [(REGISTER_FRAME, length)]
+    lanes = flow_lanes(rng, length, 2, error_rate, FLOW_STARTS["reduced_pair"], rate="full", idle_every=3)
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+    assert positions_out(expected) == [2 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "reduced_pair", setup, valid, data, expected, model=model)
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -798,6 +845,8 @@ SCENARIOS = {
     "frame_length_start": case_frame_length_start,
     "frame_length_skew": case_frame_length_skew,
     "frame_length_reset": case_frame_length_reset,
+    "back_to_back": case_back_to_back,
+    "reduced_pair": case_reduced_pair,
 }
 
 

@@ -1339,7 +1339,7 @@ module ldpc_slice_tb;
       $display("FIGURE lanes %0d", LANES);
       $display("FIGURE latency_cycles %0d", worst);
     end
-    if (reduced_rate) $display("FIGURE reduced_rate_latency_cycles %0d", worst);
+    if (reduced_rate && figure_name == "") $display("FIGURE reduced_rate_latency_cycles %0d", worst);
     if (figure_name != "") $display("FIGURE %s %0d", figure_name, worst);
   endtask
 
@@ -1523,6 +1523,13 @@ module ldpc_slice_tb;
                                case_name, lane, received[lane] + extra_words[lane], position_count[lane], OUT_WORDS));
   endfunction
 
+  // frame flow cases
+
+  // reduced_pair takes its limit from the lane's own rate
+  task automatic frame_flow_latency();
+    report_latency(1'b0, 1'b1, {case_name, "_latency_cycles"});
+  endtask
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1648,6 +1655,8 @@ module ldpc_slice_tb;
       report_virus_window();
     end else if (case_name == "reduced_rate") begin
       report_latency(1'b0, 1'b1);
+    end else if (case_name == "reduced_pair") begin
+      frame_flow_latency();
     end else if (latency_limit != 0) begin
       report_latency(1'b0, 1'b0, {case_name, "_latency_cycles"});
     end

@@ -16,7 +16,7 @@ binary="$build/verilator/ldpc_slice_tb"
 mkdir -p "$build/logs"
 
 runs="+test=virus
-+test=rates
++test=rates +case=rates,back_to_back
 +test=frame_end
 +test=skew +case=skew,skew_gap
 +test=lane_stop +case=lane_stop,stop_even,stop_odd
@@ -25,7 +25,7 @@ runs="+test=virus
 +test=registers
 +test=bist
 +test=freeze +verilator+rand+reset+2 +verilator+seed+7
-+test=reduced_rate
++test=reduced_rate +case=reduced_rate,reduced_pair
 +test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
 
 # build when a source is newer than the binary
