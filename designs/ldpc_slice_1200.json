@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=virus",
       "+test=rates +case=rates,back_to_back",
-      "+test=frame_end",
+      "+test=frame_end +case=frame_end,short_pause",
       "+test=skew +case=skew,skew_gap",
       "+test=lane_stop +case=lane_stop,stop_even,stop_odd",
       "+test=core_reset",

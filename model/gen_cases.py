@@ -202,8 +202,8 @@ def configure(setup):
     return cfg
 
 
-def run_slice(setup, valid, data, core_reset=None, changes=()):
-    model = Slice(configure(setup))
+def run_slice(setup, valid, data, core_reset=None, changes=(), exact_timeout=False):
+    model = Slice(configure(setup), exact_timeout)
     expected = model.run(valid, data, core_reset, changes)
     return model, expected
 
@@ -788,6 +788,7 @@ FLOW_TIMEOUT = 300
 FLOW_STARTS = {
     "back_to_back": (63, 8, 79, 87),
     "reduced_pair": (0, 16, 32, 48),
+    "short_pause": (0, 16, 32, 48),
 }
 
 
@@ -828,6 +829,31 @@ def case_reduced_pair(root, error_rate):
     write_case(root, "reduced_pair", setup, valid, data, expected, model=model)
 
 
+# idle cycles after the first frame on each lane of short_pause
+PAUSES = (241, 260, 280, 298)
+
+
+def case_short_pause(root, error_rate):
+    """One frame at the bound, a pause a little shorter than TIMEOUT, then two frames at the
+    bound from a full bucket. The first position word after the pause comes more than
+    TIMEOUT cycles after the last one before it, and the model decides that gap by the
+    timeout rule. The flush that it adds changes no decision."""
+    rng = np.random.default_rng(117)
+    length = 12
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, FLOW_TIMEOUT)]
+    lanes = []
+    for start, pause in zip(FLOW_STARTS["short_pause"], PAUSES):
+        words = lane_stream(rng, length, 3, error_rate)
+        lanes.append((words, place(words, start, stop=(frame_size(length), pause))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    assert all(lane.lost == 0 for lane in model.lanes)
+    write_case(root, "short_pause", setup, valid, data, expected, model=model,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -847,6 +873,7 @@ SCENARIOS = {
     "frame_length_reset": case_frame_length_reset,
     "back_to_back": case_back_to_back,
     "reduced_pair": case_reduced_pair,
+    "short_pause": case_short_pause,
 }
 
 

@@ -1263,7 +1263,8 @@ module ldpc_slice_tb;
   // Positions close to the end of the input retire through the timeout flush and are left out.
   // At reduced rate the limit is 720 + 512 (1/rho - 1) cycles, rounded up, where rho is the lane's
   // words a cycle over its stimulus from first to last word, against the full rate of 62/64.
-  task automatic report_latency(input bit figures, input bit reduced_rate, input string figure_name = "");
+  task automatic report_latency(input bit figures, input bit reduced_rate, input string figure_name = "",
+                                input int from_frame = 0);
     int worst;
     int worst_lane;
     int step;
@@ -1294,7 +1295,7 @@ module ldpc_slice_tb;
 
       // A lane cut by a full buffer is measured from the start of its next frame. Its received
       // positions stand behind the expected ones by the positions the cut removed.
-      first = 0;
+      first = frame_first_position(lane, from_frame);
       shift = 0;
       if (cut_lanes[lane]) begin
         if (received_second_start[lane] < 0) continue;
@@ -1525,9 +1526,24 @@ module ldpc_slice_tb;
 
   // frame flow cases
 
-  // reduced_pair takes its limit from the lane's own rate
+  // position index of a lane's expected frame, counted from 0
+  function automatic int frame_first_position(int lane, int frame);
+    int found;
+    found = 0;
+    for (int index = 0; index < expected_count[lane]; index += OUT_WORDS) begin
+      if (expected_word(lane, index)[16]) begin
+        if (found == frame) return index / OUT_WORDS;
+        found++;
+      end
+    end
+    return expected_count[lane] / OUT_WORDS;
+  endfunction
+
+  // Measure short_pause from the frame after the pause, where the lane is at the bound again.
+  // reduced_pair takes its limit from the lane's own rate.
   task automatic frame_flow_latency();
-    report_latency(1'b0, 1'b1, {case_name, "_latency_cycles"});
+    if (case_name == "short_pause") report_latency(1'b0, 1'b0, "short_pause_latency_cycles", 1);
+    else report_latency(1'b0, 1'b1, {case_name, "_latency_cycles"});
   endtask
 
   // runs on case data
@@ -1655,7 +1671,7 @@ module ldpc_slice_tb;
       report_virus_window();
     end else if (case_name == "reduced_rate") begin
       report_latency(1'b0, 1'b1);
-    end else if (case_name == "reduced_pair") begin
+    end else if (case_name == "reduced_pair" || case_name == "short_pause") begin
       frame_flow_latency();
     end else if (latency_limit != 0) begin
       report_latency(1'b0, 1'b0, {case_name, "_latency_cycles"});
