@@ -789,6 +789,7 @@ FLOW_STARTS = {
     "back_to_back": (63, 8, 79, 87),
     "reduced_pair": (0, 16, 32, 48),
     "short_pause": (0, 16, 32, 48),
+    "stop_restart": (0, 16, 32, 48),
 }
 
 
@@ -854,6 +855,32 @@ def case_short_pause(root, error_rate):
                meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# stops of TIMEOUT + 64 cycles and more, after which a new frame never fills the buffer
+STOP_TIMEOUT = 200
+RESTART_LEADS = (64, 74, 84, 94)
+
+
+def case_stop_restart(root, error_rate):
+    """Each lane stops after word 29 of position 5 and, once the timeout has ended that
+    frame, sends two new frames at the bound instead of the rest."""
+    rng = np.random.default_rng(118)
+    length = 12
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, STOP_TIMEOUT)]
+    sent = HEADER_WORDS + 5 * POSITION_WORDS + 30
+    lanes = []
+    for start, lead in zip(FLOW_STARTS["stop_restart"], RESTART_LEADS):
+        stopped = lane_stream(rng, length, 1, error_rate)[:sent]
+        words = stopped + lane_stream(rng, length, 2, error_rate)
+        lanes.append((words, place(words, start, stop=(sent, STOP_TIMEOUT + lead))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    assert positions_out(expected) == [6 + 2 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
+    write_case(root, "stop_restart", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -874,6 +901,7 @@ SCENARIOS = {
     "back_to_back": case_back_to_back,
     "reduced_pair": case_reduced_pair,
     "short_pause": case_short_pause,
+    "stop_restart": case_stop_restart,
 }
 
 

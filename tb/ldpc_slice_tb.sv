@@ -1546,6 +1546,20 @@ module ldpc_slice_tb;
     else report_latency(1'b0, 1'b1, {case_name, "_latency_cycles"});
   endtask
 
+  // every lane stalls once inside its first frame, for more than TIMEOUT
+  function automatic void check_flow_stops();
+    int position;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame", case_name, lane));
+        continue;
+      end
+      position = (stop_words[lane] - 1) / POSITION_WORDS;
+      $display("%s case: lane %0d stops after word %0d of position %0d, %0d positions out expected",
+               case_name, lane, (stop_words[lane] - 1) % POSITION_WORDS, position, position_count[lane]);
+    end
+  endfunction
+
   // runs on case data
   task automatic run_case();
     logic [31:0] value;
@@ -1590,6 +1604,7 @@ module ldpc_slice_tb;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
     if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
+    if (case_name == "stop_restart") check_flow_stops();
     if ((case_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
         (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", case_name));
@@ -1659,7 +1674,7 @@ module ldpc_slice_tb;
 
     drain_outputs();
     check_lost();
-    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_outputs();
+    if (case_name == "stop_even" || case_name == "stop_odd" || case_name == "stop_restart") check_stop_outputs();
     if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
