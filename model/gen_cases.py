@@ -790,6 +790,7 @@ FLOW_STARTS = {
     "reduced_pair": (0, 16, 32, 48),
     "short_pause": (0, 16, 32, 48),
     "stop_restart": (0, 16, 32, 48),
+    "stop_timeout": (0, 16, 32, 48),
 }
 
 
@@ -881,6 +882,33 @@ def case_stop_restart(root, error_rate):
                meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# per lane of stop_timeout: the position and its words sent before the stall, and the
+# stall's idle cycles beyond TIMEOUT
+TIMEOUT_STOPS = ((3, 10, 1), (3, 33, 1), (0, 4, 2), (0, 4, 2))
+
+
+def case_stop_timeout(root, error_rate):
+    """Each lane stalls once in its first frame for one or two cycles more than TIMEOUT,
+    then sends the rest of that frame and one more frame."""
+    rng = np.random.default_rng(119)
+    length = 8
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, STOP_TIMEOUT)]
+    lanes = []
+    for start, (position, sent, extra) in zip(FLOW_STARTS["stop_timeout"], TIMEOUT_STOPS):
+        words = lane_stream(rng, length, 2, error_rate)
+        number = HEADER_WORDS + position * POSITION_WORDS + sent
+        lanes.append((words, place(words, start, stop=(number, STOP_TIMEOUT + extra))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    stepped = [position + 1 if sent >= first_line_words(position) else position
+               for position, sent, _ in TIMEOUT_STOPS]
+    assert positions_out(expected) == [count + length - 2 for count in stepped], positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
+    write_case(root, "stop_timeout", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -902,6 +930,7 @@ SCENARIOS = {
     "reduced_pair": case_reduced_pair,
     "short_pause": case_short_pause,
     "stop_restart": case_stop_restart,
+    "stop_timeout": case_stop_timeout,
 }
 
 

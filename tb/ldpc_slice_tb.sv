@@ -1604,7 +1604,7 @@ module ldpc_slice_tb;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
     if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
-    if (case_name == "stop_restart") check_flow_stops();
+    if (case_name == "stop_restart" || case_name == "stop_timeout") check_flow_stops();
     if ((case_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
         (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", case_name));
@@ -1674,7 +1674,8 @@ module ldpc_slice_tb;
 
     drain_outputs();
     check_lost();
-    if (case_name == "stop_even" || case_name == "stop_odd" || case_name == "stop_restart") check_stop_outputs();
+    if (case_name == "stop_even" || case_name == "stop_odd" || case_name == "stop_restart" || case_name == "stop_timeout")
+      check_stop_outputs();
     if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
