@@ -151,6 +151,8 @@ module ldpc_slice_tb;
   int last_frame_line [4];
   int lost_expected [4];
   int stop_words [4];
+  int hunt_start [4];
+  int hunt_end [4];
   bit lane_synced [4];
   int first_valid_line [4];
   int last_valid_line [4];
@@ -877,6 +879,8 @@ module ldpc_slice_tb;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
       stop_words[lane] = -1;
+      hunt_start[lane] = -1;
+      hunt_end[lane] = -1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
       length = scan_length(0);
@@ -897,6 +901,8 @@ module ldpc_slice_tb;
           hunting = 1'b1;
           window = '0;
           hunt_words = 0;
+          hunt_start[lane] = last_valid + timeout_cycles + 1;
+          hunt_end[lane] = -1;
         end
         last_valid = line;
 
@@ -906,6 +912,7 @@ module ldpc_slice_tb;
           hunt_words++;
           if (hunt_words >= 4 && $countones(window ^ FAW) <= 3) begin
             hunting = 1'b0;
+            if (hunt_start[lane] >= 0 && hunt_end[lane] < 0) hunt_end[lane] = line;
             count = 4;
             misses = 0;
             unit_count[lane]++;
@@ -1449,14 +1456,27 @@ module ldpc_slice_tb;
     check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset");
   endtask
 
-  // STATUS lane sync at one stimulus line, for lanes that must hold their frames there
+  function automatic bit near_line(int line, int mark);
+    return mark >= 0 && line - mark < 200 && mark - line < 200;
+  endfunction
+
+  // STATUS lane sync at one stimulus line, for the lanes given
+  // A lane whose frame a timeout ended hunts from the timeout to its next alignment word. The
+  // status copy can be 16 clk_reg cycles old, so the read must keep 200 cycles clear of both.
   task automatic check_sync_at(input int line, input logic [3:0] lanes);
     logic [31:0] status;
+    logic [3:0] synced;
+    for (int lane = 0; lane < 4; lane++) begin
+      synced[lane] = !(hunt_start[lane] >= 0 && line >= hunt_start[lane] && (hunt_end[lane] < 0 || line < hunt_end[lane]));
+      if (lanes[lane] && (near_line(line, hunt_start[lane]) || near_line(line, hunt_end[lane])))
+        report_error($sformatf("STATUS read at stimulus cycle %0d within 200 cycles of lane %0d's timeout or next frame", line, lane));
+    end
     wait (stimulus_line >= line);
     register_read(ADDRESS_STATUS, status);
-    $display("STATUS %h at stimulus cycle %0d: sync %b, lanes %b must be in sync", status, line, status[3:0], lanes);
+    $display("STATUS %h at stimulus cycle %0d: sync %b, expected %b on lanes %b", status, line, status[3:0], synced, lanes);
     for (int lane = 0; lane < 4; lane++)
-      if (lanes[lane] && status[lane] !== 1'b1) report_error($sformatf("STATUS lane_sync %0d is 0 at stimulus cycle %0d", lane, line));
+      if (lanes[lane] && status[lane] !== synced[lane])
+        report_error($sformatf("STATUS lane_sync %0d is %b at stimulus cycle %0d, %b expected", lane, status[lane], line, synced[lane]));
   endtask
 
   // Register writes during traffic. Each request is raised at the first falling clk_reg edge
