@@ -782,11 +782,12 @@ def case_frame_length_reset(root, error_rate):
 
 
 # Frame flow across frame boundaries and around the timeout. A lane's first cycle sets its
-# grid phase as in GRID_STARTS. A sweep of every phase on the RTL found the longest latency
-# across a boundary between frames at the bound at phase 63, then at 1 and 0.
+# grid phase as in GRID_STARTS. Sweeps of every phase with frames back to back at T = 31
+# gave the longest latencies at phases 63 and 55 and next to 0, so back_to_back puts lanes 2
+# and 3 at 63, lane 1 at 0 and lane 0 at 55.
 FLOW_TIMEOUT = 300
 FLOW_STARTS = {
-    "back_to_back": (63, 8, 79, 87),
+    "back_to_back": (55, 8, 79, 87),
     "reduced_pair": (0, 16, 32, 48),
     "short_pause": (0, 16, 32, 48),
     "stop_restart": (0, 16, 32, 48),
