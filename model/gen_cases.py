@@ -8,8 +8,8 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, Slice, SliceConfig,
-                    first_line_words, register_write)
+from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, REGISTER_TIMEOUT, Slice,
+                    SliceConfig, first_line_words, register_write)
 from .window import Window
 
 # Highest pre-FEC error rate the code accepts, from `python3 -m model threshold`.
@@ -202,8 +202,8 @@ def configure(setup):
     return cfg
 
 
-def run_slice(setup, valid, data, core_reset=None, changes=()):
-    model = Slice(configure(setup))
+def run_slice(setup, valid, data, core_reset=None, changes=(), exact_timeout=False):
+    model = Slice(configure(setup), exact_timeout)
     expected = model.run(valid, data, core_reset, changes)
     return model, expected
 
@@ -781,6 +781,135 @@ def case_frame_length_reset(root, error_rate):
                              META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# Frame flow across frame boundaries and around the timeout. A lane's first cycle sets its
+# grid phase as in GRID_STARTS. Sweeps of every phase with frames back to back at T = 31
+# gave the longest latencies at phases 63 and 55 and next to 0, so back_to_back puts lanes 2
+# and 3 at 63, lane 1 at 0 and lane 0 at 55.
+FLOW_TIMEOUT = 300
+FLOW_STARTS = {
+    "back_to_back": (55, 8, 79, 87),
+    "reduced_pair": (0, 16, 32, 48),
+    "short_pause": (0, 16, 32, 48),
+    "stop_restart": (0, 16, 32, 48),
+    "stop_timeout": (0, 16, 32, 48),
+}
+
+
+def flow_lanes(rng, length, frames, error_rate, starts, **placing):
+    lanes = []
+    for start in starts:
+        words = lane_stream(rng, length, frames, error_rate)
+        lanes.append((words, place(words, start, **placing)))
+    return lanes
+
+
+def case_back_to_back(root, error_rate):
+    """Three frames back to back at the bound at T = 31, whose 62 fill words and the next
+    header take two grid slots to arrive. The first frame starts with the bucket's burst,
+    so the boundary after the second frame is the one in steady flow."""
+    rng = np.random.default_rng(115)
+    length = 31
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, FLOW_TIMEOUT)]
+    lanes = flow_lanes(rng, length, 3, error_rate, FLOW_STARTS["back_to_back"])
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "back_to_back", setup, valid, data, expected, model=model,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
+def case_reduced_pair(root, error_rate):
+    """Two frames back to back at T = 24 with one idle cycle in every three."""
+    rng = np.random.default_rng(116)
+    length = 24
+    setup = [(REGISTER_FRAME, length)]
+    lanes = flow_lanes(rng, length, 2, error_rate, FLOW_STARTS["reduced_pair"], rate="full", idle_every=3)
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data)
+    assert positions_out(expected) == [2 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    write_case(root, "reduced_pair", setup, valid, data, expected, model=model)
+
+
+# idle cycles after the first frame on each lane of short_pause
+PAUSES = (241, 260, 280, 298)
+
+
+def case_short_pause(root, error_rate):
+    """One frame at the bound, a pause a little shorter than TIMEOUT, then two frames at the
+    bound from a full bucket. The first position word after the pause comes more than
+    TIMEOUT cycles after the last one before it, and the model decides that gap by the
+    timeout rule. The flush that it adds changes no decision."""
+    rng = np.random.default_rng(117)
+    length = 12
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, FLOW_TIMEOUT)]
+    lanes = []
+    for start, pause in zip(FLOW_STARTS["short_pause"], PAUSES):
+        words = lane_stream(rng, length, 3, error_rate)
+        lanes.append((words, place(words, start, stop=(frame_size(length), pause))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    assert positions_out(expected) == [3 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    assert all(lane.lost == 0 for lane in model.lanes)
+    write_case(root, "short_pause", setup, valid, data, expected, model=model,
+               meta_fields={META_LATENCY: LATENCY_LIMIT, META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
+# stops of TIMEOUT + 64 cycles and more, after which a new frame never fills the buffer
+STOP_TIMEOUT = 200
+RESTART_LEADS = (64, 74, 84, 94)
+
+
+def case_stop_restart(root, error_rate):
+    """Each lane stops after word 29 of position 5 and, once the timeout has ended that
+    frame, sends two new frames at the bound instead of the rest."""
+    rng = np.random.default_rng(118)
+    length = 12
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, STOP_TIMEOUT)]
+    sent = HEADER_WORDS + 5 * POSITION_WORDS + 30
+    lanes = []
+    for start, lead in zip(FLOW_STARTS["stop_restart"], RESTART_LEADS):
+        stopped = lane_stream(rng, length, 1, error_rate)[:sent]
+        words = stopped + lane_stream(rng, length, 2, error_rate)
+        lanes.append((words, place(words, start, stop=(sent, STOP_TIMEOUT + lead))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    assert positions_out(expected) == [6 + 2 * (length - 2)] * LANE_COUNT, positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
+    write_case(root, "stop_restart", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
+# per lane of stop_timeout: the position and its words sent before the stall, and the
+# stall's idle cycles beyond TIMEOUT
+TIMEOUT_STOPS = ((3, 10, 1), (3, 33, 1), (0, 4, 2), (0, 4, 2))
+
+
+def case_stop_timeout(root, error_rate):
+    """Each lane stalls once in its first frame for one or two cycles more than TIMEOUT,
+    then sends the rest of that frame and one more frame."""
+    rng = np.random.default_rng(119)
+    length = 8
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, STOP_TIMEOUT)]
+    lanes = []
+    for start, (position, sent, extra) in zip(FLOW_STARTS["stop_timeout"], TIMEOUT_STOPS):
+        words = lane_stream(rng, length, 2, error_rate)
+        number = HEADER_WORDS + position * POSITION_WORDS + sent
+        lanes.append((words, place(words, start, stop=(number, STOP_TIMEOUT + extra))))
+    require_bound(lanes)
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    stepped = [position + 1 if sent >= first_line_words(position) else position
+               for position, sent, _ in TIMEOUT_STOPS]
+    assert positions_out(expected) == [count + length - 2 for count in stepped], positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [1] * LANE_COUNT
+    write_case(root, "stop_timeout", setup, valid, data, expected, model=model,
+               meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -798,6 +927,11 @@ SCENARIOS = {
     "frame_length_start": case_frame_length_start,
     "frame_length_skew": case_frame_length_skew,
     "frame_length_reset": case_frame_length_reset,
+    "back_to_back": case_back_to_back,
+    "reduced_pair": case_reduced_pair,
+    "short_pause": case_short_pause,
+    "stop_restart": case_stop_restart,
+    "stop_timeout": case_stop_timeout,
 }
 
 

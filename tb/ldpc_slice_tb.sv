@@ -150,8 +150,9 @@ module ldpc_slice_tb;
   int frame_count [4];
   int last_frame_line [4];
   int lost_expected [4];
-  bit lost_checkable [4];
   int stop_words [4];
+  int hunt_start [4];
+  int hunt_end [4];
   bit lane_synced [4];
   int first_valid_line [4];
   int last_valid_line [4];
@@ -854,7 +855,6 @@ module ldpc_slice_tb;
     for (int lane = 0; lane < 4; lane++) begin
       bit hunting;
       bit frame_open;
-      bit dropping;
       logic [31:0] window;
       logic [31:0] header;
       int hunt_words;
@@ -867,7 +867,6 @@ module ldpc_slice_tb;
 
       hunting = 1'b1;
       frame_open = 1'b0;
-      dropping = 1'b0;
       window = '0;
       header = '0;
       hunt_words = 0;
@@ -879,8 +878,9 @@ module ldpc_slice_tb;
       frame_count[lane] = 0;
       last_frame_line[lane] = -1;
       lost_expected[lane] = 0;
-      lost_checkable[lane] = 1'b1;
       stop_words[lane] = -1;
+      hunt_start[lane] = -1;
+      hunt_end[lane] = -1;
       first_valid_line[lane] = -1;
       last_valid_line[lane] = -1;
       length = scan_length(0);
@@ -892,16 +892,17 @@ module ldpc_slice_tb;
         decisions = stimulus[line][16*lane +: 8];
         if (first_valid_line[lane] < 0) first_valid_line[lane] = line;
 
-        // timeout of an open frame
-        if (frame_open && last_valid >= 0) begin
-          if (line - last_valid - 1 >= timeout_cycles) begin
-            lost_expected[lane]++;
-            stop_words[lane] = count - HEADER_WORDS;
-            frame_open = 1'b0;
-            dropping = 1'b1;
-          end
-          if (line - last_valid - 1 > timeout_cycles - GRID && line - last_valid - 1 < timeout_cycles + GRID)
-            lost_checkable[lane] = 1'b0;
+        // A stall of more than TIMEOUT idle cycles ends an open frame, and the framer hunts
+        // from the next word on, whether the lane sends the rest of the frame or a new one.
+        if (frame_open && last_valid >= 0 && line - last_valid - 1 > timeout_cycles) begin
+          lost_expected[lane]++;
+          stop_words[lane] = count - HEADER_WORDS;
+          frame_open = 1'b0;
+          hunting = 1'b1;
+          window = '0;
+          hunt_words = 0;
+          hunt_start[lane] = last_valid + timeout_cycles + 1;
+          hunt_end[lane] = -1;
         end
         last_valid = line;
 
@@ -911,6 +912,7 @@ module ldpc_slice_tb;
           hunt_words++;
           if (hunt_words >= 4 && $countones(window ^ FAW) <= 3) begin
             hunting = 1'b0;
+            if (hunt_start[lane] >= 0 && hunt_end[lane] < 0) hunt_end[lane] = line;
             count = 4;
             misses = 0;
             unit_count[lane]++;
@@ -949,26 +951,23 @@ module ldpc_slice_tb;
           offset = count - HEADER_WORDS;
           if (offset % POSITION_WORDS == 0) begin
             unit_count[lane]++;
-            if (!dropping && offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
+            if (offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT) begin
               position_line[lane][position_count[lane]] = line;
               position_unit[lane][position_count[lane]] = unit_count[lane] - 1;
             end
-            if (offset == 0 && !dropping) frame_open = 1'b1;
+            if (offset == 0) frame_open = 1'b1;
           end
 
           // count the position once the deskew line with its word 0 is complete, at word 3 of
           // an even position and word 1 of an odd one
-          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) && !dropping &&
+          if (offset % POSITION_WORDS == ((offset / POSITION_WORDS) % 2 ? 1 : 3) &&
               offset / POSITION_WORDS <= length - 3 && position_count[lane] < UNIT_LIMIT)
             position_count[lane]++;
 
           if (offset == data_words - 1) frame_open = 1'b0;
         end
         count++;
-        if (count == frame_words) begin
-          count = 0;
-          dropping = 1'b0;
-        end
+        if (count == frame_words) count = 0;
       end
 
       // a frame cut short at the end times out as well, and a full buffer cuts the first frame of a cut lane
@@ -980,8 +979,6 @@ module ldpc_slice_tb;
       second_frame_excess[lane] = (frame_count[lane] > 1) ? input_excess(lane, frame_line[lane][1]) : 0;
       $display("%slane %0d: %0d frames, %0d positions out expected, %0d lost expected, %s", label,
                lane, frame_count[lane], position_count[lane], lost_expected[lane], bound_text(bound_excess[lane]));
-      if (!lost_checkable[lane])
-        $display("lane %0d: LOST not checked, a gap ends within one grid slot of TIMEOUT", lane);
     end
   endfunction
 
@@ -1264,7 +1261,6 @@ module ldpc_slice_tb;
     register_read(ADDRESS_LOST, lost);
     $display("LOST %h (XI %0d XQ %0d YI %0d YQ %0d)", lost, lost[7:0], lost[15:8], lost[23:16], lost[31:24]);
     for (int lane = 0; lane < 4; lane++) begin
-      if (!lost_checkable[lane]) continue;
       if (lost[8*lane +: 8] !== ((lost_expected[lane] > 255) ? 8'd255 : 8'(lost_expected[lane])))
         report_error($sformatf("LOST lane %0d is %0d, expected %0d", lane, lost[8*lane +: 8], lost_expected[lane]));
     end
@@ -1274,7 +1270,8 @@ module ldpc_slice_tb;
   // Positions close to the end of the input retire through the timeout flush and are left out.
   // At reduced rate the limit is 720 + 512 (1/rho - 1) cycles, rounded up, where rho is the lane's
   // words a cycle over its stimulus from first to last word, against the full rate of 62/64.
-  task automatic report_latency(input bit figures, input bit reduced_rate, input string figure_name = "");
+  task automatic report_latency(input bit figures, input bit reduced_rate, input string figure_name = "",
+                                input int from_frame = 0);
     int worst;
     int worst_lane;
     int step;
@@ -1305,7 +1302,7 @@ module ldpc_slice_tb;
 
       // A lane cut by a full buffer is measured from the start of its next frame. Its received
       // positions stand behind the expected ones by the positions the cut removed.
-      first = 0;
+      first = frame_first_position(lane, from_frame);
       shift = 0;
       if (cut_lanes[lane]) begin
         if (received_second_start[lane] < 0) continue;
@@ -1350,7 +1347,7 @@ module ldpc_slice_tb;
       $display("FIGURE lanes %0d", LANES);
       $display("FIGURE latency_cycles %0d", worst);
     end
-    if (reduced_rate) $display("FIGURE reduced_rate_latency_cycles %0d", worst);
+    if (reduced_rate && figure_name == "") $display("FIGURE reduced_rate_latency_cycles %0d", worst);
     if (figure_name != "") $display("FIGURE %s %0d", figure_name, worst);
   endtask
 
@@ -1459,14 +1456,27 @@ module ldpc_slice_tb;
     check_register(ADDRESS_LEVELS, LEVELS_RESET, "LEVELS after the register reset");
   endtask
 
-  // STATUS lane sync at one stimulus line, for lanes that must hold their frames there
+  function automatic bit near_line(int line, int mark);
+    return mark >= 0 && line - mark < 200 && mark - line < 200;
+  endfunction
+
+  // STATUS lane sync at one stimulus line, for the lanes given
+  // A lane whose frame a timeout ended hunts from the timeout to its next alignment word. The
+  // status copy can be 16 clk_reg cycles old, so the read must keep 200 cycles clear of both.
   task automatic check_sync_at(input int line, input logic [3:0] lanes);
     logic [31:0] status;
+    logic [3:0] synced;
+    for (int lane = 0; lane < 4; lane++) begin
+      synced[lane] = !(hunt_start[lane] >= 0 && line >= hunt_start[lane] && (hunt_end[lane] < 0 || line < hunt_end[lane]));
+      if (lanes[lane] && (near_line(line, hunt_start[lane]) || near_line(line, hunt_end[lane])))
+        report_error($sformatf("STATUS read at stimulus cycle %0d within 200 cycles of lane %0d's timeout or next frame", line, lane));
+    end
     wait (stimulus_line >= line);
     register_read(ADDRESS_STATUS, status);
-    $display("STATUS %h at stimulus cycle %0d: sync %b, lanes %b must be in sync", status, line, status[3:0], lanes);
+    $display("STATUS %h at stimulus cycle %0d: sync %b, expected %b on lanes %b", status, line, status[3:0], synced, lanes);
     for (int lane = 0; lane < 4; lane++)
-      if (lanes[lane] && status[lane] !== 1'b1) report_error($sformatf("STATUS lane_sync %0d is 0 at stimulus cycle %0d", lane, line));
+      if (lanes[lane] && status[lane] !== synced[lane])
+        report_error($sformatf("STATUS lane_sync %0d is %b at stimulus cycle %0d, %b expected", lane, status[lane], line, synced[lane]));
   endtask
 
   // Register writes during traffic. Each request is raised at the first falling clk_reg edge
@@ -1513,8 +1523,8 @@ module ldpc_slice_tb;
     if (odd) parity = "odd";
     else parity = "even";
     for (int lane = 0; lane < 4; lane++) begin
-      if (stop_words[lane] <= 0 || lost_expected[lane] != 1 || !lost_checkable[lane]) begin
-        report_error($sformatf("%s case: lane %0d does not stop once inside a frame, clear of TIMEOUT", case_name, lane));
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame", case_name, lane));
         continue;
       end
       position = (stop_words[lane] - 1) / POSITION_WORDS;
@@ -1532,6 +1542,42 @@ module ldpc_slice_tb;
       if (received[lane] + extra_words[lane] != OUT_WORDS * position_count[lane])
         report_error($sformatf("%s case: lane %0d sent %0d od words, %0d positions of %0d words expected from the stimulus",
                                case_name, lane, received[lane] + extra_words[lane], position_count[lane], OUT_WORDS));
+  endfunction
+
+  // frame flow cases
+
+  // position index of a lane's expected frame, counted from 0
+  function automatic int frame_first_position(int lane, int frame);
+    int found;
+    found = 0;
+    for (int index = 0; index < expected_count[lane]; index += OUT_WORDS) begin
+      if (expected_word(lane, index)[16]) begin
+        if (found == frame) return index / OUT_WORDS;
+        found++;
+      end
+    end
+    return expected_count[lane] / OUT_WORDS;
+  endfunction
+
+  // Measure short_pause from the frame after the pause, where the lane is at the bound again.
+  // reduced_pair takes its limit from the lane's own rate.
+  task automatic frame_flow_latency();
+    if (case_name == "short_pause") report_latency(1'b0, 1'b0, "short_pause_latency_cycles", 1);
+    else report_latency(1'b0, 1'b1, {case_name, "_latency_cycles"});
+  endtask
+
+  // every lane stalls once inside its first frame, for more than TIMEOUT
+  function automatic void check_flow_stops();
+    int position;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stop_words[lane] <= 0 || lost_expected[lane] != 1) begin
+        report_error($sformatf("%s case: lane %0d does not stop once inside a frame", case_name, lane));
+        continue;
+      end
+      position = (stop_words[lane] - 1) / POSITION_WORDS;
+      $display("%s case: lane %0d stops after word %0d of position %0d, %0d positions out expected",
+               case_name, lane, (stop_words[lane] - 1) % POSITION_WORDS, position, position_count[lane]);
+    end
   endfunction
 
   // runs on case data
@@ -1578,6 +1624,7 @@ module ldpc_slice_tb;
       if (stopped == 0) report_error("lane_stop case: no lane stops within a frame");
     end
     if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
+    if (case_name == "stop_restart" || case_name == "stop_timeout") check_flow_stops();
     if ((case_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
         (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", case_name));
@@ -1647,7 +1694,8 @@ module ldpc_slice_tb;
 
     drain_outputs();
     check_lost();
-    if (case_name == "stop_even" || case_name == "stop_odd") check_stop_outputs();
+    if (case_name == "stop_even" || case_name == "stop_odd" || case_name == "stop_restart" || case_name == "stop_timeout")
+      check_stop_outputs();
     if (case_name == "core_reset") begin
       register_read(ADDRESS_STATUS, value);
       if (value[8] !== 1'b1) report_error("STATUS core ready still 0 after the core reset");
@@ -1659,6 +1707,8 @@ module ldpc_slice_tb;
       report_virus_window();
     end else if (case_name == "reduced_rate") begin
       report_latency(1'b0, 1'b1);
+    end else if (case_name == "reduced_pair" || case_name == "short_pause") begin
+      frame_flow_latency();
     end else if (latency_limit != 0) begin
       report_latency(1'b0, 1'b0, {case_name, "_latency_cycles"});
     end
