@@ -268,8 +268,8 @@ module ldpc_slice_tb;
   end
 
   // unknown outputs, and od_start only with a word
-  // od_data is checked only where od_valid is high and reg_rdata only with reg_ack, because the
-  // interface leaves them unspecified elsewhere.
+  // od_data is checked for unknown bits only where od_valid is high, because the idle check wants 0
+  // elsewhere, and reg_rdata only with reg_ack.
   always @(negedge clk_core) begin
     if (x_check_on) begin
       logic [63:0] data_mask;
@@ -1898,6 +1898,166 @@ module ldpc_slice_tb;
     check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL after a core reset during the run");
   endtask
 
+  // Status, output and reset phases
+
+  logic [31:0] word_seed [4];
+  bit idle_check_on = 1'b0;
+  int idle_reports = 0;
+
+  // start the idle check once the power-up reset has taken effect
+  initial begin : idle_check_start
+    int low;
+    low = 0;
+    while (low < 4) begin
+      @(negedge clk_core);
+      if (rst_core_n === 1'b0) low++;
+    end
+    idle_check_on = 1'b1;
+  end
+
+  // lane words of od_data idle while od_valid is low, in resets too
+  always @(negedge clk_core) begin
+    if (idle_check_on) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (od_valid[lane] !== 1'b1 && od_data[16*lane +: 16] !== 16'h0) begin
+          idle_reports++;
+          if (idle_reports <= RULE_PRINTS)
+            report_error($sformatf("lane %0d: od_data %h with od_valid %b, 0 expected (rst_core_n %b)", lane,
+                                   od_data[16*lane +: 16], od_valid[lane], rst_core_n));
+          else
+            errors++;
+        end
+      end
+    end
+  end
+
+  // next word of a lane's random sequence
+  function automatic logic [15:0] random_word(int lane);
+    logic [31:0] value;
+    value = word_seed[lane];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    word_seed[lane] = value;
+    return value[15:0];
+  endfunction
+
+  // Write frames of random position words into the stimulus, each lane from its own start line
+  // with the bucket full and every word at the earliest cycle that the demapper bound allows.
+  function automatic void build_frames(int length, int frames, int start [4], int tail);
+    int frame_words;
+    int last;
+    int total;
+    frame_words = HEADER_WORDS + POSITION_WORDS * length + (2 * length) % 64;
+    total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (start[lane] > total) total = start[lane];
+    total += frames * frame_words * 64 / BOUND_WORDS + 64 + tail;
+    for (int line = 0; line < total && line < LINE_LIMIT; line++) stimulus[line] = '0;
+    last = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int level;
+      int lowest;
+      int sent;
+      int word;
+      logic [15:0] data;
+      word_seed[lane] = 32'h9E37_79B9 + 32'(lane) * 32'h0101_0101;
+      level = 0;
+      lowest = 0;
+      sent = 0;
+      for (int line = start[lane]; sent < frames * frame_words && line < total; line++) begin
+        if (level + 64 - BOUND_WORDS - lowest > 64 * BOUND_BUCKET) begin
+          level -= BOUND_WORDS;
+        end else begin
+          level += 64 - BOUND_WORDS;
+          word = sent % frame_words;
+          if (word < 4) data = {8'h00, FAW[31 - 8 * word -: 8]};
+          else if (word < HEADER_WORDS || word >= HEADER_WORDS + POSITION_WORDS * length) data = 16'h0;
+          else data = random_word(lane);
+          stimulus[line][64 + lane] = 1'b1;
+          stimulus[line][16*lane +: 16] = data;
+          sent++;
+          if (line > last) last = line;
+        end
+        if (level < lowest) lowest = level;
+      end
+      if (sent < frames * frame_words) report_error($sformatf("lane %0d: %0d of %0d frame words fit in the stimulus", lane, sent,
+                                                             frames * frame_words));
+    end
+    stimulus_lines = last + 1 + tail;
+  endfunction
+
+  // reset both domains and clear the bench state for a phase of its own
+  task automatic begin_phase(input string name);
+    monitor_on = 1'b0;
+    x_check_on = 1'b0;
+    @(negedge clk_core);
+    apply_resets();
+    case_name = name;
+    clear_case_state();
+    timed_write_count = 0;
+    outputs_compared = 1'b0;
+    idle_reports = 0;
+    $display("phase %s of run %s", name, test_name);
+  endtask
+
+  task automatic set_frame_length(input int length);
+    register_write(ADDRESS_FRAME, 32'(length));
+    wait_load_done($sformatf("FRAME %0d", length));
+    frame_length = length;
+  endtask
+
+  // od_data in the first cycles of a core reset
+  // Frames of T = 10 run on all lanes with no skew, and rst_core_n falls for 8 core cycles once
+  // every lane sends a nonzero word.
+  task automatic output_reset_phase();
+    int start [4] = '{0, 0, 0, 0};
+    logic [63:0] last_words;
+    logic [3:0] seen;
+    begin_phase("output_reset");
+    set_frame_length(10);
+    build_frames(10, 2, start, 200);
+    last_words = '0;
+    seen = '0;
+    fork
+      drive_stimulus();
+      begin
+        bit sending;
+        do begin
+          @(negedge clk_core);
+          sending = od_valid === 4'hF;
+          for (int lane = 0; lane < 4; lane++) sending &= od_data[16*lane +: 16] !== 16'h0;
+        end while (!sending && stimulus_line < stimulus_lines - 1);
+        if (!sending) begin
+          report_error("output_reset: no cycle with a nonzero word on every lane");
+        end else begin
+          $display("output_reset: core reset at stimulus cycle %0d, od_data %h", stimulus_line, od_data);
+          rst_core_n = 1'b0;
+          for (int cycle = 0; cycle < 8; cycle++) begin
+            for (int lane = 0; lane < 4; lane++)
+              if (od_valid[lane] === 1'b1) last_words[16*lane +: 16] = od_data[16*lane +: 16];
+              else seen[lane] = 1'b1;
+            @(negedge clk_core);
+          end
+          rst_core_n = 1'b1;
+          release_cycle = core_cycle;
+          $display("output_reset: last words before od_valid fell %h, lanes seen idle %b", last_words, seen);
+          if (seen != 4'hF) report_error($sformatf("output_reset: od_valid %b after 8 cycles of core reset", od_valid));
+        end
+      end
+    join
+    repeat (GRID) @(negedge clk_core);
+    $display("output_reset: %0d lane cycles with od_data not 0 while od_valid is low", idle_reports);
+  endtask
+
+  // directed phases after a run's cases
+  task automatic status_reset_phases();
+    case (test_name)
+      "core_reset": output_reset_phase();
+      default: ;
+    endcase
+  endtask
+
   // bench state of one case folder
   function automatic void clear_case_state();
     stimulus_lines = 0;
@@ -2011,6 +2171,7 @@ module ldpc_slice_tb;
       next_case(case_queue[index], reset_first);
       reset_first = 1'b1;
     end
+    status_reset_phases();
     finish_run();
   end
 
