@@ -1900,9 +1900,15 @@ module ldpc_slice_tb;
 
   // Status, output and reset phases
 
+  localparam int SYNC_TRIALS = 20;
+  localparam int SYNC_SPACING = 19;
+  localparam int SYNC_LOAD_GRID = 9;
+  localparam int SYNC_LOAD_STEP = 5;
+
   logic [31:0] word_seed [4];
   bit idle_check_on = 1'b0;
   int idle_reports = 0;
+  int status_reports = 0;
 
   // start the idle check once the power-up reset has taken effect
   initial begin : idle_check_start
@@ -1928,6 +1934,18 @@ module ldpc_slice_tb;
             errors++;
         end
       end
+    end
+  end
+
+  // every STATUS read: skew bits only for lanes in SYNC together with lane 0
+  always @(negedge clk_reg) begin
+    if (!register_port_idle && reg_ack === 1'b1 && reg_write === 1'b0 && reg_addr == ADDRESS_STATUS &&
+        (reg_rdata[4] !== 1'b0 || (reg_rdata[7:5] & ~(reg_rdata[3:1] & {3{reg_rdata[0]}})) !== 3'b000)) begin
+      status_reports++;
+      if (status_reports <= RULE_PRINTS)
+        report_error($sformatf("STATUS %h: skew %b against lane_sync %b", reg_rdata, reg_rdata[7:4], reg_rdata[3:0]));
+      else
+        errors++;
     end
   end
 
@@ -1998,6 +2016,7 @@ module ldpc_slice_tb;
     timed_write_count = 0;
     outputs_compared = 1'b0;
     idle_reports = 0;
+    status_reports = 0;
     $display("phase %s of run %s", name, test_name);
   endtask
 
@@ -2005,6 +2024,131 @@ module ldpc_slice_tb;
     register_write(ADDRESS_FRAME, 32'(length));
     wait_load_done($sformatf("FRAME %0d", length));
     frame_length = length;
+  endtask
+
+  // STATUS.skew at the demapper bound
+  // Frames run back to back at T = 12, lanes 1 to 3 start 70, 80 and 100 cycles after lane 0. STATUS
+  // is read with 0 to 12 idle clk_reg cycles between reads from shortly after the last lane's first
+  // frame start to the end of lane 0's input, and every read must show all lanes in SYNC and
+  // lanes 1 to 3 skewed.
+  task automatic skew_bound_phase();
+    int start [4] = '{0, 70, 80, 100};
+    logic [31:0] status;
+    int first;
+    int last;
+    int reads;
+    int wrong;
+    begin_phase("skew_bound");
+    set_frame_length(12);
+    build_frames(12, 6, start, 200);
+    scan_stimulus(0, "skew_bound: ");
+
+    // check the traffic itself
+    first = 0;
+    last = stimulus_lines;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (bound_excess[lane] > 0 || bound_excess[lane] <= -64 || frame_count[lane] != 6)
+        report_error($sformatf("skew_bound: lane %0d sends %0d frames, %s", lane, frame_count[lane],
+                               bound_text(bound_excess[lane])));
+      if (frame_line[lane][0] > first) first = frame_line[lane][0];
+      if (last_valid_line[lane] < last) last = last_valid_line[lane];
+    end
+    first += HEADER_WORDS + 120;
+    $display("skew_bound: STATUS read from stimulus cycle %0d to %0d", first, last);
+
+    reads = 0;
+    wrong = 0;
+    fork
+      drive_stimulus();
+      begin
+        wait (stimulus_line >= first);
+        while (stimulus_line < last) begin
+          register_read(ADDRESS_STATUS, status);
+          reads++;
+          if (status[7:0] !== 8'hEF) begin
+            wrong++;
+            if (wrong <= RULE_PRINTS)
+              report_error($sformatf("skew_bound: STATUS %h at stimulus cycle %0d, lane_sync 1111 and skew 1110 expected",
+                                     status, stimulus_line));
+            else
+              errors++;
+          end
+          repeat (reads % 13) @(negedge clk_reg);
+        end
+      end
+    join
+    $display("skew_bound: %0d STATUS reads in steady traffic, %0d without lanes 1 to 3 skewed", reads, wrong);
+  endtask
+
+  // STATUS.skew against lane_sync when lanes leave SYNC
+  // Each trial sends one frame of T = 4 on every lane, lanes 1 to 3 starting 90, 150 and 200 cycles
+  // after lane 0, then disables lanes 2 and 3 and later lane 1, each with a load at a known grid
+  // cycle 0. A lane_sync bit that falls is in the status copy only if the copy is taken within a
+  // core cycle of the fall. Trials 19 grid periods apart with loads 5 grid periods apart place the
+  // 40 loads at phases of 3 clk_reg cycles (24 ns) less than 0.8 ns apart, so some load meets a copy.
+  task automatic skew_sync_phase();
+    int start [4] = '{0, 90, 150, 200};
+    logic [31:0] lanes_left [2] = '{32'h13, 32'h11};
+    logic [31:0] status;
+    longint first_trial;
+    longint trial_cycle;
+    int load_line;
+    int ack_line;
+    int wrong;
+    begin_phase("skew_sync");
+    set_frame_length(4);
+    build_frames(4, 1, start, 0);
+    scan_stimulus(0, "skew_sync: ");
+    wrong = 0;
+    first_trial = ((core_cycle - release_cycle) / GRID + 2) * GRID;
+    for (int trial = 0; trial < SYNC_TRIALS; trial++) begin
+      trial_cycle = first_trial + trial * SYNC_SPACING * GRID;
+      if (core_cycle - release_cycle > trial_cycle - 8)
+        report_error($sformatf("skew_sync trial %0d: starts %0d cycles late", trial,
+                               core_cycle - release_cycle - trial_cycle + 8));
+      while (core_cycle - release_cycle < trial_cycle - 8) @(negedge clk_core);
+      stimulus_line = -1;
+      fork
+        drive_stimulus();
+        begin
+          wait (stimulus_line >= start[3] + HEADER_WORDS + 120);
+          register_read(ADDRESS_STATUS, status);
+          if (status[7:0] !== 8'hEF)
+            report_error($sformatf("skew_sync trial %0d: STATUS %h after every frame start, lane_sync 1111 and skew 1110 expected",
+                                   trial, status));
+        end
+      join
+
+      // disable lanes 2 and 3, then lane 1, and read across each load
+      foreach (lanes_left[step]) begin
+        load_line = (SYNC_LOAD_GRID + SYNC_LOAD_STEP * step) * GRID;
+        while (core_cycle - stimulus_base_cycle < load_line - 50) @(negedge clk_core);
+        register_write(ADDRESS_CONTROL, lanes_left[step]);
+        ack_line = int'(last_ack_cycle - stimulus_base_cycle);
+        if (ack_line < load_line - 60 || ack_line > load_line - 10)
+          report_error($sformatf("skew_sync trial %0d: CONTROL acknowledged at stimulus cycle %0d, load at %0d not certain",
+                                 trial, ack_line, load_line));
+        for (int read = 0; read < 5; read++) begin
+          register_read(ADDRESS_STATUS, status);
+          if ((status[7:5] & ~status[3:1]) !== 3'b000) begin
+            wrong++;
+            $display("skew_sync trial %0d: STATUS %h at stimulus cycle %0d, CONTROL %h loaded at %0d", trial, status,
+                     int'(core_cycle - stimulus_base_cycle), lanes_left[step], load_line);
+          end
+        end
+      end
+
+      // check the end state, then enable the lanes again
+      wait_load_done("lanes 1 to 3 off");
+      while (core_cycle - stimulus_base_cycle < load_line + 2 * GRID) @(negedge clk_core);
+      register_read(ADDRESS_STATUS, status);
+      if (status[7:0] !== 8'h01)
+        report_error($sformatf("skew_sync trial %0d: STATUS %h after lanes 1 to 3 were disabled, lane_sync 0001 and skew 0000 expected",
+                               trial, status));
+      register_write(ADDRESS_CONTROL, CONTROL_RESET);
+      wait_load_done("lanes enabled again");
+    end
+    $display("skew_sync: %0d trials, %0d STATUS reads with skew bits of lanes out of SYNC", SYNC_TRIALS, wrong);
   endtask
 
   // od_data in the first cycles of a core reset
@@ -2053,6 +2197,10 @@ module ldpc_slice_tb;
   // directed phases after a run's cases
   task automatic status_reset_phases();
     case (test_name)
+      "skew": begin
+        skew_bound_phase();
+        skew_sync_phase();
+      end
       "core_reset": output_reset_phase();
       default: ;
     endcase
