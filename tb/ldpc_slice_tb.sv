@@ -2194,6 +2194,90 @@ module ldpc_slice_tb;
     $display("output_reset: %0d lane cycles with od_data not 0 while od_valid is low", idle_reports);
   endtask
 
+  // BIST and loads after an overlap of the two resets
+  // Each trial starts from a reset of both domains, runs BIST with the lanes disabled, so that one
+  // start has been written, and then overlaps the resets. With the core first, rst_reg_n falls lead
+  // ns before rst_core_n rises, otherwise rst_core_n falls lead ns before rst_reg_n rises. Nothing is
+  // written until BIST has been read, and the reload must bring the programmed copy's reset values,
+  // which enable every lane, so a start afterwards must be refused.
+  task automatic reset_overlap_trial(input bit core_first, input real lead_ns);
+    logic [31:0] value;
+    string order;
+    order = core_first ? "core reset first" : "register reset first";
+    begin_phase($sformatf("reset_overlap, %s, lead %0.1f ns", order, lead_ns));
+    register_write(ADDRESS_CONTROL, 32'h10);
+    wait_load_done("lanes off");
+    repeat (2 * GRID) @(negedge clk_core);
+    register_write(ADDRESS_BIST, 32'h1);
+    wait_bist_idle(value, 4000, "BIST before the resets");
+    if (value[2:0] !== 3'b010) report_error($sformatf("reset_overlap: BIST reads %h before the resets, done expected", value));
+
+    // overlap the resets
+    if (core_first) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      fork
+        begin
+          repeat (64) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(64.0 * core_period_ns - lead_ns);
+          rst_reg_n = 1'b0;
+          repeat (6) @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end
+      join
+    end else begin
+      @(negedge clk_reg);
+      rst_reg_n = 1'b0;
+      fork
+        begin
+          repeat (6) @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end
+        begin
+          #(6.0 * REG_PERIOD_NS - lead_ns);
+          rst_core_n = 1'b0;
+          repeat (64) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+    end
+    release_cycle = core_cycle;
+    repeat (4) @(negedge clk_reg);
+
+    // read back with no start written
+    wait_load_done("after the resets");
+    register_read(ADDRESS_BIST, value);
+    $display("reset_overlap: %s, lead %0.1f ns: BIST reads %h", order, lead_ns, value);
+    if (value !== 32'h0) report_error($sformatf("reset_overlap: BIST reads %h after the resets (%s, lead %0.1f ns), 0 expected",
+                                                 value, order, lead_ns));
+    check_register(ADDRESS_BIST_FAIL, 32'h0, "reset_overlap: BIST_FAIL after the resets");
+    check_register(ADDRESS_STATUS, 32'h0000_0100, "reset_overlap: STATUS after the resets");
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, "reset_overlap: CONTROL after the resets");
+
+    // Let a run that nobody started end before the start below, which it would otherwise swallow.
+    if (value[0] === 1'b1) begin
+      wait_bist_idle(value, 4000, "BIST run after the resets");
+      $display("reset_overlap: %s, lead %0.1f ns: BIST reads %h once the run has ended", order, lead_ns, value);
+    end
+
+    // a start with every lane enabled in the live copy
+    register_write(ADDRESS_BIST, 32'h1);
+    wait_bist_idle(value, 64, "BIST start after the resets");
+    if (value[2:0] !== 3'b100)
+      report_error($sformatf("reset_overlap: BIST start after the resets (%s, lead %0.1f ns) reads %h, refused expected as every lane is enabled",
+                             order, lead_ns, value));
+  endtask
+
+  task automatic reset_overlap_phase();
+    real core_leads [4] = '{2.0, 4.2, 9.0, 16.0};
+    real register_leads [3] = '{4.2, 16.0, 30.0};
+    foreach (core_leads[index]) reset_overlap_trial(1'b1, core_leads[index]);
+    foreach (register_leads[index]) reset_overlap_trial(1'b0, register_leads[index]);
+  endtask
+
   // directed phases after a run's cases
   task automatic status_reset_phases();
     case (test_name)
@@ -2202,6 +2286,7 @@ module ldpc_slice_tb;
         skew_sync_phase();
       end
       "core_reset": output_reset_phase();
+      "bist": reset_overlap_phase();
       default: ;
     endcase
   endtask
