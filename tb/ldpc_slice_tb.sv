@@ -1921,7 +1921,7 @@ module ldpc_slice_tb;
     idle_check_on = 1'b1;
   end
 
-  // lane words of od_data idle while od_valid is low, in resets too
+  // check od_data for 0 while od_valid is low, in resets too
   always @(negedge clk_core) begin
     if (idle_check_on) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -1937,7 +1937,7 @@ module ldpc_slice_tb;
     end
   end
 
-  // every STATUS read: skew bits only for lanes in SYNC together with lane 0
+  // check every STATUS read for skew bits of lanes out of SYNC with lane 0
   always @(negedge clk_reg) begin
     if (!register_port_idle && reg_ack === 1'b1 && reg_write === 1'b0 && reg_addr == ADDRESS_STATUS &&
         (reg_rdata[4] !== 1'b0 || (reg_rdata[7:5] & ~(reg_rdata[3:1] & {3{reg_rdata[0]}})) !== 3'b000)) begin
@@ -2043,7 +2043,7 @@ module ldpc_slice_tb;
     build_frames(12, 6, start, 200);
     scan_stimulus(0, "skew_bound: ");
 
-    // check the traffic itself
+    // check the traffic and the read window
     first = 0;
     last = stimulus_lines;
     for (int lane = 0; lane < 4; lane++) begin
@@ -2263,7 +2263,7 @@ module ldpc_slice_tb;
       $display("reset_overlap: %s, lead %0.1f ns: BIST reads %h once the run has ended", order, lead_ns, value);
     end
 
-    // a start with every lane enabled in the live copy
+    // start BIST with every lane enabled in the live copy
     register_write(ADDRESS_BIST, 32'h1);
     wait_bist_idle(value, 64, "BIST start after the resets");
     if (value[2:0] !== 3'b100)
@@ -2278,7 +2278,7 @@ module ldpc_slice_tb;
     foreach (register_leads[index]) reset_overlap_trial(1'b0, register_leads[index]);
   endtask
 
-  // directed phases after a run's cases
+  // run the directed phases after a run's cases
   task automatic status_reset_phases();
     case (test_name)
       "skew": begin
