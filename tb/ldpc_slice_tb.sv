@@ -269,8 +269,8 @@ module ldpc_slice_tb;
   end
 
   // unknown outputs, and od_start only with a word
-  // od_data is checked only where od_valid is high and reg_rdata only with reg_ack, because the
-  // interface leaves them unspecified elsewhere.
+  // od_data is checked for unknown bits only where od_valid is high, because the idle check wants 0
+  // elsewhere, and reg_rdata only with reg_ack.
   always @(negedge clk_core) begin
     if (x_check_on) begin
       logic [63:0] data_mask;
@@ -1948,6 +1948,399 @@ module ldpc_slice_tb;
     check_register(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL after a core reset during the run");
   endtask
 
+  // Status, output and reset phases
+
+  localparam int SYNC_TRIALS = 20;
+  localparam int SYNC_SPACING = 19;
+  localparam int SYNC_LOAD_GRID = 9;
+  localparam int SYNC_LOAD_STEP = 5;
+
+  logic [31:0] word_seed [4];
+  bit idle_check_on = 1'b0;
+  int idle_reports = 0;
+  int status_reports = 0;
+
+  // start the idle check once the power-up reset has taken effect
+  initial begin : idle_check_start
+    int low;
+    low = 0;
+    while (low < 4) begin
+      @(negedge clk_core);
+      if (rst_core_n === 1'b0) low++;
+    end
+    idle_check_on = 1'b1;
+  end
+
+  // check od_data for 0 while od_valid is low, in resets too
+  always @(negedge clk_core) begin
+    if (idle_check_on) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (od_valid[lane] !== 1'b1 && od_data[16*lane +: 16] !== 16'h0) begin
+          idle_reports++;
+          if (idle_reports <= RULE_PRINTS)
+            report_error($sformatf("lane %0d: od_data %h with od_valid %b, 0 expected (rst_core_n %b)", lane,
+                                   od_data[16*lane +: 16], od_valid[lane], rst_core_n));
+          else
+            errors++;
+        end
+      end
+    end
+  end
+
+  // check every STATUS read for skew bits of lanes out of SYNC with lane 0
+  always @(negedge clk_reg) begin
+    if (!register_port_idle && reg_ack === 1'b1 && reg_write === 1'b0 && reg_addr == ADDRESS_STATUS &&
+        (reg_rdata[4] !== 1'b0 || (reg_rdata[7:5] & ~(reg_rdata[3:1] & {3{reg_rdata[0]}})) !== 3'b000)) begin
+      status_reports++;
+      if (status_reports <= RULE_PRINTS)
+        report_error($sformatf("STATUS %h: skew %b against lane_sync %b", reg_rdata, reg_rdata[7:4], reg_rdata[3:0]));
+      else
+        errors++;
+    end
+  end
+
+  // next word of a lane's random sequence
+  function automatic logic [15:0] random_word(int lane);
+    logic [31:0] value;
+    value = word_seed[lane];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    word_seed[lane] = value;
+    return value[15:0];
+  endfunction
+
+  // Write frames of random position words into the stimulus, each lane from its own start line
+  // with the bucket full and every word at the earliest cycle that the demapper bound allows.
+  function automatic void build_frames(int length, int frames, int start [4], int tail);
+    int frame_words;
+    int last;
+    int total;
+    frame_words = HEADER_WORDS + POSITION_WORDS * length + (2 * length) % 64;
+    total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (start[lane] > total) total = start[lane];
+    total += frames * frame_words * 64 / BOUND_WORDS + 64 + tail;
+    for (int line = 0; line < total && line < LINE_LIMIT; line++) stimulus[line] = '0;
+    last = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int level;
+      int lowest;
+      int sent;
+      int word;
+      logic [15:0] data;
+      word_seed[lane] = 32'h9E37_79B9 + 32'(lane) * 32'h0101_0101;
+      level = 0;
+      lowest = 0;
+      sent = 0;
+      for (int line = start[lane]; sent < frames * frame_words && line < total; line++) begin
+        if (level + 64 - BOUND_WORDS - lowest > 64 * BOUND_BUCKET) begin
+          level -= BOUND_WORDS;
+        end else begin
+          level += 64 - BOUND_WORDS;
+          word = sent % frame_words;
+          if (word < 4) data = {8'h00, FAW[31 - 8 * word -: 8]};
+          else if (word < HEADER_WORDS || word >= HEADER_WORDS + POSITION_WORDS * length) data = 16'h0;
+          else data = random_word(lane);
+          stimulus[line][64 + lane] = 1'b1;
+          stimulus[line][16*lane +: 16] = data;
+          sent++;
+          if (line > last) last = line;
+        end
+        if (level < lowest) lowest = level;
+      end
+      if (sent < frames * frame_words) report_error($sformatf("lane %0d: %0d of %0d frame words fit in the stimulus", lane, sent,
+                                                             frames * frame_words));
+    end
+    stimulus_lines = last + 1 + tail;
+  endfunction
+
+  // reset both domains and clear the bench state for a phase of its own
+  task automatic begin_phase(input string name);
+    monitor_on = 1'b0;
+    x_check_on = 1'b0;
+    @(negedge clk_core);
+    apply_resets();
+    case_name = name;
+    clear_case_state();
+    timed_write_count = 0;
+    outputs_compared = 1'b0;
+    idle_reports = 0;
+    status_reports = 0;
+    $display("phase %s of run %s", name, test_name);
+  endtask
+
+  task automatic set_frame_length(input int length);
+    register_write(ADDRESS_FRAME, 32'(length));
+    wait_load_done($sformatf("FRAME %0d", length));
+    frame_length = length;
+  endtask
+
+  // STATUS.skew at the demapper bound
+  // Frames run back to back at T = 12, lanes 1 to 3 start 70, 80 and 100 cycles after lane 0. STATUS
+  // is read with 0 to 12 idle clk_reg cycles between reads from shortly after the last lane's first
+  // frame start to the end of lane 0's input, and every read must show all lanes in SYNC and
+  // lanes 1 to 3 skewed.
+  task automatic skew_bound_phase();
+    int start [4] = '{0, 70, 80, 100};
+    logic [31:0] status;
+    int first;
+    int last;
+    int reads;
+    int wrong;
+    begin_phase("skew_bound");
+    set_frame_length(12);
+    build_frames(12, 6, start, 200);
+    scan_stimulus(0, "skew_bound: ");
+
+    // check the traffic and the read window
+    first = 0;
+    last = stimulus_lines;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (bound_excess[lane] > 0 || bound_excess[lane] <= -64 || frame_count[lane] != 6)
+        report_error($sformatf("skew_bound: lane %0d sends %0d frames, %s", lane, frame_count[lane],
+                               bound_text(bound_excess[lane])));
+      if (frame_line[lane][0] > first) first = frame_line[lane][0];
+      if (last_valid_line[lane] < last) last = last_valid_line[lane];
+    end
+    first += HEADER_WORDS + 120;
+    $display("skew_bound: STATUS read from stimulus cycle %0d to %0d", first, last);
+
+    reads = 0;
+    wrong = 0;
+    fork
+      drive_stimulus();
+      begin
+        wait (stimulus_line >= first);
+        while (stimulus_line < last) begin
+          register_read(ADDRESS_STATUS, status);
+          reads++;
+          if (status[7:0] !== 8'hEF) begin
+            wrong++;
+            if (wrong <= RULE_PRINTS)
+              report_error($sformatf("skew_bound: STATUS %h at stimulus cycle %0d, lane_sync 1111 and skew 1110 expected",
+                                     status, stimulus_line));
+            else
+              errors++;
+          end
+          repeat (reads % 13) @(negedge clk_reg);
+        end
+      end
+    join
+    $display("skew_bound: %0d STATUS reads in steady traffic, %0d without lanes 1 to 3 skewed", reads, wrong);
+  endtask
+
+  // STATUS.skew against lane_sync when lanes leave SYNC
+  // Each trial sends one frame of T = 4 on every lane, lanes 1 to 3 starting 90, 150 and 200 cycles
+  // after lane 0, then disables lanes 2 and 3 and later lane 1, each with a load at a known grid
+  // cycle 0. A lane_sync bit that falls is in the status copy only if the copy is taken within a
+  // core cycle of the fall. Trials 19 grid periods apart with loads 5 grid periods apart place the
+  // 40 loads at phases of 3 clk_reg cycles (24 ns) less than 0.8 ns apart, so some load meets a copy.
+  task automatic skew_sync_phase();
+    int start [4] = '{0, 90, 150, 200};
+    logic [31:0] lanes_left [2] = '{32'h13, 32'h11};
+    logic [31:0] status;
+    longint first_trial;
+    longint trial_cycle;
+    int load_line;
+    int ack_line;
+    int wrong;
+    begin_phase("skew_sync");
+    set_frame_length(4);
+    build_frames(4, 1, start, 0);
+    scan_stimulus(0, "skew_sync: ");
+    wrong = 0;
+    first_trial = ((core_cycle - release_cycle) / GRID + 2) * GRID;
+    for (int trial = 0; trial < SYNC_TRIALS; trial++) begin
+      trial_cycle = first_trial + trial * SYNC_SPACING * GRID;
+      if (core_cycle - release_cycle > trial_cycle - 8)
+        report_error($sformatf("skew_sync trial %0d: starts %0d cycles late", trial,
+                               core_cycle - release_cycle - trial_cycle + 8));
+      while (core_cycle - release_cycle < trial_cycle - 8) @(negedge clk_core);
+      stimulus_line = -1;
+      fork
+        drive_stimulus();
+        begin
+          wait (stimulus_line >= start[3] + HEADER_WORDS + 120);
+          register_read(ADDRESS_STATUS, status);
+          if (status[7:0] !== 8'hEF)
+            report_error($sformatf("skew_sync trial %0d: STATUS %h after every frame start, lane_sync 1111 and skew 1110 expected",
+                                   trial, status));
+        end
+      join
+
+      // disable lanes 2 and 3, then lane 1, and read across each load
+      foreach (lanes_left[step]) begin
+        load_line = (SYNC_LOAD_GRID + SYNC_LOAD_STEP * step) * GRID;
+        while (core_cycle - stimulus_base_cycle < load_line - 50) @(negedge clk_core);
+        register_write(ADDRESS_CONTROL, lanes_left[step]);
+        ack_line = int'(last_ack_cycle - stimulus_base_cycle);
+        if (ack_line < load_line - 60 || ack_line > load_line - 10)
+          report_error($sformatf("skew_sync trial %0d: CONTROL acknowledged at stimulus cycle %0d, load at %0d not certain",
+                                 trial, ack_line, load_line));
+        for (int read = 0; read < 5; read++) begin
+          register_read(ADDRESS_STATUS, status);
+          if ((status[7:5] & ~status[3:1]) !== 3'b000) begin
+            wrong++;
+            $display("skew_sync trial %0d: STATUS %h at stimulus cycle %0d, CONTROL %h loaded at %0d", trial, status,
+                     int'(core_cycle - stimulus_base_cycle), lanes_left[step], load_line);
+          end
+        end
+      end
+
+      // check the end state, then enable the lanes again
+      wait_load_done("lanes 1 to 3 off");
+      while (core_cycle - stimulus_base_cycle < load_line + 2 * GRID) @(negedge clk_core);
+      register_read(ADDRESS_STATUS, status);
+      if (status[7:0] !== 8'h01)
+        report_error($sformatf("skew_sync trial %0d: STATUS %h after lanes 1 to 3 were disabled, lane_sync 0001 and skew 0000 expected",
+                               trial, status));
+      register_write(ADDRESS_CONTROL, CONTROL_RESET);
+      wait_load_done("lanes enabled again");
+    end
+    $display("skew_sync: %0d trials, %0d STATUS reads with skew bits of lanes out of SYNC", SYNC_TRIALS, wrong);
+  endtask
+
+  // od_data in the first cycles of a core reset
+  // Frames of T = 10 run on all lanes with no skew, and rst_core_n falls for 8 core cycles once
+  // every lane sends a nonzero word.
+  task automatic output_reset_phase();
+    int start [4] = '{0, 0, 0, 0};
+    logic [63:0] last_words;
+    logic [3:0] seen;
+    begin_phase("output_reset");
+    set_frame_length(10);
+    build_frames(10, 2, start, 200);
+    last_words = '0;
+    seen = '0;
+    fork
+      drive_stimulus();
+      begin
+        bit sending;
+        do begin
+          @(negedge clk_core);
+          sending = od_valid === 4'hF;
+          for (int lane = 0; lane < 4; lane++) sending &= od_data[16*lane +: 16] !== 16'h0;
+        end while (!sending && stimulus_line < stimulus_lines - 1);
+        if (!sending) begin
+          report_error("output_reset: no cycle with a nonzero word on every lane");
+        end else begin
+          $display("output_reset: core reset at stimulus cycle %0d, od_data %h", stimulus_line, od_data);
+          rst_core_n = 1'b0;
+          for (int cycle = 0; cycle < 8; cycle++) begin
+            for (int lane = 0; lane < 4; lane++)
+              if (od_valid[lane] === 1'b1) last_words[16*lane +: 16] = od_data[16*lane +: 16];
+              else seen[lane] = 1'b1;
+            @(negedge clk_core);
+          end
+          rst_core_n = 1'b1;
+          release_cycle = core_cycle;
+          $display("output_reset: last words before od_valid fell %h, lanes seen idle %b", last_words, seen);
+          if (seen != 4'hF) report_error($sformatf("output_reset: od_valid %b after 8 cycles of core reset", od_valid));
+        end
+      end
+    join
+    repeat (GRID) @(negedge clk_core);
+    $display("output_reset: %0d lane cycles with od_data not 0 while od_valid is low", idle_reports);
+  endtask
+
+  // BIST and loads after an overlap of the two resets
+  // Each trial starts from a reset of both domains, runs BIST with the lanes disabled, so that one
+  // start has been written, and then overlaps the resets. With the core first, rst_reg_n falls lead
+  // ns before rst_core_n rises, otherwise rst_core_n falls lead ns before rst_reg_n rises. Nothing is
+  // written until BIST has been read, and the reload must bring the programmed copy's reset values,
+  // which enable every lane, so a start afterwards must be refused.
+  task automatic reset_overlap_trial(input bit core_first, input real lead_ns);
+    logic [31:0] value;
+    string order;
+    order = core_first ? "core reset first" : "register reset first";
+    begin_phase($sformatf("reset_overlap, %s, lead %0.1f ns", order, lead_ns));
+    register_write(ADDRESS_CONTROL, 32'h10);
+    wait_load_done("lanes off");
+    repeat (2 * GRID) @(negedge clk_core);
+    register_write(ADDRESS_BIST, 32'h1);
+    wait_bist_idle(value, 4000, "BIST before the resets");
+    if (value[2:0] !== 3'b010) report_error($sformatf("reset_overlap: BIST reads %h before the resets, done expected", value));
+
+    // overlap the resets
+    if (core_first) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      fork
+        begin
+          repeat (64) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(64.0 * core_period_ns - lead_ns);
+          rst_reg_n = 1'b0;
+          repeat (6) @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end
+      join
+    end else begin
+      @(negedge clk_reg);
+      rst_reg_n = 1'b0;
+      fork
+        begin
+          repeat (6) @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end
+        begin
+          #(6.0 * REG_PERIOD_NS - lead_ns);
+          rst_core_n = 1'b0;
+          repeat (64) @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+    end
+    release_cycle = core_cycle;
+    repeat (4) @(negedge clk_reg);
+
+    // read back with no start written
+    wait_load_done("after the resets");
+    register_read(ADDRESS_BIST, value);
+    $display("reset_overlap: %s, lead %0.1f ns: BIST reads %h", order, lead_ns, value);
+    if (value !== 32'h0) report_error($sformatf("reset_overlap: BIST reads %h after the resets (%s, lead %0.1f ns), 0 expected",
+                                                 value, order, lead_ns));
+    check_register(ADDRESS_BIST_FAIL, 32'h0, "reset_overlap: BIST_FAIL after the resets");
+    check_register(ADDRESS_STATUS, 32'h0000_0100, "reset_overlap: STATUS after the resets");
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, "reset_overlap: CONTROL after the resets");
+
+    // Let a run that nobody started end before the start below, which it would otherwise swallow.
+    if (value[0] === 1'b1) begin
+      wait_bist_idle(value, 4000, "BIST run after the resets");
+      $display("reset_overlap: %s, lead %0.1f ns: BIST reads %h once the run has ended", order, lead_ns, value);
+    end
+
+    // start BIST with every lane enabled in the live copy
+    register_write(ADDRESS_BIST, 32'h1);
+    wait_bist_idle(value, 64, "BIST start after the resets");
+    if (value[2:0] !== 3'b100)
+      report_error($sformatf("reset_overlap: BIST start after the resets (%s, lead %0.1f ns) reads %h, refused expected as every lane is enabled",
+                             order, lead_ns, value));
+  endtask
+
+  task automatic reset_overlap_phase();
+    real core_leads [4] = '{2.0, 4.2, 9.0, 16.0};
+    real register_leads [3] = '{4.2, 16.0, 30.0};
+    foreach (core_leads[index]) reset_overlap_trial(1'b1, core_leads[index]);
+    foreach (register_leads[index]) reset_overlap_trial(1'b0, register_leads[index]);
+  endtask
+
+  // run the directed phases after a run's cases
+  task automatic status_reset_phases();
+    case (test_name)
+      "skew": begin
+        skew_bound_phase();
+        skew_sync_phase();
+      end
+      "core_reset": output_reset_phase();
+      "bist": reset_overlap_phase();
+      default: ;
+    endcase
+  endtask
+
   // bench state of one case folder
   function automatic void clear_case_state();
     stimulus_lines = 0;
@@ -2061,6 +2454,7 @@ module ldpc_slice_tb;
       next_case(case_queue[index], reset_first);
       reset_first = 1'b1;
     end
+    status_reset_phases();
     finish_run();
   end
 
