@@ -50,16 +50,16 @@
     "instance": "dut.u_window_yq",
     "plusargs": [
       "+test=virus",
-      "+test=rates",
-      "+test=frame_end",
+      "+test=rates +case=rates,back_to_back",
+      "+test=frame_end +case=frame_end,short_pause",
       "+test=skew +case=skew,skew_gap",
-      "+test=lane_stop +case=lane_stop,stop_even,stop_odd",
+      "+test=lane_stop +case=lane_stop,stop_even,stop_odd,stop_restart,stop_timeout",
       "+test=core_reset",
       "+test=reg_reset +case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset",
       "+test=registers",
       "+test=bist",
       "+test=freeze +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reduced_rate",
+      "+test=reduced_rate +case=reduced_rate,reduced_pair",
       "+test=bist_fault +fault_macro=u_window_yi,u_flag +fault_bit=37 +fault_expect=23"
     ],
     "timescale": "1ns/1ps"
