@@ -253,7 +253,6 @@ module ldpc_slice (
   ldpc_skew_monitor u_skew (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .frame_len   (frame_len),
     .frame_start (write_valid & write_frame_start),
     .in_sync     (lane_sync),
     .skew        (skew)
