@@ -375,7 +375,9 @@ module ldpc_distributor #(
   end
 
   always_ff @(posedge clk) begin
-    if (line_op_valid) begin
+    if (!rst_n) begin
+      in_data <= 16'd0;
+    end else if (line_op_valid) begin
       in_data <= ((line_ram || line_held) && send_count != 3'd0) ? line_data[16*first_index +: 16] : 16'd0;
     end else begin
       in_data <= (send_ram && send_left != 2'd0) ? line_data[16*send_index +: 16] : 16'd0;

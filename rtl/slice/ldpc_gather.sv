@@ -280,7 +280,11 @@ module ldpc_gather #(
     end
 
     always_ff @(posedge clk) begin
-      od_data[16*l +: 16] <= hold_valid[l] ? word_data : 16'd0;
+      if (!rst_n) begin
+        od_data[16*l +: 16] <= 16'd0;
+      end else begin
+        od_data[16*l +: 16] <= hold_valid[l] ? word_data : 16'd0;
+      end
     end
   end
 
