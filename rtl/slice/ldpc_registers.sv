@@ -67,6 +67,7 @@ module ldpc_registers (
   logic                   core_ready_reg;
   logic                   status_toggle_reg;
   logic                   status_seen;
+  logic [2:0]             copy_wait;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   bist_in_flight;
   logic                   load_pending;
@@ -82,7 +83,12 @@ module ldpc_registers (
   logic                   bist_toggle_core;
   logic                   status_seen_core;
   logic                   both_reset_core;
+  logic [2:0]             register_ready_delay;
+  logic                   clear_window;
+  logic                   load_toggle_last;
+  logic                   load_cleared;
   logic                   load;
+  logic [5:0]             capture_wait;
   logic                   capture;
 
   // Register domain
@@ -202,12 +208,23 @@ module ldpc_registers (
     status_seen <= status_toggle_reg;
   end
 
+  // Skip the copies for 5 cycles after the toggles were cleared. A word that
+  // the core took before it had seen the cleared BIST toggle arrives within 4
+  // cycles, and its old start echo would read as a start in flight.
+  always_ff @(posedge clk_reg) begin
+    if (both_reset_reg) begin
+      copy_wait <= 3'd5;
+    end else if (copy_wait != 3'd0) begin
+      copy_wait <= copy_wait - 3'd1;
+    end
+  end
+
   // Clear the copy only when both domains are in reset, so that reads after
   // power-up are defined and a reset of one domain keeps the last copy.
   always_ff @(posedge clk_reg) begin
     if (both_reset_reg) begin
       status_copy <= '0;
-    end else if (status_toggle_reg != status_seen) begin
+    end else if (copy_wait == 3'd0 && status_toggle_reg != status_seen) begin
       status_copy <= status_hold;
     end
   end
@@ -294,15 +311,34 @@ module ldpc_registers (
 
   assign both_reset_core = ~rst_core_n & ~register_ready_core;
 
+  // The register side changes its toggles only for a request while out of
+  // reset, and only to clear them while in reset. A change seen while the
+  // register reset, delayed by 3 cycles, is active is therefore a clear, and
+  // it is taken as seen without acting on it. The delay keeps a request made
+  // at the edge where the reset falls outside the window and a clear made at
+  // the edge where it rises inside, either way round the two synchronisers
+  // resolve.
+  always_ff @(posedge clk_core) begin
+    register_ready_delay <= {register_ready_delay[1:0], register_ready_core};
+  end
+
+  assign clear_window = ~register_ready_delay[2];
+
+  always_ff @(posedge clk_core) begin
+    load_toggle_last <= load_toggle_core;
+  end
+
+  assign load_cleared = clear_window & (load_toggle_core != load_toggle_last);
+
   // Take the holding register at a grid boundary. The first load after a core
   // reset is taken at once, because no step has started yet and the datapath
   // must not run long on reset values.
-  assign load = rst_core_n & (grid_start | reload_needed) & (load_toggle_core != load_done);
+  assign load = rst_core_n & ~load_cleared & (grid_start | reload_needed) & (load_toggle_core != load_done);
 
   // A core reset answers a load in flight without taking it, and the reload
   // that follows the reset brings the programmed copy instead.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || load) begin
+    if (!rst_core_n || load || load_cleared) begin
       load_done <= load_toggle_core;
     end
   end
@@ -333,12 +369,23 @@ module ldpc_registers (
     bist_seen_core <= bist_toggle_core;
   end
 
-  assign bist_start = bist_toggle_core ^ bist_seen_core;
+  assign bist_start = (bist_toggle_core ^ bist_seen_core) & ~clear_window;
+
+  // Hold the captures for 63 cycles after the toggle was cleared. The clear
+  // can undo a toggle that the register side has yet to copy, and that copy
+  // lands within 4 clk_reg cycles, so the word must not change before then.
+  always_ff @(posedge clk_core) begin
+    if (both_reset_core) begin
+      capture_wait <= 6'd63;
+    end else if (capture_wait != 6'd0) begin
+      capture_wait <= capture_wait - 6'd1;
+    end
+  end
 
   // Capture the status word whenever the register domain has taken the last
   // one. The handshake also runs during a core reset alone, so the copy shows
   // the reset values of the counters.
-  assign capture = ~both_reset_core & (status_seen_core == status_toggle);
+  assign capture = ~both_reset_core & (capture_wait == 6'd0) & (status_seen_core == status_toggle);
 
   always_ff @(posedge clk_core) begin
     if (both_reset_core) begin
