@@ -18,9 +18,9 @@ At power-up, hold ``rst_core_n`` and ``rst_reg_n`` low together for at least 4
 released in any order and at any time, but each must stay low for at least 4
 cycles of its own clock with that clock running. A core reset alone leaves the
 register port working and the configuration intact, and the core reloads its
-configuration within 24 core cycles of the release while the register domain is
-out of reset. A register reset alone leaves the core decoding with its last
-loaded configuration.
+configuration within 28 core cycles of the release (31 at 833 ps) while the
+register domain is out of reset. A register reset alone leaves the core
+decoding with its last loaded configuration.
 
 Demapper
 ========

@@ -310,7 +310,7 @@ Register map
      - every clock gate is forced open, with no change of function
    * - LEVELS.freeze_level
      - an unfrozen bit with ``|L|`` at least this level freezes (0 freezes every
-       eligible bit, 10 to 15 never freeze)
+       eligible bit, 13 to 15 never freeze)
    * - LEVELS.mark_level
      - a bit with ``|L|`` at least this level at its retire sweep is marked
    * - FRAME.length
@@ -332,10 +332,12 @@ Register map
    * - STATUS.lane_sync[l]
      - the framer of lane ``l`` is in SYNC
    * - STATUS.skew[l]
-     - lanes ``l`` and 0 are both in SYNC, and at the latest frame start of
-       either lane the two frame starts lay more than 64 cycles apart, either
-       way, modulo (T+1) x 64 cycles. Exactly 64 cycles is within the bound. Bit
-       0 is always 0.
+     - lanes ``l`` and 0 are both in SYNC, and the latest frame start of either
+       lane that has been decided found no frame start of the other lane within
+       64 cycles before or after it. A start is decided when its partner
+       arrives, or 65 cycles after it. Exactly 64 cycles is within the bound. A
+       lane's frame start is the arrival of word 0 of its position 0. Bit 0 is
+       always 0.
    * - STATUS.core_ready
      - the core is out of reset
    * - STATUS.load_pending
@@ -354,11 +356,11 @@ Configuration load
 The datapath uses a live copy of CONTROL, LEVELS, FRAME and TIMEOUT on
 ``clk_core``. A write to any of them updates the programmed copy, and its
 acknowledge follows as for any write. The block then captures the whole
-programmed copy into a holding register and raises a request to the core, and
-STATUS.load_pending reads 1 from the first read after the acknowledge. The core
-takes the holding register at its next grid cycle 0, so every lane uses the new
-values from its next step on, and load_pending returns to 0 once the core has
-acknowledged. Poll load_pending rather than assume a figure from the table.
+programmed copy into a holding register and raises a request to the core. The
+core takes the holding register at its next grid cycle 0, so every lane uses the
+new values from its next step on. From the acknowledge on, STATUS.load_pending
+reads 0 only once the new values are live. Poll load_pending rather than assume
+a figure from the table.
 
 .. list-table:: Time until the live copy is loaded
    :header-rows: 1
@@ -370,7 +372,7 @@ acknowledged. Poll load_pending rather than assume a figure from the table.
    * - write while a load is in flight (queued behind it)
      - up to about 160
    * - reload after a core reset, counted from the release
-     - 3 to 24, taken at once rather than at a grid cycle 0
+     - 3 to 28 (31 at 833 ps), taken at once rather than at a grid cycle 0
 
 A write queued behind a load in flight is launched only once that load has
 completed. If ``rst_reg_n`` falls before the launch, the queued write is lost.
@@ -415,9 +417,6 @@ reads T at its own points:
    * - gather
      - at every retire burst
      - whether the retired position is T-2 or T-1, which do not leave the slice
-   * - skew monitor
-     - every cycle
-     - the frame time ``(T+1) x 64`` against which frame starts are compared
 
 The demapper changes every lane to the new length at a frame boundary. Call H
 a lane's first frame at the new length, ``Tnew`` its length and ``Tmin`` the
@@ -438,8 +437,7 @@ L, the lane has flushed its window by then, and L may fall at any time before
 the step of position ``Tmin - 1`` of H, the frame start of H included.
 
 The rule holds for each lane on its own steps, so with lanes skewed the load
-can fall between the frame starts of two lanes. STATUS.skew compares the
-frame starts against the new frame time from L on.
+can fall between the frame starts of two lanes.
 
 A load outside the rule is not supported, and the output of the frames around
 it is not specified. For example, when L falls while the window still holds the
@@ -501,11 +499,12 @@ effect two cycles later, through the synchroniser.
 buffers, windows, grid counter, counters and BIST status. Input is dropped during
 the reset. STATUS.core_ready reads 0 during the reset and 1 after it. The live
 copy holds the reset values until it has been reloaded from the programmed copy,
-and STATUS.load_pending reads 1 until then. The reload lands 3 to 24
-``clk_core`` cycles after the release, provided the register domain is out of
-reset. Input that arrives after the release is taken at once, but a frame found
-after the release starts its first position at least 64 cycles later, behind
-its header, so every position is decoded with the loaded values. The register
+and STATUS.load_pending reads 1 until then. The reload lands 3 to 28
+``clk_core`` cycles after the release (31 at 833 ps), provided the register
+domain is out of reset. Input that arrives after the release is taken at once,
+but a frame found after the release starts its first position at least 64
+cycles later, behind its header, so every position is decoded with the loaded
+values. The register
 port keeps working during a core reset.
 
 ``rst_reg_n`` resets the programmed copy to the reset values above and holds
@@ -514,6 +513,11 @@ cleared by ``rst_reg_n``. The holding register and the load request are not
 cleared by ``rst_reg_n`` either, so a pending load completes. A request that is
 high when the reset releases is served, and its acknowledge comes 2 ``clk_reg``
 cycles after ``rst_reg_n`` rises.
+
+The two resets can overlap in any order. An overlap starts no BIST run, sets no
+BIST status and loads nothing that no write asked for. After an overlap the
+status fields can read the reset values for up to 110 ns after the later
+release.
 
 
 Partition ports
@@ -789,9 +793,9 @@ Colliding requests
    * - input during the core reset
      - Dropped, and not counted in LOST. From the release the framers hunt at
        once, with the reset values of the configuration until the reload lands
-       3 to 24 cycles later. A frame's first position follows its 64-word
-       header, so every position of a frame found after the release is decoded
-       with the loaded values.
+       3 to 28 cycles later (31 at 833 ps). A frame's first position follows
+       its 64-word header, so every position of a frame found after the release
+       is decoded with the loaded values.
    * - FRAME written while a lane is in frame
      - The new T applies from the next grid cycle 0. Frames are decoded as at a
        fixed length only under the hand-over rule in Frame length during

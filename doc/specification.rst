@@ -715,13 +715,18 @@ fills between positions 224 and 256, so the full-buffer rule below cuts every
 frame. Input beyond the bound fills the buffer, and the full-buffer rule then
 cuts the frame. Nothing else acts on it.
 
-The specified lane skew is 64 cycles. Each lane counts the cycles since its
-latest frame start, modulo the frame time of (T+1) x 64 cycles. Lanes ``l`` and
-0 are compared at every frame start of either lane, and STATUS.skew[l] is set if
-the other lane's count at that moment lies more than 64 cycles from 0 either
-way, and cleared otherwise. A difference of exactly 64 cycles is within the
-bound. The bit reads 1 only while lanes ``l`` and 0 are both in frame sync, and
-bit 0 is always 0. Skew beyond the bound changes nothing in the decoding.
+The specified lane skew is 64 cycles. A lane's frame start is the arrival of
+word 0 of its position 0 at the deskew buffer, and each lane counts the cycles
+since its latest one. A frame start of lane ``l`` or 0 that finds a start of
+the other lane in the 64 cycles before it, or gets one within 64 cycles after
+it, clears STATUS.skew[l], and a start that finds none sets the bit 65 cycles
+after it. A difference of exactly 64 cycles is within the bound. No frame time
+enters the measure, so it holds for every frame period that the demapper
+bound allows, and a frame of at least 320 cycles leaves each start at most one
+partner. The bit reads 1 only while lanes ``l`` and 0 are both in frame sync,
+and it follows the lanes' sync state in the same cycle, so a status copy never
+shows it beside a lane out of sync. Bit 0 is always 0. Skew beyond the bound
+changes nothing in the decoding.
 
 .. list-table:: Deskew SRAM (``fakeregfile_128x64``, one per lane)
    :header-rows: 1
@@ -891,7 +896,15 @@ them the whole programmed copy is captured into a holding register and a request
 flag is raised, and the core takes the holding register at its next grid cycle 0.
 Every lane therefore sees a change from its next step on, and the partitions
 sample their ``cfg_*`` inputs at ``in_start``. The reload after a core reset is
-taken at once instead, because no step has started yet. ``rst_reg_n`` never
+taken at once instead, because no step has started yet. During a core reset
+the register side relaunches the reload every 3 ``clk_reg`` cycles, one for the
+launch and two for the core's answer to cross back, and the core answers each
+launch without taking it. The latest reload follows a release just after such
+an answer. The next launch then comes 3 ``clk_reg`` cycles after the one
+answered, and the core takes it at its third edge after the launch, so the
+reload lands at most ``3 + floor(3 x 8 ns / T_core)`` core cycles after the
+release: 28 at 941 ps and 31 at 833 ps. It lands at least 3 cycles after the
+release, two for the reset synchroniser and one for the load. ``rst_reg_n`` never
 clears the live copy. It does not clear the holding register and the request
 flag either, so a pending load completes with the data that was written rather
 than with a mix of old and reset values.
@@ -1036,7 +1049,13 @@ asynchronously. Each is sampled by its own two-flip-flop synchroniser at the
 top, so assertion and release both take effect two cycles of its clock later. At
 power-up both resets must be asserted together for at least 4 ``clk_reg``
 cycles, because the crossing handshakes and the status copy are cleared only
-while both domains are in reset. All flip-flops have a synchronous reset or
+while both domains are in reset. The register side changes its toggles for a
+request only while out of reset, and clears them only while in reset, so the
+core takes a toggle change that arrives while it sees the register reset,
+delayed by 3 cycles, as a clear and acts on none of them. After a clear the
+register side takes no status copy for 5 ``clk_reg`` cycles, and the core
+takes no new status word for 63 cycles, so that no copy is taken from a word
+in change. All flip-flops have a synchronous reset or
 none, because the ASAP7 scan flip-flops have no asynchronous reset. A partition
 gets the synchronised core reset on ``rst_n``. SRAM contents are never reset.
 
@@ -1050,8 +1069,8 @@ gets the synchronised core reset on ``rst_n``. SRAM contents are never reset.
        windows empty, outputs idle, grid counter, counters and BIST status
        cleared, live copy at reset values. Input is dropped during the reset.
        After the release the core runs at once with the reset values until the
-       reload from the programmed copy lands, 3 to 24 core cycles later and not
-       at a grid boundary. The register port works throughout.
+       reload from the programmed copy lands, 3 to 28 core cycles later (31 at
+       833 ps) and not at a grid boundary. The register port works throughout.
    * - ``rst_reg_n``
      - The programmed copy takes its reset values and the port holds ``reg_ack``
        low and ignores requests. The core keeps decoding with its live copy
