@@ -2198,8 +2198,11 @@ module ldpc_slice_tb;
   // Each trial starts from a reset of both domains, runs BIST with the lanes disabled, so that one
   // start has been written, and then overlaps the resets. With the core first, rst_reg_n falls lead
   // ns before rst_core_n rises, otherwise rst_core_n falls lead ns before rst_reg_n rises. Nothing is
-  // written until BIST has been read, and the reload must bring the programmed copy's reset values,
-  // which enable every lane, so a start afterwards must be refused.
+  // written until BIST has been read.
+  // A register reset alone comes before the overlap. It returns the programmed copy to its reset
+  // values, which enable every lane, while the live copy and the holding register keep the lanes
+  // disabled. Any reload after the overlap then brings the reset values, so a start must be
+  // refused, and only a load that no write or reset asked for can leave the lanes disabled.
   task automatic reset_overlap_trial(input bit core_first, input real lead_ns);
     logic [31:0] value;
     string order;
@@ -2211,6 +2214,14 @@ module ldpc_slice_tb;
     register_write(ADDRESS_BIST, 32'h1);
     wait_bist_idle(value, 4000, "BIST before the resets");
     if (value[2:0] !== 3'b010) report_error($sformatf("reset_overlap: BIST reads %h before the resets, done expected", value));
+
+    // reset the register domain alone
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, "reset_overlap: CONTROL after the register reset alone");
 
     // overlap the resets
     if (core_first) begin
