@@ -428,9 +428,8 @@ def case_skew(root, error_rate):
 
 
 # Lane starts against XI's one frame start in skew_gap, as whole frame times and a remainder of
-# cycles. XI stays silent after its frame, so its count wraps at every frame time; at XQ's start the
-# count is 60, within the bound, at YI's it is 68 short of a whole frame time, beyond it, and YQ is
-# far out.
+# cycles. XI stays silent after its frame, so no other start has a partner within the bound, even
+# where it lies 60 cycles after or 68 before a multiple of the frame time.
 GAP_FRAMES = 6
 GAP_STARTS = ((0, 0), (GAP_FRAMES, 60), (GAP_FRAMES + 1, -68), (GAP_FRAMES, 200))
 

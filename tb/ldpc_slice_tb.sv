@@ -1136,28 +1136,49 @@ module ldpc_slice_tb;
     end
   endtask
 
-  // STATUS.skew of a lane at a stimulus cycle by the specification's rule: at the latest frame start of
-  // the lane or of XI, the other one's count since its own start, modulo (T + 1) x 64, is more than
-  // SKEW_BOUND cycles from 0. clear is 0 when that distance is within 4 cycles of the bound, where the
+  // STATUS.skew of a lane at a stimulus cycle by the specification's rule: the latest frame start of
+  // the lane or of XI that is decided by then has no start of the other one within SKEW_BOUND cycles.
+  // A start is decided SKEW_BOUND + 1 cycles after it. clear is 0 when the distance to the nearest
+  // partner is within 3 cycles of the bound, or when a start falls near the decision point, where the
   // framers' latencies can decide it.
   function automatic bit skew_by_rule(int lane, int line, output bit clear);
-    int frame_cycles;
-    int own;
-    int first;
-    int count;
+    int latest;
+    int latest_lane;
+    int other;
     int distance;
-    frame_cycles = (frame_length + 1) * GRID;
-    own = -1;
-    first = -1;
-    for (int frame = 0; frame < frame_count[lane] && frame < FRAME_STARTS; frame++)
-      if (frame_line[lane][frame] <= line) own = frame_line[lane][frame];
-    for (int frame = 0; frame < frame_count[0] && frame < FRAME_STARTS; frame++)
-      if (frame_line[0][frame] <= line) first = frame_line[0][frame];
-    clear = 1'b0;
-    if (own < 0 || first < 0) return 1'b0;
-    count = ((own >= first) ? own - first : first - own) % frame_cycles;
-    distance = (count < frame_cycles - count) ? count : frame_cycles - count;
-    clear = (distance > SKEW_BOUND + 3) || (distance < SKEW_BOUND - 3);
+    int gap;
+    latest = -1;
+    latest_lane = -1;
+    clear = 1'b1;
+    for (int pick = 0; pick < 2; pick++) begin
+      int source;
+      source = pick ? lane : 0;
+      for (int frame = 0; frame < frame_count[source] && frame < FRAME_STARTS; frame++) begin
+        int start;
+        start = frame_line[source][frame];
+        if (start > line) continue;
+        if (start + SKEW_BOUND + 1 <= line && start > latest) begin
+          latest = start;
+          latest_lane = source;
+        end
+        if (start + SKEW_BOUND + 5 > line && start + SKEW_BOUND - 3 <= line) clear = 1'b0;
+      end
+    end
+    if (latest < 0) begin
+      clear = 1'b0;
+      return 1'b0;
+    end
+
+    // Find the nearest start of the other lane up to the read
+    other = (latest_lane == 0) ? lane : 0;
+    distance = -1;
+    for (int frame = 0; frame < frame_count[other] && frame < FRAME_STARTS; frame++) begin
+      if (frame_line[other][frame] > line) continue;
+      gap = (frame_line[other][frame] >= latest) ? frame_line[other][frame] - latest : latest - frame_line[other][frame];
+      if (distance < 0 || gap < distance) distance = gap;
+    end
+    if (distance < 0) return 1'b1;
+    if (distance <= SKEW_BOUND + 3 && distance >= SKEW_BOUND - 3) clear = 1'b0;
     return distance > SKEW_BOUND;
   endfunction
 
@@ -1228,7 +1249,7 @@ module ldpc_slice_tb;
     if (status[8] !== 1'b1) report_error("STATUS core_ready is 0 in traffic");
   endtask
 
-  // STATUS in skew_gap, where XI's count has wrapped several times by the other lanes' starts
+  // STATUS in skew_gap, where the other lanes start whole frame times after XI's only frame start
   task automatic check_status_gap();
     logic [31:0] status;
     logic [3:0] synced;
@@ -1241,7 +1262,7 @@ module ldpc_slice_tb;
     skewed[0] = 1'b0;
     for (int lane = 1; lane < 4; lane++) begin
       skewed[lane] = skew_by_rule(lane, read_line, clear);
-      if (!clear) report_error($sformatf("skew_gap case: the count at lane %0d's start lies within 3 cycles of the bound", lane));
+      if (!clear) report_error($sformatf("skew_gap case: lane %0d's nearest frame start lies within 3 cycles of the bound", lane));
     end
     if (read_line >= stimulus_lines) begin
       report_error("skew_gap case: no time to read STATUS after the last frame start");
@@ -1250,7 +1271,7 @@ module ldpc_slice_tb;
     wait (stimulus_line >= read_line);
     register_read(ADDRESS_STATUS, status);
     for (int lane = 0; lane < 4; lane++) synced[lane] = lane_synced[lane];
-    $display("STATUS %h at stimulus cycle %0d: sync %b, skew %b; by XI's wrapped count sync %b, skew %b",
+    $display("STATUS %h at stimulus cycle %0d: sync %b, skew %b; by the frame starts sync %b, skew %b",
              status, read_line, status[3:0], status[7:4], synced, skewed);
     if (status[3:0] !== synced) report_error($sformatf("STATUS lane_sync %b, expected %b", status[3:0], synced));
     if (status[7:4] !== skewed) report_error($sformatf("STATUS skew %b, expected %b", status[7:4], skewed));
