@@ -579,6 +579,68 @@ the last column names one.
      - DRC and LVS pass; IR 1.77% and 1.68%
      - 132,693 (die)
      - ``signoff-ldpc_slice_1200.txt``
+   * - release 1.4, development build of 7914f24: base partition, three configurations (unchanged layouts, mended top RTL and new bench)
+     - ldpc_window
+     - sign-off, SIGNOFF PASS at each
+     - +57.2 (final)
+     - 0
+     - +0.5 (final)
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38% (final)
+     - 16,843 (die)
+     - ``signoff-ldpc_window*.txt``
+   * - release 1.4 on 7914f24, base top laid out again from the mended RTL
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS
+     - +52.9
+     - 0
+     - +12.9
+     - 0
+     - one router marker (M5 spacing at ``od_valid[2]``, as before); DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``
+   * - release 1.4 on 7914f24, base top clock ECO (final top); its run in ``make signoff`` was stopped for lack of memory and run again alone
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; skew 64.2 ps (goal missed), flat timing +52.7 and +0.5 ps
+     - +52.9
+     - 0
+     - +12.9
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.eco_clock_balance.txt``, ``top-mends.rst``
+   * - release 1.4 on 7914f24, grade partition, frozen and ECO (unchanged layouts)
+     - ldpc_window_1200
+     - frozen SIGNOFF OPEN (``ir``, ``electrical`` pending); ECO SIGNOFF PASS
+     - +30.7 (ECO)
+     - 0
+     - +3.5 (ECO)
+     - 0
+     - DRC and LVS pass; IR 0.54% and 0.55% (ECO)
+     - 16,843 (die)
+     - ``signoff-ldpc_window_1200*.txt``
+   * - release 1.4 on 7914f24, grade top laid out again from the mended RTL (final top)
+     - ldpc_slice_1200
+     - sign-off, SIGNOFF PASS; skew 47.0 ps, flat timing +30.4 and +3.5 ps
+     - +38.3
+     - 0
+     - +11.1
+     - 0
+     - one router marker (M5 spacing at ``od_valid[2]``, as before); DRC and LVS pass; IR 1.77% and 1.68%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice_1200.txt``, ``top-mends.rst``
+
+The release runs of release 1.4 are ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and
+``make GRADE=1200 signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the development build of
+7914f24, whose every stage was made from an empty build folder in that release's session,
+the grade's run started 49 minutes after the base's. With both runs side by side, memory ran
+out and the kernel stopped the base top's final configuration,
+``ldpc_slice.eco_clock_balance``, in mid-run. That configuration was run again on its own
+with ``--record`` on the same build (SIGNOFF PASS, 30 checks), and the base's
+``slvt-share``, ``ir-maps``, ``virus-duty``, ``hierarchy-skew`` and ``flat-timing``, which
+read its files, were run again after it. The base run took 4,956 s and ended with exit 2 (the
+scripts that lacked that run's files, and the skew goal); the grade's took 4,040 s and ended
+with exit 0. No ``--release`` run and no clean-clone run was made in release 1.4.
 
 The release run of the 1.2 GHz grade is ``make GRADE=1200 signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean clone of 2be5ca7 with an empty build folder and HOME set

@@ -6,8 +6,9 @@ decisions with reliability bits from the demapper, decodes each lane's frames in
 decoder, and passes decisions with reliability marks to the outer hard-decision decoder. The top,
 `ldpc_slice`, holds the framers, deskew buffers, distributor, gather and register block with six
 SRAMs, and four copies of the hardened partition `ldpc_window` (64 variable-node lanes, forward
-and inverse cyclic shifters, check-state banks, six SRAMs each). Release 1.3 adds a 1.2 GHz
-speed grade of the same block (833 ps), built from the same RTL with `make GRADE=1200`.
+and inverse cyclic shifters, check-state banks, six SRAMs each). Release 1.3 added a 1.2 GHz
+speed grade of the same block (833 ps), built from the same RTL with `make GRADE=1200`, and
+release 1.4 mends seven defects of the top's RTL and lays out the top of both grades again.
 
 ![Routed top ldpc_slice, with the notch at the north-east](doc/images/ldpc_slice.png)
 
@@ -16,6 +17,101 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in
 [runs/](runs/).
+
+## Release 1.4
+
+Release 1.4 mends seven defects of the top's RTL that simulation against the interface and the
+specification found after the freeze, and lays out the top of both grades again from the
+mended RTL. Two of the defects lost frames and two missed the 720-cycle latency:
+
+| defect | mend, in `rtl/slice/` |
+| --- | --- |
+| latency over 720 cycles when a frame follows another at once | the distributor sends an empty step at each slot after a frame's end while no position can start, and a step can follow a 2-word line read |
+| frames lost or 512 cycles late after a pause a little shorter than TIMEOUT | the timed end-of-frame flush is removed, since those empty steps yield to a new frame at every slot |
+| a new frame lost after a stall that ended the previous frame | the timeout returns the framer to HUNT and moves the deskew write pointer to a slot boundary |
+| the timeout fires late | the timer counts from the last word in every state and fires TIMEOUT + 1 cycles after it |
+| STATUS.skew wrong at the demapper bound and against lane_sync | the skew monitor pairs frame starts within 64 cycles and needs no frame time, and `skew` follows the current lane sync |
+| `od_data` not 0 in the first cycle of a core reset | `od_data` and the partition's `in_data` reset with their valid bits |
+| an overlap of the two resets starts BIST or sets BIST.refused | the core takes a handshake toggle that changes while it sees the register reset as a clear |
+
+Each defect has a test in the testbench that fails on the frozen RTL and passes after the
+mend: the cases `back_to_back`, `reduced_pair`, `short_pause`, `stop_restart` and
+`stop_timeout`, and new phases of the `skew`, `core_reset` and `bist` runs. The run record
+[runs/top-mends.rst](runs/top-mends.rst) gives the causes, the failures on the frozen RTL and
+the figures before and after. The partition's RTL, layout, views and ECOs are those of
+release 1.3 at each grade, and the top's clock ECO of the base grade runs unchanged on the new
+base top. The documents now state the mended design, and six points that a reader had to
+guess are stated (freeze levels 13 to 15, a stall while complete lines still wait, a stop in
+the fill, the reload bound after a core reset, load_pending after a write, and the instant
+of a frame start).
+
+The release is built from commit 7914f24. Its figures come from `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` and `make GRADE=1200 signoff THREADS=8
+SIGNOFF_FLAGS=--record` on one development build, made from an empty folder in this
+release, with the two runs partly side by side. The base run gave SIGNOFF PASS for its three partition configurations and for the new top,
+`ldpc_slice` (29 checks, `drc` included). Memory ran out while both runs went side by side,
+and the kernel stopped the base's final top, `ldpc_slice.eco_clock_balance`, in mid-run. It
+was run again on its own with `--record` on the same build and gave SIGNOFF PASS (30 checks,
+`drc` included), and the base scripts that read its files were run again after it. Every
+base script then passed but `make hierarchy-skew`, which meets the 100 ps limit at 64.2 ps and
+misses the 60 ps goal, now a row of `signoff/pending`.
+
+The grade run gave SIGNOFF PASS for `ldpc_window_1200.eco_spot_straps` and `ldpc_slice_1200`
+(29 checks each, `drc` in the top's), SIGNOFF OPEN for the frozen `ldpc_window_1200` on its two
+pending rows as in release 1.3, and every grade script passed, the skew goal included (47.0
+ps), so it ended with exit 0. The runs are in [runs/README.rst](runs/README.rst). No clean-clone
+run and no `--release` run was made in this release.
+
+| target | limit or goal | base grade, release 1.4 | 1.2 GHz grade, release 1.4 | source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 941 ps (base), 833 ps (grade) | partition +57.2 ps, top +52.9 ps | partition +30.7 ps, top +38.3 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +0.5 ps, top +12.9 ps | partition +3.5 ps, top +11.1 ps | whole sign-off runs |
+| modes | func and shift | both timed at every corner | the same | whole sign-off runs |
+| flat timing across the hierarchy | met in both modes | setup +52.7 ps, hold +0.5 ps | setup +30.4 ps, hold +3.5 ps | `make flat-timing` |
+| skew across the hierarchy | 100 ps; goal 60 ps | 64.2 ps (SS), 56.4 ps (FF), after the top's clock ECO; goal missed | 45.0 ps (SS), 47.0 ps (FF), with the top's own tree | `make hierarchy-skew` |
+| static IR drop, partition | 0.6% | VDD 0.35%, VSS 0.38% | VDD 0.54%, VSS 0.55% | partition sign-off `ir`, `make ir-maps` |
+| static IR drop, top | 1.8% at virus power | VDD 1.54%, VSS 1.46% | VDD 1.77%, VSS 1.68% | top sign-off `ir`, `make ir-maps` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.36%, VSS 2.31% | VDD 2.88%, VSS 2.78% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | SRAMs at 3 mW (base), 3.39 mW (grade) | partition 41.85 mW, slice 192.98 mW | partition 47.94 mW, slice 220.82 mW | sign-off `power` |
+| SLVT share | at most 28% at each level and overall | 0.0% | partition 3.28%, top 4.32%, slice 3.37% | `make slvt-share` |
+| position in to last information word out | at most 720 cycles | 668 cycles (`test=virus`), 665 at a frame boundary (`back_to_back`) | the same, at 833 ps | testbench |
+| latency at reduced rate | 720 + 512 (1/ρ - 1) cycles | 738 of 775 (`reduced_rate`), 887 of 952 (`reduced_pair`) | the same | testbench |
+| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | the same | `test=virus` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,681 | 40,283 and 11,933 | sign-off `size` |
+| mutants caught | 85% of 30, 70% of 20 on control | top 29 and 19, partition 30 and 19 | the same | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 98.9% and 99.1%, partition 100% and 100% | the same | sign-off `coverage` |
+| testbench runs | at most 12, under 40 s together | 12 runs, 28 to 34 s of RTL simulation in sign-off | 12 runs, 30 to 33 s | sign-off `bench` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | sign-off `goals` |
+
+### Closed
+
+* Every defect above is mended, and its test fails on the frozen RTL and passes after the mend,
+  at 941 ps and at 833 ps. All twelve testbench runs pass.
+* Every level of both grades was signed off again: SIGNOFF PASS for each final configuration
+  and for the base's frozen partition and top, with timing closed in both modes at every level
+  and the IR limit met at each level and summed.
+* The 1.2 GHz grade now meets the 60 ps skew goal with the top's own tree (47.0 ps), so its
+  row in `signoff/pending` is gone.
+* The latency limit holds across frame boundaries, and the specification derives the worst
+  case of the mended design. CI passed 15 of 15 steps on a clean clone of 7914f24 in 1,203 s.
+
+### Open
+
+* The base grade's skew across the hierarchy is 64.2 ps with the clock ECO, inside the 100 ps
+  limit and over the 60 ps goal (release 1.2: 55.8 ps). The new top's own registers arrive
+  up to 499.2 ps and the north row's partitions from 435.0 ps. No second clock ECO was tried.
+  The miss stands in `signoff/pending` as `hierarchy_skew`.
+* The release runs were made on the development build, not on a clean clone, and the base's
+  final top was signed off in a run of its own after its run in `make signoff` was stopped for
+  lack of memory. No `--release` run was made.
+* Positions that wait behind the flush of a frame cut short (by a timeout, a new frame start or
+  a full buffer) are outside the latency limits, as the specification's Latency section
+  derives. The case after a new frame start or a full buffer is derived and not simulated.
+* The open points of [runs/top-mends.rst](runs/top-mends.rst): a framer realignment inside an
+  open frame followed by a stall in the new header, found by reasoning and not simulated, the
+  testbench's exact timeout, and the variants of the defects that no case covers.
+* The grade's frozen partition still fails `ir` and `electrical`, which its ECO mends, and
+  every other open item of releases 1.3 and 1.2 stands.
 
 ## Release 1.3
 
@@ -119,7 +215,7 @@ with the IR split kept at 1.8% for the top and 0.6% for each partition.
   60 ps goal, so `make GRADE=1200 hierarchy-skew` fails on the goal. The top's tree meets the
   partitions at placement to a few ps, and after routing the clock pins of XI and XQ arrive
   38 to 55 ps after those of YI and YQ. No clock ECO was run on the grade. The miss stands
-  in `signoff/pending` as `hierarchy_skew_1200`.
+  in `signoff/pending` as `hierarchy_skew_1200` until release 1.4 met the goal.
 * The grade's frozen partition, `ldpc_window_1200`, fails `ir` (0.929% on VDD on the rail
   above the channel SRAMs' halo) and `electrical` (33 scan-enable pins over the slew limit).
   Its ECO mends both, and the rows stand in `signoff/pending`. The spots could go into the
@@ -325,8 +421,10 @@ signed off at both levels, with the partition's strap ECO
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 84305b5, after the code-rate change. An RTL change needs a
-reason from a sign-off report, a review or a failing test, named in its commit. The outline
+The RTL was frozen at commit 84305b5, after the code-rate change. An RTL change needs a
+reason from a sign-off report, a review or a failing test, named in its commit. Release 1.4
+changes the top's RTL (`rtl/slice/`) for seven defects that tests found, and the partition's
+RTL is still that of 84305b5. The outline
 is held as constants of the floorplan:
 
 | item | figure |
@@ -337,7 +435,9 @@ is held as constants of the floorplan:
 | top die area | 111,474 um² (the box less the notch) |
 | channels between partitions | 11.976 um and 11.880 um, under soft placement blockages |
 
-CI (`.ci/run`) passed 15 of 15 steps, the grade's four included, on a clean clone of 2be5ca7
+CI (`.ci/run`) passed 15 of 15 steps on a clean clone of 7914f24 with an empty HOME and an
+empty build folder of its own, in 1,203 s beside the base's release run. In release 1.3 it
+passed 15 of 15 steps, the grade's four included, on a clean clone of 2be5ca7
 with an empty HOME and an empty build folder of its own, in 19 minutes 50 seconds beside the
 grade's release run, and again on ac4866d in 16 minutes 7 seconds, running alone. Release
 1.2's CI passed 11 of 11 steps on f18473c in 13 minutes 52 seconds.
