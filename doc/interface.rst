@@ -153,7 +153,8 @@ before the stop, because the slice starts a position only with the whole
 2 of a line. A decoded position that has not all its words is completed with
 filler words. The words of a position that did not start are dropped. After a
 stall that ended a frame the lane may send the rest of that frame, which is
-dropped, or a new frame, which is decoded.
+dropped, or a new frame, which is decoded unless it fills the deskew buffer
+(see Colliding requests).
 
 The specified skew is 64 cycles between the frame starts of any lane and lane 0.
 Skew beyond it sets STATUS.skew and changes nothing else.
