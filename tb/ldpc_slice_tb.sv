@@ -127,6 +127,7 @@ module ldpc_slice_tb;
   int event_length = 0;
   int latency_limit = 0;
   logic [3:0] cut_lanes = '0;
+  logic [3:0] restart_lanes = '0;
   logic [3:0] payload_lanes = '0;
   logic [3:0] bound_lanes = '0;
   int sync_line = 0;
@@ -187,6 +188,9 @@ module ldpc_slice_tb;
   logic [16:0] held_words [4][0:WORD_LIMIT-1];
   int expected_second_start [4];
   int received_second_start [4];
+
+  // lanes of restart rounds, each a frame A that a timeout ends and new frames B and C
+  int restart_rounds [4];
 
   // payload and fill of the output frames
   int output_frames [4];
@@ -387,13 +391,13 @@ module ldpc_slice_tb;
       return;
     end
     index = received[lane];
-    if (cut_lanes[lane]) begin
+    if (cut_lanes[lane] || restart_lanes[lane]) begin
       if (index >= WORD_LIMIT) begin
         report_lane_error(lane, $sformatf("lane %0d: more than %0d od words", lane, WORD_LIMIT));
         return;
       end
       held_words[lane][index] = word;
-      if (word[16] && index > 0 && received_second_start[lane] < 0) received_second_start[lane] = index;
+      if (cut_lanes[lane] && word[16] && index > 0 && received_second_start[lane] < 0) received_second_start[lane] = index;
     end else begin
       if (index >= expected_count[lane]) begin
         extra_words[lane]++;
@@ -488,6 +492,151 @@ module ldpc_slice_tb;
     mismatches[lane] = wrong;
     $display("lane %0d: full buffer cut the first frame after %0d positions; positions 0 to %0d and the next frame's %0d words compared, %0d mismatches",
              lane, cut, cut - WINDOW, second_words, wrong);
+  endtask
+
+  // first word after the frame that starts at `index`, in the expectation and in the held words
+  function automatic int expected_frame_end(int lane, int index);
+    for (int line = index + 1; line < expected_count[lane]; line++)
+      if (expected_word(lane, line)[16]) return line;
+    return expected_count[lane];
+  endfunction
+
+  function automatic int held_frame_end(int lane, int index);
+    for (int line = index + 1; line < received[lane]; line++)
+      if (held_words[lane][line][16]) return line;
+    return received[lane];
+  endfunction
+
+  // Offset of the first of `words` held words from `held` that differs from the expectation from
+  // `index`, or -1 when all are equal
+  function automatic int first_difference(int lane, int held, int index, int words);
+    logic [23:0] expected;
+    for (int offset = 0; offset < words; offset++) begin
+      expected = expected_word(lane, index + offset);
+      if (held + offset >= received[lane] || held_words[lane][held + offset] !== expected[16:0]) return offset;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit frame_equal(int lane, int held, int index, int words);
+    return held < received[lane] && held_frame_end(lane, held) - held == words &&
+           first_difference(lane, held, index, words) < 0;
+  endfunction
+
+  function automatic void report_difference(int lane, int round, string frame, int held, int index, int words);
+    int offset;
+    logic [23:0] expected;
+    offset = first_difference(lane, held, index, words);
+    if (offset < 0) offset = words;
+    if (offset >= words || held + offset >= received[lane]) begin
+      report_error($sformatf("lane %0d round %0d: frame %s has %0d words, %0d expected", lane, round, frame,
+                             held_frame_end(lane, held) - held, words));
+      return;
+    end
+    expected = expected_word(lane, index + offset);
+    report_error($sformatf("lane %0d round %0d: frame %s word %0d (position %0d word %0d): expected start %b data %h, got start %b data %h",
+                           lane, round, frame, offset, offset / OUT_WORDS, offset % OUT_WORDS, expected[16],
+                           expected[15:0], held_words[lane][held + offset][16], held_words[lane][held + offset][15:0]));
+  endfunction
+
+  // the held frame at `held` is missing or is the frame A that starts at `next_start`
+  function automatic bit next_round_ahead(int lane, int held, int next_start);
+    if (held >= received[lane]) return 1'b1;
+    return next_start < expected_count[lane] &&
+           frame_equal(lane, held, next_start, expected_frame_end(lane, next_start) - next_start);
+  endfunction
+
+  // Compare a restart lane round by round. A must equal the model and C must equal it whole. B is
+  // free: when the frame after A is exactly C, B was dropped. Otherwise that frame is B, whole and
+  // exact or cut, with the positions up to eight before the cut exact, since later positions are
+  // swept against rows that the cut removed. Each B that did not leave whole adds one to LOST.
+  // When C is missing and the next round's A follows, the compare goes on from there, so every
+  // later round is still judged.
+  task automatic compare_restart_lane(int lane);
+    int held;
+    int a_start;
+    int b_start;
+    int c_start;
+    int next_start;
+    int words;
+    int not_whole;
+    int failed;
+    string outcome;
+    string c_outcome;
+    held = 0;
+    not_whole = 0;
+    failed = 0;
+    next_start = 0;
+    for (int round = 0; round < restart_rounds[lane]; round++) begin
+      a_start = next_start;
+      b_start = expected_frame_end(lane, a_start);
+      c_start = expected_frame_end(lane, b_start);
+      next_start = expected_frame_end(lane, c_start);
+
+      // frame A
+      if (held >= received[lane]) begin
+        report_error($sformatf("lane %0d round %0d: no frame A, the output ends after %0d words", lane, round,
+                               received[lane]));
+        failed += restart_rounds[lane] - round;
+        break;
+      end
+      if (!frame_equal(lane, held, a_start, b_start - a_start)) begin
+        report_difference(lane, round, "A", held, a_start, b_start - a_start);
+        failed++;
+      end
+      held = held_frame_end(lane, held);
+
+      // frame B: dropped when C follows A, else cut or whole
+      if (frame_equal(lane, held, c_start, next_start - c_start) || next_round_ahead(lane, held, next_start)) begin
+        outcome = "dropped";
+        not_whole++;
+      end else begin
+        words = held_frame_end(lane, held) - held;
+        if (words == c_start - b_start) begin
+          outcome = "whole";
+          if (!frame_equal(lane, held, b_start, words)) begin
+            report_difference(lane, round, "B", held, b_start, words);
+            failed++;
+          end
+        end else if (words > c_start - b_start || words % OUT_WORDS != 0) begin
+          outcome = $sformatf("of %0d words", words);
+          report_error($sformatf("lane %0d round %0d: frame B has %0d words, at most %0d in whole positions expected",
+                                 lane, round, words, c_start - b_start));
+          failed++;
+        end else begin
+          outcome = $sformatf("cut after %0d positions", words / OUT_WORDS);
+          not_whole++;
+          words = (words / OUT_WORDS > WINDOW - 1) ? (words / OUT_WORDS - (WINDOW - 1)) * OUT_WORDS : 0;
+          if (first_difference(lane, held, b_start, words) >= 0) begin
+            report_difference(lane, round, "B before its cut", held, b_start, words);
+            failed++;
+          end
+        end
+        held = held_frame_end(lane, held);
+      end
+
+      // frame C, whole
+      if (frame_equal(lane, held, c_start, next_start - c_start)) begin
+        c_outcome = "whole";
+        held = held_frame_end(lane, held);
+      end else if (next_round_ahead(lane, held, next_start)) begin
+        c_outcome = "missing";
+        report_error($sformatf("lane %0d round %0d: frame C missing after B %s", lane, round, outcome));
+        failed++;
+      end else begin
+        c_outcome = "wrong";
+        report_difference(lane, round, "C", held, c_start, next_start - c_start);
+        failed++;
+        held = held_frame_end(lane, held);
+      end
+      $display("lane %0d round %0d: B %s, C %s", lane, round, outcome, c_outcome);
+    end
+    if (held < received[lane])
+      report_error($sformatf("lane %0d: %0d od words after the last round", lane, received[lane] - held));
+    lost_expected[lane] += not_whole;
+    mismatches[lane] = failed;
+    $display("lane %0d: %0d restart rounds compared, %0d failed, %0d B frames not whole", lane, restart_rounds[lane],
+             failed, not_whole);
   endtask
 
   always @(negedge clk_core) begin
@@ -664,6 +813,7 @@ module ldpc_slice_tb;
     event_length = meta[7];
     latency_limit = meta[8];
     cut_lanes = meta[9][3:0];
+    restart_lanes = meta[9][7:4];
     payload_lanes = meta[10][3:0];
     bound_lanes = meta[11][3:0];
     sync_line = meta[12];
@@ -766,6 +916,20 @@ module ldpc_slice_tb;
         report_error($sformatf("%s: a lane that may be cut needs a second frame", path));
         complete = 1'b0;
       end
+
+      // the expectation of a restart lane holds frames A, B and C of every round
+      restart_rounds[lane] = 0;
+      if (restart_lanes[lane]) begin
+        int frames;
+        frames = 0;
+        for (int line = 0; line < expected_count[lane]; line++)
+          if (expected_word(lane, line)[16]) frames++;
+        restart_rounds[lane] = frames / 3;
+        if (frames == 0 || frames % 3 != 0 || !expected_word(lane, 0)[16]) begin
+          report_error($sformatf("%s: %0d frames, a restart lane needs three a round", path, frames));
+          complete = 1'b0;
+        end
+      end
     end
 
     // payload bytes of the first frame of the payload lanes
@@ -788,6 +952,9 @@ module ldpc_slice_tb;
              expected_count[3], event_line, event_length, latency_limit);
     $display("case %s: lanes at the bound %b, cut by a full buffer %b, with payload %b, latency %b, sync read at %0d for %b",
              folder, bound_lanes, cut_lanes, payload_lanes, latency_lanes, sync_line, sync_lanes);
+    if (restart_lanes != 4'h0)
+      $display("case %s: restart lanes %b, rounds %0d %0d %0d %0d", folder, restart_lanes, restart_rounds[0],
+               restart_rounds[1], restart_rounds[2], restart_rounds[3]);
     return complete;
   endfunction
 
@@ -1092,8 +1259,11 @@ module ldpc_slice_tb;
              received[0], received[1], received[2], received[3]);
   endtask
 
-  // words a lane must deliver; a cut lane owes the next frame whole once its start is seen
+  // Words a lane must deliver. A cut lane owes the next frame whole once its start is seen. A
+  // restart lane owes no fixed count, since its B frames are free, and the quiet time after the
+  // stimulus covers its last round.
   function automatic int words_due(int lane);
+    if (restart_lanes[lane]) return received[lane];
     if (!cut_lanes[lane]) return expected_count[lane];
     if (received_second_start[lane] < 0) return WORD_LIMIT;
     return received_second_start[lane] + expected_count[lane] - expected_second_start[lane];
@@ -1112,7 +1282,7 @@ module ldpc_slice_tb;
     limit = core_cycle + timeout_cycles + WINDOW * GRID + 3000;
     while (!all_received() && core_cycle < limit) @(negedge clk_core);
     for (int lane = 0; lane < 4; lane++) begin
-      if (!cut_lanes[lane] && received[lane] < expected_count[lane])
+      if (!cut_lanes[lane] && !restart_lanes[lane] && received[lane] < expected_count[lane])
         report_error($sformatf("lane %0d: %0d of %0d expected words arrived within %0d cycles after the stimulus",
                                lane, received[lane], expected_count[lane], limit - stimulus_end_cycle));
     end
@@ -1122,6 +1292,7 @@ module ldpc_slice_tb;
     for (int lane = 0; lane < 4; lane++) begin
       close_frame(lane);
       if (cut_lanes[lane]) compare_cut_lane(lane);
+      if (restart_lanes[lane]) compare_restart_lane(lane);
       if (payload_lanes[lane]) begin
         if (payload_checked[lane] != PAYLOAD_BYTES)
           report_error($sformatf("lane %0d: %0d of the %0d payload bytes received", lane, payload_checked[lane], PAYLOAD_BYTES));
@@ -1646,6 +1817,11 @@ module ldpc_slice_tb;
     end
     if (case_name == "stop_even" || case_name == "stop_odd") check_stop_points(case_name == "stop_odd");
     if (case_name == "stop_restart" || case_name == "stop_timeout") check_flow_stops();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (restart_lanes[lane] && (lost_expected[lane] != restart_rounds[lane] || frame_count[lane] != 3 * restart_rounds[lane]))
+        report_error($sformatf("%s case: lane %0d has %0d stalls and %0d frames, one stall and three frames a round expected for %0d rounds",
+                               case_name, lane, lost_expected[lane], frame_count[lane], restart_rounds[lane]));
+    end
     if ((case_name == "core_reset" || case_name == "reg_reset" || case_name == "frame_length_reset") &&
         (event_line == 0 || event_length == 0))
       report_error($sformatf("%s case: no event in meta.hex", case_name));
@@ -2381,6 +2557,7 @@ module ldpc_slice_tb;
     event_length = 0;
     latency_limit = 0;
     cut_lanes = '0;
+    restart_lanes = '0;
     payload_lanes = '0;
     bound_lanes = '0;
     sync_line = 0;
@@ -2418,6 +2595,7 @@ module ldpc_slice_tb;
       rule_errors[lane] = 0;
       expected_second_start[lane] = -1;
       received_second_start[lane] = -1;
+      restart_rounds[lane] = 0;
       output_frames[lane] = 0;
       payload_checked[lane] = 0;
       payload_errors[lane] = 0;
