@@ -64,7 +64,7 @@
       "+test=rates +case=rates,back_to_back",
       "+test=frame_end +case=frame_end,short_pause",
       "+test=skew +case=skew,skew_gap",
-      "+test=lane_stop +case=lane_stop,stop_even,stop_odd,stop_restart,stop_timeout",
+      "+test=lane_stop +case=lane_stop,stop_even,stop_odd,stop_restart,stop_timeout,restart_at_once",
       "+test=core_reset",
       "+test=reg_reset +case=reg_reset,frame_length,frame_length_start,frame_length_skew,frame_length_reset",
       "+test=registers",

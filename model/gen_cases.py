@@ -8,8 +8,8 @@ import numpy as np
 from .checks import decode_frame
 from .code import (FRAME_LENGTH_DEFAULT, INFO_COLUMNS, LANES, SHIFTS, bound_schedule, bound_violation, channel,
                    encode, frame_size, frame_words, payload_bytes, position_words, random_information)
-from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, REGISTER_TIMEOUT, Slice,
-                    SliceConfig, first_line_words, register_write)
+from .slice import (GRID, LANE_COUNT, REGISTER_CONTROL, REGISTER_FRAME, REGISTER_LEVELS, REGISTER_TIMEOUT, SLOT_SPACING,
+                    Slice, SliceConfig, first_line_words, register_write)
 from .window import Window
 
 # Highest pre-FEC error rate the code accepts, from `python3 -m model threshold`.
@@ -49,6 +49,7 @@ META_EVENT = 6
 META_EVENT_LENGTH = 7
 META_LATENCY = 8
 META_CUT_LANES = 9
+META_RESTART_SHIFT = 4
 META_PAYLOAD_LANES = 10
 META_BOUND_LANES = 11
 META_SYNC_CYCLE = 12
@@ -909,6 +910,108 @@ def case_stop_timeout(root, error_rate):
                meta_fields={META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
 
 
+# restart_at_once: frame A stops after the 15th word of position 11 (its 761st word), the lane
+# pauses for TIMEOUT + 2 cycles and then sends the new frames B and C, each from a full
+# bucket. Every round starts after an idle span from RESTART_IDLES.
+RESTART_LENGTH = 12
+RESTART_TIMEOUT = 173
+RESTART_SENT = HEADER_WORDS + 11 * POSITION_WORDS + 15
+RESTART_PAUSE = RESTART_TIMEOUT + 2
+RESTART_IDLES = range(1473, 1537)
+RESTART_ROUNDS = 16
+RESTART_SEARCH_NODES = 200000
+
+
+def restart_plan(rng, duration):
+    """Share the idle spans among lanes and rounds so that the frame A starts take every
+    phase against their own lane's grid slot once. `duration` is the span from the first
+    word of A to the cycle after the last word of C. Returns [lane][round] idle spans."""
+    plan = [[0] * RESTART_ROUNDS for _ in range(LANE_COUNT)]
+    used_idles = set()
+    used_phases = set()
+    nodes = 0
+
+    # place rounds in order, lane by lane, backing out of dead ends
+    def place_round(number, start):
+        nonlocal nodes
+        nodes += 1
+        if nodes > RESTART_SEARCH_NODES:
+            return False
+        if number == LANE_COUNT * RESTART_ROUNDS:
+            return True
+        lane, round_number = divmod(number, RESTART_ROUNDS)
+        base = 0 if round_number == 0 else start + duration
+        for idle in rng.permutation(list(RESTART_IDLES)):
+            idle = int(idle)
+            phase = (base + idle - SLOT_SPACING * lane) % GRID
+            if idle in used_idles or phase in used_phases:
+                continue
+            used_idles.add(idle)
+            used_phases.add(phase)
+            plan[lane][round_number] = idle
+            if place_round(number + 1, base + idle):
+                return True
+            used_idles.discard(idle)
+            used_phases.discard(phase)
+        return False
+
+    # retry with fresh orders when a search runs too long
+    for _ in range(20):
+        nodes = 0
+        used_idles.clear()
+        used_phases.clear()
+        if place_round(0, 0):
+            return plan
+    raise RuntimeError("no share of the idle spans covers every grid phase")
+
+
+def case_restart_at_once(root, error_rate):
+    """Rounds of a frame A that a timeout ends, followed at once by two new frames B and C
+    at the bound. B may fill the deskew buffer during the flush of A, and the interface then
+    lets it be dropped or cut, so the testbench takes B as it comes and holds C exact."""
+    rng = np.random.default_rng(120)
+    length = RESTART_LENGTH
+    setup = [(REGISTER_FRAME, length), (REGISTER_TIMEOUT, RESTART_TIMEOUT)]
+    round_words = RESTART_SENT + 2 * frame_size(length)
+    duration = place([0] * round_words, stop=(RESTART_SENT, RESTART_PAUSE))[-1] + 1
+    plan = restart_plan(np.random.default_rng(121), duration)
+
+    # build each lane's rounds, every one after its idle span
+    lanes = []
+    for lane in range(LANE_COUNT):
+        words = []
+        cycles = []
+        start = 0
+        for idle in plan[lane]:
+            stopped = lane_stream(rng, length, 1, error_rate)[:RESTART_SENT]
+            restart = stopped + lane_stream(rng, length, 2, error_rate)
+            start += idle
+            placed = place(restart, start, stop=(RESTART_SENT, RESTART_PAUSE))
+            assert placed[-1] + 1 - start == duration
+            words.extend(restart)
+            cycles.extend(placed)
+            start = placed[-1] + 1
+        lanes.append((words, cycles))
+    require_bound(lanes)
+
+    # decode with the exact timeout; B leaves whole in the model
+    valid, data = assemble(lanes)
+    model, expected = run_slice(setup, valid, data, exact_timeout=True)
+    assert positions_out(expected) == [3 * RESTART_ROUNDS * (length - 2)] * LANE_COUNT, positions_out(expected)
+    assert [lane.lost for lane in model.lanes] == [RESTART_ROUNDS] * LANE_COUNT
+
+    # check that the A starts take every phase against their lane's slot once
+    phases = [[int(start - SLOT_SPACING * lane) % GRID
+               for start in np.cumsum(plan[lane]) + duration * np.arange(RESTART_ROUNDS)]
+              for lane in range(LANE_COUNT)]
+    assert sorted(sum(phases, [])) == list(range(GRID)), phases
+    write_case(root, "restart_at_once", setup, valid, data, expected, model=model,
+               meta_fields={META_CUT_LANES: lane_mask(range(LANE_COUNT)) << META_RESTART_SHIFT,
+                            META_BOUND_LANES: lane_mask(range(LANE_COUNT))})
+    for lane in range(LANE_COUNT):
+        print(f"    lane {lane}: idle spans {plan[lane]}, A at grid phases {phases[lane]}")
+
+
 SCENARIOS = {
     "virus": case_virus,
     "rates": case_rates,
@@ -931,6 +1034,7 @@ SCENARIOS = {
     "short_pause": case_short_pause,
     "stop_restart": case_stop_restart,
     "stop_timeout": case_stop_timeout,
+    "restart_at_once": case_restart_at_once,
 }
 
 
