@@ -37,8 +37,8 @@ delivers exactly one frame every 296 steps of 64 cycles, and its 512-word deskew
 buffer does not fill. An average over a frame is not
 enough, because a frame sent at one word a cycle and then followed by idle
 cycles meets the average but fills the deskew buffer near position 230. Input
-beyond the bound fills the buffer, and the frame is then cut by the full-buffer
-rule. The four lanes may be skewed by up to 64 cycles against one another.
+beyond the bound fills the buffer, and the frame is then dropped or cut by the
+full-buffer rule. The four lanes may be skewed by up to 64 cycles against one another.
 
 Outer decoder
 =============
@@ -63,7 +63,8 @@ deskew buffer or by disabling the lane. It then has fewer than T positions, and
 the next ``od_start[l]`` ends it. The positions next to the cut have every mark
 at 0, and the decoder should treat their bits as unreliable. LOST counts the
 frames cut short by a timeout, by a new frame start or by a full deskew buffer,
-but not those cut by disabling the lane.
+and the frames that a full buffer dropped whole, but not those cut by disabling
+the lane.
 
 Programming
 ===========

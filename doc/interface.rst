@@ -140,8 +140,9 @@ A lane carries at most ``floor(62n/64) + 16`` words in any window of n cycles.
 This bound is a bucket and not an average over a frame: from an idle line a
 lane can send 512 words back to back and then 62 words in every 64 cycles, and
 a frame then takes at least 18,944 cycles (296 steps). Input beyond the bound
-fills the deskew buffer, and a full buffer cuts the frame, which counts in
-LOST.
+fills the deskew buffer. A full buffer drops the frame being written whole if
+it has not yet started, or cuts it at once if it has. Either counts in LOST,
+and the next frame that keeps the bound is decoded.
 
 A lane that sends no word for more than TIMEOUT.cycles cycles inside a frame,
 after the first 4 words of position 0, ends that frame, which counts in LOST,
@@ -351,7 +352,8 @@ Register map
        completed
    * - LOST
      - frames cut short by a timeout, by a new frame start or by a full deskew
-       buffer, per lane, saturating at 255, cleared only by the core reset
+       buffer, and frames that a full deskew buffer dropped whole, per lane,
+       saturating at 255, cleared only by the core reset
 
 CONTROL, LEVELS, FRAME and TIMEOUT read back the programmed copy, that is the
 last written value (as stored), even while its load is pending.
@@ -818,8 +820,9 @@ Colliding requests
        completed, the window is flushed with 8 empty steps, and the new frame
        follows.
    * - new frame at once after a timeout that completed a position with filler
-     - The deskew buffer can fill during the flush. The position being written
-       is then taken back, every write up to the next frame start is
-       discarded, and the frame ends short and counts once in LOST. A frame that
-       starts at least TIMEOUT.cycles + 64 cycles after the last word before the
-       gap never fills the buffer.
+     - The deskew buffer can fill during the flush. The frame is then dropped
+       whole if its position 0 has not stepped, or cut at once with its started
+       position completed with filler. It counts once in LOST, and the frame
+       after it is decoded if it keeps the bound. A frame that starts at least
+       TIMEOUT.cycles + 64 cycles after the last word before the gap never fills
+       the buffer.

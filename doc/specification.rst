@@ -758,17 +758,27 @@ TIMEOUT.cycles + 64 cycles after that word has by then brought at most
 512 + 60 words, 508 of them position words, and these fit in 512.
 
 The buffer can fill only at a line boundary, because it is read in whole lines.
-If it fills, the position being written is taken back to its first complete
-line, and the lane discards every write up to the next frame start. An odd
-position keeps its first two words, since they complete the last line of the
-even position before it. The distributor sends the positions before the
-take-back point as usual, and when its head reaches that point it cuts the
-frame at the next slot. The frame ends short, counts once in LOST, and the
-window is flushed with 8 empty steps. The next frame start is written at the
-next 64-word slot boundary of the ring, and the words in between are skipped.
-If the buffer fills again before the head has reached the first cut,
-everything written after that cut is taken back and the new frame is dropped
-whole, without a second count in LOST.
+What a full buffer does depends on the frame being written:
+
+* A frame whose first line the head has not yet read is taken back to its
+  start and dropped whole. The frames ahead of it keep their data.
+* The open frame at the head is cut at once. Every buffered word is taken
+  back, the started position is completed with filler, and the window is
+  flushed with 8 empty steps from the next slot.
+* In the fill words of a frame whose last position has stepped, the words
+  being written are taken back and nothing else changes.
+
+A dropped or cut frame counts once in LOST, and the lane discards every write
+up to the next frame start. That start is written at the next 64-word slot
+boundary of the ring, and the words in between are skipped.
+
+The next frame fits in the buffer through the flush of a cut if it keeps the
+bound. The cut takes the first slot after the overflow, at most 63 cycles
+later, and the flush ends 512 cycles after that. A frame's data is whole
+lines, so the rest of the cut line and the next frame's 64-word header, at
+least 68 words, come before that frame's first position word. In 576 cycles
+the bound admits ``floor(62 x 576/64) + 16 = 574`` words, so the next frame
+has brought at most 506 position words when its position 0 steps.
 
 Distributor
 -----------
@@ -1013,10 +1023,12 @@ after that word has its position 0 word 0 at TIMEOUT.cycles + 128, so that
 position reaches ``in_start`` up to 518 cycles after its word 0 and leaves up to
 518 + 578 + l cycles after it, 1,099 on lane 3. The burst of that frame adds up
 to 14 cycles for its later positions, and a frame that starts later waits one
-cycle less for each cycle. After a cut by a new frame start or a full deskew
-buffer, position 0 of the next frame can wait the whole flush, 512 cycles beyond
-the table. At the demapper bound every later position of the lane keeps the
-delay, less ``(2 + F) x 64/62`` cycles at each frame boundary. After a timeout
+cycle less for each cycle. After a cut by a new frame start, position 0 of the
+next frame can wait the whole flush, 512 cycles beyond the table. After a cut by
+a full deskew buffer its step is decided at most 575 cycles after the overflow
+and its word 0 arrives at least 68 cycles after it (see Deskew buffers), so it
+waits at most 575 + 4 - 68 - 11 = 500 cycles beyond the table. At the demapper
+bound every later position of the lane keeps the delay, less ``(2 + F) x 64/62`` cycles at each frame boundary. After a timeout
 the positions are back within 720 cycles after at most
 ``393 / ((2 + F) x 64/62)`` frames, which is 24 frames at T = 295 and 191
 frames when T is a multiple of 32 (F = 0). After a cut by a new frame start or

@@ -7,16 +7,14 @@ module ldpc_deskew (
   input  logic         write_valid,
   input  logic [15:0]  write_data,
   input  logic         write_frame_start,
-  input  logic         write_position_start,
   input  logic         read_line,
   input  logic         read_partial,
   input  logic         drop,
-  input  logic         discard_frame,
   input  logic         frame_timeout,
   output logic         overflow,
+  output logic         frame_dropped,
   output logic [9:0]   word_count,
   output logic         head_frame_start,
-  output logic         head_end,
   output logic         line_valid,
   output logic [63:0]  line_data,
   input  logic         bist_active,
@@ -42,11 +40,10 @@ module ldpc_deskew (
   logic        realign;
   logic        room;
   logic        full_here;
-  logic [7:0]  keep_line;
-  logic [7:0]  back_line;
   logic [9:0]  back_pointer;
-  logic [7:0]  end_line;
-  logic        end_valid;
+  logic [3:0]  start_slot;
+  logic        start_pending;
+  logic        start_read;
   logic [9:0]  removed;
   logic [9:0]  count_change;
   logic [7:0]  frame_flag;
@@ -101,24 +98,34 @@ module ldpc_deskew (
   assign overflow  = write_valid & full_here & ~discarding;
   assign accept    = write_valid & ~full_here & (~discarding | write_frame_start);
 
-  // find the head position's frame start, or the end of a frame cut short
+  // find the head position's frame start
   assign head_frame_start = (read_pointer[5:0] == 6'd0) & frame_flag[read_pointer[8:6]];
-  assign head_end         = end_valid & (read_pointer[9:2] == end_line);
 
   // The buffer is full only at a line boundary, because reads take whole
-  // lines. An overflow takes back the position being written to its first
-  // whole line, so that an odd position leaves its first two words to
-  // complete the even one before it. A second overflow before the reader has
-  // reached the first cut takes everything back to that cut.
-  assign back_line    = end_valid ? end_line : (write_position_start ? write_pointer[9:2] : keep_line);
-  assign back_pointer = {back_line, 2'd0};
+  // lines. A frame that fills it before the head has read its first line is
+  // taken back to its start and dropped whole, so the frames ahead of it keep
+  // their data. Otherwise the open frame at the head has filled it. The
+  // distributor cuts that frame at once and every buffered word is taken
+  // back, so that the flush starts before the next frame arrives.
+  assign start_read    = read_line & (read_pointer[9:2] == {start_slot, 4'd0});
+  assign frame_dropped = overflow & (write_frame_start | (start_pending & ~start_read));
+
+  always_comb begin
+    if (write_frame_start) begin
+      back_pointer = write_pointer;
+    end else if (frame_dropped) begin
+      back_pointer = {start_slot, 6'd0};
+    end else begin
+      back_pointer = read_pointer + removed;
+    end
+  end
 
   // Skip complete lines up to the next frame start, one line every other
   // cycle. The decision is registered to keep it off the count adder. That
   // is safe because a line read in the cycle between needs an open frame or
   // a frame start at the head, and either keeps the skip from arming.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear || discard_frame) begin
+    if (!rst_n || clear) begin
       skip_armed <= 1'b0;
     end else begin
       skip_armed <= drop & ~skip_armed & ~read_line & (word_count >= 10'd4) & ~head_frame_start;
@@ -162,20 +169,13 @@ module ldpc_deskew (
     end
   end
 
-  // Keep the pointers, the count and the flags. An overflow outside a frame
-  // empties the buffer, so the whole frame is dropped rather than entering the
-  // window short and being cut at the next frame start.
+  // keep the pointers, the count and the discard state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       write_pointer <= 10'd0;
       read_pointer  <= 10'd0;
       word_count    <= 10'd0;
       discarding    <= 1'b0;
-    end else if (discard_frame) begin
-      write_pointer <= {write_pointer[9:6], 6'd0};
-      read_pointer  <= {write_pointer[9:6], 6'd0};
-      word_count    <= 10'd0;
-      discarding    <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       read_pointer  <= read_pointer + removed;
@@ -188,25 +188,18 @@ module ldpc_deskew (
     end
   end
 
-  // keep the first whole line of the position being written
+  // Keep the slot of the latest frame start until the head reads its first
+  // line. Frame starts lie at least 4 positions apart, so the frame being
+  // written is always the latest one.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      keep_line <= 8'd0;
-    end else if (accept && write_position_start) begin
-      keep_line <= target[9:2] + {7'd0, target[1]};
-    end
-  end
-
-  // mark where a frame cut by an overflow ends, until the reader passes it
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear || discard_frame) begin
-      end_valid <= 1'b0;
-      end_line  <= 8'd0;
-    end else if (overflow) begin
-      end_valid <= 1'b1;
-      end_line  <= back_line;
-    end else if (head_end && (read_line || skip)) begin
-      end_valid <= 1'b0;
+      start_slot    <= 4'd0;
+      start_pending <= 1'b0;
+    end else if (accept && write_frame_start) begin
+      start_slot    <= target[9:6];
+      start_pending <= 1'b1;
+    end else if (frame_dropped || start_read) begin
+      start_pending <= 1'b0;
     end
   end
 
@@ -277,8 +270,8 @@ module ldpc_deskew (
         else $error("deskew: two reads in one cycle");
       assert (!(skip_armed && read_line))
         else $error("deskew: line skip armed while the head line is read");
-      assert (!discard_frame || (overflow && !read_line && !read_partial))
-        else $error("deskew: frame discarded without an overflow or during a read");
+      assert (!(skip && start_pending && read_pointer[9:2] == {start_slot, 4'd0}))
+        else $error("deskew: line skip over a pending frame start");
       assert (!overflow || write_pointer[1:0] == 2'd0)
         else $error("deskew: overflow inside a line");
       assert (!(accept && jump) || (discarding && write_pointer[1:0] == 2'd0))

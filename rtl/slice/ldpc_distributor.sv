@@ -13,12 +13,11 @@ module ldpc_distributor #(
   input  logic        arrival,
   input  logic [9:0]  word_count,
   input  logic        head_frame_start,
-  input  logic        head_end,
   output logic        read_line,
   output logic        read_partial,
   output logic        drop,
   input  logic        overflow,
-  output logic        discard_frame,
+  input  logic        frame_dropped,
   input  logic        line_valid,
   input  logic [63:0] line_data,
   output logic        in_start,
@@ -63,6 +62,8 @@ module ldpc_distributor #(
   logic        op_free;
   logic        step_ready;
   logic        fire;
+  logic        cut_full;
+  logic [1:0]  lost_add;
   logic [8:0]  next_position;
   logic        next_last;
 
@@ -115,6 +116,11 @@ module ldpc_distributor #(
   assign fire          = (active | frame_open) & ~fill & enable & ~arrival & ~line_ready & expired;
   assign frame_timeout = fire;
 
+  // A full buffer in the open frame cuts it at once. The buffer is emptied,
+  // the started position is completed with filler and the flush starts at
+  // the next slot, so that the next frame finds room for the whole flush.
+  assign cut_full = overflow & ~frame_dropped & enable;
+
   // choose the step at the lane's grid slot
   assign step_ready    = at_slot & op_free & ~active & ~fire;
   assign next_position = new_frame ? 9'd0 : position + 9'd1;
@@ -132,10 +138,11 @@ module ldpc_distributor #(
     end
   end
 
-  // A frame start or the end of an overflowed frame that meets an open frame
-  // cuts it, and this empty step begins a full flush of 8, as after a
-  // timeout. The rows just beyond a cut are not absent, so with a shorter gap
-  // they would share row storage with the new frame's first rows.
+  // A frame start that meets an open frame cuts it, and this empty step
+  // begins a full flush of 8, as after a timeout. The rows just beyond a cut
+  // are not absent, so with a shorter gap they would share row storage with
+  // the new frame's first rows. A cut by a full buffer in this cycle takes
+  // the slot as the first empty step of its flush.
   //
   // An even position starts on its first line. An odd one starts on its
   // first two words, which the even position before it read with its last
@@ -151,10 +158,10 @@ module ldpc_distributor #(
     new_frame     = 1'b0;
     cut_frame     = 1'b0;
     if (step_ready) begin
-      if (flush_count != 4'd0 || header_due) begin
+      if (flush_count != 4'd0 || header_due || cut_full) begin
         empty_step = 1'b1;
       end else if (enable) begin
-        if (frame_open && (head_end || (line_ready && head_frame_start))) begin
+        if (frame_open && line_ready && head_frame_start) begin
           empty_step = 1'b1;
           cut_frame  = 1'b1;
         end else if (frame_open && !position[0]) begin
@@ -163,7 +170,7 @@ module ldpc_distributor #(
         end else if (line_ready && head_frame_start && !frame_open && !overflow) begin
           position_step = 1'b1;
           new_frame     = 1'b1;
-        end else if (line_ready && frame_open && !head_end) begin
+        end else if (line_ready && frame_open) begin
           position_step = 1'b1;
         end else if (!frame_open && !flushed) begin
           empty_step = 1'b1;
@@ -175,7 +182,7 @@ module ldpc_distributor #(
   // Stream the rest of the position, or complete it after a timeout. The
   // last line of an even position carries the next position's first two
   // words, which are not sent with it.
-  assign line_op       = op_free & active & ~fill & line_ready & enable;
+  assign line_op       = op_free & active & ~fill & line_ready & enable & ~cut_full;
   assign partial_op    = op_free & active & fill & (partial_left != 2'd0);
   assign filler_op     = op_free & active & fill & (partial_left == 2'd0);
   assign line_count    = (words_left < 7'd4) ? words_left[2:0] : 3'd4;
@@ -183,12 +190,6 @@ module ldpc_distributor #(
 
   // drop data outside a frame up to the next frame start
   assign drop = ~frame_open & ~active & ~request_valid;
-
-  // A frame that fills the buffer before its first step, during a flush or at
-  // the slot that would start it, is dropped whole. Kept in part, it would be
-  // cut at the next frame start, whose flush fills the buffer again at full
-  // rate.
-  assign discard_frame = overflow & ~frame_open & ~active & ~request_valid & enable;
 
   // update the step and frame state
   always_ff @(posedge clk) begin
@@ -258,14 +259,15 @@ module ldpc_distributor #(
       end
 
       // A timeout completes the started position with the words already in
-      // the buffer and filler, then flushes the window.
-      if (fire) begin
+      // the buffer and filler, then flushes the window. A full-buffer cut
+      // does the same with filler alone.
+      if (fire || cut_full) begin
         frame_open  <= 1'b0;
         header_due  <= 1'b0;
-        flush_count <= FLUSH_STEPS;
+        flush_count <= empty_step ? FLUSH_STEPS - 4'd1 : FLUSH_STEPS;
         if (active) begin
           fill         <= 1'b1;
-          partial_left <= partial_count;
+          partial_left <= fire ? partial_count : 2'd0;
         end
       end
 
@@ -283,11 +285,15 @@ module ldpc_distributor #(
       end
 
       // count frames that ended short or were dropped
-      if ((fire || cut_frame || discard_frame) && lost != 8'hFF) begin
-        lost <= lost + 8'd1;
+      if ({1'b0, lost} + {7'd0, lost_add} > 9'h0FF) begin
+        lost <= 8'hFF;
+      end else begin
+        lost <= lost + {6'd0, lost_add};
       end
     end
   end
+
+  assign lost_add = {1'b0, fire | cut_frame | cut_full} + {1'b0, frame_dropped};
 
   // Count cycles since the last arriving word. The count starts at 1 in the
   // word's cycle, so that the registered compare fires TIMEOUT + 1 cycles
@@ -466,6 +472,8 @@ module ldpc_distributor #(
         else $error("distributor %0d: more than 62 words in a position", LANE);
       assert (!line_op_valid || (line_ram == line_valid))
         else $error("distributor %0d: line read out of step", LANE);
+      assert (!cut_full || frame_open)
+        else $error("distributor %0d: full buffer with no open frame and no frame start pending", LANE);
       assert (!(request_valid && request_held) || held_ready)
         else $error("distributor %0d: odd position without the words of the even one before", LANE);
     end

@@ -11,7 +11,6 @@ module ldpc_framer (
   output logic        write_valid,
   output logic [15:0] write_data,
   output logic        write_frame_start,
-  output logic        write_position_start,
   output logic        in_sync
 );
 
@@ -183,9 +182,8 @@ module ldpc_framer (
   end
 
   always_ff @(posedge clk) begin
-    write_data           <= word_data;
-    write_frame_start    <= ~fill && (position == 9'd0) && (word == 6'd0);
-    write_position_start <= word == 6'd0;
+    write_data        <= word_data;
+    write_frame_start <= ~fill && (position == 9'd0) && (word == 6'd0);
   end
 
 endmodule

@@ -70,16 +70,14 @@ module ldpc_slice (
   logic [3:0]   write_valid;
   logic [63:0]  write_data;
   logic [3:0]   write_frame_start;
-  logic [3:0]   write_position_start;
   logic [3:0]   read_line;
   logic [3:0]   read_partial;
   logic [3:0]   drop;
   logic [3:0]   overflow;
-  logic [3:0]   discard_frame;
+  logic [3:0]   frame_dropped;
   logic [3:0]   frame_timeout;
   logic [9:0]   word_count [4];
   logic [3:0]   head_frame_start;
-  logic [3:0]   head_end;
   logic [3:0]   line_valid;
   logic [255:0] line_data;
   logic [3:0]   distributor_idle;
@@ -191,7 +189,6 @@ module ldpc_slice (
       .write_valid          (write_valid[l]),
       .write_data           (write_data[16*l +: 16]),
       .write_frame_start    (write_frame_start[l]),
-      .write_position_start (write_position_start[l]),
       .in_sync              (lane_sync[l])
     );
 
@@ -202,16 +199,14 @@ module ldpc_slice (
       .write_valid          (write_valid[l]),
       .write_data           (write_data[16*l +: 16]),
       .write_frame_start    (write_frame_start[l]),
-      .write_position_start (write_position_start[l]),
       .read_line            (read_line[l]),
       .read_partial         (read_partial[l]),
       .drop                 (drop[l]),
-      .discard_frame        (discard_frame[l]),
       .frame_timeout        (frame_timeout[l]),
       .overflow             (overflow[l]),
+      .frame_dropped        (frame_dropped[l]),
       .word_count           (word_count[l]),
       .head_frame_start     (head_frame_start[l]),
-      .head_end             (head_end[l]),
       .line_valid           (line_valid[l]),
       .line_data            (line_data[64*l +: 64]),
       .bist_active          (bist_active),
@@ -236,12 +231,11 @@ module ldpc_slice (
       .arrival          (write_valid[l]),
       .word_count       (word_count[l]),
       .head_frame_start (head_frame_start[l]),
-      .head_end         (head_end[l]),
       .read_line        (read_line[l]),
       .read_partial     (read_partial[l]),
       .drop             (drop[l]),
       .overflow         (overflow[l]),
-      .discard_frame    (discard_frame[l]),
+      .frame_dropped    (frame_dropped[l]),
       .line_valid       (line_valid[l]),
       .line_data        (line_data[64*l +: 64]),
       .in_start         (in_start[l]),
