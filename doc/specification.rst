@@ -762,11 +762,11 @@ What a full buffer does depends on the frame being written:
 
 * A frame whose first line the head has not yet read is taken back to its
   start and dropped whole. The frames ahead of it keep their data.
-* The open frame at the head is cut at once. Every buffered word is taken
-  back, the started position is completed with filler, and the window is
-  flushed with 8 empty steps from the next slot.
-* In the fill words of a frame whose last position has stepped, the words
-  being written are taken back and nothing else changes.
+* Otherwise the frame being written is the open frame at the head, and it is
+  cut at once, also when the word that fills the buffer is one of its fill
+  words. Every buffered word is taken back, the started position is completed
+  with filler, and the window is flushed with 8 empty steps from the next
+  slot.
 
 A dropped or cut frame counts once in LOST, and the lane discards every write
 up to the next frame start. That start is written at the next 64-word slot
