@@ -153,6 +153,115 @@ foreach name $windows {
 route_clock_nets [dict keys $touched]
 lassign [report_balance "eco partitions"] top_low top_high
 
+# Find the registers on the demapper and outer-decoder ports
+# A register is on a port path when its data pin is reached from a dm_ input, or its output
+# reaches an od_ output, through logic alone.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match dm_* $name] && ![string match od_* $name]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set seen {}
+        set queue [list [$bterm getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal] == $forward} continue
+                set inst [$term getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend queue [$other getNet] }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+proc report_ports {stage} {
+    set mean [mean_clock_arrival clk_core slow]
+    set late {}
+    set worst 0.0
+    foreach name $::ports {
+        set offset [expr {[slow_arrival [get_pins $name/CLK]] - $mean}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {$offset > $::port_target} { lappend late $name }
+    }
+    puts [format "%s: %d port registers, worst %.1f ps from the mean %.1f ps, %d later than %.1f ps" \
+        $stage [llength $::ports] $worst $mean [llength $late] $::port_target]
+    return $late
+}
+
+# Size up the slowest buffer on the late port registers' branch
+# Sign-off holds every register on a port path within 5% of the period of the registers' mean
+# arrival, from which the port budgets count. The rebuilt top clocked the framers' port
+# registers of lanes 2 and 3, at the north end of the west arm, 44 to 50 ps after the mean,
+# behind a BUFx3 that drives the branch's BUFx24. For each port register later than 3% of
+# the period, the buffer with the longest stage on its chain, among those weaker than BUFx12
+# whose registers all lie more than half that after the mean, becomes a BUFx12f in place.
+# A buffer that also clocks registers near the mean is left alone, since sizing it would move
+# the mean with the branch.
+proc earliest_below {buffer} {
+    set earliest 1e9
+    set queue [list [[$buffer findITerm Y] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK"} {
+                set earliest [expr {min($earliest, [slow_arrival [get_pins [$inst getName]/CLK]])}]
+            }
+        }
+    }
+    return $earliest
+}
+set ports [port_registers]
+set port_target [expr {0.03 * [get_property [get_clocks clk_core] period]}]
+set late [report_ports "eco ports start"]
+set branch_floor [expr {[mean_clock_arrival clk_core slow] + $port_target / 2}]
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+global_route -start_incremental
+set touched {}
+set sized {}
+foreach name $late {
+    set slowest {}
+    foreach buffer [lrange [chain_above [[$block findInst $name] findITerm CLK]] 1 end] {
+        if {$buffer eq $top_root || [dict exists $partition_buffers $buffer]} break
+        if {![regexp {^BUFx([0-9]+)} [[$buffer getMaster] getName] -> drive] || $drive >= 12} continue
+        if {[earliest_below $buffer] < $branch_floor} break
+        set input [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+        set stage [expr {[slow_arrival [get_pins [$buffer getName]/Y]] - [slow_arrival [get_pins [$input getName]/Y]]}]
+        if {$slowest eq {} || $stage > [lindex $slowest 1]} { set slowest [list $buffer $stage] }
+    }
+    if {$slowest eq {}} continue
+    lassign $slowest buffer stage
+    if {[dict exists $sized [$buffer getName]]} continue
+    dict set sized [$buffer getName] 1
+    puts [format "eco: %s (%s, %.1f ps stage) sized up to %s for port register %s" [$buffer getName] \
+        [[$buffer getMaster] getName] $stage [$strong_buffer getName] $name]
+    $buffer swapMaster $strong_buffer
+    legalise_alone $block [list $buffer]
+    foreach term [$buffer getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+}
+route_clock_nets [dict keys $touched]
+report_ports "eco ports"
+lassign [report_balance "eco ports"] top_low top_high
+
 # Delay the top's tree root until the top's latest register meets the partitions' latest
 # Each delay buffer goes in front of the root, so every register and register file of the
 # top moves by the same amount and the top's own paths keep their skew. The partitions'
@@ -200,6 +309,7 @@ write_eco_layout $build
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints 1
 report_balance "eco clock balance"
+report_ports "eco clock balance"
 report_corner_slack "eco clock balance"
 
 # Fail on any marker that the ECO made
