@@ -392,10 +392,12 @@ signoff:
 .PHONY: signoff
 
 # Both grades, one after the other, from one checkout
+# The grade's call drops the exported VT, which would else keep the base's list and leave
+# SLVT out of the grade.
 signoff-grades:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	$(MAKE) GRADE=1200 signoff || status=1; \
+	env -u VT $(MAKE) GRADE=1200 signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff-grades
