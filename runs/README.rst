@@ -629,6 +629,97 @@ the last column names one.
      - one router marker (M5 spacing at ``od_valid[2]``, as before); DRC and LVS pass; IR 1.77% and 1.68%
      - 132,693 (die)
      - ``signoff-ldpc_slice_1200.txt``, ``top-mends.rst``
+   * - release 1.5, ``make signoff-grades`` on a clean clone of 44bdbca: base partition, three configurations (unchanged layouts)
+     - ldpc_window
+     - sign-off, SIGNOFF PASS at each
+     - +57.2 (final)
+     - 0
+     - +0.5 (final)
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38% (final)
+     - 16,843 (die)
+     - -
+   * - release 1.5 on 44bdbca, base top laid out again from the mended RTL, frozen and clock ECO
+     - ldpc_slice
+     - sign-off, SIGNOFF FAIL at both on ``clocks`` (port skew 49.7 ps against 47.05 ps); skew 77.2 ps
+     - +59.7
+     - 0
+     - +12.2
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``eco-port-skew.rst``
+   * - release 1.5 on 44bdbca, grade partition and top, built without SLVT by ``make signoff-grades``
+     - ldpc_slice_1200
+     - sign-off, top SIGNOFF FAIL on ``slack`` (setup -20.2 ps, 16 endpoints from ``u_window_xq/out_valid``)
+     - -20.2
+     - -159.9
+     - -
+     - 0
+     - -
+     - 132,693 (die)
+     - -
+   * - release 1.5: ``make signoff`` with ``--record`` on a clean clone of da88c7e, base partition, three configurations (unchanged layouts)
+     - ldpc_window
+     - sign-off, SIGNOFF PASS at each
+     - +57.2 (final)
+     - 0
+     - +0.5 (final)
+     - 0
+     - DRC and LVS pass; IR 0.35% and 0.38% (final)
+     - 16,843 (die)
+     - ``signoff-ldpc_window*.txt``
+   * - release 1.5 on da88c7e, base top laid out again from the mended RTL (frozen)
+     - ldpc_slice
+     - sign-off, SIGNOFF OPEN (``clocks`` pending, port skew 49.7 ps)
+     - +59.7
+     - 0
+     - +12.2
+     - 0
+     - one router marker (M5 spacing at ``od_valid[2]``, as before); DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.txt``, ``eco-port-skew.rst``
+   * - release 1.5 on da88c7e, base top clock ECO with the port-register step (final top)
+     - ldpc_slice
+     - sign-off, SIGNOFF PASS; port skew 31.5 ps, skew 56.3 ps (goal met), flat timing +56.8 and +0.5 ps
+     - +59.7
+     - 0
+     - +12.2
+     - 0
+     - DRC and LVS pass; IR 1.54% and 1.46%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice.eco_clock_balance.txt``, ``eco-port-skew.rst``, ``full-buffer-cut.rst``
+   * - release 1.5: ``make GRADE=1200 signoff`` with ``--record`` on a clean clone of 0d67e0f, grade partition, frozen and ECO
+     - ldpc_window_1200
+     - frozen SIGNOFF OPEN (``ir``, ``electrical`` pending); ECO SIGNOFF PASS, 8 straps where release 1.4's build placed 7
+     - +30.7 (ECO)
+     - 0
+     - +3.5 (ECO)
+     - 0
+     - DRC and LVS pass; IR 0.54% and 0.55% (ECO)
+     - 16,843 (die)
+     - ``signoff-ldpc_window_1200*.txt``
+   * - release 1.5 on 0d67e0f, grade top laid out again from the mended RTL (final top)
+     - ldpc_slice_1200
+     - sign-off, SIGNOFF PASS; port skew 38.0 ps, skew 90.9 ps (goal missed), flat timing +11.5 and +3.4 ps
+     - +7.7
+     - 0
+     - +11.1
+     - 0
+     - one router marker (M5 spacing at ``od_valid[2]``, as before); DRC and LVS pass; IR 1.77% and 1.68%
+     - 132,693 (die)
+     - ``signoff-ldpc_slice_1200.txt``, ``grade-1200-latency.rst``
+
+The release runs of release 1.5 are ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a
+clean clone of da88c7e (base, exit 0 after 5,247 s) and ``make GRADE=1200 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of 0d67e0f (grade, exit 2 after 3,669 s on the skew
+goal alone), each with an empty build folder and HOME set to a new folder, the grade's started
+as the base's top runs ended. The first try, ``make signoff-grades`` on a clean clone of
+44bdbca, showed the port skew of the base top (``eco-port-skew.rst``) and built the grade
+without SLVT, because the base's call exported its VT list into the grade's call. Its grade
+top missed setup by 20.2 ps, and its figures are not kept. 0d67e0f drops that variable before
+the grade's call. CI passed 15 of 15 steps on a clean clone of ddad67c in 676 s. No
+``--release`` run was made in release 1.5.
 
 The release runs of release 1.4 are ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and
 ``make GRADE=1200 signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the development build of

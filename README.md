@@ -8,7 +8,7 @@ decoder, and passes decisions with reliability marks to the outer hard-decision 
 SRAMs, and four copies of the hardened partition `ldpc_window` (64 variable-node lanes, forward
 and inverse cyclic shifters, check-state banks, six SRAMs each). Release 1.3 added a 1.2 GHz
 speed grade of the same block (833 ps), built from the same RTL with `make GRADE=1200`, and
-release 1.4 mends seven defects of the top's RTL and lays out the top of both grades again.
+releases 1.4 and 1.5 mend defects of the top's RTL and lay out the top of both grades again.
 
 ![Routed top ldpc_slice, with the notch at the north-east](doc/images/ldpc_slice.png)
 
@@ -17,6 +17,115 @@ in [doc/interface.rst](doc/interface.rst), the plan's review table is
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in
 [runs/](runs/).
+
+## Release 1.5
+
+Release 1.5 mends one defect of the top's RTL and lays out the top of both grades again. A
+lane that sent a new frame at once after a stall could lose the frame after it, which is legal
+input that the interface says is decoded:
+
+| defect | mend, in `rtl/slice/` |
+| --- | --- |
+| the frame after a frame cut by a full deskew buffer lost, when both come at the demapper bound | a full buffer drops a frame that has not reached the head back to its start, and cuts the open frame at the head at once, with every buffered word taken back and the flush started at the next slot, so the next frame finds room for the whole flush |
+
+The case `restart_at_once` (run `lane_stop`, 64 rounds over every grid phase) fails on the RTL
+of release 1.4 in one round, where frame C never leaves the slice, and passes after the mend.
+The run record [runs/full-buffer-cut.rst](runs/full-buffer-cut.rst) gives the cause, the
+rounds before and after, and scratch runs of 24 more variants and of frames beyond the bound
+cut in their last line. The interface's Demapper input section now says that a new frame after
+a stall is decoded unless it fills the deskew buffer, and the specification derives the room
+that the next frame needs through the flush of a cut (at most 506 words of 512).
+
+The rebuilt base top then failed sign-off's port skew by 2.7 ps, so its clock ECO sizes up one
+clock buffer on the late branch ([runs/eco-port-skew.rst](runs/eco-port-skew.rst)). The frozen
+base top keeps that miss, as a row of `signoff/pending`. The partitions' RTL and scripts are
+unchanged, and the base partition's layouts and views came out byte for byte as in release 1.4.
+The grade's partition ECO takes its strap spots from its frozen layout's sign-off IR map, and
+in this release's run one more spot, at 0.550%, reached its 0.55% threshold, so it added 8
+straps where release 1.4's build added 7, and its views changed with it. No ECO or metal change
+of release 1.4 became unneeded, so none stands outside the build.
+
+The release is built from commit da88c7e for the base grade and 0d67e0f for the 1.2 GHz
+grade, and the two differ only in a line of `make signoff-grades` that the grade's own call
+does not read. The base's figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+a clean clone of da88c7e with an empty build folder and HOME set to a new folder, which ended
+with exit 0 after 5,247 s. It gave SIGNOFF PASS for the three partition configurations and for
+the final top, `ldpc_slice.eco_clock_balance` (30 checks, `drc` included), SIGNOFF OPEN for the
+frozen top on its pending `clocks` row, and every base script passed. The skew across the
+hierarchy is now 56.3 ps, inside the 60 ps goal, so the base's `hierarchy_skew` row is gone
+from `signoff/pending`. The grade's figures come from `make GRADE=1200 signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of 0d67e0f with an empty build folder and a new HOME,
+which ran 3,669 s and ended with exit 2. It gave SIGNOFF PASS for
+`ldpc_window_1200.eco_spot_straps` and `ldpc_slice_1200` (29 checks each, `drc` in the top's),
+SIGNOFF OPEN for the frozen `ldpc_window_1200` on its two pending rows, and every grade script
+passed but `make hierarchy-skew`, which meets the 100 ps limit at 90.9 ps and misses the 60 ps
+goal, now the row `hierarchy_skew_1200` of `signoff/pending`.
+
+A first `make signoff-grades` on a clean clone of 44bdbca showed the port skew of the base top,
+and it built the grade without SLVT, because the base's call exported its VT list into the
+grade's. Its grade top missed setup by 20.2 ps. 0d67e0f drops that variable before the grade's
+call. The runs are in [runs/README.rst](runs/README.rst).
+
+| target | limit or goal | base grade, release 1.5 | 1.2 GHz grade, release 1.5 | source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 941 ps (base), 833 ps (grade) | partition +57.2 ps, top +59.7 ps | partition +30.7 ps, top +7.7 ps | whole sign-off runs |
+| hold at SS, TT and FF | 0 ps | partition +0.5 ps, top +12.2 ps | partition +3.5 ps, top +11.1 ps | whole sign-off runs |
+| modes | func and shift | both timed at every corner | the same | whole sign-off runs |
+| port registers' clock arrival | within 5% of the period of the mean | 31.5 ps of 47.05 ps after the top's clock ECO (frozen top 49.7 ps) | 38.0 ps of 41.65 ps with the top's own tree | sign-off `clocks` |
+| flat timing across the hierarchy | met in both modes | setup +56.8 ps, hold +0.5 ps | setup +11.5 ps, hold +3.4 ps | `make flat-timing` |
+| skew across the hierarchy | 100 ps; goal 60 ps | 56.3 ps (SS), 48.9 ps (FF), after the top's clock ECO | 90.9 ps (SS), 61.1 ps (FF), with the top's own tree; goal missed | `make hierarchy-skew` |
+| static IR drop, partition | 0.6% | VDD 0.35%, VSS 0.38% | VDD 0.54%, VSS 0.55% | partition sign-off `ir`, `make ir-maps` |
+| static IR drop, top | 1.8% at virus power | VDD 1.54%, VSS 1.46% | VDD 1.77%, VSS 1.68% | top sign-off `ir`, `make ir-maps` |
+| static IR drop, both levels | 3% at 1.25 times the virus power | VDD 2.36%, VSS 2.31% | VDD 2.88%, VSS 2.78% | `make ir-maps`, worst drops added |
+| power at the virus run (SS) | SRAMs at 3 mW (base), 3.39 mW (grade) | partition 41.85 mW, slice 193.04 mW | partition 47.94 mW, slice 220.70 mW | sign-off `power` |
+| SLVT share | at most 28% at each level and overall | 0.0% | partition 3.28%, top 5.82%, slice 3.50% | `make slvt-share` |
+| position in to last information word out | at most 720 cycles | 668 cycles (`test=virus`), 665 at a frame boundary (`back_to_back`) | the same, at 833 ps | testbench |
+| latency at reduced rate | 720 + 512 (1/ρ - 1) cycles | 738 of 775 (`reduced_rate`), 887 of 952 (`reduced_pair`) | the same | testbench |
+| throughput | 4,096/LANES cycles a position | 64 cycles at 64 lanes | the same | `test=virus` |
+| cells after synthesis | partition 78,000, top 48,000 | 40,214 and 11,536 | 40,283 and 11,730 | sign-off `size` |
+| mutants caught | 85% of 30, 70% of 20 on control | top 29 and 19, partition 30 and 19 | top 29 and 19, partition 30 and 19 | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 98.6% and 98.4%, partition 100% and 100% | top 98.4% and 98.1%, partition 100% and 100% | sign-off `coverage` |
+| testbench runs | at most 12 | 12 runs, all passing | the same | sign-off `bench` |
+| outline | 16,850 and 132,700 um² | 16,843 and 132,693 um² | the same | sign-off `goals` |
+
+### Closed
+
+* The defect is mended, and `restart_at_once` fails on the RTL of release 1.4 and passes after
+  the mend. All twelve testbench runs pass at 941 ps and at 833 ps. Scratch runs of 24 more
+  stall variants and of frames beyond the bound cut in their last line lost no frame after the
+  mend.
+* Every level of both grades was signed off again from clean clones: SIGNOFF PASS for each
+  final configuration, with timing closed in both modes at every level and the IR limit met
+  at each level and summed. Every project script passed but the grade's skew goal.
+* The base grade meets the 60 ps skew goal again (56.3 ps), after its clock ECO's new step.
+* The documents state the mended design once, and the interface's Demapper input section
+  points to the outcome of a new frame that fills the deskew buffer.
+
+### Open
+
+* The grade's skew across the hierarchy is 90.9 ps with the top's own tree, inside the 100 ps
+  limit and over the 60 ps goal (release 1.4: 47.0 ps). The top's registers arrive from
+  346.5 ps, with a mean of 382.4 ps, and the partitions' from 391.9 to 437.4 ps, XI and XQ
+  latest. No clock ECO was run on the grade. The base's clock ECO, which finds its buffers by
+  query, is the stand-in that the review names. The grade's top also closes setup by 7.7 ps
+  alone (release 1.4: +38.3 ps), and flat setup by 11.5 ps.
+* The frozen base top misses sign-off's port skew (49.7 ps against 47.05 ps), which its clock
+  ECO mends. It stands in `signoff/pending` as `ldpc_slice:clocks`.
+* The base and the grade were signed off in two runs on two clean clones, not in one
+  `make signoff-grades`, whose first run had the VT fault above. No `--release` run was made.
+* A frame beyond the bound that fills the buffer only in its fill words is now cut, though its
+  position words all arrived, where release 1.4 kept it whole. The
+  bound of 506 words through the flush of a cut is derived, and its worst case (504 words)
+  ran only as a scratch run.
+* No case reaches the cut of an open frame by a new frame start, which the framer's loss of
+  sync only at a header leaves to a FRAME load during traffic. Sign-off's coverage lists that
+  branch and the coincidence of a full-buffer cut with a step decision as not covered.
+* A wrong frame C after a dropped B is reported as a differing B and a missing C.
+* In `test=freeze` the worst latency rose from 663 to 677 cycles, on lane 2's frame after its
+  cut lead frame. It stays within 720 but passes the table's 669, and its cause was not
+  traced.
+* Every open item of release 1.4 not closed above stands, and the grade's frozen partition
+  still fails `ir` and `electrical`, which its ECO mends.
 
 ## Release 1.4
 
